@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements and working
+concrete cases through it. A second reading added four cases. Each finding below has the case that
+fails, its severity, the fix now in the specification, and the test or run that covers it. Runs of
+the testbench are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A beat on ``adc_`` in cycle n is captured at the end of cycle n. Launching its excitation
+       eight edges after capture puts it on ``exc_`` in cycle n + 9, one cycle over the limit.
+     - high
+     - The latency is counted at the ports: the output register is loaded by the seventh edge
+       after capture, so the excitation is on ``exc_`` in cycle n + 8.
+     - every bench run checks every beat and prints ``FIGURE exc_latency_cycles``; the goals
+       ``bench_max_exc_latency_cycles`` and ``exc_latency_spread_cycles``
+   * - DR2
+     - At 3 lanes a base phase that advances by 3f on each of 427 beats moves 1281f in a turn of
+       1280 buckets. A 10 MHz line then reads 7.8 kHz off, with nothing to show it.
+     - high
+     - The phase advances by f for every bucket that a beat carries, so by 2f on slot 426 at 3
+       lanes, and every turn advances by 1280f.
+     - model tests of both sizes over several turns and a hop; ``test=workload`` checks the
+       excitation phase bit-exact across hops
+   * - DR3
+     - ``axi_aresetn`` released alone near a ``clk`` edge clears a start strobe and the register
+       file inside the core registers' setup window, so some core bits take old values and some
+       reset values, untimed. ``rst_n`` does the same to the bus side.
+     - high
+     - Every register takes its reset on its own clock edge through a two-flop synchronizer, and
+       each domain's in-reset state reaches the other through a two-flop synchronizer. The
+       interface document gives the lengths and what each reset alone does.
+     - the reset runs of the bench: each reset alone and both, mid-traffic, at minimum length,
+       from a random state, in each cycle of a transfer between the clocks, with an access in the
+       first cycle after each reset
+   * - DR4
+     - The sequencer switched mode at the input marker, but a beat reaches its SRAM write about
+       ten cycles later, so gates that closed outside dwell dropped the last dwell beats, the
+       settle turn's last beats were written as first-turn data, and with settle 0 the drain read
+       as done before its step had finished.
+     - medium
+     - Each beat carries its mode, marker and step, and writes, gates, the drift result and the
+       drain's start follow the tags.
+     - bench runs with settle 0 and 1, dwell 1 and 256, and back-to-back beats across every turn
+       boundary, bit-exact against the model
+   * - DR5
+     - A two-entry skid buffer that reads only when it has room gives 2 beats in 4 or 5 cycles,
+       so a step of 321 beats takes 642 to 803 cycles against a turn of 491.
+     - medium
+     - One beat every cycle while ``drn_ready`` is high. The read pipeline stalls on a registered
+       ``drn_ready`` and the skid buffer covers the reads in flight.
+     - the drain-rate run measures one beat a cycle with ``drn_ready`` high, then random
+       ``drn_ready`` held low for many turns
+   * - DR6
+     - The left region, two SRAMs and a 40 um right strip needed 2,291 um against a 2,280 um core,
+       and the strip held 10,800 um2 against the 23,200 um2 of one channel's drain registers.
+     - high
+     - The regions add up to the core, the drain registers sit in the right 200 um of their
+       channel, and a 20 um gap at the right edge carries the drain control.
+     - the floorplan check in CI and the first placement's density map
+   * - DR7
+     - SRAM input hold is 1.04 ns on data and 0.94 ns on the address at the slow corner against a
+       launch of 0.35 ns, so ``B_DIN`` misses by 0.74 ns at slow and 0.30 ns at fast.
+     - medium
+     - Two delay cells on every registered data and address input of both ports and one on each
+       enable, in the SRAM wrapper, counted in the size.
+     - hold at the slow and fast corners after the clock tree, and the sign-off hold check
+   * - DR8
+     - The size estimate left out the delay line of about 48 bits per stage and lane, which
+       pushed the first synthesis toward 3 lanes.
+     - low
+     - Only ``b0 * x(n)`` follows the closing of the turn sum, so the delay line stays short. The
+       first synthesis replaces the estimate.
+     - the cell and area count of the first synthesis, by unit
+   * - R1
+     - With settle 0 the marker that ends step k's last dwell turn is also the hop. A drain flag
+       set only at the hop still shows step k - 1's state there, so step k + 1 begins writing
+       slots 0, 1, 2 over step k before it is drained.
+     - high
+     - The drain of step k is outstanding from its hop marker on, before the next dwell decision,
+       and a hop marker never begins the next dwell.
+     - the ring-rate run with settle 0 and ``drn_ready`` low across the hop
+   * - R2
+     - A start in mid-turn switched coefficients after the four past-state terms were formed with
+       the old set, so only ``b0`` was new. With a constant mean of 10,000 and a new unity-gain set
+       the estimate fell to 100 and swung to -14,057 before settling over tens of turns.
+     - medium
+     - The copied set becomes active as one set at the sweep's first marker. The update at that
+       marker uses the old set, the next one the new set.
+     - model test of the case; the coefficient run of the bench with a start in mid-turn
+   * - R3
+     - ``clk`` and ``axi_aclk`` reach the block through different cells of the chip's clock
+       generator. With ``axi_aclk`` 0.3 ns late, a core status register can change too early for
+       the bus register's hold, and an early ``axi_aclk`` breaks setup the other way.
+     - medium
+     - The chip must deliver both clocks within 0.20 ns of each other (integration notes), and the
+       constraints add 0.20 ns to setup and hold uncertainty on every path between the clocks.
+     - the sign-off timing of both directions of the crossing at slow and fast
+   * - R4
+     - Abort had no defined effect on a drain in progress or a step in dwell. Dropping
+       ``drn_valid`` without ``drn_last`` makes the receiver read the next header as data, and a
+       sequencer waiting for a drain that never starts stays busy.
+     - medium
+     - Abort stops excitation and accumulation at the next marker, discards the step in dwell,
+       completes any outstanding drain through ``drn_last``, and busy holds until then.
+     - the abort run of the bench, in each sequencer state and with ``drn_ready`` low mid-packet
