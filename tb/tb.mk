@@ -1,0 +1,49 @@
+# Gislaved-BTF testbench targets
+
+TB_BUILD ?= build/tb
+TB_THREADS ?= 4
+TB_PERIOD_NS ?= 8.695
+TB_RUNS ?= workload ring dwell256 drain abort coeff malformed bus reset_core reset_bus reset_both
+
+# RTL as design.json lists it, else every file in rtl/
+TB_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+TB_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TB_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+TB_KIT_MODELS ?= $(TB_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(TB_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(TB_CELLS)/sg13g2_udp.v $(TB_CELLS)/sg13g2_stdcell.v
+TB_SIM = $(TB_BUILD)/obj/Vbtf_tb
+
+.PHONY: cases bench
+
+# Regenerate the vectors from the model
+cases:
+	python3 model/btf_cases.py tests/cases
+
+$(TB_SIM): tb/btf_tb.sv $(TB_RTL)
+	@test -n "$(TB_RTL)" || { echo "bench: no RTL found"; exit 1; }
+	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module btf_tb -Mdir $(TB_BUILD)/obj \
+		tb/btf_tb.sv $(TB_RTL) $(TB_KIT_MODELS) > $(TB_BUILD)/verilate.log 2>&1 \
+		|| { tail -n 30 $(TB_BUILD)/verilate.log; echo "bench: Verilator failed"; exit 1; }
+
+# Run every entry from the repository root, as the sign-off bench check does
+bench: $(TB_SIM)
+	@mkdir -p $(TB_BUILD)/logs
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+		log=$(TB_BUILD)/logs/$$run.log; \
+		begin=$$(date +%s.%N); \
+		$(TB_SIM) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		end=$$(date +%s.%N); \
+		seconds=$$(echo "$$end - $$begin" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+			echo "bench: $$run passed in $$seconds s"; \
+		else \
+			echo "bench: $$run FAILED in $$seconds s (exit $$status)"; \
+			grep -m 5 "MISMATCH\|%Error\|watchdog" $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+		grep "^FIGURE" $$log; \
+	done; \
+	echo "bench: $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,207 @@
+"""Gislaved-BTF reference model tests"""
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import btf_cases as cases  # noqa: E402
+import btf_model as m  # noqa: E402
+
+
+def sweep(lanes, fields, turns, sampler=None, start_offset=60):
+    scenario = cases.Scenario("test", 7, lanes=lanes)
+    sampler = sampler or cases.Samples(3, lanes=lanes)
+    scenario.power_up()
+    scenario.turn(sampler)
+    scenario.program(at=scenario.line - 400, **fields)
+    scenario.start(at=scenario.line - 400 + start_offset)
+    scenario.turns(turns, sampler)
+    return scenario, scenario.simulate()
+
+
+def bunch_phases(block, lanes):
+    """Phase of every excited bunch, keyed by (turn after M0, bunch)."""
+    phases = {}
+    turn = -1
+    for line, slot, step, values in block.phase_log:
+        if slot == 0:
+            turn += 1
+        for lane in range(lanes):
+            bunch = slot * lanes + lane
+            if slot < m.slots_for(lanes) and bunch < m.BUCKETS:
+                phases[(turn, bunch)] = (step, values[lane])
+    return phases
+
+
+# Table and arithmetic
+def test_sine_table_steps():
+    steps = [m.SINE_TABLE[i + 1] - m.SINE_TABLE[i] for i in range(64)]
+    assert max(steps) <= 804
+    assert m.SINE_TABLE[64] == 32767
+    assert m.cosine(0) == 32767
+    assert m.sine(0) == 0
+    assert m.sine(1 << 31) == 0
+    assert m.cosine(1 << 31) == -32767
+
+
+def test_sine_is_odd_and_bounded():
+    for phase in range(0, 1 << 32, 0x01234567):
+        value = m.sine(phase)
+        assert -32767 <= value <= 32767
+        assert abs(value + m.sine((-phase) & m.MASK32)) <= 1
+
+
+def test_excitation_extremes():
+    assert m.excitation(-32768, 1 << 30) == -32767
+    assert m.excitation(-32768, 3 << 30) == 32767
+    assert m.excitation(32767, 1 << 30) == 32766
+
+
+# Review finding DR2: the phase advances by 1280 f every turn at both sizes
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_turn_advances_by_1280_f(lanes):
+    increment = 0x0A3D70A4
+    slots = m.slots_for(lanes)
+    base = 0
+    for slot in range(slots):
+        base += m.beat_buckets(slot, lanes) * increment
+    assert base == 1280 * increment
+
+
+def test_both_sizes_give_each_bunch_the_same_phase():
+    fields = cases.sweep_fields(0x0A3D70A4, 0x00123457, num_steps=2, dwell=2, settle=1, amplitude=1000)
+    results = {}
+    for lanes in (3, 4):
+        _, block = sweep(lanes, fields, 9)
+        assert len(block.packets) == 2
+        results[lanes] = bunch_phases(block, lanes)
+    assert len(results[3]) > 5 * m.BUCKETS
+    assert results[3] == results[4]
+    for (turn, bunch), (step, phase) in results[4].items():
+        if step == 0:
+            assert phase == (1280 * turn + bunch) * 0x0A3D70A4 & m.MASK32
+
+
+def test_three_lanes_drop_lane_two_of_the_last_slot():
+    fields = cases.sweep_fields(0x01000000, 0, num_steps=1, dwell=1, settle=0, amplitude=1000)
+    _, block = sweep(3, fields, 4)
+    packet = block.packets[0]
+    last = packet.beats[-1]
+    assert last >> 128 == 0
+    assert packet.beats[0] >> 64 & 0xFFFF == 427
+    assert packet.beats[0] >> 80 & 0xFF == 3
+
+
+# Accumulator bound at dwell 256
+def test_accumulator_bound_with_most_negative_sample():
+    compensated = m.sat16(-32768 - 0)
+    negative = sum(m.product(compensated, m.cosine(0)) for _ in range(256))
+    positive = sum(m.product(compensated, m.cosine(1 << 31)) for _ in range(256))
+    assert negative == -1073709056
+    assert positive == 1073709056
+    assert -(1 << 31) <= negative and positive < (1 << 31)
+
+
+def test_dwell_256_case_reaches_the_bound():
+    scenario = cases.build("dwell256")
+    packet = scenario.block.packets[0]
+    first = packet.beats[1]
+    assert m.signed(first & m.MASK32, 32) == -1073709056
+    assert m.signed(first >> 32 & m.MASK32, 32) == 0
+    assert packet.beats[0] >> 48 & 0xFFFF == 256
+
+
+# Drift recursion against the floating-point filter
+def test_drift_matches_floating_point_filter():
+    coeffs = m.DEFAULT_COEFFS
+    b0, b1, b2, a1, a2 = (value / 16384 for value in coeffs)
+    drift = m.DriftFilter(coeffs)
+    x1 = x2 = y1 = y2 = 0.0
+    worst = 0.0
+    for turn in range(600):
+        mean = 8000 if turn < 300 else -5000 + (turn % 50) * 40
+        total = mean * m.BUCKETS
+        drift.update(total)
+        exact = b0 * mean + b1 * x1 + b2 * x2 - a1 * y1 - a2 * y2
+        x2, x1 = x1, mean
+        y2, y1 = y1, exact
+        worst = max(worst, abs(drift.y - exact))
+    assert worst <= 4.0
+
+
+def test_drift_steady_state_gain():
+    drift = m.DriftFilter()
+    for _ in range(2000):
+        drift.update(10000 * m.BUCKETS)
+    assert abs(drift.y - 10000 * 16 / 17) <= 4
+
+
+def test_mean_rounding():
+    assert m.DriftFilter.mean(639) == 0
+    assert m.DriftFilter.mean(640) == 1
+    assert m.DriftFilter.mean(-640) == 0
+    assert m.DriftFilter.mean(-641) == -1
+
+
+def test_drift_state_saturates():
+    drift = m.DriftFilter((0x3FFF, 0, 0, -16384, 0))
+    flags = [drift.update(20000 * m.BUCKETS) for _ in range(4)]
+    assert any(flags)
+    assert drift.y == 32767
+
+
+# Coefficient switch at M0 (mean 10,000, pass-through set to the 0.01, 1.8, -0.81 set)
+def test_coefficient_switch_keeps_the_mean():
+    flat = cases.Constant(10000, lanes=4)
+    scenario = cases.Scenario("switch", 5)
+    scenario.power_up()
+    scenario.turn(flat)
+    scenario.program(at=scenario.line - 400, **cases.sweep_fields(
+        0x00800000, 0, num_steps=1, dwell=1, settle=0, amplitude=0, coeffs=(0x4000, 0, 0, 0, 0)))
+    scenario.start(at=scenario.line - 200)
+    scenario.turns(4, flat)
+    base = scenario.line
+    scenario.program(at=base + 10, **cases.sweep_fields(
+        0x00900000, 0, num_steps=1, dwell=2, settle=1, amplitude=0, coeffs=(164, 0, 0, -29491, 13271)))
+    start = scenario.start(at=base + 245)
+    scenario.turns(8, flat)
+    block = scenario.simulate()
+    after = [y for line, y, _ in block.drift_log if line > start.take]
+    assert len(after) >= 6
+    assert after == [10000] * len(after)
+    for packet in block.packets[1:]:
+        assert all(beat == 0 for beat in packet.beats[1:])
+
+
+def test_mixed_coefficient_sets_would_drop_to_100():
+    drift = m.DriftFilter((0x4000, 0, 0, 0, 0))
+    for _ in range(3):
+        drift.update(10000 * m.BUCKETS)
+    drift.coeffs = (164, 0, 0, 0, 0)
+    drift.update(10000 * m.BUCKETS)
+    assert drift.y == 100
+
+
+# Sweep sequencing
+def test_settle_zero_waits_for_the_drain():
+    fields = cases.sweep_fields(0x01000000, 0x00100000, num_steps=3, dwell=1, settle=0, amplitude=100)
+    _, block = sweep(4, fields, 8)
+    hops = [packet.hop for packet in block.packets]
+    assert len(hops) == 3
+    assert hops[1] - hops[0] == 2 * cases.RING_LINES
+    assert hops[2] - hops[1] == 2 * cases.RING_LINES
+
+
+def test_header_fields():
+    fields = cases.sweep_fields(0x12345678, 0x00010000, num_steps=2, dwell=3, settle=0, amplitude=100)
+    _, block = sweep(4, fields, 10)
+    header = block.packets[1].beats[0]
+    assert header & m.MASK32 == 0x12355678
+    assert header >> 32 & 0xFFFF == 1
+    assert header >> 48 & 0xFFFF == 3
+    assert header >> 64 & 0xFFFF == 320
+    assert header >> 80 & 0xFF == 4
+    assert header >> 96 == 0
