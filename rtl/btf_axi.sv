@@ -88,8 +88,26 @@ module btf_axi #(
   logic        start_pending;
   logic        busy;
 
+  logic [17:0] status_first;
+  logic [17:0] status_seen;
+  logic [2:0]  seen_state;
+  logic [2:0]  seen_errors;
+  logic [11:0] seen_step;
+
+  // Delay the core status by the two stages of the in-reset synchronizer, so
+  // that a core reset never reads as idle before it reads as in reset. Like the
+  // synchronizer, these flops have no reset.
+  always_ff @(posedge clk) begin
+    status_first <= {core_state, core_errors, core_step};
+    status_seen <= status_first;
+  end
+
+  assign seen_state = status_seen[17:15];
+  assign seen_errors = status_seen[14:12];
+  assign seen_step = status_seen[11:0];
+
   // Show the core as idle while it is in reset
-  assign busy = ~core_in_reset & (start_pending | (core_state != 3'd0));
+  assign busy = ~core_in_reset & (start_pending | (seen_state != 3'd0));
 
   // Merge the write data into the present value under the strobes
   assign write_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
@@ -224,7 +242,7 @@ module btf_axi #(
       abort_level <= s_axi_awready & abort_request;
       if (s_axi_awready && start_request) begin
         start_pending <= 1'b1;
-      end else if (core_in_reset || core_state != 3'd0) begin
+      end else if (core_in_reset || seen_state != 3'd0) begin
         start_pending <= 1'b0;
       end
     end
@@ -235,7 +253,7 @@ module btf_axi #(
     read_error = 1'b0;
     case (read_index)
       REG_CTRL: read_value = 32'd0;
-      REG_STATUS: read_value = {25'd0, core_in_reset ? 3'd0 : core_state, 2'd0, core_in_reset, busy};
+      REG_STATUS: read_value = {25'd0, core_in_reset ? 3'd0 : seen_state, 2'd0, core_in_reset, busy};
       REG_START_INC: read_value = start_inc;
       REG_STEP_INC: read_value = step_inc;
       REG_NUM_STEPS: read_value = 32'(num_steps);
@@ -247,8 +265,8 @@ module btf_axi #(
       REG_B2: read_value = 32'(coef_b2);
       REG_A1: read_value = 32'(coef_a1);
       REG_A2: read_value = 32'(coef_a2);
-      REG_ERRORS: read_value = core_in_reset ? 32'd0 : 32'(core_errors);
-      REG_STEP: read_value = core_in_reset ? 32'd0 : 32'(core_step);
+      REG_ERRORS: read_value = core_in_reset ? 32'd0 : 32'(seen_errors);
+      REG_STEP: read_value = core_in_reset ? 32'd0 : 32'(seen_step);
       REG_ID: read_value = ID_VALUE;
       default: begin
         read_value = 32'd0;
