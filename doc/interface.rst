@@ -237,10 +237,16 @@ Register map
      - 0x42544604
      - ``"BTF"`` and ``LANES`` in bits 7:0
 
-Bits outside the listed fields read as zero and are ignored on write. ``STATUS``, ``ERRORS`` and
+Bits outside the listed fields read as zero. The range checks of ``NUM_STEPS``, ``DWELL`` and
+``SETTLE`` apply to the whole merged 32-bit value, so a write with any higher bit set is refused.
+Other registers ignore bits outside their fields. ``STATUS``, ``ERRORS`` and
 ``STEP`` show the core's state. ``STATUS`` state codes are 0 ``IDLE``, 1 ``ARMED``, 2 ``SETTLE``, 3
 ``DWELL`` and 4 ``DRAIN``. Busy is high from an accepted start until the sweep's last drain is done,
-so a read after the start's response already shows busy. While the core is in reset, ``STATUS`` reads
+so a read after the start's response already shows busy. ``STEP`` and ``ERRORS`` keep the last
+sweep's values until the next start. The core's view on the bus lags the core by two bus cycles,
+the same as its in-reset state, so a core reset reads as in reset no later than as idle. After a
+bus reset alone, busy shows the core's own state, so a drain that is still running reads as
+busy. While the core is in reset, ``STATUS`` reads
 busy 0, core in reset 1 and state 0, and ``ERRORS`` and ``STEP`` read 0.
 
 Responses
@@ -280,7 +286,7 @@ When requests meet
      - The read returns the value before the write.
    * - Start, and the next marker
      - The sweep begins at the first marker beat in a cycle that starts at least 8 cycles after the
-       bus edge that takes the start write. A marker in the 8 cycles after that edge may or may not
+       bus edge of the start write's handshake (``awready`` and ``wready`` high). A marker in the 8 cycles after that edge may or may not
        begin it.
    * - Configuration written during a sweep
      - The read-back shows the new value at once. The sweep keeps the configuration that the

@@ -159,7 +159,7 @@ unless that turn was very short.
 Coefficients change only as one set. The set written on the bus is copied at start and becomes
 active at the sweep's first marker ``M0``. The update at ``M0`` still uses the old set for all
 five coefficients, and the update at the next marker uses the new set for all five, with the state
-unchanged. The switch therefore never mixes old and new terms, whatever cycle of a turn the start
+unchanged. The set stays active after the sweep until the next sweep's ``M0`` or a core reset. The switch therefore never mixes old and new terms, whatever cycle of a turn the start
 arrived in. An abort before ``M0`` discards the copied set.
 
 Phase generator
@@ -360,7 +360,7 @@ Pipeline
 --------
 
 Stages are counted in clk edges from the input register (stage 1), which captures a beat at the end
-of its cycle on ``adc_``.
+of its cycle on ``adc_``. ``DRIFT_DELAY`` is 5.
 
 .. list-table::
    :header-rows: 1
@@ -370,31 +370,58 @@ of its cycle on ``adc_``.
      - Measurement path
    * - 1
      - input register, slot counter
-     - input register, turn sum
+     - input register
    * - 2
-     - tags from the sequencer, phase of each lane
-     - delay line
-   * - 3 to 5
-     - table read, interpolation, sine and cosine
-     - delay line; mean, then the drift recursion after a marker
-   * - 6 and 7
-     - amplitude multiply, round, saturate
-     - delay line
+     - tags from the sequencer, base phase of the beat
+     - beat sum of the lanes, delay line
+   * - 3
+     - lane phase ``B + l * f``
+     - mean ``x(n)`` of the closed turn sum, delay line
+   * - 4
+     - quadrant fold, table read, fraction
+     - ``b0 * x(n)``, delay line
+   * - 5
+     - interpolation product
+     - ``Y(n)`` and ``y(n)``, delay line
+   * - 6
+     - sine and cosine
+     - subtraction, lane stage P0: compensated sample, cosine, sine and tags
+   * - 7
+     - amplitude times sine, two partial products
+     - P1 in each lane
    * - 8
-     - ``exc_data`` output register
-     - ...
-   * - ``DRIFT_DELAY + 1``
-     -
-     - subtract ``y``, compensated sample with its cosine, sine and tags
-   * - then 1 to 5
-     -
-     - two multiply stages, product register, read data, sum, write
+     - rounded excitation into ``exc_data``
+     - P2 to P5 in each lane
 
-The delay line of ``DRIFT_DELAY`` stages carries each beat's samples and tags, and the sine and
-cosine join it when they are ready. ``y(n)`` is ready before the marker beat of turn ``n + 1``
-leaves the delay line. Only ``b0 * x(n)`` follows the closing of the sum, because the four
-past-state terms are formed during the turn. The subtractor switches to ``y(n)`` on the delayed
-marker, not when the recursion finishes.
+The delay line carries each beat's samples and tags for ``DRIFT_DELAY`` stages. ``y(n)`` is ready
+when the marker beat of turn ``n + 1`` leaves the delay line, because only ``b0 * x(n)`` follows the
+closing of the sum. The four past-state terms are formed through the same multiplier during the
+turn, starting right after the update, so a turn of 16 beats or more always leaves them time. The
+subtractor switches to ``y(n)`` on the delayed marker, not when the recursion finishes.
+
+Each lane then runs five stages from P0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Lane
+   * - P1
+     - partial products of the sample with the two bytes of the carrier; port A read address
+   * - P2
+     - rounded 24-bit product; the SRAM reads
+   * - P3
+     - ``product`` and ``rd_data`` (``A_DOUT`` captured with no logic in front)
+   * - P4
+     - ``wr_data``, the sum or the product alone, with the write address
+   * - P5
+     - the SRAM writes on port B
+
+The drain starts when the hop marker's tag passes P4 of lane 0, so every write of the step is done.
+It presents the header 5 cycles later and issues one read per cycle. Because ``drn_ready`` is
+registered before it stalls the reads, and a read takes three cycles to reach ``rd_data``, five
+words can be in flight when the receiver stops. The output register, a three-entry skid buffer and
+the lanes' ``rd_data`` hold them, so the drain keeps one beat per cycle.
 
 The read-add-write around each SRAM pair is:
 
