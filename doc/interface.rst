@@ -9,7 +9,8 @@ rising edge where the block captures that port.
 Ports
 -----
 
-``LANES`` is 4, so the sample and excitation buses are 64 bits wide.
+``LANES`` is 3, so the sample and excitation buses are 48 bits wide, and ``drn_data`` bits 255:192
+are always zero.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +235,7 @@ Register map
    * - 0x3C
      - ``ID``
      - R
-     - 0x42544604
+     - 0x42544603
      - ``"BTF"`` and ``LANES`` in bits 7:0
 
 Bits outside the listed fields read as zero. The range checks of ``NUM_STEPS``, ``DWELL`` and
@@ -336,7 +337,9 @@ synchronizer that passes the in-reset state to the other domain, with margin. A 
 any cycle, including every cycle of a transfer between the clocks.
 
 Each reset is sampled by its synchronizer, so it takes effect at the second rising edge of its
-clock after the port goes low, and it ends likewise. Let edge ``k`` be the first edge of the clock at
+clock after the port goes low, and it ends likewise. The synchronized reset clears every register
+of its domain asynchronously, so every output of the domain is low from the edge at which the
+reset takes effect. Let edge ``k`` be the first edge of the clock at
 which the port is sampled high. The first beat taken by the core is the one in the cycle that ends
 at edge ``k + 2``. The first bus transfer can be taken at bus edge ``k + 2``.
 

@@ -5,7 +5,8 @@ Gislaved-BTF measures the beam transfer function of every bunch in the ring. It 
 with a swept sine, demodulates each bunch's position samples against that sine, and accumulates I
 and Q for every bunch over a programmed number of turns at each frequency step. Each finished step
 leaves the block as one packet on the drain link. The block is a hard macro on IHP SG13G2, closed
-at 115 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and holds eight two-port 512x32 SRAMs.
+at 115 MHz at the slow corner (1.08 V, 125 C) with 5% OCV, and holds six two-port 512x32 SRAMs,
+two for each of its three lanes.
 
 This document is the specification that the RTL, the reference model (``model/btf_model.py``) and
 the testbench are written from. The ports and the register map are in the interface document
@@ -24,7 +25,7 @@ Sizes
      - 1280
      - buckets (bunches) in one turn
    * - ``LANES``
-     - 4 (3 accepted)
+     - 3 (set by the first synthesis, see Size)
      - samples per beat, one per lane
    * - ``SLOTS``
      - ceil(1280 / LANES): 320 at 4 lanes, 427 at 3
@@ -440,6 +441,43 @@ never runs while a drain is outstanding.
 
 Clock gates (``btf_clock_gate``) switch off the demodulator, accumulator and drain registers outside
 dwell and drain, and the drift recursion registers between turns. Their enables follow the tags.
+
+Size
+----
+
+The first synthesis set ``LANES`` (runs ``synth-4l`` and ``synth-3l`` of the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at 3 lanes
+     - Cells at 4 lanes
+   * - lanes (demodulators, accumulators, SRAM wrappers)
+     - 13,633
+     - 18,167
+   * - phase generators
+     - 8,926
+     - 11,908
+   * - excitation scalers
+     - 5,541
+     - 7,388
+   * - drift compensator and delay line
+     - 6,685
+     - 6,996
+   * - drain engine
+     - 2,634
+     - 3,275
+   * - sequencer, bus interface, input registers, glue
+     - 4,034
+     - 3,817
+   * - total
+     - 41,453
+     - 51,551
+
+Three lanes come nearest the planned 31,000 cells, so ``LANES`` is 3, with six SRAMs and 345 M
+samples/s. The arithmetic dominates: IHP SG13G2 has no full-adder cell, so every multiplier and
+adder bit costs several cells.
 
 Memories
 --------

@@ -3,7 +3,7 @@
 `default_nettype none
 
 module btf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  wire logic                 clk,
   input  wire logic                 rst_n,
