@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Own checks against their bad inputs
+set -uo pipefail
+
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+here="$root/scripts/checks"
+cases="$root/tests/cases/checks"
+build="${BAD_INPUTS_BUILD:-$root/build/checks/bad_inputs}"
+python="${PYTHON_EXE:-python3}"
+mkdir -p "$build"
+
+caught=0
+missed=0
+
+# Run one check on one bad input and expect it to fail
+expect_failure() {
+  local name="$1"
+  shift
+  local log="$build/$name.log"
+  echo "bad_inputs: running $name"
+  "$@" >"$log" 2>&1
+  local status=$?
+  local verdict
+  verdict="$(grep -E "^[a-z0-9_]+: (PASS|FAIL)$" "$log" | tail -n 1)"
+  if [ "$status" -ne 0 ] && [ "${verdict##* }" = "FAIL" ]; then
+    caught=$((caught + 1))
+    echo "bad_inputs: $name failed, as it must (exit $status)"
+    grep -v -E "^[a-z0-9_]+: (PASS|FAIL)$" "$log" | grep -E "^[a-z0-9_]+: " | tail -n 3 | sed 's/^/    /'
+  else
+    missed=$((missed + 1))
+    echo "bad_inputs: $name was NOT caught (exit $status, verdict '${verdict:-none}'), see $log"
+  fi
+}
+
+# Write the layouts that are not committed
+"$python" "$cases/make_topmetal2_gds.py" "$build/topmetal2_box.gds" || echo "bad_inputs: could not write the TopMetal2 GDS"
+
+expect_failure four-state-unreset-output \
+  bash "$here/four_state.sh" "$cases/four_state_x_top.sv"
+expect_failure scan-broken-chain \
+  python3 "$here/scan_flush.py" "$cases/scan_broken_chain.v" --threads 2 --build "$build/scan_broken_chain"
+expect_failure scan-enable-tied \
+  python3 "$here/scan_flush.py" "$cases/scan_enable_tied.v" --threads 2 --build "$build/scan_enable_tied"
+expect_failure clock-tree-over-limit \
+  env CLOCK_TREE_REPORT="$cases/clock_tree_over_limit.tsv" CLOCK_TREE_OUT="$build/clock_tree" \
+  openroad -no_init -no_splash -exit -threads 1 "$here/clock_tree.tcl"
+expect_failure current-over-limit \
+  python3 "$here/current_density.py" "$cases/current_over_limit.csv" --net VDD --shapes "$cases/current_over_limit_shapes.tsv"
+expect_failure topmetal2-in-def \
+  python3 "$here/no_topmetal2.py" "$cases/topmetal2_wire.def"
+expect_failure topmetal2-in-gds \
+  "$python" "$here/no_topmetal2.py" "$build/topmetal2_box.gds"
+
+echo "bad_inputs: $caught caught, $missed not caught"
+if [ "$missed" -ne 0 ]; then
+  echo "bad_inputs: FAIL"
+  exit 1
+fi
+echo "bad_inputs: PASS"

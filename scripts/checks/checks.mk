@@ -1,0 +1,50 @@
+# Gislaved-BTF own checks
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CHECKS_SCRIPTS = $(CHECKS_ROOT)/scripts/checks
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/btf/base
+CHECKS_THREADS ?= 4
+CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+FOUR_STATE_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+CLOCK_TREE_DB ?= $(CHECKS_RESULTS)/4_cts.odb
+CLOCK_TREE_SPEF ?=
+CURRENT_DB ?= $(CHECKS_RESULTS)/6_final.odb
+CURRENT_DIR ?= $(CHECKS_ROOT)/build/signoff/btf/ir
+CURRENT_NETS ?= VDD VSS
+TM2_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
+
+.PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-bad-inputs
+
+# Reset behaviour in four states, RTL then netlist
+check-four-state:
+	bash $(CHECKS_SCRIPTS)/four_state.sh
+	bash $(CHECKS_SCRIPTS)/four_state.sh $(FOUR_STATE_NETLIST)
+
+# Scan shift through every chain
+check-scan:
+	python3 $(CHECKS_SCRIPTS)/scan_flush.py $(SCAN_NETLIST) --threads $(CHECKS_THREADS) --build $(CHECKS_BUILD)/scan
+
+# Insertion delay and skew at the slow and fast corners
+check-clock-tree:
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
+	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/clock_tree.tcl
+
+# DC current density of each supply net from the sign-off drop analysis
+check-current:
+	@failed=0; \
+	for net in $(CURRENT_NETS); do \
+	  python3 $(CHECKS_SCRIPTS)/current_density.py $(CURRENT_DIR)/$$net.current.csv --net $$net --db $(CURRENT_DB) \
+	    --build $(CHECKS_BUILD)/current || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# Nothing on TopMetal2
+check-tm2:
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/no_topmetal2.py $(TM2_LAYOUT)
+
+# Every check must fail on its bad input
+check-bad-inputs:
+	bash $(CHECKS_SCRIPTS)/bad_inputs.sh
