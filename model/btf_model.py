@@ -335,7 +335,6 @@ class Block:
         lines = stimulus.lines
         self.exc_valid = [0] * (lines + 16)
         self.exc_data = [None] * (lines + 16)
-        self.core_unchecked = [0] * (lines + 16)
         self.core_quiet = [0] * (lines + 16)
         self.bus_unchecked = [0] * (lines + 16)
         self.taken = [0] * lines
@@ -730,8 +729,7 @@ class Block:
         for line in range(low + 2, min(high + 10, len(self.exc_valid))):
             self.exc_valid[line] = 0
             self.exc_data[line] = None
-        self.core_unchecked[low + 2] = 1
-        for line in range(low + 3, min(high + 2, len(self.core_quiet))):
+        for line in range(low + 2, min(high + 2, len(self.core_quiet))):
             self.core_quiet[line] = 1
         self.reset_core()
         self.pending_start = False
@@ -747,7 +745,7 @@ class Block:
         self.regs = dict(REGISTER_RESET)
         for offset, value in REGISTER_RESET.items():
             self.register_history[offset].append((low, value))
-        for line in range(low, min(low + 6, len(self.bus_unchecked))):
+        for line in range(low, min(low + 4, len(self.bus_unchecked))):
             self.bus_unchecked[line] = 1
         if self.state != IDLE or self.pending_start:
             self.forbid(low - 2, low + 24, "bus reset abort")

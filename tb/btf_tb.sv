@@ -4,8 +4,8 @@
 
 module btf_tb;
 
-  localparam int LANES = 4;
-  localparam int SLOTS = 320;
+  localparam int LANES = 3;
+  localparam int SLOTS = 427;
   localparam int PACKET_BEATS = SLOTS + 1;
   localparam int CONTROL_DEPTH = 131072;
   localparam int BEAT_DEPTH = 65536;
@@ -106,12 +106,12 @@ module btf_tb;
 
   // Vectors
   logic [11:0] control [CONTROL_DEPTH];
-  logic [127:0] beats [BEAT_DEPTH];
+  logic [32*LANES-1:0] beats [BEAT_DEPTH];
   logic [259:0] packet_beats [PACKET_DEPTH];
   logic [79:0] packet_info [PACKET_LIMIT];
   logic [95:0] write_ops [OP_DEPTH];
   logic [159:0] read_ops [OP_DEPTH];
-  logic [31:0] params [8];
+  logic [31:0] params [9];
 
   string test;
   real period_ns;
@@ -128,7 +128,7 @@ module btf_tb;
   int beat_count;
   int taken_count;
   int beat_of_line [16];
-  logic [63:0] last_samples;
+  logic [16*LANES-1:0] last_samples;
 
   // excitation latency, measured port to port
   int pending_beats [$];
@@ -176,6 +176,15 @@ module btf_tb;
     end
   endtask
 
+  // A DUT of another size is stopped at once: a port of another width is only
+  // extended or cut at the connection, which Verilator reports as a warning.
+  task automatic size_mismatch(input string what);
+    $display("btf_tb: MISMATCH at line %0d: %s, but the bench and its vectors are built for LANES %0d and SLOTS %0d (adc_data and exc_data %0d bits)",
+             line, what, LANES, SLOTS, 16 * LANES);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
   function automatic logic [11:0] control_at(input int index);
     if (index < 0 || index >= lines) begin
       return 12'h003;
@@ -206,7 +215,7 @@ module btf_tb;
     adc_turn = word[C_TURN];
     drn_ready = word[C_READY];
     if (word[C_VALID]) begin
-      last_samples = beats[beat_count % beat_wrap][63:0];
+      last_samples = beats[beat_count % beat_wrap][16*LANES-1:0];
       adc_data = last_samples;
       beat_of_line[index % 16] = beat_count;
       beat_count++;
@@ -222,7 +231,7 @@ module btf_tb;
   // Excitation and drain checks of one line
   task automatic check_core(input int index);
     logic [11:0] word;
-    logic [63:0] expected;
+    logic [16*LANES-1:0] expected;
     logic [259:0] beat;
     logic [79:0] info;
     int hop;
@@ -236,7 +245,7 @@ module btf_tb;
     // excitation, cycle-exact
     expected = '0;
     if (word[C_EXC_VALID] && word[C_EXCITED]) begin
-      expected = beats[beat_of_line[(index - 8) % 16] % beat_wrap][127:64];
+      expected = beats[beat_of_line[(index - 8) % 16] % beat_wrap][32*LANES-1:16*LANES];
     end
     if (exc_valid !== word[C_EXC_VALID]) begin
       mismatch($sformatf("exc_valid expected %0d got %0d", word[C_EXC_VALID], exc_valid));
@@ -305,6 +314,9 @@ module btf_tb;
     info = packet_info[packet_index];
     hop = int'(info[79:56]);
     if (!in_packet) begin
+      if (drn_data[87:80] !== 8'(LANES) || drn_data[79:64] !== 16'(SLOTS)) begin
+        size_mismatch($sformatf("a packet header gives LANES %0d and SLOTS %0d", drn_data[87:80], drn_data[79:64]));
+      end
       in_packet = 1'b1;
       header_line = index;
       if (index < hop + 1 || index > hop + 32) begin
@@ -432,6 +444,9 @@ module btf_tb;
       if (!expect_response && (s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'h0)) begin
         mismatch($sformatf("rresp %0d rdata %h while rvalid is low", s_axi_rresp, s_axi_rdata));
       end
+      if (expect_response && op[135:130] == 6'h0F && s_axi_rvalid === 1'b1 && s_axi_rdata[7:0] !== 8'(LANES)) begin
+        size_mismatch($sformatf("the ID register gives LANES %0d", s_axi_rdata[7:0]));
+      end
       if (expect_response && !op[112]) begin
         first_matches = s_axi_rresp === op[119:118] && (s_axi_rdata & op[47:16]) === op[111:80];
         second_matches = op[113] && s_axi_rresp === 2'b00 && (s_axi_rdata & op[47:16]) === op[79:48];
@@ -462,7 +477,6 @@ module btf_tb;
 
   // Main sequence
   initial begin : main
-    int skipped_wrap;
     real figure;
     clocks_on = 1'b0;
     errors = 0;
@@ -511,7 +525,7 @@ module btf_tb;
     print_rate = params[6][0];
     if (lines <= 0 || lines > CONTROL_DEPTH || beat_wrap <= 0 || beat_wrap > BEAT_DEPTH
         || packet_count > PACKET_LIMIT || write_count > OP_DEPTH || read_count > OP_DEPTH
-        || int'(params[7]) != SLOTS) begin
+        || int'(params[7]) != SLOTS || int'(params[8]) != LANES) begin
       $display("btf_tb: vectors of %s missing or out of range", test);
       $display("BENCH FAIL");
       $finish;
@@ -566,10 +580,9 @@ module btf_tb;
     if (latency_min != latency_max) mismatch($sformatf("excitation latency varies from %0d to %0d", latency_min, latency_max));
     $display("FIGURE exc_latency_cycles %0d", latency_max);
     if (print_rate) begin
-      figure = 4.0 * taken_count * 1000.0 / (lines * period_ns);
+      figure = real'(LANES) * taken_count * 1000.0 / (lines * period_ns);
       $display("FIGURE msps %0.1f", figure);
     end
-    skipped_wrap = 0;
     $display("btf_tb: run %s done, %0d cycles, %0d beats, %0d packets, %0d mismatches", test, lines, beat_count, packet_index, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -21,6 +21,7 @@ cases:
 
 $(TB_SIM): tb/btf_tb.sv $(TB_RTL)
 	@test -n "$(TB_RTL)" || { echo "bench: no RTL found"; exit 1; }
+	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module btf_tb -Mdir $(TB_BUILD)/obj \
 		tb/btf_tb.sv $(TB_RTL) $(TB_KIT_MODELS) > $(TB_BUILD)/verilate.log 2>&1 \
 		|| { tail -n 30 $(TB_BUILD)/verilate.log; echo "bench: Verilator failed"; exit 1; }

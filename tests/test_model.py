@@ -155,7 +155,7 @@ def test_drift_state_saturates():
 
 # Coefficient switch at M0 (mean 10,000, pass-through set to the 0.01, 1.8, -0.81 set)
 def test_coefficient_switch_keeps_the_mean():
-    flat = cases.Constant(10000, lanes=4)
+    flat = cases.Constant(10000)
     scenario = cases.Scenario("switch", 5)
     scenario.power_up()
     scenario.turn(flat)
@@ -188,7 +188,7 @@ def test_mixed_coefficient_sets_would_drop_to_100():
 # Sweep sequencing
 def test_settle_zero_waits_for_the_drain():
     fields = cases.sweep_fields(0x01000000, 0x00100000, num_steps=3, dwell=1, settle=0, amplitude=100)
-    _, block = sweep(4, fields, 8)
+    _, block = sweep(cases.LANES, fields, 8)
     hops = [packet.hop for packet in block.packets]
     assert len(hops) == 3
     assert hops[1] - hops[0] == 2 * cases.RING_LINES
@@ -197,11 +197,72 @@ def test_settle_zero_waits_for_the_drain():
 
 def test_header_fields():
     fields = cases.sweep_fields(0x12345678, 0x00010000, num_steps=2, dwell=3, settle=0, amplitude=100)
-    _, block = sweep(4, fields, 10)
+    _, block = sweep(cases.LANES, fields, 10)
     header = block.packets[1].beats[0]
     assert header & m.MASK32 == 0x12355678
     assert header >> 32 & 0xFFFF == 1
     assert header >> 48 & 0xFFFF == 3
-    assert header >> 64 & 0xFFFF == 320
-    assert header >> 80 & 0xFF == 4
+    assert header >> 64 & 0xFFFF == 427
+    assert header >> 80 & 0xFF == 3
     assert header >> 96 == 0
+
+
+# Reset: the outputs are checked from the edge at which the synchronized reset acts
+def test_reset_leaves_no_cycle_unchecked():
+    scenario = cases.Scenario("reset", 9)
+    sampler = cases.Samples(4)
+    scenario.power_up()
+    scenario.turns(2, sampler)
+    cases.core_reset_at(scenario, 600)
+    cases.bus_reset_at(scenario, 700)
+    block = scenario.simulate()
+    assert block.core_quiet[601] == 0
+    assert all(block.core_quiet[line] for line in range(602, 618))
+    assert block.bus_unchecked[700:704] == [1, 1, 1, 1]
+    assert block.bus_unchecked[704] == 0
+
+
+# Interpolation ties: half a table step exactly, sine and cosine negative
+def tie_count(block, after):
+    ties = set()
+    for line, slot, step, phases in block.phase_log:
+        if line < after:
+            continue
+        for lane, phase in enumerate(phases):
+            for name, value in (("sine", phase), ("cosine", (phase + m.QUARTER) & m.MASK32)):
+                quadrant = value >> 30
+                fraction = value & (m.QUARTER - 1)
+                if quadrant in (1, 3):
+                    fraction ^= m.QUARTER - 1
+                index = fraction >> 24
+                product = (m.SINE_TABLE[index + 1] - m.SINE_TABLE[index]) * (fraction >> 8 & 0xFFFF)
+                if product & 0xFFFF == 0x8000 and quadrant >= 2:
+                    ties.add((name, lane, line))
+    return ties
+
+
+def test_drain_case_puts_every_lane_on_the_rounding_tie():
+    scenario = cases.build("drain")
+    block = scenario.block
+    ties = tie_count(block, block.start_lines[-1])
+    for name in ("sine", "cosine"):
+        for lane in range(cases.LANES):
+            assert len([item for item in ties if item[:2] == (name, lane)]) >= 500
+    headers = [packet.beats[0] for packet in block.packets]
+    assert [header >> 48 & 0xFFFF for header in headers[-3:]] == [11, 11, 11]
+
+
+def test_drain_case_stalls_after_long_ready_stretches():
+    scenario = cases.build("drain")
+    ready = scenario.stim.ready
+    hop = scenario.block.packets[-1].hop
+    stretch = 0
+    stalls = []
+    for line in range(hop, hop + 700):
+        if ready[line]:
+            stretch += 1
+        elif stretch:
+            stalls.append(stretch)
+            stretch = 0
+    assert len(stalls) >= 20
+    assert min(stalls[1:]) >= 20

@@ -1,0 +1,209 @@
+Gislaved-BTF verification
+=========================
+
+The testbench ``tb/btf_tb.sv`` drives the block at ``LANES`` = 3 from vectors that the reference
+model writes, and compares every output port with the model in every cycle. The model
+(``model/btf_model.py``) follows the Gislaved-BTF specification and the Gislaved-BTF interface, and
+``model/btf_cases.py`` turns its runs into the vectors in ``tests/cases/``. Where the documents leave
+a window open (a marker close to a start or an abort, a drain that ends close to a marker), the
+generator moves the stimulus out of the window, so every expected value is exact.
+
+Running the bench
+-----------------
+
+You build and run every entry of the bench with ``make -f tb/tb.mk bench``. Set ``TB_BUILD`` to
+build elsewhere and ``TB_THREADS`` to limit Verilator's threads. Each run prints its progress, its
+mismatches, ``FIGURE exc_latency_cycles`` and, for the workload, ``FIGURE msps``, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. The bench stops after 30 mismatches, and a watchdog ends a run that
+does not finish.
+
+After a change to the model or the generator, write the vectors again with
+``python3 model/btf_cases.py tests/cases`` (or ``make -f tb/tb.mk cases``). The generator is
+deterministic, so the files change only where the stimulus or the expected values change. Run the
+model tests with ``python3 -m pytest tests/test_model.py``.
+
+The bench has no parameter override of ``dut``. It is built for 3 lanes (``adc_data`` and
+``exc_data`` 48 bits, 427 slots). A port of another width is only extended or cut at the
+connection, so the bench checks the size through the block itself. Every run reads ``ID`` right
+after the power-up reset, and an ``ID`` read or a packet header that gives another ``LANES`` or
+``SLOTS`` stops the run at once with a message naming both sizes. The vectors carry the size they
+were written for, and the bench refuses vectors of another size.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+   * - ``exc_valid``, ``exc_data``
+     - Exact in every cycle. The excitation of a beat appears exactly 8 cycles later, and the
+       latency is measured from port to port in every run.
+   * - ``drn_valid``, ``drn_last``, ``drn_data``
+     - Every packet bit-exact, except data words that the specification leaves undefined after a
+       short first dwell turn. The header within 32 cycles of its hop marker, ``drn_last`` inside
+       the window that the model gives, one beat in every cycle with ``drn_ready`` high, and
+       ``drn_last`` within ``SLOTS`` + 40 cycles of the hop while ``drn_ready`` is held high. The beat
+       stays unchanged until it is accepted, and data and last are zero while valid is low.
+   * - ``s_axi_*``
+     - The cycle of every ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``, each
+       response code, and the read data. Response fields are checked to be zero while their valid
+       is low.
+   * - All outputs during reset
+     - Low from the edge at which the synchronized reset takes effect, the second rising edge of
+       the domain's clock after the port is sampled low. Only the cycle before that edge is left
+       unchecked.
+
+A read taken one bus edge after a write to the same register may return either value, because
+the documents do not give the edge at which a write lands. A read taken two or more edges later
+must return the new value, and a read taken on the same edge must return the old one.
+
+Runs
+----
+
+The cycle counts are ``clk`` cycles. The wall time of each run is below 0.6 s on one thread, and
+the eleven runs take about 2 s together after a build of about 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Stimulus
+   * - ``workload``
+     - 8,139
+     - A 4-step sweep (settle 1, dwell 2) on turns of 427 beats back to back, with increments whose
+       low 16 bits are odd and change from step to step. Prints ``FIGURE msps``, about 344.
+   * - ``ring``
+     - 9,846
+     - Turns at the ring rate (427 beats in 491 cycles, spaced at random). Sweeps with settle 0 and
+       settle 1 at dwell 1, with ``drn_ready`` held low across hop markers, so the next dwell waits
+       whole turns.
+   * - ``dwell256``
+     - 111,473
+     - Dwell 256 with -32768 on every 128th bunch at cosine 32767, so the accumulator reaches its
+       bound of -1,073,709,056.
+   * - ``drain``
+     - 32,923
+     - The drain rate with ``drn_ready`` high, drains held for turns and then released at random,
+       and a 3-step sweep at dwell 11 and amplitude -32768. In that sweep ``drn_ready`` is high for
+       20 cycles and low for 1 to 10 cycles in turn, and the increments are odd multiples of 2^23.
+   * - ``abort``
+     - 15,247
+     - Aborts in ``IDLE``, ``ARMED``, ``SETTLE`` and ``DWELL``, at the marker that would end the
+       last dwell turn, with a drain held mid-packet and in ``DRAIN``. Starts while busy.
+   * - ``coeff``
+     - 16,229
+     - Coefficient sets switched at ``M0`` from starts early and late in a turn, with a flat and a
+       moving mean, and an integrator set driven to the positive and then the negative limit.
+   * - ``malformed``
+     - 10,918
+     - Short, very short and long turns and a missing marker, outside a sweep, in settle and in
+       dwell. The error flags in the headers and in ``ERRORS``.
+   * - ``bus``
+     - 5,647
+     - Reset values, field masks and range checks of every register, write strobes, read-only and
+       unmapped offsets, every ``CTRL`` case, handshake orders and response delays, reads taken 0
+       to 3 bus edges after a write, and configuration written during a sweep.
+   * - ``reset_core``
+     - 20,538
+     - A core reset mid-packet, a marker in the first cycle after the reset, a core reset in each
+       cycle around a start write and a ``STATUS`` read, and resets in random states.
+   * - ``reset_bus``
+     - 20,369
+     - A bus reset while a drain is held, in each cycle around a start write and a ``STATUS`` read,
+       and in random states.
+   * - ``reset_both``
+     - 14,756
+     - Both resets together and 6 cycles apart in either order, each followed by a clean sweep.
+
+The ``drain`` run also reaches an arithmetic corner that random data hits only rarely. With an
+increment that is an odd multiple of 2^23, every odd bunch has a phase fraction of exactly one half,
+so the interpolation product sits on its rounding tie whenever the table step is odd. The run puts
+about 900 beats per lane on that tie with a negative sine and as many with a negative cosine.
+The amplitude of -32768 makes every change of 1 in the sine visible in ``exc_data``, and a change
+of 1 in the cosine changes the drained I of any sample larger than 255.
+
+Model tests
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - Table and arithmetic
+     - Table steps of 804 at most, sine odd and bounded, excitation at the amplitude limits.
+   * - Phase at both sizes
+     - One turn advances the phase by exactly 1280 f at 3 and at 4 lanes, and every bunch sees the
+       same phase at both sizes (review finding DR2).
+   * - Lane 2 of the last slot
+     - Drained as zero at 3 lanes, with 427 slots and 3 lanes in the header.
+   * - Accumulator bound
+     - The dwell-256 sum of the most negative sample, and that the ``dwell256`` run reaches it.
+   * - Drift recursion
+     - Against a floating-point filter, the DC gain of 16/17, the mean's rounding and saturation.
+   * - Coefficient switch
+     - The mean stays exact across a switch at ``M0``, and a mixed set would show.
+   * - Sequencing
+     - Settle 0 waits for the drain, and the header fields.
+   * - Reset
+     - The core outputs are checked from the second cycle after ``rst_n`` is sampled low, the bus
+       outputs from the second bus edge.
+   * - Drain run
+     - At least 500 rounding ties per lane for a negative sine and cosine, dwell 11 in the headers,
+       and stalls that follow ready stretches of 20 cycles.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. At 3 lanes
+the benches catch 28 of 30 and 17 of 20 (the bars are 26 and 14). The runs reach 99.9% of the RTL
+lines and 98.9% of its branches. The one line missed is the empty default of the register write
+decoder, and the branches missed are the scan bypass of the reset synchronizers and the phase
+advances of 1 and 4 buckets, which only another ``LANES`` uses.
+
+Two mutants of the draw were proved to change no output. One of them is bit 1 of the sign-corrected
+cosine product stuck at 0. The bit is 0 already at the rounding tie of a negative value, which is
+the only product where it could reach the rounded cosine.
+
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - Clock-gate enable of a lane's Q read-data register stuck at 1
+     - The SRAM output holds the last word read, so loading the register in every cycle loads the
+       same word again.
+   * - Write enable of a lane's I SRAM stuck at 1 at its delay cell
+     - The write data and address registers change only on a real write, so the extra writes store
+       the last word at its own address again, and the ideal SRAM model gives the same word to a
+       read of that address in the same cycle.
+   * - ``sram_wr_en`` of a lane's I accumulator never reset
+     - At most the write in flight at the reset edge completes, and the reset discards that step,
+       so the first dwell turn of the next sweep overwrites the word before it is read.
+   * - Write condition of ``AMPLITUDE`` inverted
+     - In every other bus cycle the register rewrites the merged value it already holds, so the
+       new value can appear at most one bus edge late. That edge is the window in which the
+       documents allow either value, and reads taken 0 to 3 edges after a write did not show it.
+   * - Hop flag of the drift compensator stuck at 1
+     - Its snapshot is taken again only after the packet header has left, so no header or register
+       read ever shows the extra value.
+
+Three mutants that a port can show need stimulus that random traffic rarely gives, and each has
+its own test. The ``drain`` run uses dwell 11, so bit 3 of ``DWELL`` is set. The reset checks include
+the cycle in which the reset takes effect, which catches an ``exc_valid`` register that misses its
+reset. The ``drain`` run stalls ``drn_ready`` after ready stretches of 20 cycles, so an extra port A
+read would overwrite the word that a lane holds while the skid buffer is full.
+
+Not run
+-------
+
+The bench, the model tests, coverage and the mutant check with its default draw were run on the
+RTL at 3 lanes. Gate-level simulation on the synthesized and final netlists was not run with these
+vectors. No draw at 3 lanes contained an extra port A read, so the stall test has not yet been
+seen to catch one.
