@@ -283,8 +283,10 @@ When requests meet
 
    * - Case
      - Outcome
-   * - A write and a read of one register taken on the same bus edge
-     - The read returns the value before the write.
+   * - A write and a read of one register
+     - A write takes effect at its handshake edge, and a read returns the value from before its own
+       handshake edge. A read whose handshake is on the same bus edge as the write's returns the
+       old value, and one on any later edge returns the new value.
    * - Start, and the next marker
      - The sweep begins at the first marker beat in a cycle that starts at least 8 cycles after the
        bus edge of the start write's handshake (``awready`` and ``wready`` high). A marker in the 8 cycles after that edge may or may not

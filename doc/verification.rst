@@ -55,9 +55,8 @@ What is checked
        the domain's clock after the port is sampled low. Only the cycle before that edge is left
        unchecked.
 
-A read taken one bus edge after a write to the same register may return either value, because
-the documents do not give the edge at which a write lands. A read taken two or more edges later
-must return the new value, and a read taken on the same edge must return the old one.
+A write lands at its handshake edge, and a read returns the value from before its own handshake
+edge, so every read of a register written nearby has one expected value.
 
 Runs
 ----
@@ -159,7 +158,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. At 3 lanes
-the benches catch 28 of 30 and 17 of 20 (the bars are 26 and 14). The runs reach 99.9% of the RTL
+the benches catch 28 of 30 and 18 of 20 (the bars are 26 and 14), in the run ``signoff_fn2`` of
+the commit that settled the edge at which a write lands. The runs reach 99.9% of the RTL
 lines and 98.9% of its branches. The one line missed is the empty default of the register write
 decoder, and the branches missed are the scan bypass of the reset synchronizers and the phase
 advances of 1 and 4 buckets, which only another ``LANES`` uses.
@@ -186,16 +186,13 @@ Mutants that no test can catch
    * - ``sram_wr_en`` of a lane's I accumulator never reset
      - At most the write in flight at the reset edge completes, and the reset discards that step,
        so the first dwell turn of the next sweep overwrites the word before it is read.
-   * - Write condition of ``AMPLITUDE`` inverted
-     - In every other bus cycle the register rewrites the merged value it already holds, so the
-       new value can appear at most one bus edge late. That edge is the window in which the
-       documents allow either value, and reads taken 0 to 3 edges after a write did not show it.
    * - Hop flag of the drift compensator stuck at 1
      - Its snapshot is taken again only after the packet header has left, so no header or register
        read ever shows the extra value.
 
-Three mutants that a port can show need stimulus that random traffic rarely gives, and each has
-its own test. The ``drain`` run uses dwell 11, so bit 3 of ``DWELL`` is set. The reset checks include
+Four mutants that a port can show needed stimulus that random traffic rarely gives, and each has
+its own test. The ``bus`` run reads a register one bus edge after writing it, which catches a write
+condition of ``AMPLITUDE`` that is inverted. The ``drain`` run uses dwell 11, so bit 3 of ``DWELL`` is set. The reset checks include
 the cycle in which the reset takes effect, which catches an ``exc_valid`` register that misses its
 reset. The ``drain`` run stalls ``drn_ready`` after ready stretches of 20 cycles, so an extra port A
 read would overwrite the word that a lane holds while the skid buffer is full.

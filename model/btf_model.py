@@ -804,9 +804,9 @@ class Block:
             elif offset == ID:
                 values = [0x42544600 | self.lanes]
             else:
-                old = self.register_value(offset, take - 3)
-                new = self.register_value(offset, take - 1)
-                values = [old] if old == new else [old, new]
+                # A write lands at its handshake edge, and a read returns the value
+                # from before its own handshake edge
+                values = [self.register_value(offset, take)]
             if len(values) > 2 or None in values:
                 if op.optional:
                     op.dropped = "read of 0x%02x at line %d can return %s" % (offset, take, values)
