@@ -1,0 +1,232 @@
+Gislaved-BTF floorplan
+======================
+
+Gislaved-BTF is laid out as one flat block on IHP SG13G2. Its six SRAMs (three lanes) stand in
+three rows of two at the right edge, and each lane's I and Q data leave their SRAM pins into a
+horizontal channel, where the sliced registers sit in bit-ordered columns under the pins. The rest
+of the logic fills the left region, next to the sample, excitation and bus pins. Both clocks enter
+at the lower-left corner.
+
+The figures below come from the flow run whose stage stamps are synth ``f10a1b36881a``, floorplan
+``186e0f21645c``, global placement ``014ce877e5d6`` and placement ``8fbfad348590``
+(``build/flow/stamps``). A stamp is the hash of the stage's inputs and of the stamp before it, so
+the same checkout gives the same run name.
+
+Outline
+-------
+
+The outline is computed by ``flow/outline.tcl`` from the synthesized netlist before the floorplan
+is initialized. It sums the standard-cell area after the ABC buffers are removed, adds the growth
+that scan replacement and tie repair will bring, adds the SRAM area, and sizes the core for 54%
+utilization at an aspect of 1.6 (width over height). The height is rounded to whole rows and the
+width to whole sites. The derivation is written to ``reports/.../outline.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after buffer removal
+     - 571,402 um2
+   * - scan replacement of 4,127 registers
+     - 59,904 um2
+   * - tie cells for registers without a reset
+     - 18,971 um2
+   * - standard cells at the floorplan
+     - 650,277 um2
+   * - six SRAMs (685.49 x 219.77 um)
+     - 903,901 um2
+   * - core, at 54%
+     - 2,147.04 x 1,341.90 um (2,881,113 um2)
+   * - die, with 10.08 um and 11.34 um margins
+     - 2,167.20 x 1,364.58 um
+   * - utilization measured at the floorplan
+     - 53.96%
+
+The synthesized netlist has 45,281 cells (42,930 without ABC buffers). The lane cores (15,118 cells
+for three lanes), the phase generators (9,968) and the drift compensator (6,464) make up most of it.
+``make synth`` writes the count for each unit to ``reports/.../synth_units.txt``.
+
+Regions
+-------
+
+The core width is split into the left region, the SRAM block with its gaps, and a gap at the right
+edge. The core height holds one SRAM row for each lane and two channels of equal height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - left region
+     - 716.06 wide
+     - input registers, phase generators and excitation scalers at their lane's band, the drift
+       compensator, the sequencer and the bus interface near the bottom pins
+   * - SRAM block
+     - 2 x 685.49 and three 20 um gaps
+     - I SRAMs in the inner column, Q SRAMs in the outer one
+   * - right gap
+     - 20 wide
+     - the drain control wires down to channel B, under no SRAM
+   * - SRAM rows
+     - 219.77 tall each
+     - from the top: lane 0 (R0, on the top edge), lane 1 (MX), lane 2 (R0)
+   * - channels A and B
+     - 341.29 tall each
+     - sliced registers of the lanes on either side, their adders and delay cells, and the drain
+       registers of the channel's data bits in its right 200 um
+
+Lanes 1 and 2 stand back to back, so every SRAM faces its pins into a channel: lanes 0 and 1 into
+channel A, lane 2 into channel B, which reaches down to the core's bottom edge. At four lanes the
+scripts put lane 3 (MX) on the bottom edge, facing channel B from below. The SRAMs are placed by
+``flow/macros.tcl``, which finds them by instance name and computes their positions from the core
+box.
+
+Rows are cut 2 um around each SRAM. Soft blockages 20 um wide cover the gaps beside each SRAM and
+reach 20 um into the channel at both ends of its pin edge, so that the placer keeps logic out of
+the channel mouths. Repair buffers may still be placed there.
+
+Bit slices
+----------
+
+``scripts/flow/slices.py`` gives every sliced register a site, and ``flow/slices.tcl`` fixes it
+there before global placement. Bit ``b`` is centered on the x position of data bit ``b`` of its
+SRAM (17.68 um apart), in a row counted from the pin edge into the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Row from the pin edge
+     - Aligned with
+   * - ``u_accum_S.rd_data[b]``
+     - 1
+     - ``A_DOUT[b]``
+   * - ``u_accum_S.wr_data[b]``
+     - 3
+     - ``B_DIN[b]``
+   * - ``u_demod_S.product[b]``
+     - 5
+     - ``A_DOUT[b]``
+   * - drain output register of ``drn_data[n]``
+     - the row of its pin
+     - three columns next to the right core edge
+   * - ``u_drain.skid_data[n]``
+     - the row of its pin
+     - three columns left of the output registers
+
+The drain bits of a missing lane (``drn_data[255:192]`` at three lanes) are tied low and have no
+register. The sliced registers stay fixed through detailed placement, which otherwise moved them by
+up to 19 um to make room for repair buffers. ``make place`` checks that each one is within 10 um of
+its site and that every ``rd_data`` register is within 30 um (Manhattan, from its D pin) of its
+``A_DOUT`` pin. In the run named above all 912 registers are on their sites, and the farthest
+capture register is 15.5 um from its pin.
+
+Pins
+----
+
+``flow/pins.tcl`` places every signal pin from the SRAM positions and the row grid. Pins on the
+left and right edges are on Metal3, pins on the bottom edge on Metal2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``clk``, ``rst_n``
+     - left
+     - 4.2 and 8.4 um above the core's bottom edge
+   * - ``axi_aclk``, ``axi_aresetn``
+     - bottom
+     - 4.8 and 9.6 um right of the core's left edge
+   * - ``adc_data``, ``exc_data`` of lane ``l``
+     - left
+     - spread over lane ``l``'s SRAM row, 20 um in from its ends
+   * - ``adc_valid``, ``adc_turn``, ``exc_valid``
+     - left
+     - at the boundary between lanes 1 and 2
+   * - ``drn_data[127:0]``, ``drn_valid``, ``drn_last``, ``drn_ready``
+     - right
+     - in channel A, three data bits per row, centered in the channel
+   * - ``drn_data[255:128]``
+     - right
+     - in channel B, likewise (bits 255:192 are tied low at three lanes)
+   * - ``scan_*``, then ``s_axi_*`` by channel (aw, w, b, ar, r)
+     - bottom
+     - from 24 um right of the core's left edge, 4.8 um apart, within the left region
+
+Power grid
+----------
+
+The grid is drawn by ``flow/pdn.tcl``. Metal1 follow-pin rails run along every row. TopMetal1
+straps of 2.2 um run upright across the whole core at a pitch of 75.6 um, joined to the rails by
+via stacks, and they are the block's supply pins ``VDD`` and ``VSS``. Over each SRAM, Metal5 straps
+of 2.0 um every 40 um cross the SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to ``VDD``,
+``VSS!`` to ``VSS``) and connect up to TopMetal1. Nothing is drawn on TopMetal2. Signals route on
+Metal2 to Metal5, with Metal1 for pin access.
+
+Clock entry and scan
+--------------------
+
+``clk`` enters on the left edge and ``axi_aclk`` on the bottom edge, both at the lower-left corner
+of the core. The tree is built from there in the clock tree stage.
+
+Every register is replaced by ``sg13g2_sdfrbpq_1`` at the end of the floorplan stage, before the
+power grid. After global placement ``flow/scan_stitch.tcl`` sorts the scan flops by the clock port
+that reaches them, orders each domain along a serpentine of 60 um bands, and cuts it into chains of
+equal length: chains 0 to 6 in the ``clk`` domain and chain 7 in the ``axi_aclk`` domain. A
+synchronizer's first stage is always stitched right ahead of its second stage, so no chain ends on
+one. In the run named above the chains hold 543 or 544 flops (``clk``) and 320 flops
+(``axi_aclk``).
+
+The wrapper's 624 hold delay cells look like buffers to the tools, which remove them at the
+floorplan and again in timing-driven global placement. Their nets are therefore set dont_touch
+from the start of the floorplan stage, and the floorplan check counts them after global
+placement. The stages after placement must keep them too.
+
+Running the flow
+----------------
+
+The flow is OpenROAD-flow-scripts with the hooks in ``flow/`` and ``scripts/flow/``, run from the
+repository root with 8 threads:
+
+.. code-block:: sh
+
+   make synth       # synthesis and the count by unit
+   make floorplan   # outline, scan replacement, SRAMs, pins and power grid
+   make gpl         # bit slices, global placement and scan stitching
+   make place       # repair, detailed placement, slice check and picture
+
+Each target redoes a stage only when the content of its inputs changed. ``make check-floorplan``
+holds the global placement to the targets above (utilization, aspect, SRAM orientation,
+keep-outs, pin edges, scan chains and layers). ``make check-floorplan-bad`` and
+``make check-slices-bad`` show both checks failing on the bad inputs in ``tests/cases``.
+
+Placement results
+-----------------
+
+The placement run named above gives the figures below at the slow corner (1.08 V, 125 C), with ideal
+clocks, scan flops, clock gates, 5% derates and the clock uncertainty. Functional mode holds
+``scan_en`` and ``scan_mode`` low, as the functional constraints do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - placed standard cells (no fill)
+     - 49,484 cells, 680,229 um2
+   * - worst setup slack, functional mode
+     - +0.036 ns (total negative slack 0)
+   * - worst hold slack, functional mode
+     - +0.006 ns
+   * - worst setup slack with the scan controls free
+     - -1.664 ns, on the ``scan_en`` buffer tree
+   * - global routing overflow (the placed database routed globally with the flow's layer settings)
+     - none, 2.64 m of wire
+
+The worst functional paths end in the drift compensator's ``level`` register, where a five-input
+42-bit sum and its saturation take 8.0 ns in one cycle. The SRAM read path (``A_DOUT`` to
+``rd_data``) has 1.2 ns of slack.

@@ -1,0 +1,90 @@
+# Gislaved-BTF flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BTF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(BTF_ROOT)/build/flow
+FLOW_RTL ?= $(BTF_ROOT)/rtl
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/btf/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/btf/base
+FLOW_OBJECTS = $(FLOW_BUILD)/objects/ihp-sg13g2/btf/base
+FLOW_SCRIPTS = $(BTF_ROOT)/scripts/flow
+OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
+
+# One ORFS stage at a time, with the thread count pinned
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(BTF_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) BTF_RTL=$(FLOW_RTL)
+UNIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+STAGE = python3 $(FLOW_SCRIPTS)/stage.py --stamps $(FLOW_BUILD)/stamps
+
+SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) \
+  $(addprefix $(BTF_ROOT)/,constraints/btf_flow.sdc constraints/btf_func.sdc flow/config.mk flow/synth.mk flow/synth.tcl \
+  scripts/flow/unit_report.py)
+FLOORPLAN_INPUTS = $(addprefix $(BTF_ROOT)/flow/,floorplan.mk outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl \
+  macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl scripts/flow/slices.py)
+PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py \
+  scripts/flow/place_image.py)
+
+.PHONY: synth floorplan gpl place check-slices check-slices-bad check-floorplan check-floorplan-bad place-image early
+
+# Synthesis and the count by unit
+synth:
+	$(STAGE) synth --inputs $(SYNTH_INPUTS) --outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_REPORTS)/synth_units.txt \
+	  --command "$(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  python3 $(FLOW_SCRIPTS)/unit_report.py $(FLOW_REPORTS)/synth_units_stat.json $(FLOW_REPORTS)/synth_units.txt $(UNIT_LIBS)"
+
+# Outline, scan replacement, SRAMs, pins and power grid
+floorplan: synth
+	$(STAGE) floorplan --after synth --inputs $(FLOORPLAN_INPUTS) --outputs $(FLOW_RESULTS)/2_floorplan.odb \
+	  --command "$(ORFS) clean_floorplan && $(ORFS) do-floorplan"
+
+# Bit slices, global placement and scan stitching
+gpl: floorplan
+	$(STAGE) gpl --after floorplan --inputs $(GPL_INPUTS) --outputs $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_BUILD)/gpl/3_3_place_gp.odb \
+	  --command "rm -f $(FLOW_RESULTS)/3_*.odb && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(ORFS) vars && rm -rf $(FLOW_BUILD)/gpl && mkdir -p $(FLOW_BUILD)/gpl && \
+	  cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_OBJECTS)/vars.sh $(FLOW_BUILD)/gpl/"
+
+# Repair, detailed placement and its checks
+place: gpl
+	$(STAGE) place --after gpl --inputs $(PLACE_INPUTS) --outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/slice_check.tsv \
+	  --command "rm -f $(FLOW_RESULTS)/3_4_*.odb $(FLOW_RESULTS)/3_5_*.odb $(FLOW_RESULTS)/3_place.* && \
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices place-image"
+
+check-slices:
+	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/check_slices.py measure $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/slice_check.tsv
+	python3 $(FLOW_SCRIPTS)/check_slices.py judge $(FLOW_REPORTS)/slice_check.tsv
+
+# Show that the slice check fails on a report with displaced registers
+check-slices-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 $(FLOW_SCRIPTS)/check_slices.py judge $(BTF_ROOT)/tests/cases/slice_check_bad.tsv > $(FLOW_BUILD)/slice_check_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_BUILD)/slice_check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "from its site" $(FLOW_BUILD)/slice_check_bad.log && \
+	  grep -q "from its A_DOUT pin" $(FLOW_BUILD)/slice_check_bad.log; then \
+	  echo "check-slices-bad: the bad report failed on both rules, as it must"; \
+	else echo "check-slices-bad: the bad report did not fail as expected"; exit 1; fi
+
+# Placement picture
+place-image:
+	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/place_image.py $(FLOW_RESULTS)/3_place.odb $(FLOW_OBJECTS)/slice_sites.tsv $(FLOW_BUILD)/place.png
+
+check-floorplan:
+	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(FLOW_BUILD)/gpl
+
+# Show that the floorplan check fails on a bad set of measurements
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 $(FLOW_SCRIPTS)/check_floorplan.py judge $(BTF_ROOT)/tests/cases/floorplan_check_bad.json > $(FLOW_BUILD)/floorplan_check_bad.log 2>&1; \
+	status=$$?; grep -v ": ok " $(FLOW_BUILD)/floorplan_check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL utilization" $(FLOW_BUILD)/floorplan_check_bad.log && \
+	  grep -q "FAIL .*chains, 8 expected" $(FLOW_BUILD)/floorplan_check_bad.log; then \
+	  echo "check-floorplan-bad: the bad measurements failed, as they must"; \
+	else echo "check-floorplan-bad: the bad measurements did not fail as expected"; exit 1; fi
+
+early:
+	cd $(BTF_ROOT) && signoff run signoff/btf.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# CI checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+names=()
+
+# Run one step and count it
+step() {
+  local name="$1"
+  shift
+  echo "ci: running $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "ci: $name FAILED"
+  fi
+}
+
+# Check a sign-off report for its verdict
+verdict() {
+  local log="$1"
+  local want="$2"
+  tail -n 1 "$log" | grep -q "$want"
+}
+
+# Require the tools
+tools() {
+  local missing=0
+  for tool in signoff yosys openroad verilator iverilog python3 klayout; do
+    if ! command -v "$tool" >/dev/null; then
+      echo "ci: tool $tool is missing"
+      missing=1
+    fi
+  done
+  python3 -m pytest --version >/dev/null || missing=1
+  [ "$missing" -eq 0 ]
+}
+
+function_checks() {
+  signoff run signoff/btf.toml --only "$SIGNOFF_FUNCTION_CHECKS" --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
+  verdict build/signoff_ci.log "SIGNOFF PARTIAL"
+}
+
+early_checks() {
+  signoff run signoff/btf.toml --early build/flow/gpl/3_3_place_gp.odb --out build/signoff_early 2>&1 | tee build/signoff_early.log
+  verdict build/signoff_early.log "SIGNOFF PARTIAL"
+}
+
+SIGNOFF_FUNCTION_CHECKS="${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+
+step tools tools
+step model-tests python3 -m pytest tests/test_model.py -q
+step function-checks function_checks
+step flow-to-global-placement bash scripts/flow/ci_flow.sh
+step early-signoff early_checks
+step floorplan-check python3 scripts/flow/check_floorplan.py build/flow/gpl
+step own-checks-fail-on-bad-input bash scripts/checks/bad_inputs.sh
+step slice-check-fails-on-bad-input make --no-print-directory check-slices-bad
+step floorplan-check-fails-on-bad-input make --no-print-directory check-floorplan-bad
+
+echo "ci: steps that failed: ${names[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
