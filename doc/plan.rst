@@ -361,7 +361,7 @@ Pipeline
 --------
 
 Stages are counted in clk edges from the input register (stage 1), which captures a beat at the end
-of its cycle on ``adc_``. ``DRIFT_DELAY`` is 5.
+of its cycle on ``adc_``. ``DRIFT_DELAY`` is 6.
 
 .. list-table::
    :header-rows: 1
@@ -383,16 +383,16 @@ of its cycle on ``adc_``. ``DRIFT_DELAY`` is 5.
      - ``b0 * x(n)``, delay line
    * - 5
      - interpolation product
-     - ``Y(n)`` and ``y(n)``, delay line
+     - sum with the past-state terms, delay line
    * - 6
      - sine and cosine
-     - subtraction, lane stage P0: compensated sample, cosine, sine and tags
+     - ``Y(n)`` and ``y(n)``, rounded and clamped, delay line
    * - 7
      - amplitude times sine, two partial products
-     - P1 in each lane
+     - subtraction; lane stage P0: compensated sample, cosine, sine and tags
    * - 8
      - rounded excitation into ``exc_data``
-     - P2 to P5 in each lane
+     - P1 in each lane
 
 The delay line carries each beat's samples and tags for ``DRIFT_DELAY`` stages. ``y(n)`` is ready
 when the marker beat of turn ``n + 1`` leaves the delay line, because only ``b0 * x(n)`` follows the

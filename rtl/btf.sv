@@ -114,6 +114,8 @@ module btf #(
   logic [16*LANES-1:0] lane_sample;
   logic                exc_excite;
 
+  logic [16*LANES-1:0] carrier_sine;
+  logic [16*LANES-1:0] carrier_cosine;
   logic [16*LANES-1:0] lane_sine;
   logic [16*LANES-1:0] lane_cosine;
   logic [LANES-1:0]    hop_retired;
@@ -309,11 +311,15 @@ module btf #(
     .tag_excite  (tag_excite),
     .tag_hop     (tag_hop),
     .drift_level (drift_level),
+    .carrier_sine   (carrier_sine),
+    .carrier_cosine (carrier_cosine),
     .lane_valid  (lane_valid),
     .lane_slot   (lane_slot),
     .lane_mode   (lane_mode),
     .lane_hop    (lane_hop),
     .lane_sample (lane_sample),
+    .lane_sine   (lane_sine),
+    .lane_cosine (lane_cosine),
     .exc_excite  (exc_excite),
     .exc_valid   (exc_valid)
   );
@@ -326,15 +332,15 @@ module btf #(
       .clk       (clk),
       .beat_base (beat_base),
       .phase_inc (phase_inc),
-      .sine      (lane_sine[16*lane +: 16]),
-      .cosine    (lane_cosine[16*lane +: 16])
+      .sine      (carrier_sine[16*lane +: 16]),
+      .cosine    (carrier_cosine[16*lane +: 16])
     );
 
     btf_exc u_exc (
       .clk       (clk),
       .rst_n     (core_rst_n),
       .amplitude (amplitude),
-      .sine      (lane_sine[16*lane +: 16]),
+      .sine      (carrier_sine[16*lane +: 16]),
       .excite    (exc_excite),
       .exc_data  (exc_data[16*lane +: 16])
     );

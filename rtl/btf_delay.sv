@@ -24,12 +24,18 @@ module btf_delay #(
   // Drift estimate of the last closed turn
   input  wire logic [15:0]          drift_level,
 
+  // Carriers of the beat at stage 6
+  input  wire logic [16*LANES-1:0]  carrier_sine,
+  input  wire logic [16*LANES-1:0]  carrier_cosine,
+
   // Compensated beat for the lanes
   output logic                      lane_valid,
   output logic [8:0]                lane_slot,
   output logic [2*LANES-1:0]        lane_mode,
   output logic                      lane_hop,
   output logic [16*LANES-1:0]       lane_sample,
+  output logic [16*LANES-1:0]       lane_sine,
+  output logic [16*LANES-1:0]       lane_cosine,
 
   // Excitation tags
   output logic                      exc_excite,
@@ -38,7 +44,11 @@ module btf_delay #(
 
   // Stages from the input register to the subtractor input, set by the
   // latency of the drift recursion
-  localparam int DRIFT_DELAY = 5;
+  localparam int DRIFT_DELAY = 6;
+
+  // The excitation tags leave the line at a fixed stage, so that the
+  // excitation latency does not follow DRIFT_DELAY
+  localparam int EXCITE_TAP = 5;
   localparam int LAST_BUCKETS = 1280 - LANES * (SLOTS - 1);
   localparam logic [1:0] MODE_NONE = 2'd0;
 
@@ -53,7 +63,8 @@ module btf_delay #(
 
   logic [15:0]         held_level;
   logic [15:0]         subtrahend;
-  logic                lane_excite;
+  logic                tap_excite;
+  logic                tap_valid;
   logic                late_valid;
 
   // Delay the samples
@@ -121,7 +132,6 @@ module btf_delay #(
       lane_slot <= 9'(SLOTS);
       lane_mode <= '0;
       lane_hop <= 1'b0;
-      lane_excite <= 1'b0;
     end else begin
       lane_valid <= valid_line[DRIFT_DELAY];
       lane_slot <= slot_line[DRIFT_DELAY];
@@ -133,21 +143,30 @@ module btf_delay #(
         end
       end
       lane_hop <= hop_line[DRIFT_DELAY];
-      lane_excite <= excite_line[DRIFT_DELAY];
     end
   end
 
   // Carry the excitation tags to the output stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tap_excite <= 1'b0;
+      tap_valid <= 1'b0;
       exc_excite <= 1'b0;
       late_valid <= 1'b0;
       exc_valid <= 1'b0;
     end else begin
-      exc_excite <= lane_excite;
-      late_valid <= lane_valid;
+      tap_excite <= excite_line[EXCITE_TAP];
+      tap_valid <= valid_line[EXCITE_TAP];
+      exc_excite <= tap_excite;
+      late_valid <= tap_valid;
       exc_valid <= late_valid;
     end
+  end
+
+  // Delay the carriers from stage 6 to the lane registers
+  always_ff @(posedge clk) begin
+    lane_sine <= carrier_sine;
+    lane_cosine <= carrier_cosine;
   end
 
   function automatic logic [15:0] saturate(input logic signed [16:0] value);

@@ -91,6 +91,12 @@ module btf_drift #(
 
   logic signed [41:0] sum_base;
   logic signed [41:0] total;
+  logic signed [41:0] update_total;
+  logic               finish;
+  logic               finish_apply;
+  logic               finish_hop;
+  logic               finish_in_sweep;
+  logic [15:0]        finish_mean;
   logic signed [41:0] total_level;
   logic               state_clamped;
   logic signed [23:0] state_next;
@@ -103,7 +109,7 @@ module btf_drift #(
   logic signed [15:0] state_x2;
 
   // Gate the recursion between turns
-  assign gate_enable = sum_marker | mean_valid | (kind != KIND_NONE) | (term != 3'd0);
+  assign gate_enable = sum_marker | mean_valid | (kind != KIND_NONE) | finish | (term != 3'd0);
 
   btf_clock_gate u_gate (
     .clk     (clk),
@@ -225,7 +231,7 @@ module btf_drift #(
       update_apply <= mean_update;
       update_hop <= mean_hop;
       update_in_sweep <= mean_in_sweep;
-      if (kind == KIND_UPDATE) begin
+      if (finish) begin
         term <= 3'd1;
       end else if (term == 3'd4) begin
         term <= 3'd0;
@@ -255,15 +261,36 @@ module btf_drift #(
   // Add the products to the past terms and round
   assign sum_base = (kind == KIND_FIRST) ? STATE_ROUND : accumulator;
   assign total = sum_base + (42'(part_high) <<< 16) + (42'(part_mid) <<< 8) + 42'(part_low);
-  assign total_level = sum_base + (42'(part_high) <<< 16) + (42'(part_mid) <<< 8) + 42'(part_low) + LEVEL_ROUND;
+
+  // Hold the update's sum for one stage, so that the rounding and clamping
+  // of the state and the level get a cycle of their own
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_total <= '0;
+      finish_mean <= 16'd0;
+      finish <= 1'b0;
+      finish_apply <= 1'b0;
+      finish_hop <= 1'b0;
+      finish_in_sweep <= 1'b0;
+    end else begin
+      update_total <= total;
+      finish_mean <= update_mean;
+      finish <= (kind == KIND_UPDATE);
+      finish_apply <= update_apply;
+      finish_hop <= update_hop;
+      finish_in_sweep <= update_in_sweep;
+    end
+  end
+
+  assign total_level = update_total + LEVEL_ROUND;
 
   // Clamp the state to 24 bits and the level to 16 bits
   always_comb begin
-    state_clamped = (total[41:37] != {5{total[37]}});
+    state_clamped = (update_total[41:37] != {5{update_total[37]}});
     if (state_clamped) begin
-      state_next = total[41] ? -24'sd8388608 : 24'sd8388607;
+      state_next = update_total[41] ? -24'sd8388608 : 24'sd8388607;
     end else begin
-      state_next = total[37:14];
+      state_next = update_total[37:14];
     end
     if (total_level[41:37] != {5{total_level[37]}}) begin
       level_next = total_level[41] ? -16'sd32768 : 16'sd32767;
@@ -284,10 +311,10 @@ module btf_drift #(
       if (kind == KIND_FIRST || kind == KIND_NEXT) begin
         accumulator <= total;
       end
-      if (kind == KIND_UPDATE && update_apply) begin
+      if (finish && finish_apply) begin
         state_y1 <= state_next;
         state_y2 <= state_y1;
-        state_x1 <= update_mean;
+        state_x1 <= finish_mean;
         state_x2 <= state_x1;
         level <= level_next;
       end
@@ -300,8 +327,8 @@ module btf_drift #(
       saturated <= 1'b0;
       hop_done <= 1'b0;
     end else begin
-      saturated <= (kind == KIND_UPDATE) & update_apply & update_in_sweep & state_clamped;
-      hop_done <= (kind == KIND_UPDATE) & update_hop;
+      saturated <= finish & finish_apply & finish_in_sweep & state_clamped;
+      hop_done <= finish & finish_hop;
     end
   end
 
