@@ -67,3 +67,13 @@ Each run that decided something has a record beside this table. Slacks are at th
      -
      - 694,986
      - synth-sizing
+   * - place-3l
+     - 119b969
+     - detailed placement
+     - +0.036 (func)
+     - 0 (func)
+     - +0.006
+     - 0 (scratch global route)
+     -
+     - 680,229
+     - place-3l

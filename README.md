@@ -1,0 +1,68 @@
+# Gislaved-BTF
+
+Gislaved-BTF is the per-bunch beam transfer function analyzer of the collider feedback chip. It
+drives the kicker with a swept sine, demodulates every bunch's position samples against that sine
+in three lanes, and accumulates I and Q for each of the 1,280 bunches over a set number of turns at
+each frequency step. Each finished step leaves as one packet on a 256-bit drain link. A drift
+compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
+sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
+
+![Placement of Gislaved-BTF (run place-3l)](doc/layout.png)
+
+The picture shows the first detailed placement (run `place-3l`): the front end on the left, the
+SRAM rows on the right with the sliced registers (red) under their pins, and the drain registers
+at the right edge of each channel.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the constraints and the flow through
+detailed placement are done. The clock tree, routing, GDS and a whole `signoff run` are the next
+work. Every open item is listed in `signoff/pending` and `tb/pending` once a whole run has been
+made.
+
+| Target (specification) | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | bench `test=workload`, ac362cd |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | bench, ac362cd |
+| Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
+| Outline | 1.6:1 | core 2,147.04 x 1,341.90 um (1.60) | place-3l, 119b969 |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | place-3l, 119b969 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | place-3l, 119b969 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff_fn2, ac362cd |
+| Coverage | 90% lines and branches | 99.9% lines, 98.9% branches | signoff_fn2, ac362cd |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | not run yet | |
+| Hold at slow and fast, routed | 0 ns | not run yet | |
+| Static IR drop per rail | 3% | not run yet | |
+| DRC, LVS | clean | not run yet | |
+
+## Tools
+
+You need the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
+off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP
+SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest.
+
+## Test command
+
+CI runs `bash .ci/run`, which installs pytest and calls `make ci`. That runs the model's tests,
+`signoff run signoff/btf.toml --only lock,design,bench,mutants,coverage`, the flow through global
+placement with its checks, `signoff run --early` on the placed database, the floorplan check, and
+each of the project's own checks on a bad input, and ends with a line `ci: N passed, N failed`.
+
+Other targets: `make bench` (the eleven testbench runs), `make cases` (vectors from the model),
+`make model-test`, `make synth`, `make floorplan`, `make gpl`, `make place`,
+`make check-floorplan`, `make check-slices`, and the own checks of `scripts/checks/checks.mk`.
+
+## Contents
+
+| Path | What |
+| --- | --- |
+| `doc/` | specification (`plan.rst`), interface, floorplan, integration notes, design review, verification |
+| `rtl/` | SystemVerilog, one module per file, top `btf` |
+| `model/` | bit-exact reference model and the vector generator |
+| `tb/`, `tests/` | testbench, model tests, generated vectors (`tests/cases/`) |
+| `constraints/` | SDC of the modes `func` and `shift`, and the flow's SDC |
+| `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
+| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density, TopMetal2 |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | table of runs and a record of each run that decided something |
