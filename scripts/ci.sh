@@ -43,7 +43,7 @@ tools() {
 }
 
 function_checks() {
-  signoff run signoff/btf.toml --only "$SIGNOFF_FUNCTION_CHECKS" --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
+  signoff run signoff/btf.toml --only "$SIGNOFF_FUNCTION_CHECKS" -j "${NUM_CORES:-8}" --out build/signoff_ci 2>&1 | tee build/signoff_ci.log
   verdict build/signoff_ci.log "SIGNOFF PARTIAL"
 }
 

@@ -18,8 +18,8 @@ require_file() {
   [ -s "$1" ] || { fail "missing $1"; return 1; }
 }
 
-echo "ci_flow: building through global placement with 8 threads"
-if ! make --no-print-directory gpl NUM_CORES=8 FLOW_BUILD="$build"; then
+echo "ci_flow: building through global placement with ${NUM_CORES:-8} threads"
+if ! make --no-print-directory gpl NUM_CORES="${NUM_CORES:-8}" FLOW_BUILD="$build"; then
   fail "the flow stopped before global placement"
 fi
 
