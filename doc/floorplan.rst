@@ -7,8 +7,8 @@ horizontal channel, where the sliced registers sit in bit-ordered columns under 
 of the logic fills the left region, next to the sample, excitation and bus pins. Both clocks enter
 at the lower-left corner.
 
-The figures below come from the flow run whose stage stamps are synth ``f10a1b36881a``, floorplan
-``186e0f21645c``, global placement ``014ce877e5d6`` and placement ``8fbfad348590``
+The figures below come from the flow run whose stage stamps are synth ``f982f859765c``, floorplan
+``bc24359c8eef``, global placement ``8b001c877775`` and placement ``d46b5ee423a1``
 (``build/flow/stamps``). A stamp is the hash of the stage's inputs and of the stamp before it, so
 the same checkout gives the same run name.
 
@@ -27,24 +27,22 @@ width to whole sites. The derivation is written to ``reports/.../outline.txt``.
    * - Quantity
      - Value
    * - standard cells after buffer removal
-     - 571,402 um2
-   * - scan replacement of 4,127 registers
-     - 59,904 um2
+     - 583,388 um2
+   * - scan replacement of 4,333 registers
+     - 62,894 um2
    * - tie cells for registers without a reset
-     - 18,971 um2
+     - 20,016 um2
    * - standard cells at the floorplan
-     - 650,277 um2
+     - 666,298 um2
    * - six SRAMs (685.49 x 219.77 um)
      - 903,901 um2
    * - core, at 54%
-     - 2,147.04 x 1,341.90 um (2,881,113 um2)
+     - 2,159.04 x 1,349.46 um (2,913,538 um2)
    * - die, with 10.08 um and 11.34 um margins
-     - 2,167.20 x 1,364.58 um
-   * - utilization measured at the floorplan
-     - 53.96%
+     - 2,179.20 x 1,372.14 um
 
-The synthesized netlist has 45,281 cells (42,930 without ABC buffers). The lane cores (15,118 cells
-for three lanes), the phase generators (9,968) and the drift compensator (6,464) make up most of it.
+The synthesized netlist has 45,690 cells (43,329 without ABC buffers). The lane cores (15,083 cells
+for three lanes), the phase generators (9,968) and the drift compensator (6,743) make up most of it.
 ``make synth`` writes the count for each unit to ``reports/.../synth_units.txt``.
 
 Regions
@@ -60,7 +58,7 @@ edge. The core height holds one SRAM row for each lane and two channels of equal
      - Size (um)
      - Contents
    * - left region
-     - 716.06 wide
+     - 728.06 wide
      - input registers, phase generators and excitation scalers at their lane's band, the drift
        compensator, the sequencer and the bus interface near the bottom pins
    * - SRAM block
@@ -73,7 +71,7 @@ edge. The core height holds one SRAM row for each lane and two channels of equal
      - 219.77 tall each
      - from the top: lane 0 (R0, on the top edge), lane 1 (MX), lane 2 (R0)
    * - channels A and B
-     - 341.29 tall each
+     - 345.07 tall each
      - sliced registers of the lanes on either side, their adders and delay cells, and the drain
        registers of the channel's data bits in its right 200 um
 
@@ -178,13 +176,93 @@ power grid. After global placement ``flow/scan_stitch.tcl`` sorts the scan flops
 that reaches them, orders each domain along a serpentine of 60 um bands, and cuts it into chains of
 equal length: chains 0 to 6 in the ``clk`` domain and chain 7 in the ``axi_aclk`` domain. A
 synchronizer's first stage is always stitched right ahead of its second stage, so no chain ends on
-one. In the run named above the chains hold 543 or 544 flops (``clk``) and 320 flops
+one. In the run named above the chains hold 573 or 574 flops (``clk``) and 320 flops
 (``axi_aclk``).
 
 The wrapper's 624 hold delay cells look like buffers to the tools, which remove them at the
 floorplan and again in timing-driven global placement. Their nets are therefore set dont_touch
 from the start of the floorplan stage, and the floorplan check counts them after global
 placement. The stages after placement must keep them too.
+
+Clock tree
+----------
+
+The ``clk`` tree is a scripted trunk with the tool's leaves below it, built by
+``flow/clock_trunk.tcl`` before the tree stage. Its buffers are ``sg13g2_buf_16``, and its nets
+route on Metal4 and Metal5 with double width and spacing (rule ``clk_trunk``). The trunk starts at
+a root buffer beside the ``clk`` pin, runs along the bottom of the left region and up the gap beside
+the SRAM block to a center buffer between channels A and B, and branches at the mouth of each
+channel. A repeater is placed every 800 um of trunk. Five taps end the trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Drives
+   * - ``front``
+     - every clock pin of the left region, below a tree of the tool's
+   * - ``a_lanes``, ``b_lanes``
+     - the clock gates, SRAM clock pins and other registers of the lanes in that channel, below a
+       tree of the tool's
+   * - ``a_drain``, ``b_drain``
+     - the drain's four clock gates of that channel directly
+
+Each drain clock gate clocks registers in both channels, so a copy of it (``*_channel_b``) is placed
+in channel B for the registers there. The leaves use ``CTS_CLUSTER_SIZE`` 8 and
+``CTS_BUF_DISTANCE`` 200, and every gate's output net gets a tree of its own. Where the tool hangs
+more than eight buffers on one buffer, copies of that buffer on the same input net take eight each.
+
+After the tree, ``flow/cts_repair.tcl`` balances it. Every leaf whose registers all arrive more than
+0.45 ns before the latest ``clk`` register gets delay stages ahead of its driver, and early registers
+on a leaf that also feeds a late gate get a buffer and delay stages of their own. ``axi_aclk`` gets
+delay stages at its root until its crossing registers see the same mean arrival as those of
+``clk``. The constraints are then read again with ``::clock_tree_built`` set, so that the port
+budgets count from the mean arrival of the built tree, and timing is repaired at both corners.
+
+The flow constraints time ``scan_en`` and ``scan_mode`` at three core cycles and bound the raw
+resets at three core cycles too, because those paths toggle only in shift, where the shift
+constraints give them 24 ns. Sign-off times each mode with its own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``clk``
+     - slow
+     - 2.574
+     - 0.498
+   * - ``clk``
+     - fast
+     - 1.427
+     - 0.379
+   * - ``axi_aclk``
+     - slow
+     - 2.374
+     - 0.071
+   * - ``axi_aclk``
+     - fast
+     - 1.033
+     - 0.047
+
+These are placement estimates on the tree stage's database (``make check-clock-tree-cts``).
+
+Routing and ECO
+---------------
+
+Global routing uses the tracks and layer adjustments above, with every clock net on Metal4 and
+Metal5. Antennas are repaired at global route with a ratio margin of 30%, and again after
+detailed routing. The fill is plain ``sg13g2_fill_*`` cells, because IHP's decap cells can break
+M1.b. In run ``route-3l`` global routing had no overflow (Metal2 39%, Metal3 37%), and detailed
+routing ended clean with 2.04 m of wire and 80 antenna diodes.
+
+``make eco`` works on the routed database in a variant of its own (``results/.../eco``). It applies
+the fixes named in ``flow/eco_fixes.tsv``, repairs setup to 0.2 ns and hold to 0.05 ns of margin,
+because sign-off's slow corner uses maximum RC where the flow's extraction is nominal, reroutes
+every net whose connections changed and every trunk net (the router tears up trunk wires beside
+new cells), fills, connects the supplies and streams the GDS again.
 
 Running the flow
 ----------------
@@ -198,6 +276,12 @@ repository root with 8 threads:
    make floorplan   # outline, scan replacement, SRAMs, pins and power grid
    make gpl         # bit slices, global placement and scan stitching
    make place       # repair, detailed placement, slice check and picture
+   make cts         # clock trunk, leaves, balance and repair at both corners
+   make grt         # global route, repair and antenna repair
+   make route       # detailed route and fill cells
+   make final       # final database, netlist, parasitics and GDS
+   make eco         # named fixes on the routed database, in the eco variant
+   make signoff     # all of the above, the whole sign-off run and the project's own checks
 
 Each target redoes a stage only when the content of its inputs changed. ``make check-floorplan``
 holds the global placement to the targets above (utilization, aspect, SRAM orientation,
@@ -217,16 +301,16 @@ clocks, scan flops, clock gates, 5% derates and the clock uncertainty. Functiona
    * - Figure
      - Value
    * - placed standard cells (no fill)
-     - 49,484 cells, 680,229 um2
+     - 49,907 cells, 694,589 um2
    * - worst setup slack, functional mode
-     - +0.036 ns (total negative slack 0)
+     - -0.114 ns (total negative slack -0.114 ns)
    * - worst hold slack, functional mode
-     - +0.006 ns
-   * - worst setup slack with the scan controls free
-     - -1.664 ns, on the ``scan_en`` buffer tree
-   * - global routing overflow (the placed database routed globally with the flow's layer settings)
-     - none, 2.64 m of wire
+     - -0.016 ns
+   * - worst setup slack with the flow constraints
+     - -0.114 ns, the same path
 
-The worst functional paths end in the drift compensator's ``level`` register, where a five-input
-42-bit sum and its saturation take 8.0 ns in one cycle. The SRAM read path (``A_DOUT`` to
-``rd_data``) has 1.2 ns of slack.
+The one failing path runs from ``drn_ready`` to ``u_drain.drn_data[155]`` in channel B, whose
+input budget counts from an ideal clock here. With the tree built and the budget counted from the
+mean clock arrival, the tree stage closes it (slack +0.190 ns at slow after repair). The drift
+compensator's ``level`` register, which held the worst path before ``DRIFT_DELAY`` 6, no longer
+shows among the worst 40 endpoints, and its new ``part_mid`` stage has 0.66 ns of slack.

@@ -35,3 +35,5 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sd
 include $(BTF_FLOW)/synth.mk
 include $(BTF_FLOW)/floorplan.mk
 include $(BTF_FLOW)/place.mk
+include $(BTF_FLOW)/cts.mk
+include $(BTF_FLOW)/route.mk

@@ -27,8 +27,14 @@ FLOORPLAN_INPUTS = $(addprefix $(BTF_ROOT)/flow/,floorplan.mk outline.tcl scan_r
 GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl scripts/flow/slices.py)
 PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py \
   scripts/flow/place_image.py)
+CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl)
+GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl antennas.tcl)
+ECO_INPUTS = $(addprefix $(BTF_ROOT)/flow/,eco.tcl eco_fixes.tsv)
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/eco
+SIGNOFF_OUT ?= build/signoff/btf
 
-.PHONY: synth floorplan gpl place check-slices check-slices-bad check-floorplan check-floorplan-bad place-image early
+.PHONY: synth floorplan gpl place cts grt route final eco signoff check-slices check-slices-bad check-floorplan \
+  check-floorplan-bad place-image layout-image early
 
 # Synthesis and the count by unit
 synth:
@@ -55,6 +61,59 @@ place: gpl
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices place-image"
 
+# Clock trunk and leaves, then repair with the tree's latencies
+cts: place
+	$(STAGE) cts --after place --inputs $(CTS_INPUTS) --outputs $(FLOW_RESULTS)/4_cts.odb \
+	  --command "$(ORFS) clean_cts && $(ORFS) do-4_1_cts do-4_cts"
+
+# Global route with antenna repair
+grt: cts
+	$(STAGE) grt --after cts --inputs $(GRT_INPUTS) --outputs $(FLOW_RESULTS)/5_1_grt.odb \
+	  --command "rm -f $(FLOW_RESULTS)/5_*.odb && $(ORFS) do-5_1_grt"
+
+# Detailed route and fill
+route: grt
+	$(STAGE) route --after grt --outputs $(FLOW_RESULTS)/5_route.odb \
+	  --command "rm -f $(FLOW_RESULTS)/5_2_*.odb $(FLOW_RESULTS)/5_3_*.odb $(FLOW_RESULTS)/5_route.* && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+# Final database, netlist, parasitics and GDS
+final: route
+	$(STAGE) final --after route --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
+	  --command "rm -f $(FLOW_RESULTS)/6_* && $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds"
+
+# Metal and placement ECO on the routed database, in a variant of its own
+eco: final
+	$(STAGE) eco --after final --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
+	  --command "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"
+
+# Whole sign-off run and the project's own checks, from a clean checkout
+# Every check runs, and the target fails if any of them failed.
+signoff:
+	@failed=""; \
+	run() { echo "signoff: running $$1"; shift; if "$$@"; then echo "signoff: passed"; else failed="$$failed $$name"; echo "signoff: FAILED"; fi; }; \
+	name=flow; run "the flow to the ECO database" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk eco NUM_CORES=$(NUM_CORES); \
+	name=signoff; run "signoff run" bash -c "cd $(BTF_ROOT) && signoff run signoff/btf.toml --out $(SIGNOFF_OUT)"; \
+	name=scan; run "scan flush on the final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-scan \
+	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v; \
+	name=four-state; run "four-state reset on RTL and final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
+	  check-four-state FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v; \
+	name=clock-tree; run "clock tree at slow and fast with parasitics" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
+	  check-clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(ECO_RESULTS)/6_final.spef; \
+	name=current; run "current density" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-current \
+	  CURRENT_DB=$(ECO_RESULTS)/6_final.odb CURRENT_DIR=$(BTF_ROOT)/$(SIGNOFF_OUT)/ir; \
+	name=tm2; run "no TopMetal2" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-tm2 TM2_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
+	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices; \
+	name=floorplan; run "floorplan check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-floorplan; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Clock tree limits on the tree stage's database
+check-clock-tree-cts:
+	$(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-clock-tree CLOCK_TREE_DB=$(FLOW_RESULTS)/4_cts.odb
+
 check-slices:
 	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/check_slices.py measure $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/slice_check.tsv
 	python3 $(FLOW_SCRIPTS)/check_slices.py judge $(FLOW_REPORTS)/slice_check.tsv
@@ -68,6 +127,11 @@ check-slices-bad:
 	  grep -q "from its A_DOUT pin" $(FLOW_BUILD)/slice_check_bad.log; then \
 	  echo "check-slices-bad: the bad report failed on both rules, as it must"; \
 	else echo "check-slices-bad: the bad report did not fail as expected"; exit 1; fi
+
+# Routed layout picture from the GDS
+LAYOUT_GDS ?= $(ECO_RESULTS)/6_final.gds
+layout-image:
+	python3 $(FLOW_SCRIPTS)/layout_image.py $(LAYOUT_GDS) $(BTF_ROOT)/doc/layout.png
 
 # Placement picture
 place-image:

@@ -3,14 +3,21 @@
 include = "signoff/btf.limits.toml"
 design = "design.json"
 
+# Three times every tool's time-out, for about 52,000 cells and six SRAMs on 2.9 mm2
+patience = 3
+
 # axi_aclk is clk divided by 2 in the chip's clock generator with rising edges aligned,
 # so every transfer between the two domains is synchronous and timed by STA at one core period.
 related_clocks = [["clk", "axi_aclk"]]
 
+# The flow's last stage is the ECO variant; -D variant=base judges the routed database before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/btf/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/btf/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/btf/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/btf/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/btf/$variant/6_final.gds"
 
 # Functional mode, scan held off
 [[mode]]
@@ -21,6 +28,23 @@ sdc = ["constraints/btf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/btf_shift.sdc"]
+
+# Outputs held constant
+[[allow]]
+what = "constant_output"
+names = ["drn_data[192]", "drn_data[193]", "drn_data[194]", "drn_data[195]", "drn_data[196]", "drn_data[197]", "drn_data[198]", "drn_data[199]", "drn_data[200]", "drn_data[201]", "drn_data[202]", "drn_data[203]", "drn_data[204]", "drn_data[205]", "drn_data[206]", "drn_data[207]", "drn_data[208]", "drn_data[209]", "drn_data[210]", "drn_data[211]", "drn_data[212]", "drn_data[213]", "drn_data[214]", "drn_data[215]", "drn_data[216]", "drn_data[217]", "drn_data[218]", "drn_data[219]", "drn_data[220]", "drn_data[221]", "drn_data[222]", "drn_data[223]", "drn_data[224]", "drn_data[225]", "drn_data[226]", "drn_data[227]", "drn_data[228]", "drn_data[229]", "drn_data[230]", "drn_data[231]", "drn_data[232]", "drn_data[233]", "drn_data[234]", "drn_data[235]", "drn_data[236]", "drn_data[237]", "drn_data[238]", "drn_data[239]", "drn_data[240]", "drn_data[241]", "drn_data[242]", "drn_data[243]", "drn_data[244]", "drn_data[245]", "drn_data[246]", "drn_data[247]", "drn_data[248]", "drn_data[249]", "drn_data[250]", "drn_data[251]", "drn_data[252]", "drn_data[253]", "drn_data[254]", "drn_data[255]"]
+reason = "at three lanes the drain bits of the missing fourth lane are tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always low"
+
+# Bus inputs the slave ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "addresses are byte addresses of 32-bit registers with bits 1:0 ignored, and the protection bits are ignored (Gislaved-BTF interface, bus interface)"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
