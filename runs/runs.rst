@@ -4,6 +4,11 @@ Runs
 Each run that decided something has a record beside this table. Slacks are at the slow corner
 (1.08 V, 125 C) with 5% OCV and the specification's uncertainty.
 
+The runs from ``cts-trunk-b`` to ``eco3-3l`` were made from the work tree on top of commit
+476c172 while the clock tree, routing and ECO scripts were written. Commit a430be4 holds those
+scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier versions of
+``flow/eco.tcl`` and ``flow/eco_fixes.tsv``, as their records say.
+
 .. list-table::
    :header-rows: 1
 
@@ -77,3 +82,83 @@ Each run that decided something has a record beside this table. Slacks are at th
      -
      - 680,229
      - place-3l
+   * - place-3l-d6
+     - a430be4
+     - detailed placement
+     - -0.114
+     - -0.114
+     - -0.016
+     - 0
+     -
+     - 694,589
+     - cts-trunk
+   * - cts-trunk-a
+     - a430be4
+     - clock tree
+     - +0.061
+     - 0
+     - -0.136
+     -
+     -
+     -
+     - cts-trunk
+   * - cts-trunk-b
+     - a430be4
+     - clock tree
+     - +0.165
+     - 0
+     - +0.031
+     -
+     -
+     -
+     - cts-trunk
+   * - cts-trunk-c
+     - a430be4
+     - clock tree
+     - +0.190
+     - 0
+     - +0.030
+     -
+     -
+     - 729,093
+     - cts-trunk
+   * - route-3l
+     - a430be4
+     - GDS
+     - +0.025
+     - 0
+     - -0.011
+     - 0
+     - 0
+     - 730,429
+     - route-3l
+   * - signoff-3l
+     - a430be4
+     - whole sign-off run (ECO variant, no named fix)
+     - -0.159
+     - -0.159
+     - -0.135
+     - 0
+     - 0
+     - 730,430
+     - signoff-3l
+   * - eco2-3l
+     - a430be4
+     - ECO with named fixes, partial sign-off run
+     - +0.161
+     - 0
+     - +0.044
+     - 0
+     - 3
+     - 730,828
+     - signoff-3l
+   * - eco3-3l
+     - a430be4
+     - ECO with the trunk rerouted, partial sign-off run
+     - +0.208
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 730,830
+     - signoff-3l

@@ -7,18 +7,19 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-![Placement of Gislaved-BTF (run place-3l)](doc/layout.png)
+![Routed layout of Gislaved-BTF (run route-3l)](doc/layout.png)
 
-The picture shows the first detailed placement (run `place-3l`): the front end on the left, the
-SRAM rows on the right with the sliced registers (red) under their pins, and the drain registers
-at the right edge of each channel.
+The picture shows the routed layout on Metal2 to TopMetal1 (run `route-3l`): the front end on the
+left, the SRAM rows on the right with the channels between them, the drain registers at the right
+edge of each channel, and the TopMetal1 supply straps across the block.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the flow through
-detailed placement are done. The clock tree, routing, GDS and a whole `signoff run` are the next
-work. Every open item is listed in `signoff/pending` and `tb/pending` once a whole run has been
-made.
+The design is **not signed off**. The flow runs from the RTL to the GDS. A whole `signoff run` on
+the ECO database (run `signoff-3l`) passed drc, crossings, equivalence, the benches and the timing
+constraints, and partial runs after the ECO's named fixes (runs `eco2-3l`, `eco3-3l`) closed setup,
+hold, the supplies, routing, LVS and the structure items. The open items are listed in
+`signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -31,10 +32,11 @@ made.
 | SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | place-3l, 119b969 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff_fn2, ac362cd |
 | Coverage | 90% lines and branches | 99.9% lines, 98.9% branches | signoff_fn2, ac362cd |
-| Insertion delay, skew | 2.7 ns, 0.6 ns | not run yet | |
-| Hold at slow and fast, routed | 0 ns | not run yet | |
-| Static IR drop per rail | 3% | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.102 ns, 0.508 ns at slow (routed) | signoff-3l, a430be4 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.208 ns | eco3-3l, a430be4 |
+| Hold, routed, every mode and corner | 0 ns | +0.052 ns | eco3-3l, a430be4 |
+| Static IR drop per rail | 3% | 0.075% | eco2-3l, a430be4 |
+| DRC, LVS | clean | DRC clean before the ECO fixes (signoff-3l), LVS clean after them (eco3-3l) | a430be4 |
 
 ## Tools
 
@@ -50,8 +52,10 @@ placement with its checks, `signoff run --early` on the placed database, the flo
 each of the project's own checks on a bad input, and ends with a line `ci: N passed, N failed`.
 
 Other targets: `make bench` (the eleven testbench runs), `make cases` (vectors from the model),
-`make model-test`, `make synth`, `make floorplan`, `make gpl`, `make place`,
-`make check-floorplan`, `make check-slices`, and the own checks of `scripts/checks/checks.mk`.
+`make model-test`, `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`,
+`make grt`, `make route`, `make final`, `make eco`, `make signoff` (the flow from a clean checkout,
+the whole sign-off run and every own check), `make check-floorplan`, `make check-slices`, and the
+own checks of `scripts/checks/checks.mk`.
 
 ## Contents
 
