@@ -10,18 +10,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Read parasitics at each corner
-# Sign-off's own extraction is used when a run exists. The flow's nominal extraction stands in for both corners otherwise.
-set signoff_spef [file join $::env(BTF_ROOT) build signoff btf parasitics]
-if {[file readable $signoff_spef/slow.spef] && [file readable $signoff_spef/fast.spef]} {
-  foreach corner {slow fast} {
-    puts "eco: reading $signoff_spef/$corner.spef"
-    read_spef -corner $corner $signoff_spef/$corner.spef
-  }
-} else {
-  puts "eco: reading $origin/6_final.spef for both corners"
-  read_spef $origin/6_final.spef
-}
+# Read the routed database's own parasitics for both corners
+# They come from the flow's nominal extraction, which is why the repair below keeps margins.
+read_spef $origin/6_final.spef
 
 # Report the start
 foreach corner {slow fast} {
