@@ -162,3 +162,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 730,830
      - signoff-3l
+   * - signoff-eco3
+     - 50516ec
+     - whole sign-off run of the eco3 database: SIGNOFF OPEN
+     - +0.208
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 730,830
+     - signoff-eco3

@@ -15,11 +15,13 @@ edge of each channel, and the TopMetal1 supply straps across the block.
 
 ## Status
 
-The design is **not signed off**. The flow runs from the RTL to the GDS. A whole `signoff run` on
-the ECO database (run `signoff-3l`) passed drc, crossings, equivalence, the benches and the timing
-constraints, and partial runs after the ECO's named fixes (runs `eco2-3l`, `eco3-3l`) closed setup,
-hold, the supplies, routing, LVS and the structure items. The open items are listed in
-`signoff/pending`.
+The design is **not signed off**. The flow runs from the RTL to the GDS, and the RTL is frozen at
+commit 1ddd71f. The whole `signoff run` of the final ECO database (run `signoff-eco3`) ends in
+SIGNOFF OPEN: 28 checks pass, drc, lvs, slack in both modes at every corner, equivalence, gate
+simulation, crossings and IR drop among them, and one item stays open in `signoff/pending`: four
+scan outputs leave their last scan flop with no port buffer. That database was built with the same
+script and inputs as `make eco` but outside the target, and `make signoff` has not yet been run in
+one piece from a clean checkout.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -27,16 +29,17 @@ hold, the supplies, routing, LVS and the structure items. The open items are lis
 | Sustained workload | at least 300 M samples/s | 343.9 M samples/s | bench `test=workload`, ac362cd |
 | Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | bench, ac362cd |
 | Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline | 1.6:1 | core 2,147.04 x 1,341.90 um (1.60) | place-3l, 119b969 |
+| Outline at RTL freeze | 1.6:1 | core 2,159.04 x 1,349.46 um (1.60), die area 2,990,167 um2 | route-3l, a430be4 |
 | Sliced registers from their sites | at most 10 um | 0 um (912 registers) | place-3l, 119b969 |
 | SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | place-3l, 119b969 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff_fn2, ac362cd |
 | Coverage | 90% lines and branches | 99.9% lines, 98.9% branches | signoff_fn2, ac362cd |
 | Insertion delay, skew | 2.7 ns, 0.6 ns | clk 2.102 ns, 0.508 ns at slow (routed) | signoff-3l, a430be4 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.208 ns | eco3-3l, a430be4 |
-| Hold, routed, every mode and corner | 0 ns | +0.052 ns | eco3-3l, a430be4 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.208 ns | signoff-eco3, 50516ec |
+| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-eco3, 50516ec |
 | Static IR drop per rail | 3% | 0.075% | eco2-3l, a430be4 |
-| DRC, LVS | clean | DRC clean before the ECO fixes (signoff-3l), LVS clean after them (eco3-3l) | a430be4 |
+| Power, sustained workload | | 50.7 mW | signoff-eco3, 50516ec |
+| DRC, LVS | clean | clean | signoff-eco3, 50516ec |
 
 ## Tools
 
