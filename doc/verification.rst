@@ -201,6 +201,57 @@ Not run
 -------
 
 The bench, the model tests, coverage and the mutant check with its default draw were run on the
-RTL at 3 lanes. Gate-level simulation on the synthesized and final netlists was not run with these
-vectors. No draw at 3 lanes contained an extra port A read, so the stall test has not yet been
-seen to catch one.
+RTL at 3 lanes. The sign-off run's gate-level simulation runs the eleven bench runs on the
+synthesized and on the final netlist, with the four seeds of the vectors (run ``signoff-eco3``: 22
+of 22 passed). No draw at 3 lanes contained an extra port A read, so the stall test has not yet
+been seen to catch one.
+
+The project's own checks
+------------------------
+
+``make signoff`` runs these beside ``signoff run``, on the ECO database, and fails if any of them
+fails. Each one has a bad input that it must fail on, run by ``make check-bad-inputs``,
+``make check-slices-bad`` and ``make check-floorplan-bad`` in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it judges
+     - Bad input
+   * - scan flush (``scripts/checks/scan_flush.py``)
+     - a pattern shifted through each of the 8 chains of the final netlist at 25 MHz, in Verilator
+       with cells read from the Liberty
+     - a netlist with a broken chain, and one with ``scan_en`` tied
+   * - four-state reset (``scripts/checks/four_state.sh``)
+     - no control output is unknown after reset, in Icarus, on the RTL and the final netlist
+     - a top whose output has no reset
+   * - clock tree (``scripts/checks/clock_tree.tcl``)
+     - insertion delay at most 2.7 ns and skew at most 0.6 ns over every register and SRAM clock pin
+       of each clock, at the slow and fast corners, with the final parasitics
+     - a report over both limits
+   * - current density (``scripts/checks/current_density.py``)
+     - each supply shape's current from sign-off's ``ir/NET.current.csv`` against the technology
+       LEF's ``DCCURRENTDENSITY``
+     - a current file with a shape over its limit
+   * - TopMetal2 (``scripts/checks/no_topmetal2.py``)
+     - nothing is drawn on TopMetal2 in the GDS
+     - a DEF with a TopMetal2 wire, and a GDS with a TopMetal2 box
+   * - antenna, no credit for distant drivers (``scripts/checks/antenna_strict.py``)
+     - the kit's antenna deck, edited at run time so that a gate counts as protected only by more
+       than 0.16 um2 of diode area joined at or below the layer judged, on the final GDS; every item
+       fails
+     - a report with one gate at a cumulative ratio of 238.9
+   * - bit slices (``scripts/flow/check_slices.py``)
+     - sliced registers within 10 um of their sites, SRAM read capture within 30 um of ``A_DOUT``
+     - a report with displaced registers
+   * - floorplan (``scripts/flow/check_floorplan.py``)
+     - utilization, SRAM rows, orientations and supplies, pins, hold delay cells, the 8 scan chains
+       and the top routing layer of the placed database
+     - measurements that break each of these rules
+
+The kit's own antenna deck, as sign-off runs it, counts any diffusion on a net, even a driver that
+joins the gate only through a higher metal, and a small driver's drain as a diode. On the ``eco3``
+database the stricter copy found one net: ``A_ADDR[8]`` of lane 1's in-phase SRAM, driven by the
+wrapper's delay cell from 280 um away on Metal3, at a cumulative ratio of 238.9 on Metal3 (the
+limit is 200). The ECO puts an ``sg13g2_antennanp`` beside that pin.

@@ -48,7 +48,7 @@ remove_fillers
 global_route -start_incremental
 
 # Apply the named fixes
-# Each row is a kind, a pin, port or instance, and a cell. A hold fix puts the cell ahead of the pin, a size fix swaps the instance's cell, a fanout fix puts the loads of the pin's net behind buffers of the cell, eight each, and a port fix puts the cell between an input port and its logic.
+# Each row is a kind, a pin, port or instance, and a cell. A hold fix puts the cell ahead of the pin, a size fix swaps the instance's cell, a fanout fix puts the loads of the pin's net behind buffers of the cell, eight each, and a port fix puts the cell between an input port and its logic, or between an output port and its driver, and a diode fix joins the cell to a pin's net beside the pin.
 set fixes [open $::env(BTF_FLOW)/eco_fixes.tsv]
 set count 0
 while {[gets $fixes line] >= 0} {
@@ -84,9 +84,70 @@ while {[gets $fixes line] >= 0} {
       }
     }
     port {
-      set net [get_nets [get_full_name [get_ports $name]]]
-      insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects $net -filter "direction == input"] \
-        -buffer_name eco_port_$count -net_name eco_port_net_$count
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: no port '$name'"
+      }
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
+          -buffer_name eco_port_$count -net_name eco_port_net_$count
+      } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        # The driver keeps its net and its other loads; the new cell drives the port alone, from beside it.
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} {
+          error "eco: no cell '$cell'"
+        }
+        set buffer [odb::dbInst_create $block $master eco_port_$count]
+        # The port keeps its net's name where the two share one.
+        if {[$net getName] eq $name} {
+          $net rename eco_port_net_$count
+          set port_net [odb::dbNet_create $block $name]
+        } else {
+          set port_net [odb::dbNet_create $block eco_port_net_$count]
+        }
+        $bterm disconnect
+        $bterm connect $port_net
+        foreach iterm [$buffer getITerms] {
+          switch -- [[$iterm getMTerm] getSigType]/[[$iterm getMTerm] getIoType] {
+            SIGNAL/INPUT { $iterm connect $net }
+            SIGNAL/OUTPUT { $iterm connect $port_net }
+          }
+        }
+        set core [$block getCoreArea]
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      } else {
+        error "eco: port '$name' is neither an input nor an output"
+      }
+    }
+    diode {
+      # The diode goes beside the pin and joins the pin's net; legalization moves it to the nearest free site.
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        error "eco: no single pin '$name'"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set master [[ord::get_db] findMaster $cell]
+      if {$net eq "NULL" || $master eq "NULL"} {
+        error "eco: pin '$name' has no net, or there is no cell '$cell'"
+      }
+      set diode [odb::dbInst_create $block $master eco_diode_$count]
+      foreach diode_iterm [$diode getITerms] {
+        if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
+          $diode_iterm connect $net
+        }
+      }
+      lassign [$iterm getAvgXY] found x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
     }
     default {
       error "eco: unknown fix '$kind' in eco_fixes.tsv"

@@ -105,6 +105,8 @@ signoff:
 	name=current; run "current density" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-current \
 	  CURRENT_DB=$(ECO_RESULTS)/6_final.odb CURRENT_DIR=$(BTF_ROOT)/$(SIGNOFF_OUT)/ir; \
 	name=tm2; run "no TopMetal2" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-tm2 TM2_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
+	name=antenna; run "antenna ratios with no credit for distant drivers" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
+	  check-antenna ANTENNA_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
 	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices; \
 	name=floorplan; run "floorplan check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-floorplan; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \

@@ -50,6 +50,8 @@ expect_failure topmetal2-in-def \
   python3 "$here/no_topmetal2.py" "$cases/topmetal2_wire.def"
 expect_failure topmetal2-in-gds \
   "$python" "$here/no_topmetal2.py" "$build/topmetal2_box.gds"
+expect_failure antenna-over-limit \
+  python3 "$here/antenna_strict.py" judge "$cases/antenna_over_limit.lyrdb"
 
 echo "bad_inputs: $caught caught, $missed not caught"
 if [ "$missed" -ne 0 ]; then

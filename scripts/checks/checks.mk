@@ -15,8 +15,9 @@ CURRENT_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CURRENT_DIR ?= $(CHECKS_ROOT)/build/signoff/btf/ir
 CURRENT_NETS ?= VDD VSS
 TM2_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
+ANTENNA_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
 
-.PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-bad-inputs
+.PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-antenna check-bad-inputs
 
 # Reset behaviour in four states, RTL then netlist
 check-four-state:
@@ -44,6 +45,10 @@ check-current:
 # Nothing on TopMetal2
 check-tm2:
 	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/no_topmetal2.py $(TM2_LAYOUT)
+
+# Antenna ratios with no credit for a driver that only a higher metal joins
+check-antenna:
+	python3 $(CHECKS_SCRIPTS)/antenna_strict.py run $(ANTENNA_LAYOUT) --top btf --build $(CHECKS_BUILD)/antenna
 
 # Every check must fail on its bad input
 check-bad-inputs:
