@@ -32,6 +32,8 @@ GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl antennas.tc
 ECO_INPUTS = $(addprefix $(BTF_ROOT)/flow/,eco.tcl eco_fixes.tsv)
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/eco
 SIGNOFF_OUT ?= build/signoff/btf
+# Extra arguments of signoff run, such as --record to write runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: synth floorplan gpl place cts grt route final eco signoff check-slices check-slices-bad check-floorplan \
   check-floorplan-bad place-image layout-image early
@@ -95,7 +97,7 @@ signoff:
 	@failed=""; \
 	run() { echo "signoff: running $$1"; shift; if "$$@"; then echo "signoff: passed"; else failed="$$failed $$name"; echo "signoff: FAILED"; fi; }; \
 	name=flow; run "the flow to the ECO database" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk eco NUM_CORES=$(NUM_CORES); \
-	name=signoff; run "signoff run" bash -c "cd $(BTF_ROOT) && signoff run signoff/btf.toml --out $(SIGNOFF_OUT)"; \
+	name=signoff; run "signoff run" bash -c "cd $(BTF_ROOT) && signoff run signoff/btf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
 	name=scan; run "scan flush on the final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-scan \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v; \
 	name=four-state; run "four-state reset on RTL and final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
