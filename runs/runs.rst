@@ -172,3 +172,53 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 730,830
      - signoff-eco3
+   * - clean-5f7f10b
+     - 5f7f10b
+     - final database, from a clean checkout (stopped in the ECO)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco4
+   * - eco4-3l
+     - 5f7f10b + work tree
+     - ECO with output port buffers and a diode
+     - +0.210
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 730,864
+     - eco4
+   * - signoff-eco4
+     - 5f7f10b + work tree
+     - whole sign-off run of the eco4 database: SIGNOFF FAIL on the obsolete pending row only
+     - +0.210
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 730,864
+     - eco4
+   * - release
+     - cfbb8b4
+     - make signoff from a clean checkout: SIGNOFF PASS, every own check passed
+     - +0.210
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 730,864
+     - release
+   * - signoff-release
+     - cfbb8b4
+     - whole sign-off run of the release databases from the work tree, lock compared
+     - +0.210
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 730,864
+     - release
