@@ -52,6 +52,19 @@ Sign-off
 the lock has nothing to compare, so the same databases were judged again from the work tree
 (run ``signoff-release``, below).
 
+``signoff run signoff/btf.toml -D variant=release -j 12 --out build/signoff/btf_release`` from the
+work tree at commit 9b0f0ed, with ``results/.../release`` a link to the clone's ECO results and
+the work tree's synthesized netlist, which equals the clone's but for the source paths in its
+``src`` attributes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1443 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=7.3086e+05 wire_length_um=2.0465e+06 power_mw=50.745 period_ns=8.695 setup_slack_ns=0.21032 hold_slack_ns=0.052994 ...
+   SIGNOFF PASS btf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The ``6_final.odb`` of this run is byte for byte that of ``eco4-3l``, which ran the same ECO with
 6 threads on the earlier session's routed database (record ``eco4``).
 
