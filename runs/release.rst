@@ -53,7 +53,7 @@ the lock has nothing to compare, so the same databases were judged again from th
 (run ``signoff-release``, below).
 
 ``signoff run signoff/btf.toml -D variant=release -j 12 --out build/signoff/btf_release`` from the
-work tree at commit 9b0f0ed, with ``results/.../release`` a link to the clone's ECO results and
+work tree at commit cfbb8b4 (only documents changed in it), with ``results/.../release`` a link to the clone's ECO results and
 the work tree's synthesized netlist, which equals the clone's but for the source paths in its
 ``src`` attributes:
 
