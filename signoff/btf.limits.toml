@@ -87,3 +87,9 @@ max = 8
 figure = "exc_latency_spread_cycles"
 value = "bench_max_exc_latency_cycles - bench_min_exc_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 54% utilization at 1.6:1, die 2,179.20 x 1,372.14 um
+[[goal]]
+figure = "die_area_um2"
+min = 2990100
+max = 2990200
