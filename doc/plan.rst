@@ -32,7 +32,7 @@ Sizes
      - beats in a well-formed turn, and SRAM words used per lane
    * - clk period
      - 8.695 ns
-     - one beat per cycle at most, about 320 beats in 491 cycles from the ring
+     - one beat per cycle at most, 427 beats a turn in about 491 cycles from the ring
    * - axi_aclk period
      - 17.39 ns
      - clk divided by 2 outside the block, rising edges aligned
@@ -432,9 +432,9 @@ The read-add-write around each SRAM pair is:
 3. the product is added (or passed in write mode) into the write register;
 4. the word is written on port B.
 
-A slot comes back only one turn later, so there is no read-after-write hazard inside a step. The
-two ports never touch one address in one cycle. Only a turn shorter than the pipeline could make
-them, and the read is then dropped (that step's data is already undefined by the short-turn rule).
+A slot comes back only one turn later, so there is no read-after-write hazard inside a step. Only a
+turn shorter than the pipeline could bring the read and the write of one slot into one cycle, and
+the read is then dropped (that step's data is already undefined by the short-turn rule).
 
 The drain shares port A with the accumulator read. The two never overlap because a dwell turn
 never runs while a drain is outstanding.
@@ -487,10 +487,14 @@ Each lane keeps I and Q in two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219
 port B writes, ``A_DLY`` and ``B_DLY`` are tied high, the BIST port is tied off and the bit masks are
 all ones. Words 0 to ``SLOTS - 1`` are used.
 
+Port A and port B of one SRAM must never address the same word in the same cycle, in any phase:
+settle, dwell including the first turn of a step, drain, and the turns after an abort. The macro's
+read data is undefined in such a cycle.
+
 Hold at the SRAM inputs is about 1.04 ns on data and 0.94 ns on the address at the slow corner, and
 a register launches in about 0.35 ns. The wrapper therefore puts two delay cells
 (``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd2_1``) on every registered data and address input of
-both ports and one on each enable, about 800 cells in all.
+both ports and one on each enable, 104 cells for each SRAM and 624 for the six.
 
 Clocks and resets
 -----------------

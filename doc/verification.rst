@@ -58,6 +58,54 @@ What is checked
 A write lands at its handshake edge, and a read returns the value from before its own handshake
 edge, so every read of a register written nearby has one expected value.
 
+SRAM model
+----------
+
+The bench and every sign-off simulation take the SRAMs from the project's own model
+``tb/btf_sram_model.sv`` instead of the kit's ideal model. When port B writes the word that port A
+reads at the same edge, the kit's model returns the word as it was before the write, while the
+macro gives undefined data. A fault that reads and writes one word in one cycle would therefore
+pass. The own model has the kit model's module name and pins and behaves like it otherwise: the BIST
+pins take over while ``A_BIST_EN`` or ``B_BIST_EN`` is high, the bit masks select the bits written,
+and a port that writes and reads at one edge returns the written word.
+
+A collision is a rising edge of both ports at the same time on the same word, with at least one
+port writing. The model then makes the reading port's data unknown (for two writes, the word
+itself), counts the collision in the package ``btf_sram_check`` and prints a line such as::
+
+   sram_collision_tb.u_macro: ERROR collision at 35.000 ns on word 426, port A reads, port B writes
+
+The bench compares the count at every falling edge of ``clk`` and reports each increase as a
+mismatch, so the run ends in ``BENCH FAIL``. Verilator has two states and turns the unknown word
+into zero or a random value, so the count fails the run and the data may not. In Icarus the word
+reads as X.
+
+The count starts when the first core reset is released. The bench clears
+``btf_sram_check::enabled`` at time 0 for this, because gate-level and mutant runs start from random
+or all-ones registers, which can drive both ports before the reset acts. The package's default is
+enabled, and another bench is therefore checked from time 0. Only edges at the same time count as
+one cycle. This covers the block because both ports of every SRAM take ``clk``, on one net in the
+netlists as well. Because the bench reads the package, it no longer builds with the kit's model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Where the model is named
+   * - ``make bench``
+     - ``TB_KIT_MODELS`` in ``tb/tb.mk``, read before the bench
+   * - sign-off ``bench``, ``coverage``, ``mutants``
+     - ``model`` of the ``[[macro]]`` table in ``signoff/btf.toml``
+   * - sign-off ``gatesim``, synthesized and final netlist
+     - the same entry, which reaches the flattened instances such as
+       ``\u_lane[1].u_core.u_sram_i.u_macro``
+   * - sign-off ``power`` (its activity run)
+     - the same entry
+
+``make check-bad-inputs`` builds ``tests/cases/checks/sram_collision_tb.sv`` on the model. It writes
+word 426 on port B, reads it back on port A and then does both in one cycle, and it must end in
+``sram_collision: FAIL``.
+
 Runs
 ----
 
@@ -159,10 +207,11 @@ Mutants
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in control logic. At 3 lanes
 the benches catch 28 of 30 and 18 of 20 (the bars are 26 and 14), in the run ``signoff_fn2`` of
-the commit that settled the edge at which a write lands. The runs reach 99.9% of the RTL
-lines and 98.9% of its branches. The one line missed is the empty default of the register write
-decoder, and the branches missed are the scan bypass of the reset synchronizers and the phase
-advances of 1 and 4 buckets, which only another ``LANES`` uses.
+the commit that settled the edge at which a write lands. The run ``signoff_c3``, the first with the
+own SRAM model, gives the same scores and leaves the four survivors of the table below. The runs
+reach 99.9% of the RTL lines and 98.9% of its branches. The one line missed is the empty default of
+the register write decoder, and the branches missed are the scan bypass of the reset synchronizers
+and the phase advances of 1 and 4 buckets, which only another ``LANES`` uses.
 
 Two mutants of the draw were proved to change no output. One of them is bit 1 of the sign-corrected
 cosine product stuck at 0. The bit is 0 already at the rounding tie of a negative value, which is
@@ -180,9 +229,10 @@ Mutants that no test can catch
      - The SRAM output holds the last word read, so loading the register in every cycle loads the
        same word again.
    * - Write enable of a lane's I SRAM stuck at 1 at its delay cell
-     - The write data and address registers change only on a real write, so the extra writes store
-       the last word at its own address again, and the ideal SRAM model gives the same word to a
-       read of that address in the same cycle.
+     - The mutant holds ``B_WEN`` high through ``u_delay_wr_req``, but ``B_MEN`` still follows the
+       write enable through ``u_delay_wr_en``, and the macro ignores a port whose ``MEN`` is low. The
+       SRAM sees the same accesses as without the mutant, so there is no extra write and no
+       collision for the SRAM model to report.
    * - ``sram_wr_en`` of a lane's I accumulator never reset
      - At most the write in flight at the reset edge completes, and the reset discards that step,
        so the first dwell turn of the next sweep overwrites the word before it is read.
@@ -205,6 +255,12 @@ RTL at 3 lanes. The sign-off run's gate-level simulation runs the eleven bench r
 synthesized and on the final netlist, with the four seeds of the vectors (run ``signoff-eco3``: 22
 of 22 passed). No draw at 3 lanes contained an extra port A read, so the stall test has not yet
 been seen to catch one.
+
+With the own SRAM model, the gate-level simulation ran as ``signoff_c3_gatesim`` on the synthesized
+and final netlists present at that time, and 22 of 22 passed with no collision. The power check's
+activity run has not been run with the model. No run has a dwell turn short enough for a beat read
+to meet the write of its own slot in one cycle, so the read that ``btf_accum`` drops in that case is
+never exercised and the collision check has nothing to see there.
 
 The project's own checks
 ------------------------
@@ -234,6 +290,18 @@ fails. Each one has a bad input that it must fail on, run by ``make check-bad-in
      - each supply shape's current from sign-off's ``ir/NET.current.csv`` against the technology
        LEF's ``DCCURRENTDENSITY``
      - a current file with a shape over its limit
+   * - supply straps (``scripts/checks/current_density.py --straps``)
+     - the TopMetal1 straps and the TopVia1 and Via4 arrays under them at the fast-corner current
+       (sign-off's ``power_mw`` over its corner's supply, times 1.15), with the chip's joins at
+       most 200 um apart along each strap, so that a strap carries at most the taps of one 200 um
+       stretch
+     - ten taps of 3.6 mA within 200 um of one strap
+   * - scan enable (``scripts/checks/scan_enable.tcl``)
+     - arrival of ``scan_en`` at every scan flop and clock gate and of ``scan_mode`` at every load,
+       from the port, in shift with both case analyses lifted, at the slow corner with the final
+       parasitics, within the shift period less the input delay (24 ns), and a load that no timed
+       path reaches fails
+     - a report with a clock gate at 24.6 ns, and one with a clock gate that no path reaches
    * - TopMetal2 (``scripts/checks/no_topmetal2.py``)
      - nothing is drawn on TopMetal2 in the GDS
      - a DEF with a TopMetal2 wire, and a GDS with a TopMetal2 box

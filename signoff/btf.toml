@@ -48,6 +48,8 @@ reason = "addresses are byte addresses of 32-bit registers with bits 1:0 ignored
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+# The own model makes a same-word read and write of the two ports unknown and counts it
+model = ["tb/btf_sram_model.sv"]
 
 # Each raw reset reaches only the synchronizer of its own domain in functional mode
 [[crossing]]

@@ -130,6 +130,10 @@ module btf_tb;
   int beat_of_line [16];
   logic [16*LANES-1:0] last_samples;
 
+  // SRAM collisions, judged once the first core reset is released
+  bit core_reset_seen;
+  int collisions_seen;
+
   // excitation latency, measured port to port
   int pending_beats [$];
   int latency_min;
@@ -211,6 +215,11 @@ module btf_tb;
     logic [11:0] word;
     word = control_at(index);
     rst_n = word[C_RST_N];
+    if (!word[C_RST_N]) begin
+      core_reset_seen = 1'b1;
+    end else if (core_reset_seen) begin
+      btf_sram_check::enabled = 1'b1;
+    end
     adc_valid = word[C_VALID];
     adc_turn = word[C_TURN];
     drn_ready = word[C_READY];
@@ -469,6 +478,15 @@ module btf_tb;
     end
   endtask
 
+  // Port A and port B on one word in one cycle, as the SRAM model counts them
+  task automatic check_sram();
+    if (btf_sram_check::collisions != collisions_seen) begin
+      mismatch($sformatf("%0d SRAM collisions, read and write of one word in one cycle",
+                         btf_sram_check::collisions - collisions_seen));
+      collisions_seen = btf_sram_check::collisions;
+    end
+  endtask
+
   task automatic drive_bus_reset(input int index);
     logic [11:0] word;
     word = control_at(index);
@@ -501,6 +519,11 @@ module btf_tb;
     read_free = 0;
     last_samples = '0;
     for (int index = 0; index < 16; index++) beat_of_line[index] = 0;
+
+    // Leave the SRAM check off while the state is still unknown
+    core_reset_seen = 1'b0;
+    collisions_seen = 0;
+    btf_sram_check::enabled = 1'b0;
 
     if (!$value$plusargs("test=%s", test)) begin
       $display("btf_tb: no +test given");
@@ -558,6 +581,7 @@ module btf_tb;
     for (line = 1; line < lines; line++) begin
       @(negedge clk);
       check_core(line);
+      check_sram();
       drive_core(line);
       drive_bus_reset(line);
       if (line % 2 == 0) begin
@@ -570,6 +594,7 @@ module btf_tb;
       end
     end
     @(negedge clk);
+    check_sram();
 
     // End of run
     if (packet_index != packet_count) mismatch($sformatf("%0d of %0d packets received", packet_index, packet_count));

@@ -7,10 +7,11 @@ TB_RUNS ?= workload ring dwell256 drain abort coeff malformed bus reset_core res
 
 # RTL as design.json lists it, else every file in rtl/
 TB_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
-TB_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TB_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-TB_KIT_MODELS ?= $(TB_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(TB_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(TB_CELLS)/sg13g2_udp.v $(TB_CELLS)/sg13g2_stdcell.v
+
+# The own SRAM model replaces the kit's ideal one, which hides same-word collisions
+TB_SRAM_MODEL = tb/btf_sram_model.sv
+TB_KIT_MODELS ?= $(TB_SRAM_MODEL) $(TB_CELLS)/sg13g2_udp.v $(TB_CELLS)/sg13g2_stdcell.v
 TB_SIM = $(TB_BUILD)/obj/Vbtf_tb
 
 .PHONY: cases bench
@@ -19,11 +20,12 @@ TB_SIM = $(TB_BUILD)/obj/Vbtf_tb
 cases:
 	python3 model/btf_cases.py tests/cases
 
-$(TB_SIM): tb/btf_tb.sv $(TB_RTL)
+# Read the models first, because the bench imports the package of the SRAM model
+$(TB_SIM): tb/btf_tb.sv $(TB_RTL) $(TB_SRAM_MODEL)
 	@test -n "$(TB_RTL)" || { echo "bench: no RTL found"; exit 1; }
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module btf_tb -Mdir $(TB_BUILD)/obj \
-		tb/btf_tb.sv $(TB_RTL) $(TB_KIT_MODELS) > $(TB_BUILD)/verilate.log 2>&1 \
+		$(TB_KIT_MODELS) tb/btf_tb.sv $(TB_RTL) > $(TB_BUILD)/verilate.log 2>&1 \
 		|| { tail -n 30 $(TB_BUILD)/verilate.log; echo "bench: Verilator failed"; exit 1; }
 
 # Run every entry from the repository root, as the sign-off bench check does

@@ -53,6 +53,22 @@ expect_failure topmetal2-in-gds \
 expect_failure antenna-over-limit \
   python3 "$here/antenna_strict.py" judge "$cases/antenna_over_limit.lyrdb"
 
+# Collide port A and port B on one word of the bench's SRAM model
+expect_failure sram-collision \
+  bash -c 'verilator --binary --timing -Wno-fatal -j 2 --top-module sram_collision_tb -Mdir "$1" "$2" "$3" && "$1/Vsram_collision_tb"' \
+  sram-collision "$build/sram_collision" "$root/tb/btf_sram_model.sv" "$cases/sram_collision_tb.sv"
+
+# Scan controls late and untimed in shift
+expect_failure scan-enable-late \
+  env SCAN_ENABLE_REPORT="$cases/scan_enable_late.tsv" openroad -no_init -no_splash -exit -threads 1 "$here/scan_enable.tcl"
+expect_failure scan-enable-untimed \
+  env SCAN_ENABLE_REPORT="$cases/scan_enable_untimed.tsv" openroad -no_init -no_splash -exit -threads 1 "$here/scan_enable.tcl"
+
+# TopMetal1 strap over its limit at the worst-case current
+expect_failure strap-over-limit \
+  python3 "$here/current_density.py" "$cases/strap_over_limit.csv" --net VDD --shapes "$cases/strap_over_limit_shapes.tsv" \
+  --straps "$cases/strap_over_limit_report.json"
+
 echo "bad_inputs: $caught caught, $missed not caught"
 if [ "$missed" -ne 0 ]; then
   echo "bad_inputs: FAIL"

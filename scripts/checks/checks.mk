@@ -14,10 +14,15 @@ CLOCK_TREE_SPEF ?=
 CURRENT_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CURRENT_DIR ?= $(CHECKS_ROOT)/build/signoff/btf/ir
 CURRENT_NETS ?= VDD VSS
+CURRENT_REPORT ?= $(CURRENT_DIR)/../report.json
+SCAN_ENABLE_DB ?= $(CHECKS_RESULTS)/6_final.odb
+SCAN_ENABLE_SPEF ?= $(CHECKS_ROOT)/build/signoff/btf/parasitics/slow_1p08V_125C.spef
+SCAN_ENABLE_TIMEOUT ?= 1800
 TM2_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
 ANTENNA_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
 
-.PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-antenna check-bad-inputs
+.PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-antenna check-bad-inputs \
+  check-scan-enable
 
 # Reset behaviour in four states, RTL then netlist
 check-four-state:
@@ -33,14 +38,22 @@ check-clock-tree:
 	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/clock_tree.tcl
 
-# DC current density of each supply net from the sign-off drop analysis
+# DC current density of each supply net from the sign-off drop analysis, straps at the worst-case current
 check-current:
 	@failed=0; \
 	for net in $(CURRENT_NETS); do \
 	  python3 $(CHECKS_SCRIPTS)/current_density.py $(CURRENT_DIR)/$$net.current.csv --net $$net --db $(CURRENT_DB) \
-	    --build $(CHECKS_BUILD)/current || failed=1; \
+	    --straps $(CURRENT_REPORT) --build $(CHECKS_BUILD)/current || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Scan enable and scan mode arrival in shift, slow corner with parasitics
+check-scan-enable:
+	@SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) SCAN_ENABLE_OUT=$(CHECKS_BUILD)/scan_enable \
+	  timeout $(SCAN_ENABLE_TIMEOUT) openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/scan_enable.tcl; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "scan_enable: timed out after $(SCAN_ENABLE_TIMEOUT) s"; echo "scan_enable: FAIL"; fi; \
+	exit $$status
 
 # Nothing on TopMetal2
 check-tm2:

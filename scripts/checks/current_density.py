@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -13,6 +14,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 
+STRAP_LAYER = "TopMetal1"
+FEED_PITCH_UM = 200.0
+CORNER_FACTOR = 1.15
 SEGMENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN_UM = 20.0
@@ -101,8 +105,11 @@ class Shapes:
     def __init__(self):
         self.wires = {}
         self.vias = {}
+        self.listed = {}
 
     def add(self, table, layer, item):
+        if table is self.wires:
+            self.listed.setdefault(layer, []).append(item)
         bins = table.setdefault(layer, {})
         _, x_low, y_low, x_high, y_high = item
         for column in range(int(x_low // BIN_UM), int(x_high // BIN_UM) + 1):
@@ -197,6 +204,159 @@ def dump_shapes(database, net, output, limit):
         raise CheckError(f"reading the shapes from {database} failed (exit {result.returncode})")
 
 
+# Worst-case supply current of the block
+
+def supply_current(report_path, factor):
+    try:
+        report = json.loads(Path(report_path).read_text())
+        power_mw = float(report["figures"]["power_mw"])
+        items = report["checks"]["power"]["items"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{report_path} gives no power_mw with its power check: {error!r}")
+    corner = None
+    for item in items:
+        found = re.search(r"corner (\S+)", str(item.get("text", "")))
+        if item.get("name") == "total" and found:
+            corner = found.group(1)
+    volts = re.search(r"_(\d+)p(\d+)V_", corner or "")
+    if volts is None:
+        raise CheckError(f"{report_path} names no corner with a supply voltage for power_mw")
+    supply_v = float(f"{volts.group(1)}.{volts.group(2)}")
+    block_ma = power_mw / supply_v
+    worst_ma = block_ma * factor
+    say(f"block current {power_mw:.2f} mW / {supply_v:.2f} V = {block_ma:.2f} mA at {corner}, "
+        f"times {factor} for the fast corner = {worst_ma:.2f} mA")
+    return block_ma, worst_ma
+
+
+def read_segments(currents):
+    with open(currents, newline="") as handle:
+        rows = csv.reader(line for line in handle if not line.startswith("#"))
+        header = [column.strip() for column in next(rows, [])]
+        if header != SEGMENT_COLUMNS:
+            raise CheckError(f"{currents} has the columns {header}, and only {SEGMENT_COLUMNS} are parsed")
+        for number, row in enumerate(rows, 2):
+            if len(row) != len(SEGMENT_COLUMNS):
+                raise CheckError(f"{currents} line {number} is not parsed: {','.join(row)}")
+            try:
+                yield (number, row[0].strip(), float(row[1]), float(row[2]),
+                       row[3].strip(), float(row[4]), float(row[5]), abs(float(row[6])) * 1000.0)
+            except ValueError:
+                raise CheckError(f"{currents} line {number} is not parsed: {','.join(row)}")
+
+
+def largest_window(taps, length):
+    best = (0.0, None)
+    total = 0.0
+    first = 0
+    for position, current_ma in taps:
+        total += current_ma
+        while taps[first][0] < position - length:
+            total -= taps[first][1]
+            first += 1
+        if total > best[0]:
+            best = (total, taps[first][0])
+    return best
+
+
+# TopMetal1 straps and the vias under them at the worst-case current
+
+def judge_straps(currents, net, shapes, stack, limits, report_path, feed_pitch, factor):
+    block_ma, worst_ma = supply_current(report_path, factor)
+    straps = shapes.listed.get(STRAP_LAYER, [])
+    if not straps:
+        raise CheckError(f"{net} has no {STRAP_LAYER} strap")
+    level = stack.index(STRAP_LAYER)
+    top_via, lower_layer, lower_via = stack[level - 1], stack[level - 2], stack[level - 3]
+    upper_via = stack[level + 1] if level + 1 < len(stack) else None
+    for layer in (STRAP_LAYER, top_via, lower_via, upper_via):
+        if layer is not None and layer not in limits:
+            raise CheckError(f"{layer} has no DCCURRENTDENSITY")
+
+    # Collect the taps of each strap and the via currents below
+    taps = {index: [] for index in range(len(straps))}
+    vias = {top_via: [], lower_via: []}
+    tap_total = 0.0
+    for number, layer0, x0, y0, layer1, x1, y1, current_ma in read_segments(currents):
+        pair = {layer0, layer1}
+        if pair == {lower_layer, STRAP_LAYER}:
+            x, y = (x0, y0) if layer0 == STRAP_LAYER else (x1, y1)
+            holder = [index for index, item in enumerate(straps) if inside(item, x, y)]
+            if not holder:
+                raise CheckError(f"{currents} line {number}: {top_via} node ({x}, {y}) is on no {STRAP_LAYER} strap")
+            _, x_low, y_low, x_high, y_high = straps[holder[0]]
+            along = y if y_high - y_low >= x_high - x_low else x
+            taps[holder[0]].append((along, current_ma))
+            vias[top_via].append((current_ma, top_via, [(x0, y0), (x1, y1)], number))
+            tap_total += current_ma
+        elif pair == {stack[level - 4], lower_layer}:
+            vias[lower_via].append((current_ma, lower_via, [(x0, y0), (x1, y1)], number))
+    if tap_total <= 0.0:
+        raise CheckError(f"{currents} holds no current from {STRAP_LAYER} into {lower_layer}")
+
+    # Check that the file holds the whole block current
+    say(f"{sum(len(found) for found in taps.values())} {top_via} taps on {len(straps)} {STRAP_LAYER} straps "
+        f"carry {tap_total:.2f} mA in {currents.name}")
+    if abs(tap_total - block_ma) > 0.05 * block_ma:
+        raise CheckError(f"the taps carry {tap_total:.2f} mA and the block draws {block_ma:.2f} mA at its corner")
+    scale = worst_ma / tap_total
+
+    # Bound each strap's current between feeds
+    # With feeds at most one pitch apart and each strap end within a pitch of one, no strap point carries more than the taps in one pitch, whatever the feed positions are.
+    results = []
+    strap_worst = None
+    feed_worst = None
+    for index, item in enumerate(straps):
+        _, x_low, y_low, x_high, y_high = item
+        width = min(x_high - x_low, y_high - y_low)
+        found = sorted(taps[index])
+        if not found:
+            say(f"{STRAP_LAYER} strap ({x_low}, {y_low}) to ({x_high}, {y_high}) has no tap")
+            continue
+        strap_ma, start = largest_window(found, feed_pitch)
+        feed_ma, _ = largest_window(found, 2 * feed_pitch)
+        strap_ma *= scale
+        feed_ma *= scale
+        allowed = limits[STRAP_LAYER] * width
+        across, along = ("x", "y") if y_high - y_low >= x_high - x_low else ("y", "x")
+        middle = (x_low + x_high) / 2 if across == "x" else (y_low + y_high) / 2
+        where = f"strap at {across} = {middle:.2f} um, {along} = {start:.1f} to {start + feed_pitch:.1f} um"
+        if strap_worst is None or strap_ma / allowed > strap_worst[0]:
+            strap_worst = (strap_ma / allowed, strap_ma, allowed, f"{width:.3f} um", where)
+        if feed_worst is None or feed_ma > feed_worst[0]:
+            feed_worst = (feed_ma, f"strap at {across} = {middle:.2f} um")
+    results.append((STRAP_LAYER, strap_worst))
+
+    # Judge the via arrays at the scaled current
+    for layer in (top_via, lower_via):
+        worst = None
+        for current_ma, cut_layer, points, number in vias[layer]:
+            cuts = via_cuts(shapes, cut_layer, points)
+            if cuts is None:
+                raise CheckError(f"{currents} line {number}: no {cut_layer} via of {net} near {points}")
+            allowed = limits[cut_layer] * cuts
+            ratio = current_ma * scale / allowed
+            if worst is None or ratio > worst[0]:
+                worst = (ratio, current_ma * scale, allowed, f"{cuts} cuts", f"line {number}")
+        if worst is None:
+            raise CheckError(f"{currents} holds no {layer} segment")
+        results.append((layer, worst))
+
+    # Report and judge
+    if upper_via is not None:
+        feed_ma, where = feed_worst
+        cuts = math.ceil(feed_ma / limits[upper_via])
+        say(f"chip feed  worst {feed_ma:.4f} mA through one {upper_via} crossing ({where}), which needs "
+            f"{cuts} {'cut' if cuts == 1 else 'cuts'} at {limits[upper_via]} mA per cut (required of the chip, not judged)")
+    for layer, (ratio, current_ma, allowed, amount, where) in results:
+        say(f"{layer:10s} worst {current_ma:.4f} mA against {allowed:.4f} mA ({amount}), "
+            f"{100 * ratio:.1f}% of the limit, {where}")
+    over = [layer for layer, worst in results if worst[0] > 1.0]
+    for layer in over:
+        say(f"{layer} is over its limit at the worst-case current")
+    return not over
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judge supply currents against the technology LEF's DC limits")
     parser.add_argument("currents", help="NET.current.csv with each segment's current in amperes")
@@ -204,6 +364,12 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--db", help="database that the currents were computed on, for wire widths and via cuts")
     source.add_argument("--shapes", help="shape table written by an earlier run")
+    parser.add_argument("--straps", metavar="REPORT_JSON",
+                        help="also judge the straps and the vias under them at the worst-case current from this report")
+    parser.add_argument("--feed-pitch", type=float, default=FEED_PITCH_UM,
+                        help="largest distance in um between the chip's feeds along a strap")
+    parser.add_argument("--corner-factor", type=float, default=CORNER_FACTOR,
+                        help="fast-corner supply current over that of the report's corner")
     parser.add_argument("--build", default=str(ROOT / "build/checks/current"))
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
@@ -321,6 +487,18 @@ def main():
         for ratio, where, current_ma, allowed, amount, number in over[:10]:
             say(f"over the limit: {where} line {number}, {current_ma:.4f} mA against {allowed:.4f} mA ({amount})")
         say(f"{len(over)} segments over their limit")
+
+    # Judge the straps at the worst-case current
+    straps_passed = True
+    if arguments.straps:
+        say(f"judging the {STRAP_LAYER} straps of {net}, fed at most {arguments.feed_pitch:g} um apart")
+        try:
+            straps_passed = judge_straps(currents, net, shapes, stack, limits, arguments.straps,
+                                         arguments.feed_pitch, arguments.corner_factor)
+        except CheckError as error:
+            say(str(error))
+            straps_passed = False
+    if over or not straps_passed:
         print("current_density: FAIL")
         return 1
     print("current_density: PASS")
