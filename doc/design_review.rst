@@ -54,15 +54,17 @@ the testbench are named by their plusargs (``test=...``).
        boundary, bit-exact against the model
    * - DR5
      - A two-entry skid buffer that reads only when it has room gives 2 beats in 4 or 5 cycles,
-       so a step of 321 beats takes 642 to 803 cycles against a turn of 491.
+       so a step of 321 beats (at the planned four lanes) takes 642 to 803 cycles against a turn
+       of 491. At three lanes, 428 beats take 856 to 1,070 cycles.
      - medium
      - One beat every cycle while ``drn_ready`` is high. The read pipeline stalls on a registered
        ``drn_ready`` and the skid buffer covers the reads in flight.
      - the drain-rate run measures one beat a cycle with ``drn_ready`` high, then random
        ``drn_ready`` held low for many turns
    * - DR6
-     - The left region, two SRAMs and a 40 um right strip needed 2,291 um against a 2,280 um core,
-       and the strip held 10,800 um2 against the 23,200 um2 of one channel's drain registers.
+     - In the four-lane plan the left region, two SRAMs and a 40 um right strip needed 2,291 um
+       against a 2,280 um core, and the strip held 10,800 um2 against the 23,200 um2 of one
+       channel's drain registers.
      - high
      - The regions add up to the core, the drain registers sit in the right 200 um of their
        channel, and a 20 um gap at the right edge carries the drain control.
@@ -102,8 +104,9 @@ the testbench are named by their plusargs (``test=...``).
        generator. With ``axi_aclk`` 0.3 ns late, a core status register can change too early for
        the bus register's hold, and an early ``axi_aclk`` breaks setup the other way.
      - medium
-     - The chip must deliver both clocks within 0.20 ns of each other (integration notes), and the
-       constraints add 0.20 ns to setup and hold uncertainty on every path between the clocks.
+     - The chip must deliver both clocks within 0.20 ns of each other (Gislaved-BTF integration
+       guide), and the constraints add 0.20 ns to setup and hold uncertainty on every path between
+       the clocks.
      - the sign-off timing of both directions of the crossing at slow and fast
    * - R4
      - Abort had no defined effect on a drain in progress or a step in dwell. Dropping
@@ -113,3 +116,78 @@ the testbench are named by their plusargs (``test=...``).
      - Abort stops excitation and accumulation at the next marker, discards the step in dwell,
        completes any outstanding drain through ``drn_last``, and busy holds until then.
      - the abort run of the bench, in each sequencer state and with ``drn_ready`` low mid-packet
+
+Closure review
+--------------
+
+The routed block was read again before hand-off against what a chip team needs to take it: each
+class of violation fixed in the stage where it arises, an ECO stage that still works after an
+upstream change, and every target judged by some check. The table follows the same form as the
+one above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The ECO repaired by the names that the flow gave its cells (``place9131/X`` and others). A
+       change upstream of the ECO renames them, so the ECO stops and the released database can no
+       longer be rebuilt. The named entries also fixed three classes at their symptoms: nets over
+       8 loads or 300 fF, scan ports with no buffer, and a hold miss from ``u_seq.step`` into
+       ``u_axi.status_first``.
+     - high
+     - Each class is fixed where it arises. The scan stitching buffers the scan ports and drives
+       the scan enables from behind the port buffer of ``scan_en``. The antenna repair at global
+       route splits every net that its diodes took over 8 loads and repairs timing on the new
+       routes, and SRAM inputs driven from more than 100 um get a diode before global routing.
+       The ECO finds what remains by query: ports without a buffer, the strict antenna deck's
+       gates, and slew, capacitance, fanout, setup and hold at each corner with the sign-off
+       scaling of the capacitance, first on the flow's parasitics and again on parasitics
+       extracted after its own rerouting. No cell or net is named. The finding is partly wrong
+       about the hold miss: the 0.25 ns inter-clock hold uncertainty was already in the corner
+       set of the flow's repair (``4_cts.sdc`` carries it). The miss came from the clock arrivals
+       after detailed routing, which no flow repair sees, and the ECO's hold repair now covers it.
+     - the clean ``make signoff`` of run ``release-1.0``, and the ECO on a database built at 4
+       threads, whose generated names differ (run ``closure-4t``)
+   * - C2
+     - The static drop analysis takes the TopMetal1 straps as ideal supplies, so the current
+       density check read 0 mA on TopMetal1 and never judged the straps or the TopVia1 arrays
+       under them.
+     - high
+     - The current density check also judges each strap and via array at the fast-corner supply
+       current, with the chip's joins at most 200 um apart along each strap. The integration
+       guide states that rule and the current as requirements on the chip.
+     - ``make check-current`` in ``make signoff``, and its bad input of ten 3.6 mA taps within
+       200 um of one strap
+   * - C3
+     - The kit's ideal SRAM model gives defined data when port A reads the word that port B writes
+       in the same cycle, where the macro gives undefined data, so such a fault passes simulation.
+     - medium
+     - The specification states that the two ports never address the same word in one cycle. The
+       project's own SRAM model makes the read data unknown and counts the collision, and the
+       bench fails on it. The surviving mutant "write enable of a lane's I SRAM stuck at 1" was
+       found to cause no extra write at all, since the macro ignores a port whose ``B_MEN`` is low,
+       so its survival is explained anew in the verification guide.
+     - every bench run and both netlist simulations of sign-off, and the bad input
+       ``sram_collision_tb.sv``
+   * - C4
+     - Both sign-off modes hold ``scan_en`` and ``scan_mode`` constant, so no sign-off check times
+       the scan enable tree, which the tester switches between shift and capture.
+     - medium
+     - An own check times both ports to every load in shift at the slow corner with the final
+       parasitics and fails over the shift period less the input delay (24 ns), and on any load
+       that no path reaches.
+     - ``make check-scan-enable`` in ``make signoff``, and its two bad inputs
+   * - C5
+     - Scripts and documents still gave figures of the four-lane plan, such as eight SRAMs.
+     - low
+     - The SRAM placement script, the floorplan, the specification's sizes and the design review
+       now give the three-lane figures. Where a figure is the specification's own, the text says
+       that the design differs. The floorplan scripts keep their branches for a fourth lane,
+       because the RTL's ``LANES`` parameter still allows one.
+     - reading of the documents and scripts

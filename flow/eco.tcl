@@ -10,15 +10,41 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Read the routed database's own parasitics for both corners
-# They come from the flow's nominal extraction, which is why the repair below keeps margins.
-read_spef $origin/6_final.spef
+source $::env(BTF_FLOW)/port_buffers.tcl
 
-# Report the start
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "eco: start, %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+# Read parasitics at each corner's RC
+# The flow extracts at nominal RC, while sign-off times the slow corner with 1.12 times the capacitance and the fast one with 0.88, so the ECO reads copies scaled the same way and repairs what sign-off will see.
+proc read_corner_parasitics {spef tag} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set source [open $spef]
+    set copy_path $::env(RESULTS_DIR)/eco_${tag}_$corner.spef
+    set copy [open $copy_path w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+      if {!$scaled && [string match {[*]C_UNIT *} $line]} {
+        if {$line ne "*C_UNIT 1 PF"} {
+          error "eco: unexpected capacitance unit '$line' in $spef"
+        }
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $copy $line
+    }
+    close $source
+    close $copy
+    if {!$scaled} {
+      error "eco: no capacitance unit in $spef"
+    }
+    read_spef -corner $corner $copy_path
+  }
+}
+
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s setup WNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
 }
 
 # Connections of every signal net, to find the nets that an edit touched
@@ -38,134 +64,14 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Record every cell and net before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set connections_before [net_signatures]
-remove_fillers
-global_route -start_incremental
-
-# Apply the named fixes
-# Each row is a kind, a pin, port or instance, and a cell. A hold fix puts the cell ahead of the pin, a size fix swaps the instance's cell, a fanout fix puts the loads of the pin's net behind buffers of the cell, eight each, and a port fix puts the cell between an input port and its logic, or between an output port and its driver, and a diode fix joins the cell to a pin's net beside the pin.
-set fixes [open $::env(BTF_FLOW)/eco_fixes.tsv]
-set count 0
-while {[gets $fixes line] >= 0} {
-  if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
-    continue
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  lassign [split $line \t] kind name cell
-  incr count
-  switch -- $kind {
-    hold {
-      set pin [get_pins $name]
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    }
-    size {
-      replace_cell [get_cells $name] $cell
-    }
-    fanout {
-      set driver [get_pins -quiet $name]
-      if {[llength $driver] == 1} {
-        set net [get_nets -of_objects $driver]
-      } else {
-        set net [get_nets [get_full_name [get_ports $name]]]
-      }
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      set loads [lsort -command {apply {{first second} {
-        lassign [[sta::sta_to_db_pin $first] getAvgXY] found x1 y1
-        lassign [[sta::sta_to_db_pin $second] getAvgXY] found x2 y2
-        expr {$x1 == $x2 ? $y1 - $y2 : $x1 - $x2}
-      }}} $loads]
-      for {set start 0} {$start < [llength $loads]} {incr start 8} {
-        insert_buffer -buffer_cell $cell -load_pins [lrange $loads $start [expr {$start + 7}]] \
-          -buffer_name eco_fanout_${count}_$start -net_name eco_fanout_net_${count}_$start
-      }
-    }
-    port {
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} {
-        error "eco: no port '$name'"
-      }
-      set net [$bterm getNet]
-      if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
-          -buffer_name eco_port_$count -net_name eco_port_net_$count
-      } elseif {[$bterm getIoType] eq "OUTPUT"} {
-        # The driver keeps its net and its other loads; the new cell drives the port alone, from beside it.
-        set master [[ord::get_db] findMaster $cell]
-        if {$master eq "NULL"} {
-          error "eco: no cell '$cell'"
-        }
-        set buffer [odb::dbInst_create $block $master eco_port_$count]
-        # The port keeps its net's name where the two share one.
-        if {[$net getName] eq $name} {
-          $net rename eco_port_net_$count
-          set port_net [odb::dbNet_create $block $name]
-        } else {
-          set port_net [odb::dbNet_create $block eco_port_net_$count]
-        }
-        $bterm disconnect
-        $bterm connect $port_net
-        foreach iterm [$buffer getITerms] {
-          switch -- [[$iterm getMTerm] getSigType]/[[$iterm getMTerm] getIoType] {
-            SIGNAL/INPUT { $iterm connect $net }
-            SIGNAL/OUTPUT { $iterm connect $port_net }
-          }
-        }
-        set core [$block getCoreArea]
-        set box [$bterm getBBox]
-        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-      } else {
-        error "eco: port '$name' is neither an input nor an output"
-      }
-    }
-    diode {
-      # The diode goes beside the pin and joins the pin's net; legalization moves it to the nearest free site.
-      set pin [get_pins $name]
-      if {[llength $pin] != 1} {
-        error "eco: no single pin '$name'"
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      set master [[ord::get_db] findMaster $cell]
-      if {$net eq "NULL" || $master eq "NULL"} {
-        error "eco: pin '$name' has no net, or there is no cell '$cell'"
-      }
-      set diode [odb::dbInst_create $block $master eco_diode_$count]
-      foreach diode_iterm [$diode getITerms] {
-        if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
-          $diode_iterm connect $net
-        }
-      }
-      lassign [$iterm getAvgXY] found x y
-      set core [$block getCoreArea]
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-    }
-    default {
-      error "eco: unknown fix '$kind' in eco_fixes.tsv"
-    }
-  }
-  puts "eco: $kind $name $cell"
-}
-close $fixes
-
-# Repair what the corners still show
-# Sign-off times the slow corner with maximum RC and the fast one with minimum RC, while this SPEF is nominal, so setup is repaired to 0.2 ns and hold to 0.05 ns.
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-if {[sta::worst_slack_scene $slow max] < 0.2 || [sta::worst_slack_scene $fast min] < 0.05} {
-  repair_timing -setup -hold -setup_margin 0.2 -hold_margin 0.05 -verbose
+  return $states
 }
 
-# Find the new, resized and moved cells
 proc changed_cells {before} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -176,78 +82,187 @@ proc changed_cells {before} {
   }
   return $changed
 }
-set changed [changed_cells $before]
-puts "eco: [llength $changed] cells new or changed"
 
-# Legalize only the new and resized cells
-foreach inst $changed {
-  set is_changed($inst) 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_changed($inst)]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Repair slew, capacitance, fanout, setup and hold at both corners
+proc repair_corners {round} {
+  repair_design -verbose -slew_margin 5 -cap_margin 5
+  repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
+  report_corners "round $round, after repair"
 
-# Reroute the nets of every changed cell
-set touched {}
-foreach inst [changed_cells $before] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [info exists is_touched($net)]} {
+  # Delay the hold endpoints that repair left
+  # repair_timing can leave a few hold endpoints in a round, so each one with setup slack to spare gets a delay cell ahead of it.
+  set delayed 0
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0.0 -sort_by_slack] {
+    set pin [$path_end pin]
+    set setup [find_timing_paths -to $pin -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $setup] == 0 || [sta::time_sta_ui [[lindex $setup 0] slack]] < 1.0} {
+      puts "eco: hold at [get_full_name $pin] left, too little setup slack"
       continue
     }
-    set is_touched($net) 1
-    lappend touched $net
+    incr delayed
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_hold_${round}_$delayed \
+      -net_name eco_hold_net_${round}_$delayed
+    puts "eco: delay cell ahead of [get_full_name $pin]"
+  }
+  puts "eco: round $round, $delayed hold endpoints delayed"
+}
+
+# Legalize the changed cells and reroute every net that the edits touched
+proc reroute {before connections_before round} {
+  set block [ord::get_db_block]
+  set changed [changed_cells $before]
+  puts "eco: round $round, [llength $changed] cells new or changed"
+
+  # Legalize only the new and resized cells
+  foreach inst $changed {
+    set is_changed($inst) 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_changed($inst)]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Reroute the nets of every changed cell
+  set touched {}
+  foreach inst [changed_cells $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [info exists is_touched($net)]} {
+        continue
+      }
+      set is_touched($net) 1
+      lappend touched $net
+    }
+  }
+
+  # Reroute the clock trunk too
+  # The router tears up trunk wires beside new cells, and a net with no new guide is left open, so every net with a non-default rule is routed afresh.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![info exists is_touched($net)]} {
+      set is_touched($net) 1
+      lappend touched $net
+    }
+  }
+  dict for {name pins} [net_signatures] {
+    set net [$block findNet $name]
+    if {![info exists is_touched($net)] &&
+      (![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins)} {
+      set is_touched($net) 1
+      lappend touched $net
+    }
+  }
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    puts "eco: round $round, no cell changed, so the routing is kept as it is"
+    return
+  }
+  foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-# Reroute the clock trunk too
-# The router tears up trunk wires beside new cells, and a net with no new guide is left open, so every net with a non-default rule is routed afresh.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [info exists is_touched($net)]} {
-    continue
-  }
-  set is_touched($net) 1
-  lappend touched $net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  puts "eco: round $round, [llength $touched] nets to reroute"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+  # Repair the antennas of the rerouted nets until none is left
+  # Each round reroutes the repaired nets, which can break the rule on a neighbour again.
+  for {set pass 1} {$pass <= 5 && [check_antennas] > 0} {incr pass} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
   }
 }
 
-dict for {name pins} [net_signatures] {
-  set net [$block findNet $name]
-  if {[info exists is_touched($net)]} {
-    continue
-  }
-  if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
-    set is_touched($net) 1
-    lappend touched $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Round 1 on the flow's parasitics
+read_corner_parasitics $origin/6_final.spef flow
+report_corners start
+set before [cell_states]
+set connections_before [net_signatures]
+remove_fillers
+global_route -start_incremental
+
+# Buffer the ports that have none
+set buffered [btf_buffer_ports * sg13g2_buf_2 eco_port]
+puts "eco: [llength $buffered] ports buffered: $buffered"
+
+# Put diodes beside the gates that the strict antenna deck reports
+# The deck gives the gate's shape, not its net. Inside a standard cell every driven input gets a diode, and inside an SRAM every driven input pin within 3 um of the gate's column does, since the pins stand in a row along its edge.
+proc add_diode {iterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diode [odb::dbInst_create $block $master $name]
+  foreach diode_iterm [$diode getITerms] {
+    if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $diode_iterm connect [$iterm getNet]
     }
   }
+  lassign [$iterm getAvgXY] found x y
+  set core [$block getCoreArea]
+  $diode setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $diode setPlacementStatus PLACED
 }
-puts "eco: [llength $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-if {[llength $touched] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-  if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+set dbu [$block getDbUnitsPerMicron]
+set table [open $::env(BTF_ECO_ANTENNA)]
+set diodes 0
+while {[gets $table line] >= 0} {
+  if {[string index $line 0] eq "#"} {
+    continue
   }
-} else {
-  puts "eco: no net changed, so the routing is kept as it is"
+  if {[llength [split $line \t]] != 6} {
+    error "eco: unreadable antenna item '$line'"
+  }
+  lassign [split $line \t] category x_min y_min x_max y_max ratio
+  set x [expr {round(($x_min + $x_max) / 2 * $dbu)}]
+  set y [expr {round(($y_min + $y_max) / 2 * $dbu)}]
+  set owner ""
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] &&
+      ![string match *fill* [[$inst getMaster] getName]]} {
+      set owner $inst
+      break
+    }
+  }
+  if {$owner eq ""} {
+    error "eco: no cell holds the antenna item at ($x_min, $y_min)"
+  }
+  set column [expr {3 * $dbu}]
+  foreach iterm [$owner getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists has_diode($net)]} {
+      continue
+    }
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![regexp {^sg13g2_tie} [[[$other getInst] getMaster] getName]]} {
+        set driven 1
+      }
+    }
+    set pin [$iterm getBBox]
+    if {!$driven || ([[$owner getMaster] isBlock] && ($x < [$pin xMin] - $column || $x > [$pin xMax] + $column))} {
+      continue
+    }
+    set has_diode($net) 1
+    incr diodes
+    add_diode $iterm eco_diode_$diodes
+    puts "eco: diode at [$owner getName]/[[$iterm getMTerm] getName] for $category (ratio $ratio)"
+  }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+close $table
+puts "eco: $diodes antenna diodes added"
+
+repair_corners 1
+reroute $before $connections_before 1
 
 # Rename nets that share a name with an instance
 # The tree stage gave some delay stages and their output nets the same name, and a SPEF reader then takes a node of such a net for a pin of the instance.
@@ -263,6 +278,44 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $renamed nets renamed apart from their instances"
+
+# Round 2 on parasitics extracted from the rerouted block
+# Round 1 timed its new nets without wires, so a weak buffer on a long net only shows once it is routed and extracted.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_extracted.spef
+read_corner_parasitics $::env(RESULTS_DIR)/eco_extracted.spef extracted
+report_corners "round 2 start"
+set before [cell_states]
+set connections_before [net_signatures]
+global_route -start_incremental
+repair_corners 2
+reroute $before $connections_before 2
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# Report what the classes that the ECO repairs still show
+# Diodes from the antenna repair count as loads.
+set over 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 8} {
+    puts "eco: [$net getName] has $loads loads"
+    incr over
+  }
+}
+set unbuffered 0
+foreach bterm [$block getBTerms] {
+  incr unbuffered [btf_port_unbuffered $bterm]
+}
+puts "eco: left after routing, $over nets over 8 loads and $unbuffered ports without a buffer"
 
 # Fill and connect the supplies
 # global_connect passes over dont_touch instances, and the trunk, its delay stages and the wrapper's delay cells are such, so the marks are lifted first. Nothing is repaired after this stage.

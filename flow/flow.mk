@@ -24,18 +24,18 @@ SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) \
   scripts/flow/unit_report.py)
 FLOORPLAN_INPUTS = $(addprefix $(BTF_ROOT)/flow/,floorplan.mk outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl \
   macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
-GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl scripts/flow/slices.py)
+GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl flow/port_buffers.tcl scripts/flow/slices.py)
 PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py \
   scripts/flow/place_image.py)
 CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl)
-GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl antennas.tcl)
-ECO_INPUTS = $(addprefix $(BTF_ROOT)/flow/,eco.tcl eco_fixes.tsv)
+GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes.tcl antennas.tcl)
+ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl scripts/checks/antenna_strict.py)
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/eco
 SIGNOFF_OUT ?= build/signoff/btf
 # Extra arguments of signoff run, such as --record to write runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: synth floorplan gpl place cts grt route final eco signoff check-slices check-slices-bad check-floorplan \
+.PHONY: synth floorplan gpl place cts grt route final eco views signoff check-slices check-slices-bad check-floorplan \
   check-floorplan-bad place-image layout-image early
 
 # Synthesis and the count by unit
@@ -85,18 +85,34 @@ final: route
 	  --command "rm -f $(FLOW_RESULTS)/6_* && $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds"
 
 # Metal and placement ECO on the routed database, in a variant of its own
+# The strict antenna deck runs on the routed GDS first, and the ECO puts diodes at the gates that it reports.
+ECO_ANTENNA = $(FLOW_BUILD)/eco_antenna
 eco: final
 	$(STAGE) eco --after final --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
-	  --command "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  --command "rm -rf $(ECO_RESULTS) $(ECO_ANTENNA) && mkdir -p $(ECO_RESULTS) && \
+	  python3 $(BTF_ROOT)/scripts/checks/antenna_strict.py list $(FLOW_RESULTS)/6_final.gds --top btf \
+	    --build $(ECO_ANTENNA) --table $(ECO_ANTENNA)/items.tsv && \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv \
+	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"
+
+# Hand-off views from the ECO database, redone when the content of the database or the scripts changes
+VIEWS_OUT = $(BTF_ROOT)/build/views
+VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(sort $(wildcard $(BTF_ROOT)/scripts/views/*.tcl \
+  $(BTF_ROOT)/scripts/views/*.py)) $(BTF_ROOT)/scripts/views/views.mk $(BTF_ROOT)/constraints/btf_func.sdc \
+  $(BTF_ROOT)/constraints/btf_shift.sdc
+views: eco
+	$(STAGE) views --after eco --inputs $(VIEWS_INPUTS) --outputs $(VIEWS_OUT)/btf.sha256 \
+	  --command "rm -rf $(VIEWS_OUT) && $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk views-build VIEWS_BUILD=$(VIEWS_OUT) \
+	  VIEWS_RESULTS=$(ECO_RESULTS)"
 
 # Whole sign-off run and the project's own checks, from a clean checkout
 # Every check runs, and the target fails if any of them failed.
 signoff:
 	@failed=""; \
 	run() { echo "signoff: running $$1"; shift; if "$$@"; then echo "signoff: passed"; else failed="$$failed $$name"; echo "signoff: FAILED"; fi; }; \
-	name=flow; run "the flow to the ECO database" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk eco NUM_CORES=$(NUM_CORES); \
+	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
+	  NUM_CORES=$(NUM_CORES); \
 	name=signoff; run "signoff run" bash -c "cd $(BTF_ROOT) && signoff run signoff/btf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
 	name=scan; run "scan flush on the final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-scan \
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v; \
@@ -106,9 +122,16 @@ signoff:
 	  check-clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(ECO_RESULTS)/6_final.spef; \
 	name=current; run "current density" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-current \
 	  CURRENT_DB=$(ECO_RESULTS)/6_final.odb CURRENT_DIR=$(BTF_ROOT)/$(SIGNOFF_OUT)/ir; \
+	name=scan-enable; run "scan enable and scan mode arrival in shift" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
+	  check-scan-enable SCAN_ENABLE_DB=$(ECO_RESULTS)/6_final.odb \
+	  SCAN_ENABLE_SPEF=$(BTF_ROOT)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
 	name=tm2; run "no TopMetal2" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-tm2 TM2_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
 	name=antenna; run "antenna ratios with no credit for distant drivers" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
 	  check-antenna ANTENNA_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
+	name=manifest; run "views against the committed manifest" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-manifest \
+	  VIEWS_BUILD=$(VIEWS_OUT); \
+	name=views-agree; run "agreement of the views" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-views-agree \
+	  VIEWS_BUILD=$(VIEWS_OUT) VIEWS_RESULTS=$(ECO_RESULTS); \
 	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices; \
 	name=floorplan; run "floorplan check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-floorplan; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \

@@ -10,7 +10,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set gap $::env(BTF_SRAM_GAP)
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
-# Find the eight SRAMs by name
+# Find the SRAMs by name
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -2,6 +2,7 @@
 
 # Share the block and the domains with the procs below, since the flow sources this file inside a proc
 global block domain_of
+source $::env(BTF_FLOW)/port_buffers.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,6 +149,24 @@ proc pin_net {iterm name} {
   return $net
 }
 
+# Return the net behind a port's buffer, or the port's own net if it has none
+proc port_logic_net {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![btf_is_buffer [[[lindex $loads 0] getInst] getMaster]]} {
+    return $net
+  }
+  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return $net
+}
+
 # Wire one chain from its scan-in port through its flops to its scan-out port
 proc stitch {chain insts} {
   global block
@@ -156,7 +175,7 @@ proc stitch {chain insts} {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan: no scan ports for chain $chain"
   }
-  set previous [$scan_in getNet]
+  set previous [port_logic_net $scan_in]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
@@ -230,7 +249,7 @@ dict for {domain chains} $chains_per_domain {
 }
 
 # Drive every scan enable from the scan_en port
-set scan_en [[$block findBTerm scan_en] getNet]
+set scan_en [port_logic_net [$block findBTerm scan_en]]
 dict for {domain insts} $flops {
   foreach inst $insts {
     set sce [$inst findITerm SCE]
@@ -248,6 +267,11 @@ puts "scan: every scan flop enabled from scan_en"
 foreach net $held {
   $net setDoNotTouch 1
 }
+
+# Buffer the scan ports
+# The flow buffered the ports before the chains existed, so a scan input now meets its first flop directly and a scan output shares the last flop's net with its functional loads.
+set buffered [btf_buffer_ports scan_* sg13g2_buf_2 scan_port]
+puts "scan: [llength $buffered] scan ports buffered: $buffered"
 
 # Report endpoints that the new ports left unconstrained
 set report $::env(REPORTS_DIR)/3_3_check_setup.rpt

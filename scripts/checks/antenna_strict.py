@@ -9,6 +9,10 @@ it, and fails on every item it reports.
 
     antenna_strict.py run GDS --top btf --build DIR
     antenna_strict.py judge REPORT.lyrdb
+    antenna_strict.py list GDS --top btf --build DIR --table ITEMS.tsv
+
+The list action runs the same deck for the flow's ECO and writes each item's gate box to a table
+instead of judging; it still fails when the deck can't run or its report can't be read.
 """
 
 import argparse
@@ -62,8 +66,8 @@ def write_deck(build):
     return deck
 
 
-def judge(report):
-    """Fail on every item of the report; a report that can't be read fails too."""
+def read_items(report):
+    """Return (category, box, largest ratio) of each item; a report that can't be read fails."""
     if not os.path.isfile(report):
         fail(f"no report {report}")
     try:
@@ -73,11 +77,10 @@ def judge(report):
     items = root.find("items")
     if items is None or root.find("categories") is None:
         fail(f"the report {report} has no categories or items section")
-    count = 0
+    found = []
     for item in items.findall("item"):
-        count += 1
         category = (item.findtext("category") or "?").strip("'")
-        polygon = "?"
+        polygon = None
         worst = 0.0
         for value in item.find("values").findall("value") if item.find("values") is not None else []:
             text = value.text or ""
@@ -85,8 +88,23 @@ def judge(report):
                 polygon = text.split(":", 1)[1].strip()
             elif "] float: " in text:
                 worst = max(worst, float(text.rsplit(" ", 1)[1]))
+        if polygon is None:
+            fail(f"an item of category {category} in {report} has no gate polygon")
+        try:
+            points = [tuple(float(number) for number in point.split(",")) for point in polygon.strip("()").split(";")]
+        except ValueError:
+            fail(f"the polygon '{polygon}' in {report} can't be read")
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        found.append((category, (min(xs), min(ys), max(xs), max(ys)), worst))
         print(f"{NAME}: {category} gate {polygon}, largest ratio {worst:.1f}")
-    print(f"{NAME}: {count} items in {report}")
+    print(f"{NAME}: {len(found)} items in {report}")
+    return found
+
+
+def judge(report):
+    """Fail on every item of the report; a report that can't be read fails too."""
+    count = len(read_items(report))
     if count:
         fail(f"{count} items (a gate shape at a layer each) break the antenna rules with no credit for distant drivers")
     print(f"{NAME}: PASS")
@@ -94,10 +112,11 @@ def judge(report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("action", choices=["run", "judge"])
+    parser.add_argument("action", choices=["run", "judge", "list"])
     parser.add_argument("path", help="the GDS to run on, or the report to judge")
     parser.add_argument("--top", default="btf")
     parser.add_argument("--build", default="build/checks/antenna")
+    parser.add_argument("--table", help="with list: the table of items to write")
     args = parser.parse_args()
     if args.action == "judge":
         judge(args.path)
@@ -122,7 +141,19 @@ def main():
         fail(f"the deck did not finish in {TIME_LIMIT} s")
     if result.returncode != 0:
         fail(f"klayout ended with exit code {result.returncode}, see {log}")
-    judge(report)
+    if args.action == "run":
+        judge(report)
+        return
+
+    # Write the items for the ECO
+    if not args.table:
+        fail("list needs --table")
+    items = read_items(report)
+    with open(args.table, "w") as handle:
+        handle.write("# category\txmin\tymin\txmax\tymax\tratio (um), from antenna_strict.py list\n")
+        for category, box, worst in items:
+            handle.write(f"{category}\t{box[0]:.3f}\t{box[1]:.3f}\t{box[2]:.3f}\t{box[3]:.3f}\t{worst:.1f}\n")
+    print(f"{NAME}: {len(items)} items written to {args.table}")
 
 
 if __name__ == "__main__":
