@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tb/tb.mk
 include flow/flow.mk
 include scripts/checks/checks.mk
+include scripts/views/views.mk
 
 .PHONY: help model-test signoff-function ci
 

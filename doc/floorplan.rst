@@ -76,10 +76,9 @@ edge. The core height holds one SRAM row for each lane and two channels of equal
        registers of the channel's data bits in its right 200 um
 
 Lanes 1 and 2 stand back to back, so every SRAM faces its pins into a channel: lanes 0 and 1 into
-channel A, lane 2 into channel B, which reaches down to the core's bottom edge. At four lanes the
-scripts put lane 3 (MX) on the bottom edge, facing channel B from below. The SRAMs are placed by
-``flow/macros.tcl``, which finds them by instance name and computes their positions from the core
-box.
+channel A, lane 2 into channel B, which reaches down to the core's bottom edge. The SRAMs are
+placed by ``flow/macros.tcl``, which finds them by instance name and computes their positions from
+the core box.
 
 Rows are cut 2 um around each SRAM. Soft blockages 20 um wide cover the gaps beside each SRAM and
 reach 20 um into the channel at both ends of its pin edge, so that the placer keeps logic out of

@@ -1,86 +1,359 @@
-Integration notes
-=================
+Gislaved-BTF integration guide
+==============================
 
-Gislaved-BTF is delivered as a hard macro with GDS, an abstract LEF, Liberty views at the slow,
-typical and fast corners, the final netlist, SPEF and the constraints of both modes. This page
-lists what the chip must provide and what it can rely on.
+Gislaved-BTF is a hard macro of 2,179.20 x 1,372.14 um on IHP SG13G2. It runs its three lanes and
+six two-port SRAMs on ``clk`` at 115 MHz and its AXI4-Lite slave on ``axi_aclk``, which is ``clk``
+divided by 2. The samples and the excitation use the left edge, the drain link uses the right
+edge, and the bus, the scan ports and the bus clock use the bottom edge. The top edge has no pins.
+The supply pins are TopMetal1 straps across the whole core, and TopMetal2 is left to the chip.
+The ports and registers are specified in Gislaved-BTF interface.
+
+Views
+-----
+
+``make views`` writes every view from the ECO database into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - layout, as signed off
+     - ``btf.gds``
+     - ``make views``
+   * - abstract, with antenna data on every signal pin
+     - ``btf.lef``
+     - ``make views``
+   * - timing models at the slow, typical and fast corners
+     - ``btf_slow.lib``, ``btf_typ.lib``, ``btf_fast.lib``
+     - ``make views``
+   * - final netlist
+     - ``btf.v``
+     - ``make views``
+   * - final netlist with supply connections, for the chip's LVS
+     - ``btf_pg.v``
+     - ``make views``
+   * - parasitics at the slow, typical and fast corners
+     - ``btf_slow.spef``, ``btf_typ.spef``, ``btf_fast.spef``
+     - ``make views``
+   * - constraints of the functional and the scan shift mode
+     - ``btf_func.sdc``, ``btf_shift.sdc``
+     - ``make views``
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The slow
+and fast parasitics follow sign-off's corners, with the extracted capacitance scaled by 1.12 at
+slow and by 0.88 at fast. The two SDC files stand alone, with every value resolved, so you can read
+them with the netlist and the parasitics for flat timing of the chip.
+
+The LEF and the three Liberty models are also committed in ``views/``, where
+``make views-commit`` copies them. The other files are not committed. Instead ``views/btf.sha256``
+holds their SHA-256, so you can compare a rebuild with the released set. The header of that file
+says how the GDS is hashed, because the GDS records carry time stamps.
+
+Pins
+----
+
+Every signal pin lies on the die edge. Pins on the left and right edges are on Metal3 and pins on
+the bottom edge are on Metal2. The samples and the excitation of each lane are spread over that
+lane's SRAM row on the left edge, and ``adc_valid``, ``adc_turn`` and ``exc_valid`` sit at the
+boundary between lanes 1 and 2. The drain bits 127:0 and the drain controls are in the middle of
+channel A on the right edge, and bits 255:128 in the middle of channel B. The bottom edge holds the
+bus clock and reset at the corner, then the scan ports, then the ``s_axi_`` channels in the order
+aw, w, b, ar, r.
+
+Some outputs are constant low. ``drn_data[255:192]`` would carry a fourth lane, which the design
+does not have, and bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is low because the slave answers
+only OKAY or SLVERR. The slave ignores ``s_axi_awprot``, ``s_axi_arprot`` and bits 1:0 of both
+addresses.
+
+The table below is generated from ``btf.lef``.
+
+.. include:: integration_pins.rst
 
 Clocks
 ------
+
+Both clocks enter at the lower-left corner, ``clk`` on the left edge and ``axi_aclk`` on the
+bottom edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Period
-     - Requirement on the chip
+     - What the chip delivers
    * - ``clk``
      - 8.695 ns (115 MHz)
-     - from the chip's clock generator, entering at the macro's lower-left corner
+     - the core clock from the chip's clock generator
    * - ``axi_aclk``
      - 17.39 ns (57.5 MHz)
-     - ``clk`` divided by 2, rising edges aligned with ``clk``
+     - ``clk`` divided by 2 in the clock generator, with rising edges aligned to ``clk``
 
-The two clocks must arrive at the macro's ports within 0.20 ns of each other, at every corner.
-Every transfer between the domains is synchronous and timed by STA at one core period, with 0.20 ns
-added to the setup and hold uncertainty of those paths. A larger difference at the ports breaks
-hold on one side or setup on the other, and no simulation shows it.
+Every transfer between the two domains is synchronous and timed by STA at one core period, with no
+synchronizer on the data. The rising edges of ``axi_aclk`` must therefore reach the block's port
+within 0.20 ns of the matching ``clk`` edge at every corner. The block's SDC adds 0.20 ns to the
+setup and hold uncertainty of every path between the clocks for this. A larger difference breaks
+hold on one side or setup on the other, and no simulation will show it. In the chip's constraints,
+define ``axi_aclk`` at the block's port as a clock generated from ``clk`` and divided by 2.
 
-The clock tree inside the macro is built from the corner pins. Its insertion delay is at most
-2.7 ns and its skew at most 0.6 ns, and the ``axi_aclk`` tree is balanced to the ``clk`` tree at the
-registers that cross between them. Use the Liberty view's clock latency when you balance the chip's
-tree to the macro.
-
-Resets
-------
-
-Both resets are asynchronous active-low inputs, synchronized inside. Hold ``rst_n`` low for at least
-16 ``clk`` cycles and ``axi_aresetn`` low for at least 8 ``axi_aclk`` cycles, with both clocks running.
-A core reset alone cuts a drain packet in flight, so the drain receiver must drop a packet that
-ends without ``drn_last``.
-
-Ports and budgets
------------------
+The block's clock trees are built from the corner pins. The figures below are from run ``release``
+(the project's clock tree check with the final parasitics) and, for the mean arrival, from the
+``clocks`` check of run ``signoff-release`` on the same database.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Edge
-     - Budget outside the macro
-   * - ``adc_``
-     - left, each lane at its own band
-     - 3.5 ns input delay
-   * - ``exc_``
-     - left, each lane at its own band
-     - 3.9 ns output delay
-   * - ``drn_``
-     - right
-     - 4.3 ns each way
-   * - ``s_axi_``
-     - bottom, left part
-     - 8.7 ns each way, against ``axi_aclk``
-   * - ``scan_``
-     - bottom, left part
-     - 40% of the clock period, in both modes
-   * - clocks and resets
-     - lower-left corner
-     -
+   * - Clock
+     - Corner
+     - Mean arrival (ns)
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``clk``
+     - slow
+     - 1.824
+     - 2.111
+     - 0.516
+   * - ``axi_aclk``
+     - slow
+     - 2.083
+     - 2.153
+     - 0.038
+   * - ``clk``
+     - fast
+     - 0.788
+     - 0.971
+     - 0.235
+   * - ``axi_aclk``
+     - fast
+     - 0.844
+     - 0.917
+     - 0.020
 
-Budgets count from the mean clock arrival at the macro's registers. Every port is registered inside
-the macro. The excitation for the sample beat on ``adc_`` in cycle n is on ``exc_`` in cycle n + 8,
-exactly, so the kicker path can align on a fixed delay.
+The port budgets below count from the mean arrival. Balance the chip's tree so that the chip's
+registers on paths to and from the block are clocked at that time. The Liberty models time every
+arc from the clock port, so they already contain the block's tree.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the port. Hold ``rst_n`` low for at least 16
+``clk`` cycles (8 ``axi_aclk`` cycles) and ``axi_aresetn`` low for at least 8 ``axi_aclk`` cycles
+(16 ``clk`` cycles), with both clocks running. The testbench applies the resets at these lengths.
+
+Each reset port is sampled by a two-flop synchronizer (``btf_reset_sync``) on its own clock, and
+the synchronized reset clears its domain. The other domain learns of it through a second two-flop
+synchronizer (``btf_sync``) on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Own synchronizer
+     - Passed to the other domain by
+   * - ``rst_n``
+     - ``u_rst_core`` on ``clk``
+     - ``u_sync_core_reset`` on ``axi_aclk``
+   * - ``axi_aresetn``
+     - ``u_rst_axi`` on ``axi_aclk``
+     - ``u_sync_bus_reset`` on ``clk``
+
+Because the port is asynchronous, the first edge after it falls may resolve either way, so the
+synchronized reset is low for at least one cycle fewer than the port. For ``rst_n`` it must be low
+across an ``axi_aclk`` edge, which comes on every second ``clk`` edge, so the synchronizers need
+``rst_n`` low for 3 ``clk`` cycles. For ``axi_aresetn`` one bus cycle of synchronized reset always
+covers a ``clk`` edge, so the synchronizers need 2 ``axi_aclk`` cycles. The required lengths above
+leave a margin over both.
+
+Note that the synchronizers sample the port on assertion too. A reset asserted while its clock is
+stopped does nothing, so a power-on reset must last until both clocks have run for the lengths
+above. Each reset takes effect at the second rising edge of its clock after the port falls, and the
+domain's outputs are low from that edge. A core reset alone cuts a drain packet in flight, so the
+drain receiver must drop a packet that ends without ``drn_last``. What each reset alone does is
+given in Gislaved-BTF interface, section Resets.
+
+Port timing
+-----------
+
+Every input is captured by a register and every output comes from one, so no path crosses the block
+combinationally. The table gives the largest input or output delay that the block was signed off
+with, counted from the mean clock arrival at its registers. The least delay is 0 ns at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode (ns)
+     - Scan shift (ns)
+   * - ``adc_valid``, ``adc_turn``, ``adc_data``
+     - ``clk``
+     - input 3.5
+     - input 16.0
+   * - ``exc_valid``, ``exc_data``
+     - ``clk``
+     - output 3.9
+     - output 16.0
+   * - ``drn_ready``
+     - ``clk``
+     - input 4.3
+     - input 16.0
+   * - ``drn_valid``, ``drn_last``, ``drn_data``
+     - ``clk``
+     - output 4.3
+     - output 16.0
+   * - ``s_axi_*`` inputs and outputs
+     - ``axi_aclk``
+     - 8.7 each way
+     - 16.0 each way
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.478 each way
+     - 16.0 each way
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_aclk``
+     - 6.956 each way
+     - 16.0 each way
+   * - ``rst_n``
+     - ``clk``
+     - input 3.478, at most 8.695 to its synchronizer
+     - input 16.0, at most 40.0 to every register
+   * - ``axi_aresetn``
+     - ``axi_aclk``
+     - input 6.956, at most 17.39 to its synchronizer
+     - input 16.0, at most 40.0 to every register
+
+In scan shift both clock ports run at 40 ns (25 MHz). The scan and reset budgets are 40% of the
+period of their clock. The resets are bounded from the port without clock latency and have no hold
+check.
+``scan_en`` and ``scan_mode`` are held by case analysis, low in functional mode and high in shift,
+so sign-off times no path from them.
+
+The excitation of the beat on ``adc_`` in cycle n is on ``exc_`` in cycle n + 8, exactly, so the
+kicker path can be aligned on a fixed delay.
+
+Drivers and loads
+~~~~~~~~~~~~~~~~~
+
+Sign-off timed the block with an ``sg13g2_buf_4`` driving every input, clocks included, and 20 fF
+on every port. The Liberty models are written from the same constraints without
+``set_driving_cell``, so their arcs hold no driver delay and the chip's own driver is counted once
+in your STA. Their output arcs are tables in the load. An output that drives more than 20 fF in
+the chip is later than at sign-off and leaves less of its budget outside the block.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the TopMetal1 straps. The macro draws nothing on TopMetal2,
-which stays with the chip. The static IR drop limit of 3% per rail is shared between the levels,
-since their drops add, so the chip's grid must stay within its own share.
+Supply straps
+~~~~~~~~~~~~~
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``. They run upright over the whole
+core height, and each net repeats at the pitch below. The first ``VSS`` strap is centered 13.6 um
+right of the core's left edge (23.68 um from the die's), and each ``VDD`` strap lies 37.8 um right
+of a ``VSS`` strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Full-height straps (run ``release``)
+   * - ``VSS``
+     - TopMetal1
+     - 2.2
+     - 75.6
+     - 29
+   * - ``VDD``
+     - TopMetal1
+     - 2.2
+     - 75.6
+     - 28
+
+In run ``release`` the LEF also carries short TopMetal1 pieces at the SRAM block, four of ``VDD``
+and two of ``VSS``, which are pins too (32 ``VDD`` and 31 ``VSS`` pin shapes in all). Below
+TopMetal1, Metal5 straps over the SRAMs and Metal1 rails along every row complete the grid.
+
+Supply connection and current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You must join every TopMetal1 strap of ``VDD`` and ``VSS`` to the chip's TopMetal2 rails at each
+crossing, the short straps at the SRAM block included. Along each strap the joins must be at most
+200 um apart, and neither end of a strap may lie more than 200 um from a join. Through these joins
+the chip must deliver 48.6 mA on ``VDD`` and take the same current back on ``VSS``. The figure is
+the sustained workload's 50.75 mW at the typical corner divided by 1.20 V (42.3 mA), raised by a
+factor of 1.15 for the fast corner. On the activity and fast-corner parasitics of run
+``signoff-release``, OpenSTA gives 62.6 mW at 1.32 V, which is 47.4 mA or 1.12 times the typical
+current. With this rule no strap carries more than 0.92 mA (2.8% of the TopMetal1 limit), and no
+join carries more than 1.45 mA, so a single TopVia2 cut of 10 mA per join is enough (current
+density check on run ``signoff-release``).
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% on each rail. The drops of the block and of the chip
+add, so the limit is shared between them. In run ``release`` the block itself used 0.075% on
+``VDD`` and 0.072% on ``VSS``, measured with every TopMetal1 pin shape as an ideal supply. The
+chip's grid down to the block's pins, including each strap between the chip's feed points, must
+therefore stay within 2.925% on ``VDD`` and 2.928% on ``VSS``.
+
+TopMetal2
+~~~~~~~~~
+
+The block draws nothing on TopMetal2 or TopVia2 (the project's TopMetal2 check, run ``release``),
+and TopMetal2 above it belongs to the chip. The chip's TopMetal2 lines there must keep the kit's
+rule TM2.bR. Where at least one of two TopMetal2 lines is wider than 5.0 um and they run side by
+side for more than 50.0 um, they must be at least 5.0 um apart. This holds for power straps and
+rings too. The kit's deck leaves inductor (``IND``) regions out of this rule.
+
+Outline, halo and blockages
+---------------------------
+
+The outline was fixed at RTL freeze. The core of 2,159.04 x 1,349.46 um is inset by 10.08 um at
+the left and right edges and by 11.34 um at the top and bottom, which is the 10.08 um margin rounded
+up to whole sites (0.48 um) and whole rows (3.78 um). That margin ring holds no cells (none of the
+167,695 instances in run ``release`` lies outside the core). The block therefore needs no halo
+outside its outline, and you can place the chip's cells against it.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole block apart from the pins, so chip signals can
+cross the block only on TopMetal2. The soft blockages and the 2 um row cuts around the SRAMs belong
+to the block's own placement and are not in the LEF.
 
 Scan
 ----
 
-The macro has 8 scan chains, ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 6 are in the ``clk``
-domain and chain 7 in the ``axi_aclk`` domain. Shift runs at 25 MHz on both clocks with ``scan_en``
-and ``scan_mode`` high. Hold both low in functional mode.
+The block has 8 scan chains, with ``scan_in[c]`` entering chain c and ``scan_out[c]`` leaving it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in run ``release``
+   * - 0 to 6
+     - ``clk``
+     - 573 or 574 each
+   * - 7
+     - ``axi_aclk``
+     - 320
+
+In shift, ``scan_en`` and ``scan_mode`` are high and both clock ports run at the shift rate.
+``scan_mode`` bypasses both reset synchronizers, so the tester drives every register's reset
+directly and must change the resets only while both clocks are stopped. Hold ``scan_en`` and
+``scan_mode`` low in functional mode.
+
+What you must still check
+-------------------------
+
+The block's sign-off leaves the following to the chip:
+
+- Density. The block's DRC left density out, and the block carries no metal fill (in run
+  ``release`` the flow's fill step copied the routed database unchanged). Check density after
+  your fill has covered the block.
+- The inside of the SRAMs. The six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are black boxes to the
+  block's DRC and LVS. Check them in the chip's merged layout with the kit's GDS.
+- Antennas across the boundary. The block's antenna checks cover its own nets up to its pins.
+  Check every chip net that meets a pin of the block with the LEF's antenna data for that pin:
+  ``ANTENNAGATEAREA`` on the inputs, and ``ANTENNADIFFAREA`` on the outputs and on inputs that
+  have an antenna diode inside.
