@@ -264,21 +264,6 @@ puts "eco: $diodes antenna diodes added"
 repair_corners 1
 reroute $before $connections_before 1
 
-# Rename nets that share a name with an instance
-# The tree stage gave some delay stages and their output nets the same name, and a SPEF reader then takes a node of such a net for a pin of the instance.
-set instance_names {}
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from their instances"
-
 # Round 2 on parasitics extracted from the rerouted block
 # Round 1 timed its new nets without wires, so a weak buffer on a long net only shows once it is routed and extracted.
 define_process_corner -ext_model_index 0 X
@@ -316,6 +301,21 @@ foreach bterm [$block getBTerms] {
   incr unbuffered [btf_port_unbuffered $bterm]
 }
 puts "eco: left after routing, $over nets over 8 loads and $unbuffered ports without a buffer"
+
+# Rename nets that share a name with an instance
+# The tree stage gave some delay stages and their output nets the same name, and a SPEF reader then takes a node of such a net for a pin of the instance. Renamed before a reroute, such a net fails the router's connectivity check (DRT-0206), so the names change only here, and round 2 reads these short clock nets without parasitics.
+set instance_names {}
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
 
 # Fill and connect the supplies
 # global_connect passes over dont_touch instances, and the trunk, its delay stages and the wrapper's delay cells are such, so the marks are lifted first. Nothing is repaired after this stage.

@@ -29,13 +29,13 @@ PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check
   scripts/flow/place_image.py)
 CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl)
 GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes.tcl antennas.tcl)
-ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl scripts/checks/antenna_strict.py)
+ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl)
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/eco
 SIGNOFF_OUT ?= build/signoff/btf
 # Extra arguments of signoff run, such as --record to write runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: synth floorplan gpl place cts grt route final eco views signoff check-slices check-slices-bad check-floorplan \
+.PHONY: synth floorplan gpl place cts grt route final eco-antenna eco views signoff check-slices check-slices-bad check-floorplan \
   check-floorplan-bad place-image layout-image early
 
 # Synthesis and the count by unit
@@ -84,14 +84,18 @@ final: route
 	$(STAGE) final --after route --outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 	  --command "rm -f $(FLOW_RESULTS)/6_* && $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(ORFS) do-gds"
 
-# Metal and placement ECO on the routed database, in a variant of its own
-# The strict antenna deck runs on the routed GDS first, and the ECO puts diodes at the gates that it reports.
+# Gates over the antenna limit in the routed GDS, with no credit for distant drivers
 ECO_ANTENNA = $(FLOW_BUILD)/eco_antenna
-eco: final
-	$(STAGE) eco --after final --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
-	  --command "rm -rf $(ECO_RESULTS) $(ECO_ANTENNA) && mkdir -p $(ECO_RESULTS) && \
-	  python3 $(BTF_ROOT)/scripts/checks/antenna_strict.py list $(FLOW_RESULTS)/6_final.gds --top btf \
-	    --build $(ECO_ANTENNA) --table $(ECO_ANTENNA)/items.tsv && \
+eco-antenna: final
+	$(STAGE) eco-antenna --after final --inputs $(BTF_ROOT)/scripts/checks/antenna_strict.py --outputs $(ECO_ANTENNA)/items.tsv \
+	  --command "rm -rf $(ECO_ANTENNA) && python3 $(BTF_ROOT)/scripts/checks/antenna_strict.py list $(FLOW_RESULTS)/6_final.gds \
+	  --top btf --build $(ECO_ANTENNA) --table $(ECO_ANTENNA)/items.tsv"
+
+# Metal and placement ECO on the routed database, in a variant of its own
+# The ECO puts diodes at the gates that the strict antenna deck reports.
+eco: eco-antenna
+	$(STAGE) eco --after eco-antenna --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
+	  --command "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv \
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"

@@ -74,3 +74,20 @@ reason = "the scan flops and their chains are inserted by the flow after synthes
 
 [power]
 mode = "func"
+
+# Hand-off views committed in views/, rebuilt by make views from the ECO database
+[[rebuilt]]
+committed = "views/btf.lef"
+built = "build/views/btf.lef"
+
+[[rebuilt]]
+committed = "views/btf_slow.lib"
+built = "build/views/btf_slow.lib"
+
+[[rebuilt]]
+committed = "views/btf_typ.lib"
+built = "build/views/btf_typ.lib"
+
+[[rebuilt]]
+committed = "views/btf_fast.lib"
+built = "build/views/btf_fast.lib"

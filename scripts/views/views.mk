@@ -31,9 +31,11 @@ VIEWS_LIBERTY = $(VIEWS_BUILD)/btf_slow.lib $(VIEWS_BUILD)/btf_typ.lib $(VIEWS_B
 VIEWS_SDCS = $(VIEWS_BUILD)/btf_func.sdc $(VIEWS_BUILD)/btf_shift.sdc
 VIEWS_HASHED = $(VIEWS_BUILD)/btf.gds $(VIEWS_BUILD)/btf.v $(VIEWS_BUILD)/btf_pg.v $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
-.PHONY: views views-commit check-manifest check-views-bad views-source
+.PHONY: views-build views-commit check-manifest check-views-bad views-source check-views-agree check-views-agree-bad \
+  integration-pins
 
-views: $(VIEWS_BUILD)/btf.sha256 $(VIEWS_BUILD)/btf.lef $(VIEWS_LIBERTY)
+# Every view from the ECO database; make views in flow/flow.mk runs this when its inputs' content changes
+views-build: $(VIEWS_BUILD)/btf.sha256 $(VIEWS_BUILD)/btf.lef $(VIEWS_LIBERTY)
 	@echo "views: every view is in $(VIEWS_BUILD)"
 
 # Note the source folder
