@@ -2,8 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Round 1 starts from the routed block, round 2 from round 1's database in a session of its own
+# repair_timing crashed (signal 11) in the session that had run extract_parasitics, so each round reads its parasitics from a SPEF.
 set origin $::env(BTF_ECO_SOURCE)
-read_db $origin/6_final.odb
+set round $::env(BTF_ECO_ROUND)
+if {$round == 1} {
+  read_db $origin/6_final.odb
+} else {
+  read_db $::env(RESULTS_DIR)/eco_round1.odb
+}
 read_sdc $origin/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -182,94 +189,100 @@ proc reroute {before connections_before round} {
   }
 }
 
-# Round 1 on the flow's parasitics
-read_corner_parasitics $origin/6_final.spef flow
-report_corners start
-set before [cell_states]
-set connections_before [net_signatures]
-remove_fillers
-global_route -start_incremental
+if {$round == 1} {
+  # Round 1 on the flow's parasitics
+  read_corner_parasitics $origin/6_final.spef flow
+  report_corners start
+  set before [cell_states]
+  set connections_before [net_signatures]
+  remove_fillers
+  global_route -start_incremental
 
-# Buffer the ports that have none
-set buffered [btf_buffer_ports * sg13g2_buf_2 eco_port]
-puts "eco: [llength $buffered] ports buffered: $buffered"
+  # Buffer the ports that have none
+  set buffered [btf_buffer_ports * sg13g2_buf_2 eco_port]
+  puts "eco: [llength $buffered] ports buffered: $buffered"
 
-# Put diodes beside the gates that the strict antenna deck reports
-# The deck gives the gate's shape, not its net. Inside a standard cell every driven input gets a diode, and inside an SRAM every driven input pin within 3 um of the gate's column does, since the pins stand in a row along its edge.
-proc add_diode {iterm name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
-  set diode [odb::dbInst_create $block $master $name]
-  foreach diode_iterm [$diode getITerms] {
-    if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
-      $diode_iterm connect [$iterm getNet]
-    }
-  }
-  lassign [$iterm getAvgXY] found x y
-  set core [$block getCoreArea]
-  $diode setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $diode setPlacementStatus PLACED
-}
-set dbu [$block getDbUnitsPerMicron]
-set table [open $::env(BTF_ECO_ANTENNA)]
-set diodes 0
-while {[gets $table line] >= 0} {
-  if {[string index $line 0] eq "#"} {
-    continue
-  }
-  if {[llength [split $line \t]] != 6} {
-    error "eco: unreadable antenna item '$line'"
-  }
-  lassign [split $line \t] category x_min y_min x_max y_max ratio
-  set x [expr {round(($x_min + $x_max) / 2 * $dbu)}]
-  set y [expr {round(($y_min + $y_max) / 2 * $dbu)}]
-  set owner ""
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] &&
-      ![string match *fill* [[$inst getMaster] getName]]} {
-      set owner $inst
-      break
-    }
-  }
-  if {$owner eq ""} {
-    error "eco: no cell holds the antenna item at ($x_min, $y_min)"
-  }
-  set column [expr {3 * $dbu}]
-  foreach iterm [$owner getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists has_diode($net)]} {
-      continue
-    }
-    set driven 0
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && ![regexp {^sg13g2_tie} [[[$other getInst] getMaster] getName]]} {
-        set driven 1
+  # Put diodes beside the gates that the strict antenna deck reports
+  # The deck gives the gate's shape, not its net. Inside a standard cell every driven input gets a diode, and inside an SRAM every driven input pin within 3 um of the gate's column does, since the pins stand in a row along its edge.
+  proc add_diode {iterm name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diode [odb::dbInst_create $block $master $name]
+    foreach diode_iterm [$diode getITerms] {
+      if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
+        $diode_iterm connect [$iterm getNet]
       }
     }
-    set pin [$iterm getBBox]
-    if {!$driven || ([[$owner getMaster] isBlock] && ($x < [$pin xMin] - $column || $x > [$pin xMax] + $column))} {
+    lassign [$iterm getAvgXY] found x y
+    set core [$block getCoreArea]
+    $diode setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $diode setPlacementStatus PLACED
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set table [open $::env(BTF_ECO_ANTENNA)]
+  set diodes 0
+  while {[gets $table line] >= 0} {
+    if {[string index $line 0] eq "#"} {
       continue
     }
-    set has_diode($net) 1
-    incr diodes
-    add_diode $iterm eco_diode_$diodes
-    puts "eco: diode at [$owner getName]/[[$iterm getMTerm] getName] for $category (ratio $ratio)"
+    if {[llength [split $line \t]] != 6} {
+      error "eco: unreadable antenna item '$line'"
+    }
+    lassign [split $line \t] category x_min y_min x_max y_max ratio
+    set x [expr {round(($x_min + $x_max) / 2 * $dbu)}]
+    set y [expr {round(($y_min + $y_max) / 2 * $dbu)}]
+    set owner ""
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] &&
+        ![string match *fill* [[$inst getMaster] getName]]} {
+        set owner $inst
+        break
+      }
+    }
+    if {$owner eq ""} {
+      error "eco: no cell holds the antenna item at ($x_min, $y_min)"
+    }
+    set column [expr {3 * $dbu}]
+    foreach iterm [$owner getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists has_diode($net)]} {
+        continue
+      }
+      set driven 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![regexp {^sg13g2_tie} [[[$other getInst] getMaster] getName]]} {
+          set driven 1
+        }
+      }
+      set pin [$iterm getBBox]
+      if {!$driven || ([[$owner getMaster] isBlock] && ($x < [$pin xMin] - $column || $x > [$pin xMax] + $column))} {
+        continue
+      }
+      set has_diode($net) 1
+      incr diodes
+      add_diode $iterm eco_diode_$diodes
+      puts "eco: diode at [$owner getName]/[[$iterm getMTerm] getName] for $category (ratio $ratio)"
+    }
   }
+  close $table
+  puts "eco: $diodes antenna diodes added"
+
+  repair_corners 1
+  reroute $before $connections_before 1
+
+  # Extract the rerouted block for round 2
+  # Round 1 timed its new nets without wires, so a weak buffer on a long net only shows once it is routed and extracted. The database is written first, because the router read non-orthogonal wires (DRT-1010) from one written after the extraction.
+  write_db $::env(RESULTS_DIR)/eco_round1.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_round1.spef
+  exit
 }
-close $table
-puts "eco: $diodes antenna diodes added"
 
-repair_corners 1
-reroute $before $connections_before 1
-
-# Round 2 on parasitics extracted from the rerouted block
-# Round 1 timed its new nets without wires, so a weak buffer on a long net only shows once it is routed and extracted.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_extracted.spef
-read_corner_parasitics $::env(RESULTS_DIR)/eco_extracted.spef extracted
+# Round 2 on the parasitics extracted after round 1
+read_corner_parasitics $::env(RESULTS_DIR)/eco_round1.spef extracted
 report_corners "round 2 start"
 set before [cell_states]
 set connections_before [net_signatures]

@@ -96,8 +96,10 @@ eco-antenna: final
 eco: eco-antenna
 	$(STAGE) eco --after eco-antenna --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
 	  --command "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv \
-	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=1 \
+	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_1 run && \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=2 \
+	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"
 
 # Hand-off views from the ECO database, redone when the content of the database or the scripts changes

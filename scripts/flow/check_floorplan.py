@@ -89,6 +89,39 @@ def sync_first_stages(flops, domain):
     return first
 
 
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate"))
+
+
+def behind_buffers(net):
+    """Follow a net through the buffers that are its only load, as a port buffer is."""
+    for _ in range(8):
+        loads = [iterm for iterm in net.getITerms()
+                 if iterm.isInputSignal() and "antenna" not in iterm.getInst().getMaster().getName()]
+        if len(loads) != 1 or not is_buffer(loads[0].getInst()):
+            return net
+        outputs = [iterm.getNet() for iterm in loads[0].getInst().getITerms()
+                   if iterm.isOutputSignal() and iterm.getNet() is not None]
+        if len(outputs) != 1:
+            return net
+        net = outputs[0]
+    return net
+
+
+def ahead_of_buffers(net):
+    """Follow a net back through the buffers that drive it."""
+    for _ in range(8):
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not is_buffer(drivers[0]):
+            return net
+        inputs = [iterm.getNet() for iterm in drivers[0].getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None]
+        if len(inputs) != 1:
+            return net
+        net = inputs[0]
+    return net
+
+
 def chains(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName() == SCAN_FLOP]
     domain = {inst.getName(): clock_port(inst.findITerm("CLK").getNet()) for inst in flops}
@@ -99,7 +132,7 @@ def chains(block):
         scan_in = block.findBTerm(f"scan_in[{chain}]")
         scan_out = block.findBTerm(f"scan_out[{chain}]")
         members = []
-        net = scan_in.getNet() if scan_in else None
+        net = behind_buffers(scan_in.getNet()) if scan_in and scan_in.getNet() else None
         while net is not None and len(members) <= len(flops):
             nexts = [iterm.getInst() for iterm in net.getITerms()
                      if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD"]
@@ -109,7 +142,7 @@ def chains(block):
             members.append(inst.getName())
             net = inst.findITerm("Q").getNet()
         ends_at_port = bool(members) and scan_out is not None and scan_out.getNet() is not None and \
-            scan_out.getNet() == block.findInst(members[-1]).findITerm("Q").getNet()
+            ahead_of_buffers(scan_out.getNet()) == block.findInst(members[-1]).findITerm("Q").getNet()
         chained.update(members)
         found[str(chain)] = {
             "length": len(members),
