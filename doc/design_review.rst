@@ -145,6 +145,7 @@ one above.
        the scan enables from behind the port buffer of ``scan_en``. The antenna repair at global
        route splits every net that its diodes took over 8 loads and repairs timing on the new
        routes, and SRAM inputs driven from more than 100 um get a diode before global routing.
+       Diodes that the detailed router's own antenna repair adds are left to the ECO.
        The ECO finds what remains by query: ports without a buffer, the strict antenna deck's
        gates, and slew, capacitance, fanout, setup and hold at each corner with the sign-off
        scaling of the capacitance, first on the flow's parasitics and again on parasitics
@@ -152,8 +153,9 @@ one above.
        about the hold miss: the 0.25 ns inter-clock hold uncertainty was already in the corner
        set of the flow's repair (``4_cts.sdc`` carries it). The miss came from the clock arrivals
        after detailed routing, which no flow repair sees, and the ECO's hold repair now covers it.
-     - the clean ``make signoff`` of run ``release-1.0``, and the ECO on a database built at 4
-       threads, whose generated names differ (run ``closure-4t``)
+     - the clean ``make signoff`` of run ``release-1.0``, and the ECO on the routed database of
+       the previous release, whose generated names differ (run ``eco-other-names``). A build at
+       4 threads gave the same databases as one at 8, so it has no other names.
    * - C2
      - The static drop analysis takes the TopMetal1 straps as ideal supplies, so the current
        density check read 0 mA on TopMetal1 and never judged the straps or the TopVia1 arrays

@@ -97,9 +97,9 @@ setup and hold uncertainty of every path between the clocks for this. A larger d
 hold on one side or setup on the other, and no simulation will show it. In the chip's constraints,
 define ``axi_aclk`` at the block's port as a clock generated from ``clk`` and divided by 2.
 
-The block's clock trees are built from the corner pins. The figures below are from run ``release``
-(the project's clock tree check with the final parasitics) and, for the mean arrival, from the
-``clocks`` check of run ``signoff-release`` on the same database.
+The block's clock trees are built from the corner pins. The figures below are from run
+``closure-2`` (the project's clock tree check with the final parasitics) and, for the mean
+arrival at the port registers, from the ``clocks`` check of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +111,24 @@ The block's clock trees are built from the corner pins. The figures below are fr
      - Skew (ns)
    * - ``clk``
      - slow
-     - 1.824
-     - 2.111
-     - 0.516
+     - 1.814
+     - 2.126
+     - 0.581
    * - ``axi_aclk``
      - slow
-     - 2.083
-     - 2.153
-     - 0.038
+     - 2.075
+     - 2.152
+     - 0.043
    * - ``clk``
      - fast
-     - 0.788
-     - 0.971
-     - 0.235
+     - 0.783
+     - 0.970
+     - 0.251
    * - ``axi_aclk``
      - fast
-     - 0.844
-     - 0.917
-     - 0.020
+     - 0.841
+     - 0.916
+     - 0.024
 
 The port budgets below count from the mean arrival. Balance the chip's tree so that the chip's
 registers on paths to and from the block are clocked at that time. The Liberty models time every
@@ -259,7 +259,7 @@ of a ``VSS`` strap.
      - Layer
      - Width (um)
      - Pitch (um)
-     - Full-height straps (run ``release``)
+     - Full-height straps (run ``closure-2``)
    * - ``VSS``
      - TopMetal1
      - 2.2
@@ -271,7 +271,7 @@ of a ``VSS`` strap.
      - 75.6
      - 28
 
-In run ``release`` the LEF also carries short TopMetal1 pieces at the SRAM block, four of ``VDD``
+In run ``closure-2`` the LEF also carries short TopMetal1 pieces at the SRAM block, four of ``VDD``
 and two of ``VSS``, which are pins too (32 ``VDD`` and 31 ``VSS`` pin shapes in all). Below
 TopMetal1, Metal5 straps over the SRAMs and Metal1 rails along every row complete the grid.
 
@@ -282,26 +282,26 @@ You must join every TopMetal1 strap of ``VDD`` and ``VSS`` to the chip's TopMeta
 crossing, the short straps at the SRAM block included. Along each strap the joins must be at most
 200 um apart, and neither end of a strap may lie more than 200 um from a join. Through these joins
 the chip must deliver 48.6 mA on ``VDD`` and take the same current back on ``VSS``. The figure is
-the sustained workload's 50.75 mW at the typical corner divided by 1.20 V (42.3 mA), raised by a
+the sustained workload's 50.71 mW at the typical corner divided by 1.20 V (42.3 mA), raised by a
 factor of 1.15 for the fast corner. On the activity and fast-corner parasitics of run
 ``signoff-release``, OpenSTA gives 62.6 mW at 1.32 V, which is 47.4 mA or 1.12 times the typical
-current. With this rule no strap carries more than 0.92 mA (2.8% of the TopMetal1 limit), and no
-join carries more than 1.45 mA, so a single TopVia2 cut of 10 mA per join is enough (current
-density check on run ``signoff-release``).
+current. With this rule no strap carries more than 0.91 mA (2.8% of the TopMetal1 limit), and no
+join carries more than 1.42 mA, so a single TopVia2 cut of 10 mA per join is enough (current
+density check on run ``closure-2``).
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% on each rail. The drops of the block and of the chip
-add, so the limit is shared between them. In run ``release`` the block itself used 0.075% on
-``VDD`` and 0.072% on ``VSS``, measured with every TopMetal1 pin shape as an ideal supply. The
+add, so the limit is shared between them. In run ``closure-2`` the block itself used 0.075% on
+``VDD`` and 0.068% on ``VSS``, measured with every TopMetal1 pin shape as an ideal supply. The
 chip's grid down to the block's pins, including each strap between the chip's feed points, must
-therefore stay within 2.925% on ``VDD`` and 2.928% on ``VSS``.
+therefore stay within 2.925% on ``VDD`` and 2.932% on ``VSS``.
 
 TopMetal2
 ~~~~~~~~~
 
-The block draws nothing on TopMetal2 or TopVia2 (the project's TopMetal2 check, run ``release``),
+The block draws nothing on TopMetal2 or TopVia2 (the project's TopMetal2 check, run ``closure-2``),
 and TopMetal2 above it belongs to the chip. The chip's TopMetal2 lines there must keep the kit's
 rule TM2.bR. Where at least one of two TopMetal2 lines is wider than 5.0 um and they run side by
 side for more than 50.0 um, they must be at least 5.0 um apart. This holds for power straps and
@@ -330,7 +330,7 @@ The block has 8 scan chains, with ``scan_in[c]`` entering chain c and ``scan_out
 
    * - Chains
      - Clock
-     - Flops in run ``release``
+     - Flops in run ``closure-2``
    * - 0 to 6
      - ``clk``
      - 573 or 574 each
@@ -349,7 +349,7 @@ What you must still check
 The block's sign-off leaves the following to the chip:
 
 - Density. The block's DRC left density out, and the block carries no metal fill (in run
-  ``release`` the flow's fill step copied the routed database unchanged). Check density after
+  ``closure-2`` the flow's fill step copied the routed database unchanged). Check density after
   your fill has covered the block.
 - The inside of the SRAMs. The six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are black boxes to the
   block's DRC and LVS. Check them in the chip's merged layout with the kit's GDS.

@@ -7,47 +7,74 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-![Routed layout of Gislaved-BTF (run release)](doc/layout.png)
+![Routed layout of Gislaved-BTF (run closure-2)](doc/layout.png)
 
-The picture shows the final layout on Metal2 to TopMetal1 (run `release`, the ECO database of
-`make signoff` from a clean checkout): the front end on the left, the SRAM rows on the right with
+The picture shows the final layout on Metal2 to TopMetal1 (run `closure-2`, the ECO database of
+`make signoff`): the front end on the left, the SRAM rows on the right with
 the channels between them, the drain registers at the right edge of each channel, and the
 TopMetal1 supply straps across the block.
 
 ## Status
 
-The design is **signed off**: `make signoff` from a clean checkout of commit cfbb8b4 (run
-`release`, 69 minutes with 8 threads) rebuilt the flow from the RTL to the ECO database and ended
-its `signoff run` in **SIGNOFF PASS** (28 checks passed; not applicable: lock, frozen, rebuilt,
-levels, faults, record), and every own check passed. That checkout lay outside the work tree, where
-the lock has nothing to compare; the same databases judged again from the work tree with every
-check (run `signoff-release`) ended in SIGNOFF PASS with the lock compared. `signoff/pending` is
-empty and removed. The RTL is frozen at commit 1ddd71f.
+Release 1.0 is the commit tagged `v1.0`. `make signoff` on the routed databases of its flow (run
+`closure-2`, 8 threads from the work tree) ended its `signoff run` in **SIGNOFF PASS** (30 checks
+passed; not applicable: frozen, levels, faults, record), and every own check passed. The record of
+`make signoff` from a clean checkout of the release commit and of `signoff run --release` follows
+in `runs/`. The RTL is frozen at commit 1ddd71f.
 
-Not judged by `signoff`, and stated here: DRC leaves density out (its own note), the inside of the
-kit's SRAMs is a black box to DRC and LVS, and static IR drop takes the TopMetal1 straps as ideal
-supplies. The cell count, 45,678 after synthesis at 3 lanes, is well above the planned 31,000.
+Every class of repair is made in the flow stage where it arises, and the ECO finds what remains by
+query, with no cell or net of the flow named in any committed file (see the closure review in the
+design review and `runs/closure.rst`). Closed since the previous release: the four findings of the
+closure review that needed a fix (ECO by query, TopMetal1 current density, SRAM collisions, scan
+enable timing) and the stale four-lane figures.
+
+Open, and stated here: DRC leaves density out (its own note), the inside of the kit's SRAMs is a
+black box to DRC and LVS, static IR drop takes the TopMetal1 straps as ideal supplies (the own
+current-density check judges the straps at the chip's feed rule), glitch power is not counted,
+and the equivalence checks hold `scan_en` at 0. The cell count, 45,678 after synthesis at 3 lanes,
+is well above the planned 31,000, and the block has six SRAMs where the specification's first
+paragraph names eight. The Liberty models time functional mode only.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | bench `test=workload`, ac362cd |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | bench, ac362cd |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | closure-2, v1.0 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | closure-2, v1.0 |
 | Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline at RTL freeze | 1.6:1 | core 2,159.04 x 1,349.46 um (1.60), die area 2,990,167 um2 | route-3l, a430be4 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | closure-2, v1.0 |
 | Sliced registers from their sites | at most 10 um | 0 um (912 registers) | place-3l, 119b969 |
 | SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | place-3l, 119b969 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release, cfbb8b4 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release, cfbb8b4 |
-| Insertion delay, skew (own check, final parasitics) | 2.7 ns, 0.6 ns | clk 2.111 ns, 0.516 ns; axi_aclk 2.153 ns, 0.038 ns (slow) | release, cfbb8b4 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.210 ns | release, cfbb8b4 |
-| Hold, routed, every mode and corner | 0 ns | +0.053 ns | release, cfbb8b4 |
-| Static IR drop per rail | 3% | VDD 0.075%, VSS 0.072% | release, cfbb8b4 |
-| DC current density (own check) | technology LEF | at most 10% of a limit (Metal1) | release, cfbb8b4 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release, cfbb8b4 |
-| Power, sustained workload | | 50.7 mW | release, cfbb8b4 |
-| DRC, LVS | clean | clean | release, cfbb8b4 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | release, cfbb8b4 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closure-2, v1.0 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | closure-2, v1.0 |
+| Insertion delay, skew (own check, final parasitics) | 2.7 ns, 0.6 ns | clk 2.126 ns, 0.581 ns; axi_aclk 2.152 ns, 0.043 ns (slow) | closure-2, v1.0 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.258 ns | closure-2, v1.0 |
+| Hold, routed, every mode and corner | 0 ns | +0.050 ns | closure-2, v1.0 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.265 ns, `scan_mode` 5.276 ns (slow, from the port) | closure-2, v1.0 |
+| Static IR drop per rail | 3% | VDD 0.075%, VSS 0.068% | closure-2, v1.0 |
+| DC current density, grid and TopMetal1 straps (own check) | technology LEF | at most 10.4% of a limit (Metal1); straps 2.8%, TopVia1 1.8% | closure-2, v1.0 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | closure-2, v1.0 |
+| Power, sustained workload | | 50.7 mW (typical corner) | closure-2, v1.0 |
+| DRC, LVS | clean | clean | closure-2, v1.0 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and Liberty equal, manifest equal | closure-2, v1.0 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | closure-2 |
+
+## Hand-off views
+
+`make views` builds every view from the ECO database into `build/views`, and `make signoff` runs
+it. The abstract LEF and the Liberty models are also committed in `views/`, and sign-off compares a
+fresh build with them. The other views are not committed, and `views/btf.sha256` holds their
+SHA-256. The integration guide (`doc/integration.rst`) tells the chip team how to use them.
+
+| View | File in `build/views` | Target |
+| --- | --- | --- |
+| Layout, as signed off | `btf.gds` | `make views` |
+| Abstract with antenna data | `btf.lef` (committed in `views/`) | `make views` |
+| Timing models, slow, typical and fast | `btf_slow.lib`, `btf_typ.lib`, `btf_fast.lib` (committed in `views/`) | `make views` |
+| Final netlist, and with supplies for LVS | `btf.v`, `btf_pg.v` | `make views` |
+| Parasitics at each corner | `btf_slow.spef`, `btf_typ.spef`, `btf_fast.spef` | `make views` |
+| Constraints of each mode, standalone | `btf_func.sdc`, `btf_shift.sdc` | `make views` |
+| Manifest of the uncommitted views | `btf.sha256` (committed in `views/`) | `make views`, checked by `make check-manifest` |
+| Sign-off record | `runs/signoff.csv` | `make signoff SIGNOFF_ARGS=--record` |
 
 ## Tools
 
@@ -60,24 +87,28 @@ SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, and Python 3 with
 CI runs `bash .ci/run`, which installs pytest and calls `make ci`. That runs the model's tests,
 `signoff run signoff/btf.toml --only lock,design,bench,mutants,coverage`, the flow through global
 placement with its checks, `signoff run --early` on the placed database, the floorplan check, and
-each of the project's own checks on a bad input, and ends with a line `ci: N passed, N failed`.
+each of the project's own checks on a bad input (the manifest and view checks too), and ends with
+a line `ci: N passed, N failed`.
 
 Other targets: `make bench` (the eleven testbench runs), `make cases` (vectors from the model),
 `make model-test`, `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`,
-`make grt`, `make route`, `make final`, `make eco`, `make signoff` (the flow from a clean checkout,
-the whole sign-off run and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`), `make check-floorplan`, `make check-slices`, and the
-own checks of `scripts/checks/checks.mk`.
+`make grt`, `make route`, `make final`, `make eco`, `make views`, `make views-commit` (copies the
+committed views from `build/views`), `make signoff` (the flow from a clean checkout, the views, the
+whole sign-off run and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`),
+`make check-floorplan`, `make check-slices`, `make check-manifest`, `make check-views-agree`,
+`make integration-pins`, and the own checks of `scripts/checks/checks.mk`.
 
 ## Contents
 
 | Path | What |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface, floorplan, integration notes, design review, verification |
+| `doc/` | specification (`plan.rst`), interface, floorplan, integration guide, design review with the closure review, verification |
 | `rtl/` | SystemVerilog, one module per file, top `btf` |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | testbench, model tests, generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's SDC |
 | `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
-| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density, TopMetal2, antenna ratios with no credit for distant drivers |
+| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers |
+| `scripts/views/`, `views/` | hand-off view scripts, their manifest and agreement checks, and the committed LEF, Liberty and manifest |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
