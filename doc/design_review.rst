@@ -135,7 +135,7 @@ one above.
      - Fix
      - Covered by
    * - C1
-     - The ECO repaired by the names that the flow gave its cells (``place9131/X`` and others). A
+     - The ECO repaired by the names that the flow gave its cells (placement and fanout buffers). A
        change upstream of the ECO renames them, so the ECO stops and the released database can no
        longer be rebuilt. The named entries also fixed three classes at their symptoms: nets over
        8 loads or 300 fF, scan ports with no buffer, and a hold miss from ``u_seq.step`` into

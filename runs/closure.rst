@@ -25,19 +25,15 @@ pin, and the routed block then missed setup by 1.46 ns in the flow's own report:
 
 .. code-block:: text
 
-   8   0.24    1.54    1.19    9.09 ^ fanout12393/X (sg13g2_buf_1)
    wns max -1.46
 
+The worst path ran through an ``sg13g2_buf_1`` that the split had added, driving 8 loads and
+0.24 pF with a slew of 1.54 ns (1.19 ns of delay).
+
 ``flow/antennas.tcl`` now repairs timing on the new global routes after each split, which left the
-routed block at -0.10 ns (nominal RC) with two nets over 8 loads, both from diodes that the
-detailed router's own antenna repair adds after the last flow repair:
-
-.. code-block:: text
-
-   place10747/X                              8     17     -9 (VIOLATED)
-   place9054/X                               8     11     -3 (VIOLATED)
-
-Those are left to the ECO, which splits them. The strict antenna deck found nothing on this routed
+routed block at -0.10 ns (nominal RC) with two nets over 8 loads (17 and 11), both from diodes
+that the detailed router's own antenna repair adds after the last flow repair
+(``max fanout violation count 2`` in the flow's final report). Those are left to the ECO, which splits them. The strict antenna deck found nothing on this routed
 GDS, and the scan stitching had left no port without a buffer, so the ECO's port and diode queries
 found nothing to do here.
 
@@ -65,8 +61,10 @@ an antenna rule:
 .. code-block:: text
 
    fail setup/func/slow_1p08V_125C: -0.39812 ns (at least 0), drn_ready to u_drain.drn_data[155]/D
-   5  140.6107  0.8899  0.6979  8.4804 ^ fanout12410/X (sg13g2_buf_1)
-   fail nets: 1 nets break an antenna rule: net12421 on Metal3 at eco_port_scan_in_5_12407/A (ratio 679.75)
+
+The setup path ran through an ``sg13g2_buf_1`` that the ECO's ``repair_design`` had added, driving
+140.6 fF with a slew of 0.89 ns. The antenna net was the input of the buffer at ``scan_in[5]``, at
+a cumulative ratio of 679.75 on Metal3 (limit 200).
 
 The ECO had timed its own new nets without wires, so the ``sg13g2_buf_1`` that ``repair_design``
 put on a long net looked harmless, and ``insert_buffer`` had put the scan input's buffer far from
@@ -132,3 +130,66 @@ The flow was also built with ``NUM_CORES=4`` in a folder of its own. Its synthes
 routed and final databases were byte for byte the same as those built with 8 threads, so a thread
 count does not give other generated names here. The database of run ``release`` stands in for one
 with other names.
+
+Whole runs on the new flow (closure-1, closure-2)
+-------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on the flow with the one-round ECO (run ``closure-1``) ended
+its ``signoff run`` in SIGNOFF PASS with 30 checks passed, ``rebuilt``, ``lock`` and ``goals``
+among them. The floorplan check then failed, because it traced each scan chain from its port and
+stopped at the new port buffer:
+
+.. code-block:: text
+
+   check_floorplan: FAIL chain 7 runs from scan_in[7] to scan_out[7] through 0 flops
+
+``scripts/flow/check_floorplan.py`` now follows a chain through the buffers at its ports, and
+passes on the same database. Run ``closure-2`` is ``make signoff SIGNOFF_ARGS="--record -j 6"``
+with the two-round ECO, from the work tree at commit da13d9e. The ECO's round 2 found nothing to
+repair on setup there and made three cells anew:
+
+.. code-block:: text
+
+   eco: round 2 start, slow setup WNS 0.249 ns, hold WNS 0.193 ns
+   eco: round 2, 3 cells new or changed
+   eco: left after routing, 0 nets over 8 loads and 0 ports without a buffer
+   SIGNOFF PASS btf: 30 passed; not applicable: frozen, levels, faults, record
+   signoff: every check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``release`` (named fixes)
+     - ``closure-2`` (fixes by query)
+   * - Setup WNS, every mode and corner (ns)
+     - +0.210
+     - +0.258
+   * - Hold WNS, every mode and corner (ns)
+     - +0.053
+     - +0.050
+   * - Cell area (um2)
+     - 730,864
+     - 730,557
+   * - Power, sustained workload (mW)
+     - 50.745
+     - 50.710
+   * - IR drop, VDD and VSS (%)
+     - 0.075, 0.072
+     - 0.075, 0.068
+   * - ``clk`` insertion and skew, slow (ns)
+     - 2.111, 0.516
+     - 2.126, 0.581
+   * - TopMetal1 straps, worst share of the current limit
+     - not judged
+     - 2.8%
+   * - ``scan_en`` latest arrival in shift, slow (ns, budget 24)
+     - not judged
+     - 9.265
+   * - Flow-generated names in committed files
+     - 5 cells in ``flow/eco_fixes.tsv``
+     - none
+
+The ``clk`` skew of 0.581 ns is within the limit of 0.6 ns by 19 ps, the smallest margin of any
+target in this run. Not run on these databases: a density check (the kit's deck leaves it out of
+sign-off) and anything inside the SRAMs.

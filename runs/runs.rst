@@ -222,3 +222,73 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 730,864
      - release
+   * - closure-1 (first attempt)
+     - work tree on c367506
+     - placement: scan port buffers by insert_buffer stopped with EST-0104
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure
+   * - closure-1 (second attempt)
+     - work tree on c367506
+     - routed; flow report -1.46 ns (nominal RC) after the global-route fanout split; stopped
+     - -1.46
+     -
+     -
+     -
+     -
+     -
+     - closure
+   * - ecotest
+     - work tree on 8921897
+     - one-round ECO on the routed database of run release: setup -0.398 ns, one antenna net
+     - -0.398
+     -
+     - +0.053
+     - 0
+     -
+     - 730,760
+     - closure
+   * - closure-1
+     - 8921897
+     - make signoff, one-round ECO: SIGNOFF PASS (30 passed); floorplan check failed on the port buffers
+     - +0.258
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 730,560
+     - closure
+   * - closure-4t
+     - work tree on d3d2642
+     - flow to the final database with 4 threads: byte for byte the databases of 8 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure
+   * - eco-other-names
+     - cc49df2
+     - two-round ECO on the routed database of run release: nine checks passed, strict antenna 0
+     - +0.169
+     - 0
+     - +0.053
+     - 0
+     -
+     - 730,770
+     - closure
+   * - closure-2
+     - da13d9e
+     - make signoff with --record: SIGNOFF PASS (30 passed), every own check passed
+     - +0.258
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 730,557
+     - closure
