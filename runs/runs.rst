@@ -292,3 +292,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 730,557
      - closure
+   * - release-1.0
+     - f253314
+     - make signoff from a clean clone: SIGNOFF PASS (30 passed, lock compared), every own check passed
+     - +0.258
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 730,557
+     - release-1.0
+   * - signoff-1.0
+     - f253314
+     - signoff run --release on the release databases: SIGNOFF PASS (31 passed, record compared)
+     - +0.258
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 730,557
+     - release-1.0

@@ -7,20 +7,22 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-![Routed layout of Gislaved-BTF (run closure-2)](doc/layout.png)
+![Routed layout of Gislaved-BTF (run release-1.0)](doc/layout.png)
 
-The picture shows the final layout on Metal2 to TopMetal1 (run `closure-2`, the ECO database of
-`make signoff`): the front end on the left, the SRAM rows on the right with
+The picture shows the final layout on Metal2 to TopMetal1 (run `release-1.0`, the ECO database of
+`make signoff` from a clean checkout, byte for byte that of run `closure-2`): the front end on the left, the SRAM rows on the right with
 the channels between them, the drain registers at the right edge of each channel, and the
 TopMetal1 supply straps across the block.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. `make signoff` on the routed databases of its flow (run
-`closure-2`, 8 threads from the work tree) ended its `signoff run` in **SIGNOFF PASS** (30 checks
-passed; not applicable: frozen, levels, faults, record), and every own check passed. The record of
-`make signoff` from a clean checkout of the release commit and of `signoff run --release` follows
-in `runs/`. The RTL is frozen at commit 1ddd71f.
+Release 1.0 is commit f253314 (tag `v1.0`); the commits after it add run records and this status
+only. `make signoff` from a clean checkout of it (run `release-1.0`, 92 minutes with 8 threads)
+rebuilt the flow from the RTL to the ECO database and the hand-off views, ended its `signoff run`
+in **SIGNOFF PASS** (30 checks passed with the lock compared; not applicable: frozen, levels,
+faults, record), and every own check passed. `signoff run signoff/btf.toml --release` on the same
+databases from the work tree (run `signoff-1.0`) ended in **SIGNOFF PASS** (31 passed, the record
+compared) with nothing open. The RTL is frozen at commit 1ddd71f.
 
 Every class of repair is made in the flow stage where it arises, and the ECO finds what remains by
 query, with no cell or net of the flow named in any committed file (see the closure review in the
@@ -38,25 +40,25 @@ paragraph names eight. The Liberty models time functional mode only.
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | closure-2, v1.0 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | closure-2, v1.0 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.0, f253314 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.0, f253314 |
 | Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | closure-2, v1.0 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.0, f253314 |
 | Sliced registers from their sites | at most 10 um | 0 um (912 registers) | place-3l, 119b969 |
 | SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | place-3l, 119b969 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | closure-2, v1.0 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | closure-2, v1.0 |
-| Insertion delay, skew (own check, final parasitics) | 2.7 ns, 0.6 ns | clk 2.126 ns, 0.581 ns; axi_aclk 2.152 ns, 0.043 ns (slow) | closure-2, v1.0 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.258 ns | closure-2, v1.0 |
-| Hold, routed, every mode and corner | 0 ns | +0.050 ns | closure-2, v1.0 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.265 ns, `scan_mode` 5.276 ns (slow, from the port) | closure-2, v1.0 |
-| Static IR drop per rail | 3% | VDD 0.075%, VSS 0.068% | closure-2, v1.0 |
-| DC current density, grid and TopMetal1 straps (own check) | technology LEF | at most 10.4% of a limit (Metal1); straps 2.8%, TopVia1 1.8% | closure-2, v1.0 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | closure-2, v1.0 |
-| Power, sustained workload | | 50.7 mW (typical corner) | closure-2, v1.0 |
-| DRC, LVS | clean | clean | closure-2, v1.0 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and Liberty equal, manifest equal | closure-2, v1.0 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | closure-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.0, f253314 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.0, f253314 |
+| Insertion delay, skew (own check, final parasitics) | 2.7 ns, 0.6 ns | clk 2.126 ns, 0.581 ns; axi_aclk 2.152 ns, 0.043 ns (slow) | release-1.0, f253314 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.258 ns | release-1.0, f253314 |
+| Hold, routed, every mode and corner | 0 ns | +0.050 ns | release-1.0, f253314 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.265 ns, `scan_mode` 5.276 ns (slow, from the port) | release-1.0, f253314 |
+| Static IR drop per rail | 3% | VDD 0.075%, VSS 0.068% | release-1.0, f253314 |
+| DC current density, grid and TopMetal1 straps (own check) | technology LEF | at most 10.4% of a limit (Metal1); straps 2.8%, TopVia1 2.0% | release-1.0, f253314 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.0, f253314 |
+| Power, sustained workload | | 50.7 mW (typical corner) | release-1.0, f253314 |
+| DRC, LVS | clean | clean | release-1.0, f253314 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and Liberty equal, manifest equal | release-1.0, f253314 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.0, signoff-1.0 |
 
 ## Hand-off views
 
