@@ -193,3 +193,85 @@ one above.
        that the design differs. The floorplan scripts keep their branches for a fourth lane,
        because the RTL's ``LANES`` parameter still allows one.
      - reading of the documents and scripts
+
+Release 1.0 review
+------------------
+
+Release 1.0 (commit f253314) was read again after hand-off: its figures against sign-off's own
+parasitics, its views against what a chip team needs for test and later fixes, and its documents
+against the runs. The table follows the same form as the ones above. R1, R5 and R8 are the work of
+release 1.1 and stand open until it lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The Liberty models cover functional mode only. A chip team that times scan shift at the top
+       has no model of ``scan_in`` setup and hold or of ``scan_out`` clock to output, and no
+       budget for ``scan_en``, ``scan_mode`` and the resets in each mode.
+     - medium
+     - Open, for release 1.1: models of the shift mode at slow and fast, budgets in the
+       integration guide, and a comparison of shift arcs with STA in the view agreement check.
+     - not yet covered
+   * - R2
+     - ``clk`` skew at the slow corner on sign-off's parasitics was 0.624 ns against the
+       specification's 0.6 ns. The own check read the flow's nominal extraction (0.581 ns), and
+       the tree stage balanced on placement estimates that misrank the sinks by up to 0.26 ns.
+       The drain's clock gates, IHP's weak ``sg13g2_slgcp_1``, each drove four buffer copies up to
+       180 um away (0.60 ns a gate).
+     - high
+     - The clock tree check reads sign-off's parasitics of each corner. The tree stage clones
+       every clock gate by register cluster, so no gate drives a long net. The leaves are lifted
+       again after global routing on sign-off's slow-corner capacitance, and in each ECO round
+       on the extracted parasitics, to within 0.40 ns of the latest sink.
+     - ``make check-clock-tree`` in ``make signoff`` with its bad input, and run
+       ``release-1.0.1``; the cause is recorded in run ``skew-cause``
+   * - R3
+     - The fast-corner factor of 1.15 on the supply current, which the current density check
+       applies to the straps, came from one timer run that no committed script repeats.
+     - low
+     - ``scripts/checks/corner_current.tcl`` computes the block's power at the typical and fast
+       corners on the same activity and each corner's parasitics, and ``make check-current``
+       uses their current ratio.
+     - ``make check-current`` in ``make signoff``, and the bad inputs
+       ``corner-factor-unparsed`` and ``corner-current-no-database``
+   * - R4
+     - The tree scripts gave a buffer and its output net the same name. A SPEF reader then takes a
+       node of the net for a pin of the instance, so the ECO's second round read about 70 clock
+       nets without parasitics, and the ECO renamed them only at its very end.
+     - medium
+     - The tree scripts name each net apart from its buffer, the ECO's late rename is gone, and
+       each ECO round stops when a net with a load has no parasitics or only part of them.
+     - the ECO of run ``release-1.0.1`` (no net without parasitics in either round), and the
+       same test on release 1.0's round-2 database, where it stops on 42 partly annotated drivers
+   * - R5
+     - The detailed router's own antenna repair adds diodes that take nets over 8 loads (17 and
+       11 loads in release 1.0), which only the ECO splits.
+     - low
+     - Open, for release 1.1.
+     - not yet covered
+   * - R6
+     - The README called release 1.0 "tag v1.0", and the repository holds no tag.
+     - low
+     - Each release is named by its commit.
+     - reading of the README
+   * - R7
+     - The specification said that three lanes come "nearest the planned 31,000 cells", and the
+       README called 45,678 "well above" it, with no corrected plan.
+     - low
+     - The specification keeps 31,000 as the requirements' estimate for four lanes and gives the
+       three-lane synthesis (41,453 cells, run ``synth-3l``) as the corrected planned size, with
+       the counts at RTL freeze, after placement and in the final database. The README says the
+       same, and that every count stays inside the locked ceiling of 62,000.
+     - reading of the specification and the README
+   * - R8
+     - The block has no spare cells, so a later logic fix needs new base layers.
+     - medium
+     - Open, for release 1.1.
+     - not yet covered

@@ -206,10 +206,17 @@ channel. A repeater is placed every 800 um of trunk. Five taps end the trunk:
    * - ``a_drain``, ``b_drain``
      - the drain's four clock gates of that channel directly
 
-Each drain clock gate clocks registers in both channels, so a copy of it (``*_channel_b``) is placed
-in channel B for the registers there. The leaves use ``CTS_CLUSTER_SIZE`` 8 and
-``CTS_BUF_DISTANCE`` 200, and every gate's output net gets a tree of its own. Where the tool hangs
-more than eight buffers on one buffer, copies of that buffer on the same input net take eight each.
+Every clock gate is cloned by register cluster before the tree is built. IHP's only clock gate,
+``sg13g2_slgcp_1``, is a weak driver, and a whole gate drove trees across a slice row of up to
+650 um or across the drain's columns in both channels (run ``skew-cause``). The registers of each
+gate are grouped by region (front, channel A, channel B) and by squares of 200 um, the tree's
+buffer distance, at most 32 to a group, and each group gets a copy of the gate (``<gate>_c<n>``)
+at its centroid; the gate keeps its largest group. The copies share the gate's enable and scan
+enable. The leaves use ``CTS_CLUSTER_SIZE`` 8 and ``CTS_BUF_DISTANCE`` 200, and every gate's output
+net gets a tree of its own. Where the tool hangs more than eight buffers on one buffer, copies of
+that buffer on the same input net take eight each. Each net that the scripts make is named apart
+from the buffer that drives it, so that a SPEF reader cannot take a node of the net for a pin of
+the buffer.
 
 After the tree, ``flow/cts_repair.tcl`` balances it. Every leaf whose registers all arrive more than
 0.45 ns before the latest ``clk`` register gets delay stages ahead of its driver, and early registers
@@ -217,6 +224,14 @@ on a leaf that also feeds a late gate get a buffer and delay stages of their own
 delay stages at its root until its crossing registers see the same mean arrival as those of
 ``clk``. The constraints are then read again with ``::clock_tree_built`` set, so that the port
 budgets count from the mean arrival of the built tree, and timing is repaired at both corners.
+
+The placement estimate ranks the sinks only to about 0.1 ns against sign-off's parasitics, so the
+leaves are balanced twice more where the wires are better known (``flow/clock_lift.tcl`` holds the
+procedure all three share). After global routing, ``flow/clock_balance.tcl`` lifts them on the
+global routes with sign-off's slow-corner capacitance (1.12 times the platform's) and the kit's
+20 ohm cut resistance to within 0.38 ns of the latest sink, and repairs timing on the new
+arrivals. Each ECO round lifts them once more on the flow's extraction with the same scaling, to
+within 0.40 ns (``flow/eco_clock.tcl``).
 
 The flow constraints time ``scan_en`` and ``scan_mode`` at three core cycles and bound the raw
 resets at three core cycles too, because those paths toggle only in shift, where the shift
@@ -231,22 +246,24 @@ constraints give them 24 ns. Sign-off times each mode with its own constraints.
      - Skew (ns)
    * - ``clk``
      - slow
-     - 2.574
+     - 2.604
      - 0.498
    * - ``clk``
      - fast
-     - 1.427
-     - 0.379
+     - 1.401
+     - 0.348
    * - ``axi_aclk``
      - slow
-     - 2.374
-     - 0.071
+     - 2.295
+     - 0.068
    * - ``axi_aclk``
      - fast
-     - 1.033
-     - 0.047
+     - 1.000
+     - 0.046
 
-These are placement estimates on the tree stage's database (``make check-clock-tree-cts``).
+These are placement estimates on the tree stage's database of run ``release-1.0.1`` (``make
+check-clock-tree-cts``). They read the tree about 0.4 ns later than sign-off's parasitics do, and
+the figures that count are those of ``make signoff`` on sign-off's parasitics (README).
 
 Routing and ECO
 ---------------
@@ -257,11 +274,15 @@ detailed routing. The fill is plain ``sg13g2_fill_*`` cells, because IHP's decap
 M1.b. In run ``route-3l`` global routing had no overflow (Metal2 39%, Metal3 37%), and detailed
 routing ended clean with 2.04 m of wire and 80 antenna diodes.
 
-``make eco`` works on the routed database in a variant of its own (``results/.../eco``). It applies
-the fixes named in ``flow/eco_fixes.tsv``, repairs setup to 0.2 ns and hold to 0.05 ns of margin,
-because sign-off's slow corner uses maximum RC where the flow's extraction is nominal, reroutes
-every net whose connections changed and every trunk net (the router tears up trunk wires beside
-new cells), fills, connects the supplies and streams the GDS again.
+``make eco`` works on the routed database in a variant of its own (``results/.../eco``), in two
+rounds of a session each, and names no cell or net of the flow. Round 1 reads the flow's
+extraction with sign-off's capacitance scaling (1.12 at slow, 0.88 at fast) and stops if a net with
+a load has no parasitics. It buffers any port without a buffer, puts diodes at the gates of the
+strict antenna list (``make eco-antenna``), lifts the early ``clk`` leaves to within 0.40 ns of the
+latest sink, repairs slew, capacitance, fanout, setup (0.1 ns margin) and hold (0.05 ns) at both
+corners, legalizes the changed cells and reroutes every net whose connections changed and every
+trunk net (the router tears up trunk wires beside new cells). Round 2 does the same on its own
+extraction of round 1's result, then fills, connects the supplies and streams the GDS again.
 
 Running the flow
 ----------------
@@ -279,7 +300,7 @@ repository root with 8 threads:
    make grt         # global route, repair and antenna repair
    make route       # detailed route and fill cells
    make final       # final database, netlist, parasitics and GDS
-   make eco         # named fixes on the routed database, in the eco variant
+   make eco         # ECO by query on the routed database, in the eco variant
    make signoff     # all of the above, the whole sign-off run and the project's own checks
 
 Each target redoes a stage only when the content of its inputs changed. ``make check-floorplan``

@@ -475,9 +475,32 @@ The first synthesis set ``LANES`` (runs ``synth-4l`` and ``synth-3l`` of the run
      - 41,453
      - 51,551
 
-Three lanes come nearest the planned 31,000 cells, so ``LANES`` is 3, with six SRAMs and 345 M
-samples/s. The arithmetic dominates: IHP SG13G2 has no full-adder cell, so every multiplier and
-adder bit costs several cells.
+The requirements estimate about 31,000 cells, for four lanes. Synthesis gave 51,551 cells at four
+lanes and 41,453 at three (runs ``synth-4l`` and ``synth-3l``), so ``LANES`` is 3, with six SRAMs
+and 345 M samples/s, and 41,453 cells is the corrected planned size. The cause of the difference
+is the arithmetic: IHP SG13G2 has no full-adder cell, so every multiplier and adder bit costs
+several cells. Later counts of the three-lane block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Cells
+     - Source
+   * - corrected plan, three lanes
+     - 41,453
+     - run ``synth-3l``
+   * - RTL freeze (1ddd71f), sign-off's ``synth_cells``
+     - 45,678
+     - run ``release-1.0``
+   * - after placement, with repair buffers, port buffers and scan cells
+     - 49,924 standard cells
+     - ``3_place.odb`` of run ``release-1.0.1`` (placement unchanged since ``release-1.0``)
+   * - final database, fill cells left out
+     - 51,855 standard cells
+     - run ``release-1.0``
+
+Every count stays below the cell ceiling of the limits (62,000).
 
 Memories
 --------

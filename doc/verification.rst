@@ -284,7 +284,8 @@ fails. Each one has a bad input that it must fail on, run by ``make check-bad-in
      - a top whose output has no reset
    * - clock tree (``scripts/checks/clock_tree.tcl``)
      - insertion delay at most 2.7 ns and skew at most 0.6 ns over every register and SRAM clock pin
-       of each clock, at the slow and fast corners, with the final parasitics
+       of each clock, at the slow and fast corners, each on sign-off's parasitics of that corner
+       (``make signoff``)
      - a report over both limits
    * - current density (``scripts/checks/current_density.py``)
      - each supply shape's current from sign-off's ``ir/NET.current.csv`` against the technology
@@ -292,10 +293,13 @@ fails. Each one has a bad input that it must fail on, run by ``make check-bad-in
      - a current file with a shape over its limit
    * - supply straps (``scripts/checks/current_density.py --straps``)
      - the TopMetal1 straps and the TopVia1 and Via4 arrays under them at the fast-corner current
-       (sign-off's ``power_mw`` over its corner's supply, times 1.15), with the chip's joins at
+       (sign-off's ``power_mw`` over its corner's supply, times the ratio of fast to typical
+       current that ``scripts/checks/corner_current.tcl`` computes on the same activity with each
+       corner's parasitics), with the chip's joins at
        most 200 um apart along each strap, so that a strap carries at most the taps of one 200 um
        stretch
-     - ten taps of 3.6 mA within 200 um of one strap
+     - ten taps of 3.6 mA within 200 um of one strap; a factor table with an unparsed line; the
+       corner current run with no database
    * - scan enable (``scripts/checks/scan_enable.tcl``)
      - arrival of ``scan_en`` at every scan flop and clock gate and of ``scan_mode`` at every load,
        from the port, in shift with both case analyses lifted, at the slow corner with the final

@@ -21,6 +21,9 @@ proc btf_fanout_over {limit} {
   return $over
 }
 
+# Balance the clock on the global routes first, so that antenna repair sees the final tree
+source $::env(BTF_FLOW)/clock_balance.tcl
+
 # Repair with a margin on the ratio
 # Wires rerouted by detailed routing can grow past a bare limit again, so 30% is kept in hand.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -34,53 +34,89 @@ set channel_a [list $lane1_top $lane0_bottom]
 set channel_b [list [$core yMin] $lane2_bottom]
 set lane_split $lane2_top
 
-# Split each clock gate whose registers lie in both channels
-# The drain's gates sit in channel A and clock registers in both channels, so their trees would run around the SRAMs. A copy of the gate in channel B takes the registers there.
-set split_gates 0
+# Clone each clock gate by register cluster
+# IHP's only clock gate, sg13g2_slgcp_1, is a weak driver. Left whole, a gate drives a tree that spans a slice row of up to
+# 650 um or the drain's columns in both channels, and its delay (0.45 to 0.60 ns at slow) grows with a load that no
+# estimate before routing reads well. So the registers of each gate are grouped by region (front, channel A, channel B)
+# and by squares of the tree's buffer distance, at most 32 to a group (four leaves of eight), and each group gets a copy
+# of the gate at its centroid. The gate keeps its largest group and moves to its centroid. Copies share the gate's enable
+# and scan enable.
+set clone_um $::env(CTS_BUF_DISTANCE)
+set clone_loads 32
+set cloned_gates 0
+set gate_copies 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
-  set lower {}
-  set upper 0
+  set bins {}
   foreach iterm [$gated getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     if {$x < $sram_left} {
-      continue
-    } elseif {$y < $lane_split} {
-      lappend lower $iterm
+      set side front
     } else {
-      incr upper
+      set side [expr {$y > $lane_split ? "a" : "b"}]
+    }
+    dict lappend bins [list $side [expr {int($x / ($clone_um * $dbu))}] [expr {int($y / ($clone_um * $dbu))}]] $iterm
+  }
+  # Split a square over the load limit into runs along its longer side
+  set groups {}
+  dict for {key iterms} $bins {
+    set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set iterms [lsort -command [list apply {{index first second} {
+      expr {[lindex [$first getAvgXY] $index] - [lindex [$second getAvgXY] $index]}
+    }} $index] $iterms]
+    set count [expr {int(ceil([llength $iterms] / double($clone_loads)))}]
+    set size [expr {int(ceil([llength $iterms] / double($count)))}]
+    for {set start 0} {$start < [llength $iterms]} {incr start $size} {
+      lappend groups [lrange $iterms $start [expr {$start + $size - 1}]]
     }
   }
-  if {[llength $lower] == 0 || $upper == 0} {
+  if {[llength $groups] < 2} {
     continue
   }
-  set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_channel_b"]
-  foreach pin {GATE SCE CLK} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set copy_net [odb::dbNet_create $block "[$gated getName]_channel_b"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $copy_net
+  set groups [lsort -command {apply {{first second} {expr {[llength $second] - [llength $first]}}}} $groups]
   set sum_x 0
   set sum_y 0
-  foreach iterm $lower {
-    $iterm disconnect
-    $iterm connect $copy_net
+  foreach iterm [lindex $groups 0] {
     lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  $copy setLocation [expr {$sum_x / [llength $lower]}] [expr {$sum_y / [llength $lower]}]
-  $copy setPlacementStatus PLACED
-  incr split_gates
-  puts "clock_trunk: [$gate getName] split, [llength $lower] registers moved to [$copy getName]"
+  $gate setLocation [expr {$sum_x / [llength [lindex $groups 0]]}] [expr {$sum_y / [llength [lindex $groups 0]]}]
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_c$number"]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$gated getName]_c$number"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  incr cloned_gates
+  puts "clock_trunk: [$gate getName] cloned, [llength $groups] groups of [join [lmap group $groups {llength $group}] /] registers"
 }
+puts "clock_trunk: $cloned_gates clock gates cloned into $gate_copies copies"
 
 # Sort the clock pins of clk into the five tap groups
 # Pins left of the SRAM block go to the front end. In each channel the drain's clock gates get a tap of their own, which drives them without a tree between, because their registers sit deepest below it. The lanes take the other tap.
@@ -128,10 +164,11 @@ dict for {group iterms} $groups {
 }
 
 # Insert the taps on clk
-# The tool appends a number to each name, so the buffers are kept by handle.
+# The tool appends a number to each name, so the buffers are kept by handle. Each net is named apart from its buffer, since a
+# SPEF reader takes a node of a net that shares an instance's name for a pin of that instance.
 dict for {group pins} $pins_of {
   dict set buffer_of tap_$group [insert_buffer -buffer_cell $trunk_cell -net clk -load_pins $pins -location [dict get $tap_at $group] \
-    -buffer_name clk_tap_$group -net_name clk_tap_$group]
+    -buffer_name clk_tap_$group -net_name clk_tap_${group}_net]
 }
 
 proc tap_input {name} {
@@ -163,7 +200,7 @@ proc repeat_along {loads path name} {
     set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set point [list [expr {$x0 + ($x1 - $x0) * $along / $step}] [expr {$y0 + ($y1 - $y0) * $along / $step}]]
     set buffer [insert_buffer -buffer_cell $trunk_cell -net clk -load_pins $loads -location $point \
-      -buffer_name ${name}_$index -net_name ${name}_$index]
+      -buffer_name ${name}_$index -net_name ${name}_net_$index]
     dict set buffer_of ${name}_$index $buffer
     set loads [get_pins -of_objects $buffer -filter "direction == input"]
   }
@@ -195,7 +232,7 @@ foreach {branch taps at} [list front {tap_front} $branch_front a {tap_a_lanes ta
     lappend loads {*}[repeat_along [tap_input $tap] [list $at [list [lindex $tap_point 0] [lindex $at 1]] $tap_point] clk_${tap}_feed]
   }
   dict set buffer_of branch_$branch [insert_buffer -buffer_cell $trunk_cell -net clk -load_pins $loads -location $at \
-    -buffer_name clk_branch_$branch -net_name clk_branch_$branch]
+    -buffer_name clk_branch_$branch -net_name clk_branch_${branch}_net]
 }
 
 # Insert the center, the spine repeaters and the root
@@ -203,10 +240,10 @@ set center_loads [repeat_along [tap_input branch_front] [list $center $branch_fr
 lappend center_loads {*}[repeat_along [tap_input branch_a] [list $center $branch_a] clk_a_feed]
 lappend center_loads {*}[repeat_along [tap_input branch_b] [list $center $branch_b] clk_b_feed]
 dict set buffer_of trunk_center [insert_buffer -buffer_cell $trunk_cell -net clk -load_pins $center_loads -location $center \
-  -buffer_name clk_trunk_center -net_name clk_trunk_center]
+  -buffer_name clk_trunk_center -net_name clk_trunk_center_net]
 set spine [repeat_along [tap_input trunk_center] [list $root [list $spine_x [lindex $root 1]] $center] clk_spine]
 dict set buffer_of trunk_root [insert_buffer -buffer_cell $trunk_cell -net clk -load_pins $spine -location $root \
-  -buffer_name clk_trunk_root -net_name clk_trunk_root]
+  -buffer_name clk_trunk_root -net_name clk_trunk_root_net]
 
 # Route the trunk with double width and spacing
 # The trunk nets keep their wires and buffers through repair, so they are set dont_touch.

@@ -18,6 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 source $::env(BTF_FLOW)/port_buffers.tcl
+source $::env(BTF_FLOW)/eco_clock.tcl
 
 # Read parasitics at each corner's RC
 # The flow extracts at nominal RC, while sign-off times the slow corner with 1.12 times the capacitance and the fast one with 0.88, so the ECO reads copies scaled the same way and repairs what sign-off will see.
@@ -43,6 +44,47 @@ proc read_corner_parasitics {spef tag} {
       error "eco: no capacitance unit in $spef"
     }
     read_spef -corner $corner $copy_path
+  }
+}
+
+# Stop unless every net with a load has parasitics
+# A driver with no annotation at all is allowed only on a net with no load (the tree's dummy loads, unused SRAM outputs and
+# unused port bits). A partly annotated driver is a net the SPEF reader could not follow, as when a net shares its name
+# with an instance, and the ECO would repair it blind. Both corners read copies of one SPEF, so one report covers both.
+proc require_parasitics {tag} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set section ""
+  set unannotated 0
+  set partial 0
+  set missing {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+      set section unannotated
+      set unannotated $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      set section partial
+      set partial $count
+      if {$count > 0} {
+        lappend missing "$count partly annotated drivers"
+      }
+    } elseif {$section eq "unannotated" && [regexp {^ (\S.*)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+      if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend missing "[get_full_name $net] (driver $name)"
+      }
+    } elseif {$line ne "" && ![string match "  *" $line] && $section eq ""} {
+      error "eco: unexpected line in the annotation report: $line"
+    }
+  }
+  if {$section eq ""} {
+    error "eco: the annotation report has no count"
+  }
+  puts "eco: $tag parasitics, $unannotated drivers without any (nets with no load allowed), $partial partly"
+  if {[llength $missing] > 0} {
+    error "eco: $tag parasitics miss [llength $missing] nets, for example [lrange $missing 0 4]"
   }
 }
 
@@ -108,8 +150,12 @@ proc repair_corners {round} {
       continue
     }
     incr delayed
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_hold_${round}_$delayed \
-      -net_name eco_hold_net_${round}_$delayed
+    if {[catch {insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name eco_hold_${round}_$delayed \
+      -net_name eco_hold_net_${round}_$delayed} message]} {
+      puts "eco: hold at [get_full_name $pin] left, no delay cell could be inserted: $message"
+      incr delayed -1
+      continue
+    }
     puts "eco: delay cell ahead of [get_full_name $pin]"
   }
   puts "eco: round $round, $delayed hold endpoints delayed"
@@ -192,6 +238,7 @@ proc reroute {before connections_before round} {
 if {$round == 1} {
   # Round 1 on the flow's parasitics
   read_corner_parasitics $origin/6_final.spef flow
+  require_parasitics flow
   report_corners start
   set before [cell_states]
   set connections_before [net_signatures]
@@ -269,6 +316,7 @@ if {$round == 1} {
   close $table
   puts "eco: $diodes antenna diodes added"
 
+  eco_balance_clock 1
   repair_corners 1
   reroute $before $connections_before 1
 
@@ -283,10 +331,12 @@ if {$round == 1} {
 
 # Round 2 on the parasitics extracted after round 1
 read_corner_parasitics $::env(RESULTS_DIR)/eco_round1.spef extracted
+require_parasitics extracted
 report_corners "round 2 start"
 set before [cell_states]
 set connections_before [net_signatures]
 global_route -start_incremental
+eco_balance_clock 2
 repair_corners 2
 reroute $before $connections_before 2
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
@@ -314,21 +364,6 @@ foreach bterm [$block getBTerms] {
   incr unbuffered [btf_port_unbuffered $bterm]
 }
 puts "eco: left after routing, $over nets over 8 loads and $unbuffered ports without a buffer"
-
-# Rename nets that share a name with an instance
-# The tree stage gave some delay stages and their output nets the same name, and a SPEF reader then takes a node of such a net for a pin of the instance. Renamed before a reroute, such a net fails the router's connectivity check (DRT-0206), so the names change only here, and round 2 reads these short clock nets without parasitics.
-set instance_names {}
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed apart from their instances"
 
 # Fill and connect the supplies
 # global_connect passes over dont_touch instances, and the trunk, its delay stages and the wrapper's delay cells are such, so the marks are lifted first. Nothing is repaired after this stage.

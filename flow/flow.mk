@@ -27,9 +27,14 @@ FLOORPLAN_INPUTS = $(addprefix $(BTF_ROOT)/flow/,floorplan.mk outline.tcl scan_r
 GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl flow/port_buffers.tcl scripts/flow/slices.py)
 PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py \
   scripts/flow/place_image.py)
-CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl)
-GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes.tcl antennas.tcl)
-ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl)
+CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl clock_lift.tcl)
+GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes.tcl antennas.tcl clock_balance.tcl \
+  clock_lift.tcl cts.mk)
+ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl flow/eco_clock.tcl flow/clock_lift.tcl)
+# Window of the ECO's clock balance on extracted parasitics, below the latest clk sink at slow
+# The specification's skew limit is 0.6 ns. A lift ends within 0.03 ns of its floor, and sign-off's extraction reads
+# the sinks within about 0.05 ns of the flow's, so 0.40 ns leaves the aim of 0.50 ns at sign-off with margin.
+BTF_ECO_CLOCK_WINDOW = 0.40
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/eco
 SIGNOFF_OUT ?= build/signoff/btf
 # Extra arguments of signoff run, such as --record to write runs/signoff.csv
@@ -96,9 +101,9 @@ eco-antenna: final
 eco: eco-antenna
 	$(STAGE) eco --after eco-antenna --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
 	  --command "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=1 \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=1 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_1 run && \
-	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=2 \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=2 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"
 
@@ -124,8 +129,10 @@ signoff:
 	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v; \
 	name=four-state; run "four-state reset on RTL and final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
 	  check-four-state FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v; \
-	name=clock-tree; run "clock tree at slow and fast with parasitics" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
-	  check-clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb CLOCK_TREE_SPEF=$(ECO_RESULTS)/6_final.spef; \
+	name=clock-tree; run "clock tree at slow and fast on sign-off's parasitics of each corner" $(MAKE) \
+	  -f $(BTF_ROOT)/scripts/checks/checks.mk check-clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb \
+	  CLOCK_TREE_SPEF_SLOW=$(BTF_ROOT)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_TREE_SPEF_FAST=$(BTF_ROOT)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; \
 	name=current; run "current density" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-current \
 	  CURRENT_DB=$(ECO_RESULTS)/6_final.odb CURRENT_DIR=$(BTF_ROOT)/$(SIGNOFF_OUT)/ir; \
 	name=scan-enable; run "scan enable and scan mode arrival in shift" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \

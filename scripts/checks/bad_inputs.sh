@@ -67,7 +67,18 @@ expect_failure scan-enable-untimed \
 # TopMetal1 strap over its limit at the worst-case current
 expect_failure strap-over-limit \
   python3 "$here/current_density.py" "$cases/strap_over_limit.csv" --net VDD --shapes "$cases/strap_over_limit_shapes.tsv" \
-  --straps "$cases/strap_over_limit_report.json"
+  --straps "$cases/strap_over_limit_report.json" --corner-factor 1.15
+
+# Corner factor table with a line that is not parsed
+expect_failure corner-factor-unparsed \
+  python3 "$here/current_density.py" "$cases/strap_over_limit.csv" --net VDD --shapes "$cases/strap_over_limit_shapes.tsv" \
+  --straps "$cases/strap_over_limit_report.json" --corner-factor-file "$cases/corner_factor_unparsed.tsv"
+
+# Corner current with no database to read
+expect_failure corner-current-no-database \
+  env CURRENT_DB="$cases/no_such_database.odb" CURRENT_ACTIVITY="$cases/no_such_activity.tcl" CURRENT_SPEF_TYP=none \
+  CURRENT_SPEF_FAST=none CURRENT_OUT="$build/corner_factor.tsv" openroad -no_init -no_splash -exit -threads 1 \
+  "$here/corner_current.tcl"
 
 echo "bad_inputs: $caught caught, $missed not caught"
 if [ "$missed" -ne 0 ]; then

@@ -11,10 +11,15 @@ FOUR_STATE_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CLOCK_TREE_DB ?= $(CHECKS_RESULTS)/4_cts.odb
 CLOCK_TREE_SPEF ?=
+CLOCK_TREE_SPEF_SLOW ?=
+CLOCK_TREE_SPEF_FAST ?=
 CURRENT_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CURRENT_DIR ?= $(CHECKS_ROOT)/build/signoff/btf/ir
 CURRENT_NETS ?= VDD VSS
 CURRENT_REPORT ?= $(CURRENT_DIR)/../report.json
+CURRENT_ACTIVITY ?= $(CURRENT_DIR)/../activity/activity.tcl
+CURRENT_SPEF_TYP ?= $(CURRENT_DIR)/../parasitics/typ_1p20V_25C.spef
+CURRENT_SPEF_FAST ?= $(CURRENT_DIR)/../parasitics/fast_1p32V_m40C.spef
 SCAN_ENABLE_DB ?= $(CHECKS_RESULTS)/6_final.odb
 SCAN_ENABLE_SPEF ?= $(CHECKS_ROOT)/build/signoff/btf/parasitics/slow_1p08V_125C.spef
 SCAN_ENABLE_TIMEOUT ?= 1800
@@ -35,15 +40,22 @@ check-scan:
 
 # Insertion delay and skew at the slow and fast corners
 check-clock-tree:
-	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) \
+	  CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/clock_tree.tcl
 
 # DC current density of each supply net from the sign-off drop analysis, straps at the worst-case current
+# The fast corner's current over the typical one comes from the same activity and the corners' own parasitics.
 check-current:
-	@failed=0; \
+	@mkdir -p $(CHECKS_BUILD)/current; \
+	CURRENT_DB=$(CURRENT_DB) CURRENT_ACTIVITY=$(CURRENT_ACTIVITY) CURRENT_SPEF_TYP=$(CURRENT_SPEF_TYP) \
+	  CURRENT_SPEF_FAST=$(CURRENT_SPEF_FAST) CURRENT_OUT=$(CHECKS_BUILD)/current/corner_factor.tsv \
+	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/corner_current.tcl || exit 1; \
+	failed=0; \
 	for net in $(CURRENT_NETS); do \
 	  python3 $(CHECKS_SCRIPTS)/current_density.py $(CURRENT_DIR)/$$net.current.csv --net $$net --db $(CURRENT_DB) \
-	    --straps $(CURRENT_REPORT) --build $(CHECKS_BUILD)/current || failed=1; \
+	    --straps $(CURRENT_REPORT) --corner-factor-file $(CHECKS_BUILD)/current/corner_factor.tsv \
+	    --build $(CHECKS_BUILD)/current || failed=1; \
 	done; \
 	test $$failed -eq 0
 

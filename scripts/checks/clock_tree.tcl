@@ -129,7 +129,8 @@ proc judge {report} {
 proc measure {corner report} {
   global root
   set database [setting CLOCK_TREE_DB]
-  set spef [setting CLOCK_TREE_SPEF]
+  # A corner's own extraction (CLOCK_TREE_SPEF_SLOW, CLOCK_TREE_SPEF_FAST) comes before one given for both corners
+  set spef [setting CLOCK_TREE_SPEF_[string toupper $corner] [setting CLOCK_TREE_SPEF]]
   set sdc [setting CLOCK_TREE_SDC "$root/constraints/btf_func.sdc"]
   set libraries [dict create \
     slow [list "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \

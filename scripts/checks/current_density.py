@@ -16,7 +16,6 @@ ROOT = Path(__file__).resolve().parents[2]
 
 STRAP_LAYER = "TopMetal1"
 FEED_PITCH_UM = 200.0
-CORNER_FACTOR = 1.15
 SEGMENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN_UM = 20.0
@@ -229,6 +228,37 @@ def supply_current(report_path, factor):
     return block_ma, worst_ma
 
 
+def corner_factor(arguments):
+    """The fast corner's current over the report corner's, given or read from corner_current.tcl's table."""
+    if arguments.corner_factor is not None:
+        factor = arguments.corner_factor
+    elif arguments.corner_factor_file:
+        values = {}
+        try:
+            lines = Path(arguments.corner_factor_file).read_text().splitlines()
+        except OSError as error:
+            raise CheckError(f"no corner factor: {error}")
+        for number, line in enumerate(lines, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 2:
+                raise CheckError(f"{arguments.corner_factor_file} line {number} is not parsed: {line!r}")
+            try:
+                values[fields[0]] = float(fields[1])
+            except ValueError:
+                raise CheckError(f"{arguments.corner_factor_file} line {number} is not parsed: {line!r}")
+        if "factor" not in values:
+            raise CheckError(f"{arguments.corner_factor_file} gives no factor")
+        factor = values["factor"]
+        say(f"corner factor {factor:.4f} from {arguments.corner_factor_file}")
+    else:
+        raise CheckError("--straps needs --corner-factor or --corner-factor-file")
+    if not 1.0 <= factor <= 3.0:
+        raise CheckError(f"corner factor {factor} is outside 1 to 3, so the fast corner's current is not above the report's")
+    return factor
+
+
 def read_segments(currents):
     with open(currents, newline="") as handle:
         rows = csv.reader(line for line in handle if not line.startswith("#"))
@@ -368,8 +398,11 @@ def main():
                         help="also judge the straps and the vias under them at the worst-case current from this report")
     parser.add_argument("--feed-pitch", type=float, default=FEED_PITCH_UM,
                         help="largest distance in um between the chip's feeds along a strap")
-    parser.add_argument("--corner-factor", type=float, default=CORNER_FACTOR,
+    factor = parser.add_mutually_exclusive_group()
+    factor.add_argument("--corner-factor", type=float,
                         help="fast-corner supply current over that of the report's corner")
+    factor.add_argument("--corner-factor-file",
+                        help="the same, from the table that corner_current.tcl writes")
     parser.add_argument("--build", default=str(ROOT / "build/checks/current"))
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
@@ -491,6 +524,12 @@ def main():
     # Judge the straps at the worst-case current
     straps_passed = True
     if arguments.straps:
+        try:
+            arguments.corner_factor = corner_factor(arguments)
+        except CheckError as error:
+            say(str(error))
+            print("current_density: FAIL")
+            return 1
         say(f"judging the {STRAP_LAYER} straps of {net}, fed at most {arguments.feed_pitch:g} um apart")
         try:
             straps_passed = judge_straps(currents, net, shapes, stack, limits, arguments.straps,
