@@ -98,8 +98,8 @@ hold on one side or setup on the other, and no simulation will show it. In the c
 define ``axi_aclk`` at the block's port as a clock generated from ``clk`` and divided by 2.
 
 The block's clock trees are built from the corner pins. The figures below are from run
-``closure-2`` (the project's clock tree check with the final parasitics) and, for the mean
-arrival at the port registers, from the ``clocks`` check of the same run.
+``release-1.0.1`` (the project's clock tree check on sign-off's parasitics of each corner) and, for
+the mean arrival at the port registers, from the ``clocks`` check of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +111,24 @@ arrival at the port registers, from the ``clocks`` check of the same run.
      - Skew (ns)
    * - ``clk``
      - slow
-     - 1.814
-     - 2.126
-     - 0.581
+     - 1.811
+     - 2.147
+     - 0.434
    * - ``axi_aclk``
      - slow
-     - 2.075
-     - 2.152
-     - 0.043
+     - 1.985
+     - 2.110
+     - 0.042
    * - ``clk``
      - fast
-     - 0.783
-     - 0.970
-     - 0.251
+     - 0.787
+     - 0.929
+     - 0.181
    * - ``axi_aclk``
      - fast
-     - 0.841
-     - 0.916
-     - 0.024
+     - 0.803
+     - 0.853
+     - 0.019
 
 The port budgets below count from the mean arrival. Balance the chip's tree so that the chip's
 registers on paths to and from the block are clocked at that time. The Liberty models time every
@@ -281,22 +281,22 @@ Supply connection and current
 You must join every TopMetal1 strap of ``VDD`` and ``VSS`` to the chip's TopMetal2 rails at each
 crossing, the short straps at the SRAM block included. Along each strap the joins must be at most
 200 um apart, and neither end of a strap may lie more than 200 um from a join. Through these joins
-the chip must deliver 48.6 mA on ``VDD`` and take the same current back on ``VSS``. The figure is
-the sustained workload's 50.71 mW at the typical corner divided by 1.20 V (42.3 mA), raised by a
-factor of 1.15 for the fast corner. On the activity and fast-corner parasitics of run
-``signoff-release``, OpenSTA gives 62.6 mW at 1.32 V, which is 47.4 mA or 1.12 times the typical
-current. With this rule no strap carries more than 0.91 mA (2.8% of the TopMetal1 limit), and no
-join carries more than 1.42 mA, so a single TopVia2 cut of 10 mA per join is enough (current
-density check on run ``closure-2``).
+the chip must deliver 49.1 mA on ``VDD`` and take the same current back on ``VSS``. The figure is
+the sustained workload's 52.34 mW at the typical corner divided by 1.20 V (43.6 mA), raised by the
+ratio of the fast corner's current to the typical one's, 1.126, which
+``scripts/checks/corner_current.tcl`` computes on the same activity with each corner's parasitics
+(52.18 mW at 1.20 V and 64.61 mW at 1.32 V in run ``release-1.0.1``). With this rule no strap
+carries more than 0.89 mA (2.7% of the TopMetal1 limit), and no join carries more than 1.41 mA, so
+a single TopVia2 cut of 10 mA per join is enough (current density check of run ``release-1.0.1``).
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% on each rail. The drops of the block and of the chip
-add, so the limit is shared between them. In run ``closure-2`` the block itself used 0.075% on
+add, so the limit is shared between them. In run ``release-1.0.1`` the block itself used 0.069% on
 ``VDD`` and 0.068% on ``VSS``, measured with every TopMetal1 pin shape as an ideal supply. The
 chip's grid down to the block's pins, including each strap between the chip's feed points, must
-therefore stay within 2.925% on ``VDD`` and 2.932% on ``VSS``.
+therefore stay within 2.931% on ``VDD`` and 2.932% on ``VSS``.
 
 TopMetal2
 ~~~~~~~~~

@@ -312,3 +312,43 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 730,557
      - release-1.0
+   * - skew-cause
+     - f253314
+     - release 1.0's databases on sign-off's parasitics: clk skew 0.624 ns at slow, over the 0.6 ns limit
+     - +0.258
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 730,557
+     - skew-cause
+   * - closure-3
+     - 1895835
+     - make signoff with --record in the work tree: SIGNOFF PASS (30 passed), every own check passed, clk skew 0.434 ns
+     - +0.152
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 738,735
+     - release-1.0.1
+   * - release-1.0.1
+     - 1895835
+     - make signoff from a clean clone: SIGNOFF PASS (30 passed, lock compared), every own check passed
+     - +0.152
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 738,735
+     - release-1.0.1
+   * - signoff-1.0.1
+     - 1895835
+     - signoff run --release on the release databases: SIGNOFF PASS (31 passed, record compared)
+     - +0.152
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 738,735
+     - release-1.0.1

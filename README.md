@@ -7,59 +7,75 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-![Routed layout of Gislaved-BTF (run release-1.0)](doc/layout.png)
+![Routed layout of Gislaved-BTF (run release-1.0.1)](doc/layout.png)
 
-The picture shows the final layout on Metal2 to TopMetal1 (run `release-1.0`, the ECO database of
-`make signoff` from a clean checkout, byte for byte that of run `closure-2`): the front end on the left, the SRAM rows on the right with
+The picture shows the final layout on Metal2 to TopMetal1 (run `release-1.0.1`, the ECO database of
+`make signoff` from a clean checkout, byte for byte that of run `closure-3`): the front end on the left, the SRAM rows on the right with
 the channels between them, the drain registers at the right edge of each channel, and the
 TopMetal1 supply straps across the block.
 
 ## Status
 
-Release 1.0 is commit f253314 (tag `v1.0`); the commits after it add run records and this status
-only. `make signoff` from a clean checkout of it (run `release-1.0`, 92 minutes with 8 threads)
-rebuilt the flow from the RTL to the ECO database and the hand-off views, ended its `signoff run`
-in **SIGNOFF PASS** (30 checks passed with the lock compared; not applicable: frozen, levels,
-faults, record), and every own check passed. `signoff run signoff/btf.toml --release` on the same
-databases from the work tree (run `signoff-1.0`) ended in **SIGNOFF PASS** (31 passed, the record
-compared) with nothing open. The RTL is frozen at commit 1ddd71f.
+Release 1.0.1 is commit 1895835; the commits after it add run records, documents and this status
+only. `make signoff` from a clean checkout of it (run `release-1.0.1`) rebuilt the flow from the RTL
+to the ECO database and the hand-off views, ended its `signoff run` in **SIGNOFF PASS** (30 checks
+passed with the lock compared; not applicable: frozen, levels, faults, record), and every own
+check passed, the clock tree check on sign-off's parasitics of both corners among them.
+`signoff run signoff/btf.toml --release` on the same databases (run `signoff-1.0.1`) ended in
+**SIGNOFF PASS** with the record compared and nothing open. The RTL is frozen at commit 1ddd71f.
+Each release is named by its commit; release 1.0 is commit f253314.
+
+Release 1.0 missed the specification's `clk` skew limit at the slow corner by 24 ps: on sign-off's
+parasitics its tree had 0.624 ns against 0.6 ns (run `skew-cause`), where its README gave the
+0.581 ns of the flow's nominal extraction. Release 1.0.1 fixes it at the cause: every clock gate is
+cloned by register cluster, so that IHP's weak clock gate no longer drives a long net, and the
+leaves are lifted again after global routing at the slow corner's RC and in each ECO round on the
+extracted parasitics. `clk` skew is now 0.434 ns at slow and 0.181 ns at fast on sign-off's
+parasitics. Also closed in 1.0.1 (see the release 1.0 review in the design review): the tree's nets
+are named apart from their buffers and the ECO stops on any net without parasitics (R4), the
+fast-corner current factor is computed by a committed script (R3), releases are named by commit
+(R6), and the cell plan is corrected (R7). Open for release 1.1: timing models of scan shift (R1),
+the detailed router's antenna diodes (R5) and spare cells (R8).
 
 Every class of repair is made in the flow stage where it arises, and the ECO finds what remains by
 query, with no cell or net of the flow named in any committed file (see the closure review in the
-design review and `runs/closure.rst`). Closed since the previous release: the four findings of the
-closure review that needed a fix (ECO by query, TopMetal1 current density, SRAM collisions, scan
-enable timing) and the stale four-lane figures.
+design review and `runs/closure.rst`).
 
 Open, and stated here: DRC leaves density out (its own note), the inside of the kit's SRAMs is a
 black box to DRC and LVS, static IR drop takes the TopMetal1 straps as ideal supplies (the own
 current-density check judges the straps at the chip's feed rule), glitch power is not counted,
-and the equivalence checks hold `scan_en` at 0. The requirements' estimate of about 31,000 cells was for four lanes; the three-lane synthesis
-(run `synth-3l`, 41,453 cells) is the corrected planned size, since this kit has no full-adder cell,
-and the frozen RTL counts 45,678 (sign-off's `synth_cells`), inside the locked ceiling of 62,000.
-The block has six SRAMs where the specification's first paragraph names eight. The Liberty models time functional mode only.
+and the equivalence checks hold `scan_en` at 0. The requirements' estimate of about 31,000 cells
+was for four lanes; the three-lane synthesis (run `synth-3l`, 41,453 cells) is the corrected
+planned size, since this kit has no full-adder cell, and the frozen RTL counts 45,678 (sign-off's
+`synth_cells`), inside the locked ceiling of 62,000. The block has six SRAMs where the
+specification's first paragraph names eight. The Liberty models time functional mode only.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.0, f253314 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.0, f253314 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.0.1, 1895835 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.0.1, 1895835 |
 | Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.0, f253314 |
-| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | place-3l, 119b969 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | place-3l, 119b969 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.0, f253314 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.0, f253314 |
-| Insertion delay, skew (own check, final parasitics) | 2.7 ns, 0.6 ns | clk 2.126 ns, 0.581 ns; axi_aclk 2.152 ns, 0.043 ns (slow) | release-1.0, f253314 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.258 ns | release-1.0, f253314 |
-| Hold, routed, every mode and corner | 0 ns | +0.050 ns | release-1.0, f253314 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.265 ns, `scan_mode` 5.276 ns (slow, from the port) | release-1.0, f253314 |
-| Static IR drop per rail | 3% | VDD 0.075%, VSS 0.068% | release-1.0, f253314 |
-| DC current density, grid and TopMetal1 straps (own check) | technology LEF | at most 10.4% of a limit (Metal1); straps 2.8%, TopVia1 2.0% | release-1.0, f253314 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.0, f253314 |
-| Power, sustained workload | | 50.7 mW (typical corner) | release-1.0, f253314 |
-| DRC, LVS | clean | clean | release-1.0, f253314 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and Liberty equal, manifest equal | release-1.0, f253314 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.0, signoff-1.0 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.0.1, 1895835 |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | release-1.0.1, 1895835 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | release-1.0.1, 1895835 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.0.1, 1895835 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.0.1, 1895835 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.147 ns, 0.434 ns; fast 0.929 ns, 0.181 ns | release-1.0.1, 1895835 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.110 ns, 0.042 ns; fast 0.853 ns, 0.019 ns | release-1.0.1, 1895835 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.152 ns | release-1.0.1, 1895835 |
+| Hold, routed, every mode and corner | 0 ns | +0.054 ns | release-1.0.1, 1895835 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.639 ns, `scan_mode` 4.600 ns (slow, from the port) | release-1.0.1, 1895835 |
+| Static IR drop per rail | 3% | VDD 0.069%, VSS 0.068% | release-1.0.1, 1895835 |
+| DC current density, grid and TopMetal1 straps (own check) | technology LEF | at most 10.3% of a limit (Metal1); straps 2.7%, TopVia1 2.0% | release-1.0.1, 1895835 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.0.1, 1895835 |
+| Power, sustained workload | | 52.3 mW (typical corner) | release-1.0.1, 1895835 |
+| DRC, LVS | clean | clean | release-1.0.1, 1895835 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and Liberty equal, manifest equal | release-1.0.1, 1895835 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.0.1, signoff-1.0.1 |
+
+The figures of release 1.0 are in `runs/release-1.0.rst`; its skew on sign-off's parasitics is in
+`runs/skew-cause.rst`.
 
 ## Hand-off views
 
