@@ -25,8 +25,11 @@ Views
    * - abstract, with antenna data on every signal pin
      - ``btf.lef``
      - ``make views``
-   * - timing models at the slow, typical and fast corners
+   * - timing models of functional mode at the slow, typical and fast corners
      - ``btf_slow.lib``, ``btf_typ.lib``, ``btf_fast.lib``
+     - ``make views``
+   * - timing models of scan shift at the slow, typical and fast corners
+     - ``btf_shift_slow.lib``, ``btf_shift_typ.lib``, ``btf_shift_fast.lib``
      - ``make views``
    * - final netlist
      - ``btf.v``
@@ -46,7 +49,21 @@ and fast parasitics follow sign-off's corners, with the extracted capacitance sc
 slow and by 0.88 at fast. The two SDC files stand alone, with every value resolved, so you can read
 them with the netlist and the parasitics for flat timing of the chip.
 
-The LEF and the three Liberty models are also committed in ``views/``, where
+Each timing model serves one mode, and both name the cell ``btf``: read ``btf_CORNER.lib`` when you
+time functional mode and ``btf_shift_CORNER.lib`` when you time scan shift. Each is written from its
+mode's constraints, one session a model. The functional models hold ``scan_en`` and ``scan_mode``
+low and time the clocks at 8.695 ns and 17.39 ns; the shift models hold both high and time both
+clocks at 40 ns, with ``scan_in[c]`` setup and hold against the clock of chain ``c`` and
+``scan_out[c]`` clock to output. What the models leave out:
+
+- ``scan_en`` and ``scan_mode`` have no arc in either model, because each mode holds them by case
+  analysis. Their budgets are in the table of port budgets below.
+- The resets have no arc either: they are bounded from the port without clock latency and have no
+  hold check, which a Liberty arc cannot say. Their budgets are in the same table.
+- The fast models pair the cells' -40 C view with the SRAM's -55 C view, since the kit has no
+  -40 C view of the SRAM.
+
+The LEF and the six Liberty models are also committed in ``views/``, where
 ``make views-commit`` copies them. The other files are not committed. Instead ``views/btf.sha256``
 holds their SHA-256, so you can compare a rebuild with the released set. The header of that file
 says how the GDS is hashed, because the GDS records carry time stamps.
@@ -222,12 +239,20 @@ with, counted from the mean clock arrival at its registers. The least delay is 0
      - ``axi_aclk``
      - input 6.956, at most 17.39 to its synchronizer
      - input 16.0, at most 40.0 to every register
+   * - ``scan_en``, ``scan_mode``
+     - ``clk`` and ``axi_aclk``
+     - held low; no timed path
+     - held high while shifting; input 16.0, and at most 24.0 from the port to every load when
+       the tester switches them between shift and capture
 
 In scan shift both clock ports run at 40 ns (25 MHz). The scan and reset budgets are 40% of the
 period of their clock. The resets are bounded from the port without clock latency and have no hold
 check.
 ``scan_en`` and ``scan_mode`` are held by case analysis, low in functional mode and high in shift,
-so sign-off times no path from them.
+so sign-off times no path from them. The tester switches them between shift and capture, so the
+project's own scan enable check times both from the port to every load in shift at the slow corner
+with sign-off's parasitics against 24 ns (the shift period less the input delay); the README gives
+its latest figures.
 
 The excitation of the beat on ``adc_`` in cycle n is on ``exc_`` in cycle n + 8, exactly, so the
 kicker path can be aligned on a fixed delay.

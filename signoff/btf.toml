@@ -91,3 +91,16 @@ built = "build/views/btf_typ.lib"
 [[rebuilt]]
 committed = "views/btf_fast.lib"
 built = "build/views/btf_fast.lib"
+
+# Timing models of scan shift, both clocks at 40 ns with scan_en and scan_mode high
+[[rebuilt]]
+committed = "views/btf_shift_slow.lib"
+built = "build/views/btf_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/btf_shift_typ.lib"
+built = "build/views/btf_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/btf_shift_fast.lib"
+built = "build/views/btf_shift_fast.lib"

@@ -27,7 +27,8 @@ VIEWS_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export VIEWS_RESULTS VIEWS_BUILD VIEWS_RCX_RULES VIEWS_FILL_CELLS VIEWS_LIBS_SLOW VIEWS_LIBS_TYP VIEWS_LIBS_FAST
 
 VIEWS_SPEFS = $(VIEWS_BUILD)/btf_slow.spef $(VIEWS_BUILD)/btf_typ.spef $(VIEWS_BUILD)/btf_fast.spef
-VIEWS_LIBERTY = $(VIEWS_BUILD)/btf_slow.lib $(VIEWS_BUILD)/btf_typ.lib $(VIEWS_BUILD)/btf_fast.lib
+VIEWS_LIBERTY = $(VIEWS_BUILD)/btf_slow.lib $(VIEWS_BUILD)/btf_typ.lib $(VIEWS_BUILD)/btf_fast.lib \
+  $(VIEWS_BUILD)/btf_shift_slow.lib $(VIEWS_BUILD)/btf_shift_typ.lib $(VIEWS_BUILD)/btf_shift_fast.lib
 VIEWS_SDCS = $(VIEWS_BUILD)/btf_func.sdc $(VIEWS_BUILD)/btf_shift.sdc
 VIEWS_HASHED = $(VIEWS_BUILD)/btf.gds $(VIEWS_BUILD)/btf.v $(VIEWS_BUILD)/btf_pg.v $(VIEWS_SPEFS) $(VIEWS_SDCS)
 
@@ -67,8 +68,11 @@ $(VIEWS_BUILD)/btf_%.sdc: $(VIEWS_ROOT)/constraints/btf_%.sdc $(VIEWS_SPEFS) $(V
 	VIEWS_MODE_SDC=$< VIEWS_OUTPUT=$@ $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/mode_sdc.tcl
 
 # Write each timing view in a session of its own
+# Make takes the rule with the shorter stem, so btf_shift_slow.lib comes from the second rule.
 $(VIEWS_BUILD)/btf_%.lib: $(VIEWS_BUILD)/btf_%.spef $(VIEWS_BUILD)/btf_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl
-	VIEWS_CORNER=$* $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl
+	VIEWS_MODE=func VIEWS_CORNER=$* $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl
+$(VIEWS_BUILD)/btf_shift_%.lib: $(VIEWS_BUILD)/btf_%.spef $(VIEWS_BUILD)/btf_shift.sdc $(VIEWS_SCRIPTS)/timing_model.tcl
+	VIEWS_MODE=shift VIEWS_CORNER=$* $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl
 
 # Hash the delivered files
 $(VIEWS_BUILD)/btf.sha256: $(VIEWS_HASHED) $(VIEWS_SCRIPTS)/manifest.py
@@ -102,17 +106,19 @@ check-views-agree:
 	$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/views_agree.py $(VIEWS_BUILD) --db $(VIEWS_AGREE_DB) --threads $(VIEWS_THREADS) \
 	  --build $(BTF_ROOT)/build/checks/views_agree
 
-# Show that the view check fails on a pin on the wrong edge and on a missing Liberty pin
+# Show that the view check fails on a pin on the wrong edge, on a missing Liberty pin and on a shift model without arcs
 check-views-agree-bad:
 	@mkdir -p $(BTF_ROOT)/build/checks/views_agree_bad
 	@$(VIEWS_PYTHON) $(VIEWS_SCRIPTS)/views_agree.py $(VIEWS_BUILD) --db $(VIEWS_AGREE_DB) --threads $(VIEWS_THREADS) \
 	  --lef $(VIEWS_ROOT)/tests/cases/checks/views_pin_wrong_edge.lef \
 	  --liberty fast=$(VIEWS_ROOT)/tests/cases/checks/views_pin_missing.lib \
+	  --liberty shift_slow=$(VIEWS_ROOT)/tests/cases/checks/views_shift_no_arcs.lib \
 	  --build $(BTF_ROOT)/build/checks/views_agree_bad > $(BTF_ROOT)/build/checks/views_agree_bad/check.log 2>&1; \
 	status=$$?; cat $(BTF_ROOT)/build/checks/views_agree_bad/check.log; \
 	if [ $$status -ne 0 ] && grep -q "LEF pin drn_valid lies on the top edge" $(BTF_ROOT)/build/checks/views_agree_bad/check.log && \
-	  grep -q "Liberty fast lacks the port s_axi_bready" $(BTF_ROOT)/build/checks/views_agree_bad/check.log; then \
-	  echo "check-views-agree-bad: both bad views failed, as they must"; \
+	  grep -q "Liberty fast lacks the port s_axi_bready" $(BTF_ROOT)/build/checks/views_agree_bad/check.log && \
+	  grep -qF "scan_in[0] has 0 setup_rising arcs from clk" $(BTF_ROOT)/build/checks/views_agree_bad/check.log; then \
+	  echo "check-views-agree-bad: the three bad views failed, as they must"; \
 	else echo "check-views-agree-bad: the bad views did not fail as expected"; exit 1; fi
 
 # Pin table of the integration guide, from the abstract

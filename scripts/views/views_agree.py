@@ -42,8 +42,22 @@ ARCS = (
 )
 TIMING_TYPES = {"output": "rising_edge", "setup": "setup_rising", "hold": "hold_rising"}
 
-# Functional mode holds these low
-FUNCTIONAL_TIES = ("scan_en", "scan_mode")
+# Scan shift arcs: a chain of clk and the chain of axi_aclk, each with its own clock
+SHIFT_ARCS = (
+    ("scan_in[0]", "setup", "clk"),
+    ("scan_in[0]", "hold", "clk"),
+    ("scan_out[0]", "output", "clk"),
+    ("scan_in[7]", "setup", "axi_aclk"),
+    ("scan_in[7]", "hold", "axi_aclk"),
+    ("scan_out[7]", "output", "axi_aclk"),
+)
+
+# Functional mode holds these low, scan shift high
+MODE_TIES = {"func": {"scan_en": 0, "scan_mode": 0}, "shift": {"scan_en": 1, "scan_mode": 1}}
+
+# Timing models by mode: file name and mode
+MODELS = tuple((corner, f"{{top}}_{corner}.lib", "func") for corner in CORNERS) + \
+    tuple((f"shift_{corner}", f"{{top}}_shift_{corner}.lib", "shift") for corner in CORNERS)
 
 # AXI4-Lite slave signals by channel: name, direction, width ("address", "data", "strobe" or bits)
 AXI_LITE = (
@@ -214,7 +228,12 @@ def spec_limits():
     every_port = [port for port in limits["timing"]["port"] if port.get("name") == "*" and "load_ff" in port]
     if not clocks or len(every_port) != 1:
         raise Unparsed("the limits give no functional clocks or no load for every port")
+    shift = [clock["period_ns"] for clock in limits["timing"]["clock"]
+             if "shift" in clock.get("modes", []) and clock["name"] == "*"]
+    if len(shift) != 1:
+        raise Unparsed("the limits give no single shift period for every clock")
     return {"area": (area[0]["min"], area[0]["max"]), "clocks": clocks,
+            "shift_clocks": {name: shift[0] for name in clocks},
             "load_pf": every_port[0]["load_ff"] / 1000.0}
 
 
@@ -594,7 +613,12 @@ def table_value(group, load_pf, templates, path):
     raise Unparsed(f"{path}: table {group[0]} cannot be interpolated")
 
 
-def model_arcs(library, pins, limits, ports, path):
+def func_arcs(ports):
+    """The functional arcs, each with the clock that the interface table gives its port."""
+    return tuple((port, kind, ports[bus_of(port)[0]]["clock"]) for port, kind in ARCS)
+
+
+def model_arcs(library, pins, limits, arcs, path):
     templates = {group[1][0]: group for group in library[3] if group[0] == "lu_table_template" and group[1]}
     load_unit = first(library[2], "capacitive_load_unit", ["1", "pf"])
     time_unit = first(library[2], "time_unit", "1ns")
@@ -604,8 +628,7 @@ def model_arcs(library, pins, limits, ports, path):
         raise Unparsed(f"{path}: units {load_unit} and {time_unit} are not handled")
     load = limits["load_pf"] / (float(load_unit[0]) * unit_pf)
     found = {}
-    for port, kind in ARCS:
-        clock = ports[bus_of(port)[0]]["clock"]
+    for port, kind, clock in arcs:
         pin = pins.get(port)
         timings = [group for group in (pin[3] if pin else []) if group[0] == "timing"
                    and first(group[2], "related_pin") == clock
@@ -644,7 +667,7 @@ puts "views_agree_sta: done"
 # zero port delays and no derate or uncertainty, and each slack converts directly into an arc value.
 # The ports stay undriven because the views are written without set_driving_cell, which the model
 # would otherwise fold into every arc and the chip would count twice.
-def sta_arcs(args, limits, ports, build):
+def sta_arcs(args, limits, arcs, mode, build):
     library_folder = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2", "lib")
     sram_folder = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
     libraries = args.cell_liberty or [
@@ -654,14 +677,14 @@ def sta_arcs(args, limits, ports, build):
         if not os.path.isfile(path):
             raise Unparsed(f"STA input {path} is missing")
 
+    periods = limits["clocks"] if mode == "func" else limits["shift_clocks"]
     clocks = "\n".join(f"create_clock -name {name} -period {period} [get_ports {name}]"
-                       for name, period in limits["clocks"].items())
-    ties = "\n".join(f"set_case_analysis 0 [get_ports {name}]" for name in FUNCTIONAL_TIES)
+                       for name, period in periods.items())
+    ties = "\n".join(f"set_case_analysis {value} [get_ports {name}]" for name, value in MODE_TIES[mode].items())
     delays = []
     reports = []
-    for port, kind in ARCS:
-        clock = ports[bus_of(port)[0]]["clock"]
-        if clock not in limits["clocks"]:
+    for port, kind, clock in arcs:
+        if clock not in periods:
             raise Unparsed(f"{port} is timed against {clock}, which the limits do not define")
         command = "set_output_delay" if kind == "output" else "set_input_delay"
         delays.append(f"{command} 0 -clock {clock} [get_ports {{{port}}}]")
@@ -679,12 +702,12 @@ def sta_arcs(args, limits, ports, build):
         db=args.db, spef=args.spef, liberty="\n".join(f"read_liberty {path}" for path in libraries),
         clocks=clocks, ties=ties, load=limits["load_pf"],
         delays="\n".join(dict.fromkeys(delays)), reports="\n".join(reports))
-    script_path = os.path.join(build, "views_agree_sta.tcl")
-    log_path = os.path.join(build, "views_agree_sta.log")
+    script_path = os.path.join(build, f"views_agree_sta_{mode}.tcl")
+    log_path = os.path.join(build, f"views_agree_sta_{mode}.log")
     with open(script_path, "w") as out:
         out.write(script)
 
-    say(f"running STA on {args.db} with {args.spef}, log {log_path}")
+    say(f"running STA of {mode} mode on {args.db} with {args.spef}, log {log_path}")
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), script_path],
@@ -697,13 +720,14 @@ def sta_arcs(args, limits, ports, build):
         raise Unparsed(f"STA ended with exit {result.returncode} before it was done, see {log_path}")
 
     # Convert slack with zero port delays and no uncertainty into arc values
+    clock_of = {(port, kind): clock for port, kind, clock in arcs}
     found = {}
     for line in lines:
         match = re.fullmatch(r"views_agree_sta: arc (\S+) (\w+) (rise|fall) (\S+) (\S+)", line)
         if not match:
             continue
         port, kind, transition, slack, endpoint = match.groups()
-        period = limits["clocks"][ports[bus_of(port)[0]]["clock"]]
+        period = periods[clock_of[(port, kind)]]
         slack = float(slack)
         value = -slack if kind == "hold" else period - slack
         found[(port, kind, transition)] = (value, endpoint)
@@ -731,11 +755,12 @@ def main():
     args.netlist = args.netlist or os.path.join(args.views, f"{top}.v")
     args.gds = args.gds or os.path.join(args.views, f"{top}.gds")
     args.spef = args.spef or os.path.join(args.views, f"{top}_slow.spef")
-    liberties = {corner: os.path.join(args.views, f"{top}_{corner}.lib") for corner in CORNERS}
+    liberties = {key: os.path.join(args.views, name.format(top=top)) for key, name, mode in MODELS}
+    mode_of = {key: mode for key, name, mode in MODELS}
     for item in args.liberty:
         corner, _, path = item.partition("=")
-        if corner not in CORNERS or not path:
-            sys.exit(f"views_agree: --liberty wants CORNER=FILE with a corner of {CORNERS}")
+        if corner not in liberties or not path:
+            sys.exit(f"views_agree: --liberty wants MODEL=FILE with a model of {sorted(liberties)}")
         liberties[corner] = path
     os.makedirs(args.build, exist_ok=True)
     failures = []
@@ -837,7 +862,7 @@ def main():
 
     # Check the pins of each timing model
     models = {}
-    for corner in CORNERS:
+    for corner in liberties:
         path = liberties[corner]
         say(f"reading {path}")
 
@@ -870,12 +895,18 @@ def main():
         if found is not None:
             compare_ports("netlist", found, ports, fail)
 
-    # Compare slow model arcs with STA on the routed block
-    if "slow" in models and limits:
-        library, pins = models["slow"]
-        modelled = attempt("slow model arcs", lambda: model_arcs(library, pins, limits, ports, liberties["slow"]))
-        measured = attempt("STA", lambda: sta_arcs(args, limits, ports, args.build))
+    # Compare the slow model arcs of each mode with STA on the routed block
+    for key, mode, arcs in (("slow", "func", func_arcs(ports)), ("shift_slow", "shift", SHIFT_ARCS)):
+        if key not in models:
+            fail(f"no {key} model to compare with STA")
+            continue
+        if not limits:
+            continue
+        library, pins = models[key]
+        modelled = attempt(f"{key} model arcs", lambda: model_arcs(library, pins, limits, arcs, liberties[key]))
+        measured = attempt(f"STA of {mode} mode", lambda: sta_arcs(args, limits, arcs, mode, args.build))
         if modelled and measured is not None:
+            say(f"{mode} mode, model {os.path.basename(liberties[key])} against STA:")
             say(f"arcs at {limits['load_pf'] * 1000:.0f} fF load, tolerance {TOLERANCE_FRACTION:.0%} or {TOLERANCE_NS * 1000:.0f} ps, whichever is larger")
             for key, model_value in sorted(modelled.items()):
                 port, kind, transition = key
@@ -891,8 +922,6 @@ def main():
                 say(f"{verdict} {line}")
                 if verdict == "FAIL":
                     failures.append(line)
-    elif "slow" not in models:
-        fail("no slow model to compare with STA")
 
     for failure in failures:
         say(f"failed: {failure}")
