@@ -199,8 +199,8 @@ Release 1.0 review
 
 Release 1.0 (commit f253314) was read again after hand-off: its figures against sign-off's own
 parasitics, its views against what a chip team needs for test and later fixes, and its documents
-against the runs. The table follows the same form as the ones above. R1, R5 and R8 are the work of
-release 1.1 and stand open until it lands.
+against the runs. The table follows the same form as the ones above. R5 and R8 are the work of
+release 1.1 and stand open until it lands; R1 was done after release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +216,14 @@ release 1.1 and stand open until it lands.
        has no model of ``scan_in`` setup and hold or of ``scan_out`` clock to output, and no
        budget for ``scan_en``, ``scan_mode`` and the resets in each mode.
      - medium
-     - Open, for release 1.1: models of the shift mode at slow and fast, budgets in the
-       integration guide, and a comparison of shift arcs with STA in the view agreement check.
-     - not yet covered
+     - ``make views`` writes models of the shift mode at slow, typical and fast from the shift
+       constraints, one session each and with no driving cell; they carry ``scan_in`` setup and
+       hold against its chain's clock and ``scan_out`` clock to output at 25 MHz. The
+       integration guide says which model serves which mode, what they leave out, and gives the
+       budgets of ``scan_en``, ``scan_mode`` and the resets in each mode. The models are listed
+       under ``[[rebuilt]]``.
+     - the view agreement check, which compares six shift arcs with STA in shift mode, in run
+       ``shift-models``; its bad input ``views_shift_no_arcs.lib`` in CI
    * - R2
      - ``clk`` skew at the slow corner on sign-off's parasitics was 0.624 ns against the
        specification's 0.6 ns. The own check read the flow's nominal extraction (0.581 ns), and

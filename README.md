@@ -34,8 +34,8 @@ extracted parasitics. `clk` skew is now 0.434 ns at slow and 0.181 ns at fast on
 parasitics. Also closed in 1.0.1 (see the release 1.0 review in the design review): the tree's nets
 are named apart from their buffers and the ECO stops on any net without parasitics (R4), the
 fast-corner current factor is computed by a committed script (R3), releases are named by commit
-(R6), and the cell plan is corrected (R7). Open for release 1.1: timing models of scan shift (R1),
-the detailed router's antenna diodes (R5) and spare cells (R8).
+(R6), and the cell plan is corrected (R7). Open after release 1.0.1: timing models of scan shift (R1, since
+added, see below), the detailed router's antenna diodes (R5) and spare cells (R8).
 
 Every class of repair is made in the flow stage where it arises, and the ECO finds what remains by
 query, with no cell or net of the flow named in any committed file (see the closure review in the
@@ -48,7 +48,12 @@ and the equivalence checks hold `scan_en` at 0. The requirements' estimate of ab
 was for four lanes; the three-lane synthesis (run `synth-3l`, 41,453 cells) is the corrected
 planned size, since this kit has no full-adder cell, and the frozen RTL counts 45,678 (sign-off's
 `synth_cells`), inside the locked ceiling of 62,000. The block has six SRAMs where the
-specification's first paragraph names eight. The Liberty models time functional mode only.
+specification's first paragraph names eight.
+
+Since release 1.0.1, and not part of it: timing models of scan shift (R1), built by `make views`,
+committed in `views/` and compared with STA by the view agreement check (run `shift-models`, a
+`make signoff` of the work tree on the release 1.0.1 databases). Spare cells (R8) and the detailed
+router's antenna diodes (R5) are still open for release 1.1.
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -88,7 +93,8 @@ SHA-256. The integration guide (`doc/integration.rst`) tells the chip team how t
 | --- | --- | --- |
 | Layout, as signed off | `btf.gds` | `make views` |
 | Abstract with antenna data | `btf.lef` (committed in `views/`) | `make views` |
-| Timing models, slow, typical and fast | `btf_slow.lib`, `btf_typ.lib`, `btf_fast.lib` (committed in `views/`) | `make views` |
+| Timing models of functional mode, slow, typical and fast | `btf_slow.lib`, `btf_typ.lib`, `btf_fast.lib` (committed in `views/`) | `make views` |
+| Timing models of scan shift, slow, typical and fast | `btf_shift_slow.lib`, `btf_shift_typ.lib`, `btf_shift_fast.lib` (committed in `views/`) | `make views` |
 | Final netlist, and with supplies for LVS | `btf.v`, `btf_pg.v` | `make views` |
 | Parasitics at each corner | `btf_slow.spef`, `btf_typ.spef`, `btf_fast.spef` | `make views` |
 | Constraints of each mode, standalone | `btf_func.sdc`, `btf_shift.sdc` | `make views` |
