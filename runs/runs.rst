@@ -352,3 +352,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 738,735
      - release-1.0.1
+   * - shift-models
+     - 030a26b
+     - make signoff in the work tree with the shift models: SIGNOFF PASS (31 passed, record compared), every own check passed
+     - +0.152
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 738,735
+     - shift-models
