@@ -199,8 +199,8 @@ Release 1.0 review
 
 Release 1.0 (commit f253314) was read again after hand-off: its figures against sign-off's own
 parasitics, its views against what a chip team needs for test and later fixes, and its documents
-against the runs. The table follows the same form as the ones above. R5 and R8 are the work of
-release 1.1 and stand open until it lands; R1 was done after release 1.0.1.
+against the runs. The table follows the same form as the ones above. R1 and R8 were done after
+release 1.0.1 and wait for the release run of 1.1; R5 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -278,5 +278,11 @@ release 1.1 and stand open until it lands; R1 was done after release 1.0.1.
    * - R8
      - The block has no spare cells, so a later logic fix needs new base layers.
      - medium
-     - Open, for release 1.1.
-     - not yet covered
+     - 475 spare cells (inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2, XNOR2, MUX2, A21OI,
+       O21AI and 56 scan flops with reset) in eight clusters found by query: each lane's core, the
+       drain in each channel, the front end, the sequencer and the bus interface. The flops are
+       made before the stitching and the tree, clocked and reset in their region's domain and
+       stitched into its chain; the gates after global placement, inputs tied, outputs open,
+       dont_touch. Named ``spare_<region>_<kind>_<n>`` and counted in the floorplan document by a
+       generated table. Not yet in a release: the clean release run of 1.1 is still to be made.
+     - run ``spares-1``

@@ -265,6 +265,42 @@ These are placement estimates on the tree stage's database of run ``release-1.0.
 check-clock-tree-cts``). They read the tree about 0.4 ns later than sign-off's parasitics do, and
 the figures that count are those of ``make signoff`` on sign-off's parasitics (README).
 
+Spare cells
+-----------
+
+The block carries spare cells in the base layers, so that a later logic fix needs metal layers
+only. The set follows the fixes this block is likely to need, region by region
+(``flow/spares.tsv``), about 1% of the function's cells in all:
+
+- Each lane's core (``lane0`` to ``lane2``): a sign or saturation fix in the sample path of the
+  demodulator or accumulator, which takes XOR2 and XNOR2 for a sign, MUX2 for a clamp select,
+  NAND2, NOR2, A21OI and O21AI for a compare, and a few flops to keep a pipeline stage balanced.
+- The drain by the right edge, in each channel (``drain_a``, ``drain_b``): a field of the drain
+  packet moved or added, which is mostly MUX2 on the packet bits, with flops for a registered
+  field.
+- The front end (``front``: drift compensator and phase generators): a gating or enable fix, which
+  takes AND2, OR2, NAND2, NOR2 and MUX2.
+- The sweep sequencer (``seq``) at the bottom: a control fix, which takes NAND2, NOR2, AND2, OR2,
+  A21OI and O21AI and flops for a state bit.
+- The bus interface (``bus``) at the bottom, in the ``axi_aclk`` domain: a sticky status bit read
+  over the bus, which takes a flop, an OR2 and a MUX2 bit of the read path.
+
+Every region also gets inverters and buffers. ``flow/spares.tcl`` places each region's spares in a
+cluster at the centroid of the region's own cells, found by query on the placed block, and detailed
+placement legalizes them around it, clear of the fixed slice registers, the SRAM halos and the
+clock trunk's buffers, which are placed later and legalized among them. The spare flops are
+``sg13g2_sdfrbpq_1``, made before the scan stitching and the tree: each is clocked from its
+region's clock port and reset by the region's synchronized reset, has D tied low and Q only to
+the next flop of its region's chain, and carries no dont_touch, since that would stop the tree
+builder. An ECO that uses one rewires D and Q only. The spare gates are made after the stitching,
+with every input tied low through ``sg13g2_tielo`` cells (eight inputs to a tie cell), outputs
+open, and dont_touch on the gates and their tie cells. Every spare is named
+``spare_<region>_<kind>_<n>`` and every tie cell ``spare_<region>_tie_<n>``, so that a metal-only
+ECO finds them by query. The table counts them in the final database of run ``spares-1``
+(``scripts/flow/spare_table.py``):
+
+.. include:: spare_cells.rst
+
 Routing and ECO
 ---------------
 

@@ -355,18 +355,30 @@ The block has 8 scan chains, with ``scan_in[c]`` entering chain c and ``scan_out
 
    * - Chains
      - Clock
-     - Flops in run ``closure-2``
+     - Flops in run ``spares-1``
    * - 0 to 6
      - ``clk``
-     - 573 or 574 each
+     - 580 or 581 each, spare flops included
    * - 7
      - ``axi_aclk``
-     - 320
+     - 328, spare flops included
 
 In shift, ``scan_en`` and ``scan_mode`` are high and both clock ports run at the shift rate.
 ``scan_mode`` bypasses both reset synchronizers, so the tester drives every register's reset
 directly and must change the resets only while both clocks are stopped. Hold ``scan_en`` and
 ``scan_mode`` low in functional mode.
+
+Spare cells
+-----------
+
+The block carries 475 spare cells for metal-only fixes, in clusters by region: each lane's core,
+the drain in each channel, the front end, the sweep sequencer and the bus interface. Each is named
+``spare_<region>_<kind>_<n>`` (kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``,
+``xor2``, ``xnor2``, ``mux2``, ``a21oi``, ``o21ai`` and ``dff``), and the floorplan document counts
+them by kind and region. The spare gates have their inputs tied low through ``spare_<region>_tie_<n>``
+cells and their outputs open. The spare flops are scan flops in their region's chain, clocked and
+reset in the region's domain, with D tied low; they count among the chains' flops above. A fix
+that uses spares changes the block's metal layers only, and comes with new views.
 
 What you must still check
 -------------------------

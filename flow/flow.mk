@@ -24,7 +24,8 @@ SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) \
   scripts/flow/unit_report.py)
 FLOORPLAN_INPUTS = $(addprefix $(BTF_ROOT)/flow/,floorplan.mk outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl \
   macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
-GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl flow/port_buffers.tcl scripts/flow/slices.py)
+GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl flow/port_buffers.tcl scripts/flow/slices.py \
+  flow/spares.tcl flow/spares.tsv)
 PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py \
   scripts/flow/place_image.py)
 CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl clock_lift.tcl)
@@ -41,7 +42,7 @@ SIGNOFF_OUT ?= build/signoff/btf
 SIGNOFF_ARGS ?=
 
 .PHONY: synth floorplan gpl place cts grt route final eco-antenna eco views signoff check-slices check-slices-bad check-floorplan \
-  check-floorplan-bad place-image layout-image early
+  check-floorplan-bad place-image layout-image spare-table early
 
 # Synthesis and the count by unit
 synth:
@@ -170,8 +171,13 @@ check-slices-bad:
 
 # Routed layout picture from the GDS
 LAYOUT_GDS ?= $(ECO_RESULTS)/6_final.gds
-layout-image:
-	python3 $(FLOW_SCRIPTS)/layout_image.py $(LAYOUT_GDS) $(BTF_ROOT)/doc/layout.png
+layout-image: spare-table
+	python3 $(FLOW_SCRIPTS)/layout_image.py $(LAYOUT_GDS) $(BTF_ROOT)/doc/layout.png $(FLOW_BUILD)/spare_clusters.tsv
+
+# Spare cell table of the floorplan document and the clusters of the layout picture, from the ECO database
+SPARE_DB ?= $(ECO_RESULTS)/6_final.odb
+spare-table:
+	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_table.py $(SPARE_DB) $(BTF_ROOT)/doc/spare_cells.rst $(FLOW_BUILD)/spare_clusters.tsv
 
 # Placement picture
 place-image:

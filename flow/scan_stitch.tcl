@@ -39,6 +39,10 @@ proc clock_port {net} {
   return ""
 }
 
+# Make the spare flops first, so that they join their region's chain
+source $::env(BTF_FLOW)/spares.tcl
+set ::btf_spare_region_table [btf_spare_flops]
+
 # Sort the scan flops by clock domain
 set flops {}
 foreach inst [$block getInsts] {
@@ -267,6 +271,9 @@ puts "scan: every scan flop enabled from scan_en"
 foreach net $held {
   $net setDoNotTouch 1
 }
+
+# Make the spare gates, now that the chains are wired
+btf_spare_gates $::btf_spare_region_table
 
 # Buffer the scan ports
 # The flow buffered the ports before the chains existed, so a scan input now meets its first flop directly and a scan output shares the last flop's net with its functional loads.

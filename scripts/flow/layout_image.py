@@ -15,9 +15,10 @@ def say(text):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: layout_image.py LAYOUT.gds OUT.png")
-    layout_path, image_path = sys.argv[1:]
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: layout_image.py LAYOUT.gds OUT.png [CLUSTERS.tsv]")
+    layout_path, image_path = sys.argv[1:3]
+    clusters_path = sys.argv[3] if len(sys.argv) == 4 else None
     if not os.path.isfile(layout_path):
         sys.exit(f"layout_image: {layout_path} is missing")
     properties = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
@@ -44,6 +45,36 @@ def main():
         layer.next()
     if shown == 0:
         sys.exit("layout_image: none of the routing layers is in the layer properties")
+
+    # Frame the spare clusters, from the table that spare_table.py writes
+    if clusters_path:
+        layout = view.cellview(0).layout()
+        top = layout.top_cell()
+        marks = layout.layer(db.LayerInfo(10000, 0, "spare_clusters"))
+        count = 0
+        with open(clusters_path) as table:
+            header = table.readline().rstrip("\n").split("\t")
+            if header != ["region", "x0_um", "y0_um", "x1_um", "y1_um"]:
+                sys.exit(f"layout_image: {clusters_path} has no cluster header")
+            for line in table:
+                region, *values = line.rstrip("\n").split("\t")
+                x0, y0, x1, y1 = (float(value) for value in values)
+                # A frame 6 um wide, 10 um outside the cluster, so that it shows at this scale
+                outer = db.DBox(x0 - 16, y0 - 16, x1 + 16, y1 + 16)
+                inner = db.DBox(x0 - 10, y0 - 10, x1 + 10, y1 + 10)
+                frame = db.Region(outer.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu))
+                top.shapes(marks).insert(frame)
+                count += 1
+        if count == 0:
+            sys.exit(f"layout_image: {clusters_path} holds no cluster")
+        node = lay.LayerPropertiesNode()
+        node.source = "10000/0"
+        node.name = "spare clusters"
+        node.fill_color = 0xff00ff
+        node.frame_color = 0xff00ff
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+        say(f"{count} spare clusters framed")
 
     # Write the picture at the die's aspect
     box = view.cellview(0).layout().top_cell().dbbox()
