@@ -285,4 +285,4 @@ release 1.0.1 and wait for the release run of 1.1; R5 is still open.
        stitched into its chain; the gates after global placement, inputs tied, outputs open,
        dont_touch. Named ``spare_<region>_<kind>_<n>`` and counted in the floorplan document by a
        generated table. Not yet in a release: the clean release run of 1.1 is still to be made.
-     - run ``spares-1``
+     - runs ``spares-1`` and ``spares-2``

@@ -296,7 +296,7 @@ builder. An ECO that uses one rewires D and Q only. The spare gates are made aft
 with every input tied low through ``sg13g2_tielo`` cells (eight inputs to a tie cell), outputs
 open, and dont_touch on the gates and their tie cells. Every spare is named
 ``spare_<region>_<kind>_<n>`` and every tie cell ``spare_<region>_tie_<n>``, so that a metal-only
-ECO finds them by query. The table counts them in the final database of run ``spares-1``
+ECO finds them by query. The table counts them in the final database of run ``spares-2``
 (``scripts/flow/spare_table.py``):
 
 .. include:: spare_cells.rst

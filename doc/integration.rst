@@ -355,7 +355,7 @@ The block has 8 scan chains, with ``scan_in[c]`` entering chain c and ``scan_out
 
    * - Chains
      - Clock
-     - Flops in run ``spares-1``
+     - Flops in run ``spares-2``
    * - 0 to 6
      - ``clk``
      - 580 or 581 each, spare flops included

@@ -297,7 +297,9 @@ if {$round == 1} {
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists has_diode($net)]} {
         continue
       }
-      set driven 0
+      # A net driven from a port counts as driven: the chip's driver is outside the block (run spares-1 left an
+      # input of a port's first cell over the limit when only cell drivers counted)
+      set driven [expr {[llength [$net getBTerms]] > 0}]
       foreach other [$net getITerms] {
         if {[$other isOutputSignal] && ![regexp {^sg13g2_tie} [[[$other getInst] getMaster] getName]]} {
           set driven 1

@@ -7,10 +7,10 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-![Routed layout of Gislaved-BTF (run release-1.0.1)](doc/layout.png)
+![Routed layout of Gislaved-BTF (run spares-2)](doc/layout.png)
 
-The picture shows the final layout on Metal2 to TopMetal1 (run `release-1.0.1`, the ECO database of
-`make signoff` from a clean checkout, byte for byte that of run `closure-3`): the front end on the left, the SRAM rows on the right with
+The picture shows the final layout on Metal2 to TopMetal1 (run `spares-2`, the ECO database of
+the repository's head, with the eight spare clusters framed in magenta): the front end on the left, the SRAM rows on the right with
 the channels between them, the drain registers at the right edge of each channel, and the
 TopMetal1 supply straps across the block.
 
@@ -50,10 +50,19 @@ planned size, since this kit has no full-adder cell, and the frozen RTL counts 4
 `synth_cells`), inside the locked ceiling of 62,000. The block has six SRAMs where the
 specification's first paragraph names eight.
 
-Since release 1.0.1, and not part of it: timing models of scan shift (R1), built by `make views`,
-committed in `views/` and compared with STA by the view agreement check (run `shift-models`, a
-`make signoff` of the work tree on the release 1.0.1 databases). Spare cells (R8) and the detailed
-router's antenna diodes (R5) are still open for release 1.1.
+Since release 1.0.1, and not part of a release yet (release 1.1 still needs its clean-clone run
+and `signoff run --release`):
+
+- Timing models of scan shift (R1), built by `make views`, committed in `views/` and compared with
+  STA by the view agreement check (run `shift-models`).
+- 475 spare cells for metal-only fixes (R8) in eight clusters, beside 52,343 standard cells of the
+  function and 119 tie cells for the spares' inputs; the floorplan document counts them by kind
+  and region. This changes the base layers, so the databases and the committed views of the
+  repository's head are those of run `spares-2` (a `make signoff` from an empty build folder:
+  SP2-VERDICT), and its figures are in `runs/spares.rst`. The targets table below stays that of
+  release 1.0.1.
+- Open: the detailed router's antenna diodes still take two nets over 8 loads, which the ECO
+  splits (R5).
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
