@@ -28,11 +28,18 @@ list of the routed base had named it, but the ECO put no diode there: its query 
 driven only when a cell drove it, and this net is driven from the port. The ECO now counts a port
 as a driver (``flow/eco.tcl``).
 
-``spares-2`` is the same build with that ECO, from the ECO stage on:
+``spares-2`` is the same build with that ECO, from the ECO stage on (commit 39a8808 of the branch;
+``make views``, ``make views-commit``, then ``make signoff``):
 
 .. code-block:: text
 
-   SPARES-2-RESULT
+   eco: diode at hold12558/A for Ant.b_Metal3 (ratio 201.1)
+   SIGNOFF PASS btf: 30 passed; not applicable: frozen, levels, faults, record
+   clock_tree: slow: clk       4073 sinks, insertion 2.164 ns (limit 2.7), skew 0.428 ns (limit 0.6), earliest 1.736 ns, ok
+   clock_tree: slow: axi_aclk   328 sinks, insertion 2.102 ns (limit 2.7), skew 0.171 ns (limit 0.6), earliest 1.931 ns, ok
+   clock_tree: fast: clk       4073 sinks, insertion 0.925 ns (limit 2.7), skew 0.155 ns (limit 0.6), earliest 0.770 ns, ok
+   antenna_strict: 0 items
+   signoff: every check passed
 
 Figures of ``spares-2`` beside release 1.0.1 (slow corner unless said):
 
@@ -47,27 +54,27 @@ Figures of ``spares-2`` beside release 1.0.1 (slow corner unless said):
      - 475, 119
    * - Setup WNS, every mode and corner (ns)
      - +0.152
-     - SP2-SETUP
+     - +0.128
    * - Hold WNS (ns)
      - +0.054
-     - SP2-HOLD
+     - +0.064
    * - ``clk`` insertion and skew, sign-off's parasitics (ns)
      - 2.147, 0.434
-     - SP2-CLK
+     - 2.164, 0.428
    * - ``axi_aclk`` insertion and skew (ns)
      - 2.110, 0.042
-     - SP2-AXI
+     - 2.102, 0.171
    * - Cell area (um2)
      - 738,735
-     - SP2-AREA
+     - 750,276
    * - Power, sustained workload, typical (mW)
      - 52.34
-     - SP2-POWER
+     - 53.55
    * - IR drop, VDD and VSS
      - 0.069%, 0.068%
-     - SP2-IR
+     - 0.081%, 0.069%
 
 The spare flops of the bus cluster sit on the ``axi_aclk`` port's tree like any bus register, and
-they raise that clock's skew at slow from 0.042 ns to SP2-AXISKEW, within the 0.6 ns limit. The
+they raise that clock's skew at slow from 0.042 ns to 0.171 ns, within the 0.6 ns limit. The
 detailed router again added diodes that took two nets over 8 loads (one of 15 loads with 8
 diodes, one of 9 with 1), which the ECO split: R5 stands open.

@@ -55,11 +55,11 @@ and `signoff run --release`):
 
 - Timing models of scan shift (R1), built by `make views`, committed in `views/` and compared with
   STA by the view agreement check (run `shift-models`).
-- 475 spare cells for metal-only fixes (R8) in eight clusters, beside 52,343 standard cells of the
+- 475 spare cells for metal-only fixes (R8) in eight clusters, beside 52,344 standard cells of the
   function and 119 tie cells for the spares' inputs; the floorplan document counts them by kind
   and region. This changes the base layers, so the databases and the committed views of the
   repository's head are those of run `spares-2` (a `make signoff` from an empty build folder:
-  SP2-VERDICT), and its figures are in `runs/spares.rst`. The targets table below stays that of
+  SIGNOFF PASS with 30 passed, and every own check passed), and its figures are in `runs/spares.rst`. The targets table below stays that of
   release 1.0.1.
 - Open: the detailed router's antenna diodes still take two nets over 8 loads, which the ECO
   splits (R5).
