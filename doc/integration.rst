@@ -44,6 +44,11 @@ Views
      - ``btf_func.sdc``, ``btf_shift.sdc``
      - ``make views``
 
+The figures of this guide are those of release 1.0.1 where they name its runs. The spare cells
+added since (runs ``spares-1`` and ``spares-2``, whose views the repository now holds) change them
+a little: ``clk`` skew 0.428 ns and ``axi_aclk`` skew 0.171 ns at slow, 53.55 mW, and 0.081% IR drop
+on ``VDD`` (``runs/spares.rst``).
+
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The slow
 and fast parasitics follow sign-off's corners, with the extracted capacitance scaled by 1.12 at
 slow and by 0.88 at fast. The two SDC files stand alone, with every value resolved, so you can read

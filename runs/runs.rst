@@ -362,3 +362,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 738,735
      - shift-models
+   * - spares-1
+     - 6621799
+     - whole flow with 475 spare cells from an empty build, make signoff --record: SIGNOFF PASS (30 passed); strict antenna check failed on one gate
+     - +0.128
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 750,271
+     - spares
+   * - spares-2
+     - 39a8808
+     - the same from the ECO on, with the ECO counting port drivers: SIGNOFF PASS (30 passed), every own check passed
+     - +0.128
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 750,276
+     - spares

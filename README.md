@@ -16,8 +16,8 @@ TopMetal1 supply straps across the block.
 
 ## Status
 
-Release 1.0.1 is commit 1895835; the commits after it add run records, documents and this status
-only. `make signoff` from a clean checkout of it (run `release-1.0.1`) rebuilt the flow from the RTL
+Release 1.0.1 is commit 1895835; the commits after it up to b5436b1 add run records and documents
+only, and later ones add the shift models and the spare cells (below). `make signoff` from a clean checkout of it (run `release-1.0.1`) rebuilt the flow from the RTL
 to the ECO database and the hand-off views, ended its `signoff run` in **SIGNOFF PASS** (30 checks
 passed with the lock compared; not applicable: frozen, levels, faults, record), and every own
 check passed, the clock tree check on sign-off's parasitics of both corners among them.
@@ -34,8 +34,9 @@ extracted parasitics. `clk` skew is now 0.434 ns at slow and 0.181 ns at fast on
 parasitics. Also closed in 1.0.1 (see the release 1.0 review in the design review): the tree's nets
 are named apart from their buffers and the ECO stops on any net without parasitics (R4), the
 fast-corner current factor is computed by a committed script (R3), releases are named by commit
-(R6), and the cell plan is corrected (R7). Open after release 1.0.1: timing models of scan shift (R1, since
-added, see below), the detailed router's antenna diodes (R5) and spare cells (R8).
+(R6), and the cell plan is corrected (R7). Open after release 1.0.1: timing models of scan shift
+(R1) and spare cells (R8), both since added (see below), and the detailed router's antenna diodes
+(R5).
 
 Every class of repair is made in the flow stage where it arises, and the ECO finds what remains by
 query, with no cell or net of the flow named in any committed file (see the closure review in the
@@ -58,8 +59,9 @@ and `signoff run --release`):
 - 475 spare cells for metal-only fixes (R8) in eight clusters, beside 52,344 standard cells of the
   function and 119 tie cells for the spares' inputs; the floorplan document counts them by kind
   and region. This changes the base layers, so the databases and the committed views of the
-  repository's head are those of run `spares-2` (a `make signoff` from an empty build folder:
-  SIGNOFF PASS with 30 passed, and every own check passed), and its figures are in `runs/spares.rst`. The targets table below stays that of
+  repository's head are those of run `spares-2` (the flow of run `spares-1` from an empty build
+  folder, redone from the ECO on, then `make signoff`: SIGNOFF PASS with 30 passed, and every own
+  check passed), and its figures are in `runs/spares.rst`. The targets table below stays that of
   release 1.0.1.
 - Open: the detailed router's antenna diodes still take two nets over 8 loads, which the ECO
   splits (R5).
