@@ -306,7 +306,13 @@ Routing and ECO
 
 Global routing uses the tracks and layer adjustments above, with every clock net on Metal4 and
 Metal5. Antennas are repaired at global route with a ratio margin of 30%, and again after
-detailed routing. The fill is plain ``sg13g2_fill_*`` cells, because IHP's decap cells can break
+detailed routing. Every antenna diode is a load, so each of those repairs is followed by a split of
+the nets that its diodes took over the fanout limit of 8: at global route in
+``flow/antennas.tcl``, and after detailed routing in ``flow/route_fanout.tcl``, which buffers
+them with ``repair_design``, reroutes the nets that changed and stops the stage if a net over 8
+loads is left. The global route cannot leave the detailed router nothing to repair: in the spares
+build a net that the global route put at a cumulative ratio of 5.2 and one at 126 (the limit is
+200) broke the rule on their detailed routes, and one buffer's net took 8 diodes there. The fill is plain ``sg13g2_fill_*`` cells, because IHP's decap cells can break
 M1.b. In run ``route-3l`` global routing had no overflow (Metal2 39%, Metal3 37%), and detailed
 routing ended clean with 2.04 m of wire and 80 antenna diodes.
 
@@ -334,7 +340,7 @@ repository root with 8 threads:
    make place       # repair, detailed placement, slice check and picture
    make cts         # clock trunk, leaves, balance and repair at both corners
    make grt         # global route, repair and antenna repair
-   make route       # detailed route and fill cells
+   make route       # detailed route, split of nets over 8 loads, fill cells
    make final       # final database, netlist, parasitics and GDS
    make eco         # ECO by query on the routed database, in the eco variant
    make signoff     # all of the above, the whole sign-off run and the project's own checks

@@ -317,6 +317,11 @@ fails. Each one has a bad input that it must fail on, run by ``make check-bad-in
    * - bit slices (``scripts/flow/check_slices.py``)
      - sliced registers within 10 um of their sites, SRAM read capture within 30 um of ``A_DOUT``
      - a report with displaced registers
+   * - fanout after detailed routing (``flow/route_fanout.tcl``, in the route stage)
+     - no signal net has more than 8 loads, antenna diodes counted, once the router's antenna
+       repair and the split that follows it are done; the route stage stops otherwise
+     - the routed block with one net loaded to 9 by unplaced diodes and no split round
+       (``make check-route-fanout-bad``, in ``make signoff``, since it needs the routed block)
    * - floorplan (``scripts/flow/check_floorplan.py``)
      - utilization, SRAM rows, orientations and supplies, pins, hold delay cells, the 8 scan chains
        and the top routing layer of the placed database

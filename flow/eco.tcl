@@ -96,41 +96,9 @@ proc report_corners {stage} {
   }
 }
 
-# Connections of every signal net, to find the nets that an edit touched
-# Repair can swap pins or move loads without changing any cell, so cells alone do not show every touched net.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
-}
-
-proc changed_cells {before} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      lappend changed $inst
-    }
-  }
-  return $changed
-}
+# Cell states, net signatures and the reroute of touched nets, shared with the route stage
+source $::env(BTF_FLOW)/reroute.tcl
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 
 # Repair slew, capacitance, fanout, setup and hold at both corners
 proc repair_corners {round} {
@@ -161,85 +129,16 @@ proc repair_corners {round} {
   puts "eco: round $round, $delayed hold endpoints delayed"
 }
 
-# Legalize the changed cells and reroute every net that the edits touched
-proc reroute {before connections_before round} {
-  set block [ord::get_db_block]
-  set changed [changed_cells $before]
-  puts "eco: round $round, [llength $changed] cells new or changed"
-
-  # Legalize only the new and resized cells
-  foreach inst $changed {
-    set is_changed($inst) 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_changed($inst)]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Reroute the nets of every changed cell
-  set touched {}
-  foreach inst [changed_cells $before] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [info exists is_touched($net)]} {
-        continue
-      }
-      set is_touched($net) 1
-      lappend touched $net
-    }
-  }
-
-  # Reroute the clock trunk too
-  # The router tears up trunk wires beside new cells, and a net with no new guide is left open, so every net with a non-default rule is routed afresh.
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![info exists is_touched($net)]} {
-      set is_touched($net) 1
-      lappend touched $net
-    }
-  }
-  dict for {name pins} [net_signatures] {
-    set net [$block findNet $name]
-    if {![info exists is_touched($net)] &&
-      (![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins)} {
-      set is_touched($net) 1
-      lappend touched $net
-    }
-  }
-  if {[llength $changed] == 0} {
-    global_route -end_incremental
-    puts "eco: round $round, no cell changed, so the routing is kept as it is"
-    return
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: round $round, [llength $touched] nets to reroute"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-
-  # Repair the antennas of the rerouted nets until none is left
-  # Each round reroutes the repaired nets, which can break the rule on a neighbour again.
-  for {set pass 1} {$pass <= 5 && [check_antennas] > 0} {incr pass} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-  }
-}
-
 if {$round == 1} {
   # Round 1 on the flow's parasitics
   read_corner_parasitics $origin/6_final.spef flow
   require_parasitics flow
   report_corners start
+  # Nets over the fanout limit on entry
+  # The route stage splits the nets that the router's antenna diodes take over 8 loads (flow/route_fanout.tcl), so none
+  # is expected here; the repair below would split any that is.
+  set over_on_entry [nets_over_fanout 8]
+  puts "eco: on entry, [llength $over_on_entry] nets over 8 loads[join [lmap net $over_on_entry {string cat { } [$net getName]}] {}]"
   set before [cell_states]
   set connections_before [net_signatures]
   remove_fillers
@@ -320,7 +219,7 @@ if {$round == 1} {
 
   eco_balance_clock 1
   repair_corners 1
-  reroute $before $connections_before 1
+  reroute $before $connections_before 1 eco $eco_route_args
 
   # Extract the rerouted block for round 2
   # Round 1 timed its new nets without wires, so a weak buffer on a long net only shows once it is routed and extracted. The database is written first, because the router read non-orthogonal wires (DRT-1010) from one written after the extraction.
@@ -340,7 +239,7 @@ set connections_before [net_signatures]
 global_route -start_incremental
 eco_balance_clock 2
 repair_corners 2
-reroute $before $connections_before 2
+reroute $before $connections_before 2 eco $eco_route_args
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Report what the classes that the ECO repairs still show

@@ -31,7 +31,8 @@ PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check
 CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl clock_lift.tcl)
 GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes.tcl antennas.tcl clock_balance.tcl \
   clock_lift.tcl cts.mk)
-ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl flow/eco_clock.tcl flow/clock_lift.tcl)
+ROUTE_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route_fanout.tcl reroute.tcl)
+ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl flow/eco_clock.tcl flow/clock_lift.tcl flow/reroute.tcl)
 # Window of the ECO's clock balance on extracted parasitics, below the latest clk sink at slow
 # The specification's skew limit is 0.6 ns. A lift ends within 0.03 ns of its floor, and sign-off's extraction reads
 # the sinks within about 0.05 ns of the flow's, so 0.40 ns leaves the aim of 0.50 ns at sign-off with margin.
@@ -42,7 +43,8 @@ SIGNOFF_OUT ?= build/signoff/btf
 SIGNOFF_ARGS ?=
 
 .PHONY: synth floorplan gpl place cts grt route final eco-antenna eco views signoff check-slices check-slices-bad check-floorplan \
-  check-floorplan-bad place-image layout-image spare-table early
+  check-floorplan-bad place-image layout-image spare-table early \
+  check-route-fanout-bad
 
 # Synthesis and the count by unit
 synth:
@@ -81,7 +83,7 @@ grt: cts
 
 # Detailed route and fill
 route: grt
-	$(STAGE) route --after grt --outputs $(FLOW_RESULTS)/5_route.odb \
+	$(STAGE) route --after grt --inputs $(ROUTE_INPUTS) --outputs $(FLOW_RESULTS)/5_route.odb \
 	  --command "rm -f $(FLOW_RESULTS)/5_2_*.odb $(FLOW_RESULTS)/5_3_*.odb $(FLOW_RESULTS)/5_route.* && \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
@@ -148,12 +150,20 @@ signoff:
 	  VIEWS_BUILD=$(VIEWS_OUT) VIEWS_RESULTS=$(ECO_RESULTS); \
 	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices; \
 	name=floorplan; run "floorplan check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-floorplan; \
+	name=route-fanout; run "route stage's fanout guard on a net loaded to 9" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk \
+	  check-route-fanout-bad; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
 # Clock tree limits on the tree stage's database
 check-clock-tree-cts:
 	$(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-clock-tree CLOCK_TREE_DB=$(FLOW_RESULTS)/4_cts.odb
+
+# The route stage's fanout guard against the routed block with one net loaded to 9 by unplaced diodes
+# Passes when the guard stops, as it must.
+check-route-fanout-bad:
+	ROUTE_FANOUT_LIBS="$(UNIT_LIBS)" ROUTE_FANOUT_DB=$(FLOW_RESULTS)/5_2_route.odb BTF_FLOW=$(BTF_ROOT)/flow \
+	  DONT_USE_CELLS=sg13g2_lgcp_1 openroad -no_init -no_splash -exit -threads 2 $(FLOW_SCRIPTS)/route_fanout_bad.tcl
 
 check-slices:
 	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/check_slices.py measure $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/slice_check.tsv
