@@ -199,8 +199,8 @@ Release 1.0 review
 
 Release 1.0 (commit f253314) was read again after hand-off: its figures against sign-off's own
 parasitics, its views against what a chip team needs for test and later fixes, and its documents
-against the runs. The table follows the same form as the ones above. R1 and R8 were done after
-release 1.0.1 and wait for the release run of 1.1; R5 is still open.
+against the runs. The table follows the same form as the ones above. R2, R3, R4, R6 and R7 were
+closed in release 1.0.1; R1, R5 and R8 in release 1.1 (commit 9c5e3e4).
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +222,9 @@ release 1.0.1 and wait for the release run of 1.1; R5 is still open.
        integration guide says which model serves which mode, what they leave out, and gives the
        budgets of ``scan_en``, ``scan_mode`` and the resets in each mode. The models are listed
        under ``[[rebuilt]]``.
-     - the view agreement check, which compares six shift arcs with STA in shift mode, in run
-       ``shift-models``; its bad input ``views_shift_no_arcs.lib`` in CI
+     - the view agreement check, which compares six shift arcs with STA in shift mode, in runs
+       ``shift-models`` and ``release-1.1`` (the views rebuilt from a clean checkout equal to the
+       committed ones); its bad input ``views_shift_no_arcs.lib`` in CI
    * - R2
      - ``clk`` skew at the slow corner on sign-off's parasitics was 0.624 ns against the
        specification's 0.6 ns. The own check read the flow's nominal extraction (0.581 ns), and
@@ -259,8 +260,14 @@ release 1.0.1 and wait for the release run of 1.1; R5 is still open.
      - The detailed router's own antenna repair adds diodes that take nets over 8 loads (17 and
        11 loads in release 1.0), which only the ECO splits.
      - low
-     - Open, for release 1.1.
-     - not yet covered
+     - The route stage splits, after the router's antenna repair, every signal net that the
+       diodes took over 8 loads (``flow/route_fanout.tcl``: ``repair_design`` on the global
+       routes' parasitics, the new buffers legalized, the changed nets and the trunk rerouted)
+       and stops if one is left; the ECO reports the nets over 8 loads it finds on entry. The
+       router cannot be left nothing to repair: gates that the global route put at cumulative
+       ratios of 5.2 and 126 broke the limit of 200 on their detailed routes.
+     - runs ``route-fanout`` (2 nets split with 3 buffers, the ECO found none on entry) and
+       ``release-1.1``; ``make check-route-fanout-bad`` in ``make signoff``
    * - R6
      - The README called release 1.0 "tag v1.0", and the repository holds no tag.
      - low
@@ -284,5 +291,6 @@ release 1.0.1 and wait for the release run of 1.1; R5 is still open.
        made before the stitching and the tree, clocked and reset in their region's domain and
        stitched into its chain; the gates after global placement, inputs tied, outputs open,
        dont_touch. Named ``spare_<region>_<kind>_<n>`` and counted in the floorplan document by a
-       generated table. Not yet in a release: the clean release run of 1.1 is still to be made.
-     - runs ``spares-1`` and ``spares-2``
+       generated table. In release 1.1.
+     - runs ``spares-1``, ``spares-2`` and ``release-1.1`` (no ``[[allow]]`` needed for the
+       spares in sign-off)

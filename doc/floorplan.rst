@@ -296,7 +296,7 @@ builder. An ECO that uses one rewires D and Q only. The spare gates are made aft
 with every input tied low through ``sg13g2_tielo`` cells (eight inputs to a tie cell), outputs
 open, and dont_touch on the gates and their tie cells. Every spare is named
 ``spare_<region>_<kind>_<n>`` and every tie cell ``spare_<region>_tie_<n>``, so that a metal-only
-ECO finds them by query. The table counts them in the final database of run ``spares-2``
+ECO finds them by query. The table counts them in the final database of run ``release-1.1``
 (``scripts/flow/spare_table.py``):
 
 .. include:: spare_cells.rst
@@ -311,8 +311,9 @@ the nets that its diodes took over the fanout limit of 8: at global route in
 ``flow/antennas.tcl``, and after detailed routing in ``flow/route_fanout.tcl``, which buffers
 them with ``repair_design``, reroutes the nets that changed and stops the stage if a net over 8
 loads is left. The global route cannot leave the detailed router nothing to repair: in the spares
-build a net that the global route put at a cumulative ratio of 5.2 and one at 126 (the limit is
-200) broke the rule on their detailed routes, and one buffer's net took 8 diodes there. The fill is plain ``sg13g2_fill_*`` cells, because IHP's decap cells can break
+build a gate that the global route put at a cumulative ratio of 5.2 and one at 126 (the limit is
+200) broke the rule on their detailed routes, and one buffer's net took 8 diodes there (run
+``route-fanout``). The fill is plain ``sg13g2_fill_*`` cells, because IHP's decap cells can break
 M1.b. In run ``route-3l`` global routing had no overflow (Metal2 39%, Metal3 37%), and detailed
 routing ended clean with 2.04 m of wire and 80 antenna diodes.
 

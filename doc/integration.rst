@@ -44,10 +44,8 @@ Views
      - ``btf_func.sdc``, ``btf_shift.sdc``
      - ``make views``
 
-The figures of this guide are those of release 1.0.1 where they name its runs. The spare cells
-added since (runs ``spares-1`` and ``spares-2``, whose views the repository now holds) change them
-a little: ``clk`` skew 0.428 ns and ``axi_aclk`` skew 0.171 ns at slow, 53.55 mW, and 0.081% IR drop
-on ``VDD`` (``runs/spares.rst``).
+The figures of this guide are those of release 1.1 (commit 9c5e3e4, run ``release-1.1``) where
+they name its runs; the views in ``views/`` are that release's.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The slow
 and fast parasitics follow sign-off's corners, with the extracted capacitance scaled by 1.12 at
@@ -120,7 +118,7 @@ hold on one side or setup on the other, and no simulation will show it. In the c
 define ``axi_aclk`` at the block's port as a clock generated from ``clk`` and divided by 2.
 
 The block's clock trees are built from the corner pins. The figures below are from run
-``release-1.0.1`` (the project's clock tree check on sign-off's parasitics of each corner) and, for
+``release-1.1`` (the project's clock tree check on sign-off's parasitics of each corner) and, for
 the mean arrival at the port registers, from the ``clocks`` check of the same run.
 
 .. list-table::
@@ -133,24 +131,24 @@ the mean arrival at the port registers, from the ``clocks`` check of the same ru
      - Skew (ns)
    * - ``clk``
      - slow
-     - 1.811
-     - 2.147
-     - 0.434
+     - 1.818
+     - 2.164
+     - 0.429
    * - ``axi_aclk``
      - slow
-     - 1.985
-     - 2.110
-     - 0.042
+     - 1.979
+     - 2.102
+     - 0.171
    * - ``clk``
      - fast
-     - 0.787
-     - 0.929
-     - 0.181
+     - 0.790
+     - 0.925
+     - 0.155
    * - ``axi_aclk``
      - fast
-     - 0.803
-     - 0.853
-     - 0.019
+     - 0.802
+     - 0.851
+     - 0.067
 
 The port budgets below count from the mean arrival. Balance the chip's tree so that the chip's
 registers on paths to and from the block are clocked at that time. The Liberty models time every
@@ -311,22 +309,22 @@ Supply connection and current
 You must join every TopMetal1 strap of ``VDD`` and ``VSS`` to the chip's TopMetal2 rails at each
 crossing, the short straps at the SRAM block included. Along each strap the joins must be at most
 200 um apart, and neither end of a strap may lie more than 200 um from a join. Through these joins
-the chip must deliver 49.1 mA on ``VDD`` and take the same current back on ``VSS``. The figure is
-the sustained workload's 52.34 mW at the typical corner divided by 1.20 V (43.6 mA), raised by the
-ratio of the fast corner's current to the typical one's, 1.126, which
+the chip must deliver 50.2 mA on ``VDD`` and take the same current back on ``VSS``. The figure is
+the sustained workload's 53.55 mW at the typical corner divided by 1.20 V (44.6 mA), raised by the
+ratio of the fast corner's current to the typical one's, 1.1255, which
 ``scripts/checks/corner_current.tcl`` computes on the same activity with each corner's parasitics
-(52.18 mW at 1.20 V and 64.61 mW at 1.32 V in run ``release-1.0.1``). With this rule no strap
-carries more than 0.89 mA (2.7% of the TopMetal1 limit), and no join carries more than 1.41 mA, so
-a single TopVia2 cut of 10 mA per join is enough (current density check of run ``release-1.0.1``).
+(53.39 mW at 1.20 V and 66.10 mW at 1.32 V in run ``release-1.1``). With this rule no strap
+carries more than 0.90 mA (2.7% of the TopMetal1 limit), and no join carries more than 1.45 mA, so
+a single TopVia2 cut of 10 mA per join is enough (current density check of run ``release-1.1``).
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% on each rail. The drops of the block and of the chip
-add, so the limit is shared between them. In run ``release-1.0.1`` the block itself used 0.069% on
-``VDD`` and 0.068% on ``VSS``, measured with every TopMetal1 pin shape as an ideal supply. The
+add, so the limit is shared between them. In run ``release-1.1`` the block itself used 0.081% on
+``VDD`` and 0.069% on ``VSS``, measured with every TopMetal1 pin shape as an ideal supply. The
 chip's grid down to the block's pins, including each strap between the chip's feed points, must
-therefore stay within 2.931% on ``VDD`` and 2.932% on ``VSS``.
+therefore stay within 2.919% on ``VDD`` and 2.931% on ``VSS``.
 
 TopMetal2
 ~~~~~~~~~
@@ -360,7 +358,7 @@ The block has 8 scan chains, with ``scan_in[c]`` entering chain c and ``scan_out
 
    * - Chains
      - Clock
-     - Flops in run ``spares-2``
+     - Flops in run ``release-1.1``
    * - 0 to 6
      - ``clk``
      - 580 or 581 each, spare flops included

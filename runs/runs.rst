@@ -382,3 +382,33 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 750,276
      - spares
+   * - route-fanout
+     - 9c5e3e4
+     - spares build from global routing on, with the route stage's split of nets over 8 loads: SIGNOFF PASS (31 passed), every own check passed
+     - +0.129
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 750,205
+     - route-fanout
+   * - release-1.1
+     - 9c5e3e4
+     - make signoff from a clean clone: SIGNOFF PASS (30 passed, lock compared), every own check passed
+     - +0.129
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 750,205
+     - release-1.1
+   * - signoff-1.1
+     - 9c5e3e4
+     - signoff run --release on the release databases: SIGNOFF PASS (31 passed, record compared)
+     - +0.129
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 750,205
+     - release-1.1
