@@ -1,0 +1,89 @@
+{
+  "top": "btf",
+  "files": [
+    "build/a1/rtl/btf.sv",
+    "build/a1/rtl/btf_accum.sv",
+    "build/a1/rtl/btf_axi.sv",
+    "build/a1/rtl/btf_clock_gate.sv",
+    "build/a1/rtl/btf_delay.sv",
+    "build/a1/rtl/btf_demod.sv",
+    "build/a1/rtl/btf_drain.sv",
+    "build/a1/rtl/btf_drift.sv",
+    "build/a1/rtl/btf_exc.sv",
+    "build/a1/rtl/btf_input.sv",
+    "build/a1/rtl/btf_lane.sv",
+    "build/a1/rtl/btf_phase.sv",
+    "build/a1/rtl/btf_reset_sync.sv",
+    "build/a1/rtl/btf_seq.sv",
+    "build/a1/rtl/btf_sine_table.sv",
+    "build/a1/rtl/btf_sram_2p.sv",
+    "build/a1/rtl/btf_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "btf_tb",
+    "files": [
+      "tb/btf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ring",
+      "+test=dwell256",
+      "+test=drain",
+      "+test=abort",
+      "+test=coeff",
+      "+test=malformed",
+      "+test=bus",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/btf_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/btf_func.sdc",
+      "constraints/btf_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
