@@ -6,6 +6,10 @@ the sweep sequence and the packet format are in the Gislaved-BTF specification. 
 ``clk`` cycles unless a bus cycle is named. "Cycle n" of a port is the clock period that ends at the
 rising edge where the block captures that port.
 
+The document covers revision A0 (releases 1.0 to 1.1) and revision A1 (release 1.2). The ports and
+their timing are the same on both. Revision A1 adds ``ERRORS`` bit 3 and the ``REVISION`` register,
+and a rule that holds for one revision alone names it.
+
 Ports
 -----
 
@@ -226,7 +230,7 @@ Register map
      - ``ERRORS``
      - R
      - 0
-     - 2:0 sticky flags since start: short turn, long turn, drift saturation
+     - 2:0 sticky flags since start (short turn, long turn, drift saturation), 3 aborted on revision A1
    * - 0x38
      - ``STEP``
      - R
@@ -237,6 +241,11 @@ Register map
      - R
      - 0x42544603
      - ``"BTF"`` and ``LANES`` in bits 7:0
+   * - 0x40
+     - ``REVISION``
+     - R
+     - 1
+     - 31:0 revision number, revision A1 only (unmapped on revision A0)
 
 Bits outside the listed fields read as zero. The range checks of ``NUM_STEPS``, ``DWELL`` and
 ``SETTLE`` apply to the whole merged 32-bit value, so a write with any higher bit set is refused.
@@ -250,6 +259,16 @@ bus reset alone, busy shows the core's own state, so a drain that is still runni
 busy. While the core is in reset, ``STATUS`` reads
 busy 0, core in reset 1 and state 0, and ``ERRORS`` and ``STEP`` read 0.
 
+On revision A1, ``ERRORS`` bit 3 is the aborted flag of the specification (Error flags). It is
+cleared at an accepted start and set when an abort takes effect, and it is read exactly like bits
+2:0, through the same view with the same lag of two bus cycles. This holds after every reset. A bus
+reset alone leaves the flag as the core holds it, so a read after it shows the flag of the last
+sweep, or the outcome of the abort that the bus reset caused. Like bits 2:0, the flag reads 0 while
+the core is in reset and after a core reset.
+
+``REVISION`` reads 1 on revision A1 in every state of the core, in core reset too. On revision A0
+offset 0x40 is unmapped, and you take the SLVERR that a read of it answers as revision 0.
+
 Responses
 ~~~~~~~~~
 
@@ -258,9 +277,9 @@ Responses
 
    * - Request
      - Response and effect
-   * - read or write of an unmapped offset (0x40 and above)
+   * - read or write of an unmapped offset (0x40 and above on revision A0, 0x44 and above on revision A1)
      - SLVERR; read data 0; no effect
-   * - write to ``STATUS``, ``ERRORS``, ``STEP`` or ``ID``
+   * - write to ``STATUS``, ``ERRORS``, ``STEP``, ``ID`` or ``REVISION``
      - SLVERR; no effect
    * - write of ``NUM_STEPS`` outside 1 to 4096, ``DWELL`` outside 1 to 256, ``SETTLE`` above 255
      - SLVERR; the register keeps its value
@@ -297,13 +316,15 @@ When requests meet
    * - Start while busy
      - SLVERR, the sweep in progress goes on.
    * - Abort in ``ARMED``
-     - The sweep never begins, no packet, busy clears.
+     - The sweep never begins, no packet, busy clears. On revision A1 the aborted flag is set.
    * - Abort in ``SETTLE`` or ``DWELL``
      - Takes effect at the first marker beat at least 8 cycles after the bus edge that takes it (a
        marker inside those 8 cycles may or may not be the one). The step in dwell is discarded. An
-       outstanding or running drain is completed through ``drn_last``. Busy clears after it.
+       outstanding or running drain is completed through ``drn_last``. Busy clears after it. On
+       revision A1 the aborted flag is set at that marker.
    * - Abort in ``DRAIN`` or ``IDLE``
-     - No effect.
+     - No effect. An abort taken after the last hop marker is one in ``DRAIN``, and the aborted
+       flag keeps its value.
    * - Drain back-pressure against the next step
      - The next step's first dwell turn waits, by whole turns, until the previous drain is done.
        Excitation goes on at the new step's frequency meanwhile.
@@ -359,7 +380,8 @@ What a reset of one domain alone does:
        sees the core in reset. The register file keeps its values.
    * - ``axi_aresetn`` alone
      - The register file returns to its reset values. The core sees the bus in reset and treats it
-       as an abort, with the abort's outcome. No start can reach the core from a bus in reset.
+       as an abort, with the abort's outcome, which on revision A1 includes the aborted flag. No
+       start can reach the core from a bus in reset.
    * - both
      - Everything returns to its reset state.
 

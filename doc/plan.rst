@@ -12,6 +12,10 @@ This document is the specification that the RTL, the reference model (``model/bt
 the testbench are written from. The ports and the register map are in the interface document
 (Gislaved-BTF interface). The floorplan is derived in Gislaved-BTF floorplan.
 
+Two revisions of the block exist. Revision A0 is the design of releases 1.0 to 1.1, and revision A1
+(release 1.2) adds the aborted flag and the ``REVISION`` register. Every rule in this document holds
+for both revisions unless it names one. The differences are listed under Revisions.
+
 Sizes
 -----
 
@@ -283,13 +287,16 @@ interface document). At that marker excitation and accumulation stop, the step t
 discarded without a packet (also when the marker would have ended its last dwell turn), and the
 sequencer enters ``DRAIN``. A drain that is outstanding or in progress is sent in full through
 ``drn_last``. The block reports busy until then. An abort in ``ARMED`` returns to ``IDLE`` at once
-and sends nothing. An abort in ``IDLE`` or ``DRAIN`` does nothing.
+and sends nothing. An abort in ``IDLE`` or ``DRAIN`` does nothing. An abort that reaches the core
+too late for the last hop marker, including one in that marker's own cycle, is an abort in
+``DRAIN``.
 
 Error flags
 ~~~~~~~~~~~
 
-Three sticky flags are cleared at start and set by events from ``M0`` up to and including the
-marker that ends the sweep (the last hop or the abort marker).
+The sticky flags are cleared at every accepted start and by a core reset. Flags 0 to 2 are set by
+events from ``M0`` up to and including the marker that ends the sweep (the last hop or the abort
+marker). Flag 3 exists on revision A1 alone, and its bit reads 0 on revision A0.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +313,17 @@ marker that ends the sweep (the last hop or the abort marker).
    * - 2
      - drift saturation
      - an update of the recursion at a marker after ``M0`` whose ``Y`` was clamped
+   * - 3
+     - aborted (revision A1)
+     - an abort that takes effect: in ``ARMED`` at once, in ``SETTLE`` or ``DWELL`` at the abort marker
 
-A packet's header carries the flags as they stand after the events of its step's hop marker,
-including that marker's own update of the recursion.
+The aborted flag is set whatever raised the abort, a ``CTRL`` abort or a bus reset that the core
+takes as one. An abort with no effect (in ``IDLE`` or ``DRAIN``) leaves the flag as it stands, set
+or clear.
+
+A packet's header carries flags 0 to 2 as they stand after the events of its step's hop marker,
+including that marker's own update of the recursion. The aborted flag never goes into the header,
+so the drain packet is the same on both revisions.
 
 Drain packet
 ------------
@@ -532,6 +547,32 @@ Each reset is asynchronous at its port and passes a two-flop synchronizer (``btf
 its own domain, so every register takes its reset on its own clock edge. Each domain's in-reset
 state reaches the other domain through a two-flop synchronizer. ``scan_mode`` bypasses the reset
 synchronizers. The lengths and what each reset does are in the interface document.
+
+Revisions
+---------
+
+Revision A1 is made from revision A0's routed block with the spare cells and metal alone. Its
+function differs from A0 only in the bus view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A0
+     - Revision A1
+   * - ``ERRORS`` bit 3
+     - reads 0
+     - the aborted flag (see Error flags)
+   * - Offset 0x40
+     - unmapped, a read answers SLVERR
+     - ``REVISION``, read-only, reads 1
+   * - First unmapped offset
+     - 0x40
+     - 0x44
+
+Software reads ``REVISION`` and takes a SLVERR answer as revision 0. The reference model and the
+testbench take the revision as a parameter (0 for A0, the default, and 1 for A1), and each revision
+is verified on its own RTL with its own vectors.
 
 Scan
 ----

@@ -8,6 +8,10 @@ model writes, and compares every output port with the model in every cycle. The 
 a window open (a marker close to a start or an abort, a drain that ends close to a marker), the
 generator moves the stimulus out of the window, so every expected value is exact.
 
+The same bench and model serve revision A1 of the block (release 1.2), which adds the aborted flag
+in ``ERRORS`` bit 3 and the ``REVISION`` register (Gislaved-BTF specification, Revisions). Revision
+A0 is described first, and the differences of revision A1 are given in their own section.
+
 Running the bench
 -----------------
 
@@ -201,6 +205,17 @@ Model tests
    * - Drain run
      - At least 500 rounding ties per lane for a negative sine and cosine, dwell 11 in the headers,
        and stalls that follow ready stretches of 20 cycles.
+   * - Aborted flag (revision A1)
+     - Every ``ERRORS`` read of the ``abort`` and ``abort_flag`` runs answers OKAY with the flag
+       that the run expects, ``abort_flag`` reaches every state and reset listed for it below, and
+       the same stimulus at revision 0 never sets bit 3.
+   * - ``REVISION`` register
+     - On revision A1 a read of 0x40 to 0x43 returns 1 and 0x44 answers SLVERR. On revision A0 every
+       one of these offsets answers SLVERR with data 0. Writes to ``ID``, ``REVISION`` and 0x44
+       answer SLVERR on both, and the ``bus`` run reads ``REVISION`` by revision.
+   * - Packets on both revisions
+     - The ``abort`` run drains the same packets at both revisions, with nothing above the flags
+       in the header.
 
 Mutants
 -------
@@ -247,6 +262,130 @@ the cycle in which the reset takes effect, which catches an ``exc_valid`` regist
 reset. The ``drain`` run stalls ``drn_ready`` after ready stretches of 20 cycles, so an extra port A
 read would overwrite the word that a lane holds while the skid buffer is full.
 
+Revision A1
+-----------
+
+The A1 RTL is not kept in ``rtl/``. ``make a1-rtl`` applies ``eco/a1/rtl.patch`` to a copy in
+``build/a1/rtl``, and ``eco/a1/design.json`` names that copy and the A1 bench for sign-off.
+
+Choosing the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes the revision from ``+revision``. Without it the revision is 0, and any value other
+than 0 or 1 ends the run with ``BENCH FAIL``. Revision 0 reads the vectors in
+``tests/cases/<run>``. Revision 1 reads ``tests/cases/a1/<run>`` when that folder exists and
+``tests/cases/<run>`` otherwise, and it prints the folder that it took::
+
+   btf_tb: revision 1 reads the vectors in tests/cases/ring
+
+The generator writes an A1 folder only for a run whose vectors at revision 1 differ from those at
+revision 0, and it removes the A1 folder of a run that no longer differs. Only ``abort``, ``bus``
+and ``abort_flag`` have one. In the other nine runs every ``ERRORS`` read finds bit 3 clear and
+nothing reads offset 0x40, so the model gives the same vectors at both revisions and the A1 bench
+reads the A0 folder.
+``make cases`` writes both revisions, and ``python3 model/btf_cases.py tests/cases --revision 1``
+writes revision A1 alone.
+
+You run the A1 bench with ``make bench-a1``. It runs ``make a1-rtl``, builds the bench on the patched
+copy in ``build/tb_a1`` (``TB_A1_BUILD``) and runs the twelve A1 runs with ``+revision=1``.
+``make bench`` remains the A0 bench on ``rtl/``.
+
+Checks by revision
+~~~~~~~~~~~~~~~~~~
+
+The expected read data comes from the model at the run's revision, so every ``ERRORS`` read of an
+A1 run checks bit 3. Three assertions hold the revision's own rules on top of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Revision A0
+     - Revision A1
+   * - ``a_revision``, every read of 0x40 to 0x43
+     - SLVERR, data 0
+     - OKAY, data 1
+   * - ``a_errors``, every OKAY read of ``ERRORS``
+     - bits 31:3 are zero
+     - bits 31:4 are zero
+   * - ``a_header``, every packet header
+     - bits 255:91 are zero
+     - the same, so the aborted flag never reaches the header
+
+Runs of revision A1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Vectors
+     - Stimulus
+   * - ``workload``, ``ring``, ``dwell256``, ``drain``, ``coeff``, ``malformed``, ``reset_core``,
+       ``reset_bus``, ``reset_both``
+     - as revision A0
+     - ``tests/cases/<run>``
+     - As on revision A0.
+   * - ``abort``
+     - 15,247
+     - ``tests/cases/a1/abort``
+     - The A0 stimulus with 12 ``ERRORS`` reads added. They follow the aborts that set the flag
+       (in ``ARMED``, at the abort marker in ``SETTLE`` and in ``DWELL``, at the marker that would
+       end the last dwell turn) and those that do not (while idle, in ``DRAIN``). Others fall
+       after three starts, between an abort in ``SETTLE`` and its marker, and after the held drain.
+   * - ``bus``
+     - 5,785
+     - ``tests/cases/a1/bus``
+     - The A0 stimulus, with ``REVISION`` read at 0x40 to 0x43 and unmapped reads at 0x44, 0x45,
+       0x47, 0x48, 0x80 and 0xFC. Writes at 0x3C, 0x40, 0x43 and 0x44 with full and single-byte
+       strobes, each followed by reads of ``ID``, ``REVISION`` and 0x44. A write and a read of
+       ``REVISION`` on the same bus edge, and ``STEP_INC`` written during a sweep and read back.
+   * - ``abort_flag``
+     - 15,738
+     - ``tests/cases/a1/abort_flag``
+     - Revision A1 alone. 28 ``ERRORS`` reads around aborts while idle, in ``ARMED``, ``SETTLE``,
+       ``DWELL`` and ``DRAIN`` and too late for the last hop marker, and a start that clears the
+       flag. A bus reset alone while idle, after an aborted sweep (the flag stays set), in
+       ``DWELL`` and in ``ARMED`` (taken as an abort). A core reset after an aborted sweep, with
+       reads inside the reset, and both resets together, each clearing the flag, then a clean
+       sweep. ``REVISION`` is read during the core reset and after three of the other resets.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The run ``signoff_a1_fn`` ran ``signoff/btf_a1.toml`` with
+``--only lock,design,bench,mutants,coverage`` and ended in ``SIGNOFF PARTIAL``, with all five checks
+passed. Its design file gives the bench both ``tests/cases`` and ``tests/cases/a1`` as data, and the
+logs of the nine shared runs show that they read the A0 folders. All twelve runs passed, in 1.0 s
+of simulation together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``signoff_a1_fn``
+     - Bar
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 26
+   * - Mutants caught, control logic
+     - 18 of 20
+     - 14
+   * - Lines covered
+     - 99.9% (876 of 877)
+     - 90%
+   * - Branches covered
+     - 99.0% (383 of 387)
+     - 90%
+
+The lines and branches missed are the same as on revision A0, and the four survivors are of the
+four kinds in the table above. One mutant of the default draw lies in the logic that
+revision A1 adds. It holds the condition ``(state == SETTLE) || (state == DWELL)`` of
+``abort_taken`` in ``btf_seq`` at 0 (number 29 in ``mutants/mutants.csv``), and the ``abort`` run
+caught it because its ``ERRORS`` reads after the abort markers in ``SETTLE`` and ``DWELL`` then
+return bit 3 clear.
+
 Not run
 -------
 
@@ -261,6 +400,10 @@ and final netlists present at that time, and 22 of 22 passed with no collision. 
 activity run has not been run with the model. No run has a dwell turn short enough for a beat read
 to meet the write of its own slot in one cycle, so the read that ``btf_accum`` drops in that case is
 never exercised and the collision check has nothing to see there.
+
+For revision A1 the bench, the model tests, coverage and the mutant check with its default draw
+were run on the patched RTL at 3 lanes. The run ``signoff_a1_fn`` left out the gate-level
+simulation and every check of the netlists and the layout.
 
 The project's own checks
 ------------------------

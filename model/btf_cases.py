@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shutil
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -77,8 +78,9 @@ class Constant:
 class Scenario:
     """Builds the stimulus of one run line by line."""
 
-    def __init__(self, name, seed, lanes=LANES):
+    def __init__(self, name, seed, lanes=LANES, revision=0):
         self.name = name
+        self.revision = revision
         self.random = Random(seed)
         self.stim = m.Stimulus(lanes)
         self.lanes = lanes
@@ -169,6 +171,17 @@ class Scenario:
         self.stim.reads.append(op)
         return op
 
+    def read_aborted(self, expected, at=None, note="", chained=True):
+        """Read ERRORS and note the bit 3 that the case expects.
+
+        Nothing is added at revision 0, so the A0 vectors keep every byte.
+        """
+        if not self.revision:
+            return None
+        op = self.read(m.ERRORS, at=at, note="aborted=%d %s" % (expected, note), chained=chained)
+        op.optional = False
+        return op
+
     def bus_reset_done(self, release):
         """Move both channels past a bus reset that is released at this line."""
         self.write_free = max(self.write_free, release + 4)
@@ -242,7 +255,7 @@ class Scenario:
             op.response = m.OKAY
             op.read_data = 0
             op.dropped = None
-        block = m.Block(self.stim)
+        block = m.Block(self.stim, self.revision)
         original = block.make_packet
 
         def record(line):
@@ -265,8 +278,8 @@ def sweep_fields(start_inc, step_inc=0, num_steps=1, dwell=1, settle=0, amplitud
 
 
 # Runs
-def run_workload():
-    sc = Scenario("workload", 101)
+def run_workload(revision=0):
+    sc = Scenario("workload", 101, revision=revision)
     sc.figures = 1
     data = Samples(11)
     sc.power_up()
@@ -286,8 +299,8 @@ def run_workload():
     return sc
 
 
-def run_ring():
-    sc = Scenario("ring", 202)
+def run_ring(revision=0):
+    sc = Scenario("ring", 202, revision=revision)
     data = Samples(22, offset=-1500)
     sc.power_up()
     sc.turn(data)
@@ -321,8 +334,8 @@ def run_ring():
     return sc
 
 
-def run_dwell256():
-    sc = Scenario("dwell256", 303)
+def run_dwell256(revision=0):
+    sc = Scenario("dwell256", 303, revision=revision)
     sc.wrap = sc.slots
     pattern = Samples(33)
     table = []
@@ -351,8 +364,8 @@ def run_dwell256():
     return sc
 
 
-def run_drain():
-    sc = Scenario("drain", 404)
+def run_drain(revision=0):
+    sc = Scenario("drain", 404, revision=revision)
     data = Samples(44, offset=800)
     sc.power_up()
     sc.turn(data)
@@ -419,8 +432,8 @@ def run_drain():
     return sc
 
 
-def run_abort():
-    sc = Scenario("abort", 505)
+def run_abort(revision=0):
+    sc = Scenario("abort", 505, revision=revision)
     data = Samples(55, offset=300)
     sc.power_up()
     sc.turn(data)
@@ -428,6 +441,7 @@ def run_abort():
     # abort while idle
     sc.abort(at=sc.line - 300)
     sc.read(m.STATUS, at=sc.line - 200)
+    sc.read_aborted(0, note="after an abort while idle")
 
     # abort in ARMED, and a start while armed
     base = sc.line
@@ -438,6 +452,7 @@ def run_abort():
     sc.read(m.STATUS, at=sc.write_free + 4)
     sc.abort(at=sc.write_free + 20)
     sc.read(m.STATUS, at=sc.write_free + 30)
+    sc.read_aborted(1, note="after an abort in ARMED")
     sc.turn(data)
     sc.turn(data)
 
@@ -445,24 +460,30 @@ def run_abort():
     base = sc.line
     sc.program(at=base + 10, **sweep_fields(0x03000000, 0x00400000, num_steps=3, dwell=2, settle=2))
     sc.start()
+    sc.read_aborted(0, at=base + 300, note="after a start")
     sc.turn(data)
     base = sc.turn(data)
     sc.read(m.STATUS, at=base + 100)
     sc.abort(at=base + 200)
+    sc.read_aborted(0, at=base + 300, note="before the abort marker in SETTLE")
     base = sc.turn(data)
     sc.read(m.STATUS, at=base + 100)
+    sc.read_aborted(1, at=base + 150, note="after the abort marker in SETTLE")
     sc.turn(data)
 
     # abort in DWELL, and a start while busy
     sc.program(at=sc.line + 10, **sweep_fields(0x04000000, 0x00400000, num_steps=2, dwell=3, settle=0,
                                                 amplitude=-15000))
     sc.start()
-    sc.turn(data)
+    base = sc.turn(data)
+    sc.read_aborted(0, at=base + 300, note="after a start")
     base = sc.turn(data)
     sc.start(at=base + 80)
     sc.read(m.STATUS, at=base + 150)
     sc.abort(at=base + 300)
-    sc.turns(2, data)
+    base = sc.turn(data)
+    sc.read_aborted(1, at=base + 150, note="after the abort marker in DWELL")
+    sc.turn(data)
 
     # abort at the marker that would end the last dwell turn
     sc.program(at=sc.line + 10, **sweep_fields(0x05000000, 0x00400000, num_steps=2, dwell=2, settle=0,
@@ -471,7 +492,9 @@ def run_abort():
     sc.turns(5, data)
     base = sc.turn(data)
     sc.abort(at=base + 350)
-    sc.turns(2, data)
+    base = sc.turn(data)
+    sc.read_aborted(1, at=base + 150, note="after an abort at the last hop marker")
+    sc.turn(data)
 
     # abort in SETTLE while the previous drain is held mid-packet
     sc.program(at=sc.line + 10, **sweep_fields(0x06000000, 0x00400000, num_steps=3, dwell=1, settle=1,
@@ -504,20 +527,24 @@ def add_abort_reads(sc):
     held_hop = packets[1].hop
     sc.abort(at=held_hop + 150, chained=False)
     sc.read(m.STATUS, at=held_hop + 600, chained=False)
+    sc.read_aborted(1, at=held_hop + 620, note="in DRAIN after the abort marker in SETTLE", chained=False)
     sc.read(m.STATUS, at=held_hop + 1400, chained=False)
     sc.stim.writes.sort(key=lambda op: op.issue)
     sc.stim.reads.sort(key=lambda op: op.issue)
     drain_hop = sc.simulate().packets[-1].hop
+    sc.read_aborted(0, at=drain_hop - 300, note="after a start", chained=False)
     sc.abort(at=drain_hop + 200, chained=False)
     sc.read(m.STATUS, at=drain_hop + 300, chained=False)
+    sc.read_aborted(0, at=drain_hop + 320, note="after an abort in DRAIN", chained=False)
     sc.read(m.STATUS, at=drain_hop + 1000, chained=False)
+    sc.read_aborted(0, at=drain_hop + 1020, note="after the drain", chained=False)
     sc.stim.writes.sort(key=lambda op: op.issue)
     sc.stim.reads.sort(key=lambda op: op.issue)
     sc.simulate()
 
 
-def run_coeff():
-    sc = Scenario("coeff", 606)
+def run_coeff(revision=0):
+    sc = Scenario("coeff", 606, revision=revision)
     flat = Constant(10000)
     sc.power_up()
     sc.turn(flat)
@@ -563,8 +590,8 @@ def run_coeff():
     return sc
 
 
-def run_malformed():
-    sc = Scenario("malformed", 707)
+def run_malformed(revision=0):
+    sc = Scenario("malformed", 707, revision=revision)
     data = Samples(77, offset=-600)
     sc.power_up()
     sc.turn(data)
@@ -607,8 +634,8 @@ def run_malformed():
     return sc
 
 
-def run_bus():
-    sc = Scenario("bus", 808)
+def run_bus(revision=0):
+    sc = Scenario("bus", 808, revision=revision)
     data = Samples(88)
     sc.power_up()
     free = sc.line + 4
@@ -618,6 +645,9 @@ def run_bus():
         sc.read(offset, at=free)
     for offset in (0x40, 0x44, 0x80, 0xFC, 0x3D, 0x3E, 0x3F, 0x09, 0x13):
         sc.read(offset, at=free)
+    if sc.revision:
+        for offset in (0x41, 0x42, 0x43, 0x45, 0x47, 0x48):
+            sc.read(offset, at=free)
     sc.idle(sc.read_free - sc.line + 4)
 
     # every RW register, masks and ranges
@@ -663,6 +693,14 @@ def run_bus():
     for offset in (m.STATUS, m.ERRORS, m.STEP, m.ID):
         sc.read(offset, at=op.done + 4)
 
+    # REVISION and the first unmapped offset, around writes with every strobe
+    if sc.revision:
+        for offset, strobe in ((m.REVISION, 0xF), (m.REVISION + 3, 0x1), (m.REVISION + 4, 0xF), (m.ID, 0x1)):
+            op = sc.write(offset, 0xFFFFFFFE, strobe=strobe)
+            for address in (m.ID, m.REVISION, m.REVISION + 4):
+                sc.read(address, at=op.done + 4)
+        sc.idle(max(sc.read_free, sc.write_free) - sc.line + 4)
+
     # CTRL: both bits, start without byte 0, abort while idle, zero
     sc.write(m.CTRL, 3)
     sc.write(m.CTRL, 1, strobe=0b1110)
@@ -680,7 +718,10 @@ def run_bus():
         sc.idle(max(sc.read_free, sc.write_free) - sc.line + 2)
 
     # a write and a read of one register on the same bus edge
-    for offset, value in ((m.START_INC, 0xCAFEF00D), (m.SETTLE_REG, 9), (m.B2, 0x0000FFFC), (m.STATUS, 1)):
+    pairs = [(m.START_INC, 0xCAFEF00D), (m.SETTLE_REG, 9), (m.B2, 0x0000FFFC), (m.STATUS, 1)]
+    if sc.revision:
+        pairs.append((m.REVISION, 0))
+    for offset, value in pairs:
         at = max(sc.write_free, sc.read_free) + 2
         sc.write(offset, value, at=at)
         sc.read(offset, at=at)
@@ -704,7 +745,11 @@ def run_bus():
     base = sc.turn(data)
     sc.program(at=base + 60, start_inc=0x00B00000, dwell=5, num_steps=7, settle=3, amplitude=1234,
                b0=0x0100)
-    for offset in (m.START_INC, m.DWELL_REG, m.NUM_STEPS, m.SETTLE_REG, m.AMPLITUDE, m.B0, m.STATUS, m.STEP):
+    read_back = [m.START_INC, m.DWELL_REG, m.NUM_STEPS, m.SETTLE_REG, m.AMPLITUDE, m.B0, m.STATUS, m.STEP]
+    if sc.revision:
+        sc.write(m.STEP_INC, 0x00700000, at=sc.write_free)
+        read_back.append(m.STEP_INC)
+    for offset in read_back:
         sc.read(offset, at=sc.write_free + 4)
     sc.turns(4, data)
     sc.program(at=sc.line + 10, num_steps=1, dwell=1, settle=0)
@@ -738,8 +783,8 @@ def bus_reset_at(sc, line, count=16):
         sc.stim.aresetn[index] = 0
 
 
-def run_reset_core():
-    sc = Scenario("reset_core", 909)
+def run_reset_core(revision=0):
+    sc = Scenario("reset_core", 909, revision=revision)
     data = Samples(99, offset=1200)
     sc.power_up()
     sc.turn(data)
@@ -819,8 +864,8 @@ def run_reset_core():
     return sc
 
 
-def run_reset_bus():
-    sc = Scenario("reset_bus", 1010)
+def run_reset_bus(revision=0):
+    sc = Scenario("reset_bus", 1010, revision=revision)
     data = Samples(110, offset=-900)
     sc.power_up()
     sc.turn(data)
@@ -910,8 +955,8 @@ def run_reset_bus():
     return sc
 
 
-def run_reset_both():
-    sc = Scenario("reset_both", 1111)
+def run_reset_both(revision=0):
+    sc = Scenario("reset_both", 1111, revision=revision)
     data = Samples(121, offset=2500)
     sc.power_up()
     sc.turn(data)
@@ -950,6 +995,161 @@ def run_reset_both():
     return sc
 
 
+def run_abort_flag(revision=1):
+    sc = Scenario("abort_flag", 1212, revision=revision)
+    data = Samples(132, offset=-300)
+    sc.power_up()
+    sc.turn(data)
+
+    # abort while idle, flag clear
+    sc.abort(at=sc.line - 300)
+    sc.read_aborted(0, at=sc.line - 200, note="after an abort while idle")
+
+    # abort in ARMED sets the flag, a later abort while idle keeps it
+    sc.program(at=sc.line + 10, **sweep_fields(0x01800000, 0x00200000, num_steps=2, dwell=1, settle=1,
+                                                amplitude=9000))
+    sc.start()
+    sc.read_aborted(0, at=sc.write_free + 4, note="in ARMED")
+    sc.abort(at=sc.write_free + 20)
+    sc.read_aborted(1, at=sc.write_free + 20, note="after an abort in ARMED")
+    sc.abort(at=sc.write_free + 40)
+    sc.read_aborted(1, at=sc.write_free + 20, note="after an abort while idle")
+    sc.read(m.STATUS, at=sc.read_free)
+    sc.turn(data)
+
+    # a start clears the flag, an abort in SETTLE sets it at the next marker
+    sc.start(at=sc.line + 30)
+    sc.read_aborted(0, at=sc.write_free + 24, note="after a start")
+    sc.turn(data)
+    base = sc.turn(data)
+    sc.abort(at=base + 200)
+    sc.read_aborted(0, at=base + 300, note="before the abort marker in SETTLE")
+    base = sc.turn(data)
+    sc.read_aborted(1, at=base + 100, note="after the abort marker in SETTLE")
+
+    # abort in DWELL
+    sc.program(at=sc.line + 10, **sweep_fields(0x02800000, 0x00300000, num_steps=2, dwell=3, settle=0,
+                                                amplitude=-9000))
+    sc.start()
+    sc.turn(data)
+    base = sc.turn(data)
+    sc.read_aborted(0, at=base + 100, note="after a start")
+    sc.abort(at=base + 250)
+    sc.read_aborted(0, at=base + 350, note="before the abort marker in DWELL")
+    base = sc.turn(data)
+    sc.read_aborted(1, at=base + 100, note="after the abort marker in DWELL")
+
+    # abort taken too late for the last hop marker, then a bus reset alone while idle
+    sc.program(at=sc.line + 10, **sweep_fields(0x03800000, 0, num_steps=1, dwell=1, settle=0,
+                                                amplitude=12000))
+    sc.start()
+    sc.turn(data)
+    base = sc.turn(data)
+    sc.read_aborted(0, at=base + 100, note="after a start")
+    hop = sc.turn(data)
+    sc.abort(at=hop + 10)
+    sc.read_aborted(0, at=hop + 40, note="in DRAIN after an abort too late for the last hop")
+    sc.read_aborted(0, at=hop + 600, note="after an abort too late for the last hop")
+    sc.turn(data)
+    line = hop + 700
+    bus_reset_at(sc, line)
+    sc.bus_reset_done(line + 16)
+    sc.read_aborted(0, at=line + 20, note="after a bus reset alone while idle")
+    sc.read(m.REVISION, at=sc.read_free)
+
+    # abort in SETTLE while the previous drain is held, then an abort in DRAIN
+    sc.program(at=sc.line + 10, **sweep_fields(0x04800000, 0x00100000, num_steps=3, dwell=1, settle=1,
+                                                amplitude=7000))
+    sc.start()
+    held_packet = len(sc.simulate().packets)
+
+    def held(index, hop, attempt):
+        if index == held_packet:
+            return [(hop + 60, hop + 1500 + 3 * attempt, 0)]
+        return []
+
+    sc.ready_rule(held)
+    sc.turns(4, data)
+    base = sc.turn(data)
+    sc.abort(at=base + 200)
+    base = sc.turn(data)
+    sc.read_aborted(1, at=base + 100, note="in DRAIN after the abort marker in SETTLE")
+    sc.abort(at=base + 150)
+    sc.read_aborted(1, at=base + 300, note="after an abort in DRAIN")
+    sc.turns(2, data)
+    sc.read_aborted(1, at=sc.line - 100, note="after the held drain")
+    sc.read(m.STATUS, at=sc.read_free)
+
+    # bus reset alone after the aborted sweep keeps the flag
+    line = sc.line + 40
+    sc.turn(data)
+    bus_reset_at(sc, line)
+    release = line + 16
+    sc.bus_reset_done(release)
+    sc.read_aborted(1, at=release + 4, note="right after a bus reset alone after an aborted sweep")
+    sc.read(m.REVISION, at=sc.read_free)
+    sc.read(m.REVISION + 4, at=sc.read_free)
+    sc.read_aborted(1, at=release + 100, note="after a bus reset alone after an aborted sweep")
+
+    # bus reset alone in DWELL, taken as an abort
+    sc.program(at=release + 120, **sweep_fields(0x05800000, 0x00100000, num_steps=2, dwell=2, settle=0,
+                                                 amplitude=-5000))
+    sc.start()
+    sc.turn(data)
+    base = sc.turn(data)
+    sc.read_aborted(0, at=base + 100, note="after a start")
+    line = base + 250
+    base = sc.turn(data)
+    bus_reset_at(sc, line)
+    sc.bus_reset_done(line + 16)
+    sc.read_aborted(1, at=base + 100, note="after a bus reset alone in DWELL")
+
+    # bus reset alone in ARMED
+    sc.program(at=base + 140, **sweep_fields(0x06800000, 0, num_steps=1, dwell=1, settle=0, amplitude=3000))
+    sc.start()
+    sc.read_aborted(0, at=sc.write_free + 24, note="in ARMED")
+    line = sc.read_free + 40
+    line += line & 1
+    base = sc.turn(data)
+    bus_reset_at(sc, line)
+    sc.bus_reset_done(line + 16)
+    sc.read_aborted(1, at=line + 50, note="after a bus reset alone in ARMED")
+
+    # core reset after the aborted sweep
+    line = sc.line - 200
+    core_reset_at(sc, line, 40)
+    inside = line + 12 + (line & 1)
+    sc.read_aborted(0, at=inside, note="in core reset")
+    sc.read(m.REVISION, at=sc.read_free)
+    sc.read(m.STATUS, at=sc.read_free)
+    sc.read_aborted(0, at=line + 80, note="after a core reset")
+    sc.turn(data)
+
+    # both resets after an aborted sweep
+    sc.program(at=sc.line + 10, **sweep_fields(0x07800000, 0, num_steps=1, dwell=1, settle=0, amplitude=3000))
+    sc.start()
+    sc.abort(at=sc.write_free + 20)
+    sc.read_aborted(1, at=sc.write_free + 20, note="after an abort in ARMED")
+    line = sc.read_free + 40
+    line += line & 1
+    sc.turn(data)
+    core_reset_at(sc, line)
+    bus_reset_at(sc, line)
+    release = line + 16
+    sc.bus_reset_done(release)
+    sc.read_aborted(0, at=release + 30, note="after both resets")
+    sc.read(m.REVISION, at=sc.read_free)
+
+    # a clean sweep after the resets
+    sc.program(at=sc.line + 10, **sweep_fields(0x08800000, 0x00100000, num_steps=2, dwell=1, settle=0,
+                                                amplitude=16000))
+    sc.start()
+    sc.turns(5, data)
+    sc.read_aborted(0, at=sc.line - 100, note="after a clean sweep")
+    sc.read(m.STATUS, at=sc.read_free)
+    return sc
+
+
 RUNS = [
     ("workload", run_workload),
     ("ring", run_ring),
@@ -964,17 +1164,18 @@ RUNS = [
     ("reset_both", run_reset_both),
 ]
 
+# Revision A1 runs every run above again, and its own
+A1_RUNS = RUNS + [("abort_flag", run_abort_flag)]
+REVISIONS = {0: ("", RUNS), 1: ("a1", A1_RUNS)}
+
 
 # Writers
 def hex_word(value, digits):
     return "%0*x" % (digits, value & ((1 << (4 * digits)) - 1))
 
 
-def write_lines(path, lines):
-    with open(path, "w") as handle:
-        handle.write(HEADER)
-        handle.write("\n".join(lines))
-        handle.write("\n")
+def file_text(lines):
+    return HEADER + "\n".join(lines) + "\n"
 
 
 def pack_samples(values):
@@ -984,10 +1185,11 @@ def pack_samples(values):
     return word
 
 
-def write_case(sc, folder):
+def case_files(sc):
+    """The text of every vector file of one run, by file name, and the number of beats."""
     block = sc.block
     stim = sc.stim
-    os.makedirs(folder, exist_ok=True)
+    files = {}
 
     # per line control
     control = []
@@ -1012,7 +1214,7 @@ def write_case(sc, folder):
         if stim.valid[line] and block.taken[line] and block.exc_valid[line + 8]:
             bits |= 1 << 10
         control.append(hex_word(bits, 3))
-    write_lines(os.path.join(folder, "control.hex"), control)
+    files["control.hex"] = file_text(control)
 
     # beats: samples and the excitation expected for each
     table = {}
@@ -1035,7 +1237,7 @@ def write_case(sc, folder):
         samples, exc = table[key]
         digits = 4 * sc.lanes
         beat_lines.append(hex_word(pack_samples(exc or (0,) * sc.lanes), digits) + hex_word(samples, digits))
-    write_lines(os.path.join(folder, "beats.hex"), beat_lines)
+    files["beats.hex"] = file_text(beat_lines)
 
     # packets
     packet_lines = []
@@ -1048,8 +1250,8 @@ def write_case(sc, folder):
                           + hex_word(flags, 2))
         for beat, defined in zip(packet.beats, packet.defined):
             packet_lines.append(hex_word(1 if defined else 0, 1) + hex_word(beat, 64))
-    write_lines(os.path.join(folder, "packets.hex"), packet_lines or [hex_word(0, 65)])
-    write_lines(os.path.join(folder, "packet_info.hex"), info_lines or [hex_word(0, 20)])
+    files["packets.hex"] = file_text(packet_lines or [hex_word(0, 65)])
+    files["packet_info.hex"] = file_text(info_lines or [hex_word(0, 20)])
 
     # bus transfers
     write_lines_ops = []
@@ -1067,19 +1269,26 @@ def write_case(sc, folder):
         word |= (op.read_data & m.MASK32) << 80 | ((op.alternate or 0) & m.MASK32) << 48
         word |= op.read_mask << 16
         read_lines_ops.append(hex_word(word, 40))
-    write_lines(os.path.join(folder, "writes.hex"), write_lines_ops or [hex_word(0, 24)])
-    write_lines(os.path.join(folder, "reads.hex"), read_lines_ops or [hex_word(0, 40)])
+    files["writes.hex"] = file_text(write_lines_ops or [hex_word(0, 24)])
+    files["reads.hex"] = file_text(read_lines_ops or [hex_word(0, 40)])
 
     params = [stim.lines, len(table), len(beats), len(block.packets), len(stim.writes), len(stim.reads),
               sc.figures, sc.slots, sc.lanes]
-    write_lines(os.path.join(folder, "params.hex"), [hex_word(value, 8) for value in params])
-    return len(beats)
+    files["params.hex"] = file_text([hex_word(value, 8) for value in params])
+    return files, len(beats)
 
 
-def build(name):
-    for run_name, function in RUNS:
+def write_case(files, folder):
+    os.makedirs(folder, exist_ok=True)
+    for name, text in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(text)
+
+
+def build(name, revision=0):
+    for run_name, function in REVISIONS[revision][1]:
         if run_name == name:
-            sc = function()
+            sc = function(revision)
             if name == "abort":
                 add_abort_reads(sc)
             sc.simulate()
@@ -1092,20 +1301,44 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the model")
     parser.add_argument("folder")
     parser.add_argument("--only", action="append")
+    parser.add_argument("--revision", type=int, action="append", choices=sorted(REVISIONS))
     arguments = parser.parse_args()
-    for name, _ in RUNS:
-        if arguments.only and name not in arguments.only:
-            continue
-        print("cases: building %s" % name, flush=True)
-        sc = build(name)
-        count = write_case(sc, os.path.join(arguments.folder, name))
-        block = sc.block
-        for note in sc.notes:
-            if note.startswith("dropped"):
-                print("cases: %s: %s" % (name, note))
-        print("cases: %s has %d lines, %d beats, %d packets, %d writes, %d reads"
-              % (name, sc.line, count, len(block.packets), len(sc.stim.writes), len(sc.stim.reads)),
-              flush=True)
+    a0_names = [name for name, _ in RUNS]
+    a0_files = {}
+    for revision in arguments.revision or sorted(REVISIONS):
+        folder, runs = REVISIONS[revision]
+        for name, _ in runs:
+            if arguments.only and name not in arguments.only:
+                continue
+            label = os.path.join(folder, name)
+            target = os.path.join(arguments.folder, label)
+            print("cases: building %s" % label, flush=True)
+            sc = build(name, revision)
+            files, count = case_files(sc)
+            if revision == 0:
+                a0_files[name] = files
+
+            # Write a later revision's run only where it differs from A0, because the bench
+            # falls back to the A0 folder, and remove a folder left from an earlier difference
+            if revision and name in a0_names:
+                if name not in a0_files:
+                    print("cases: building %s to compare" % name, flush=True)
+                    a0_files[name] = case_files(build(name, 0))[0]
+                if files == a0_files[name]:
+                    if os.path.isdir(target):
+                        shutil.rmtree(target)
+                        print("cases: removed %s" % label)
+                    print("cases: %s is the same as %s, not written" % (label, name), flush=True)
+                    continue
+
+            write_case(files, target)
+            block = sc.block
+            for note in sc.notes:
+                if note.startswith("dropped"):
+                    print("cases: %s: %s" % (label, note))
+            print("cases: %s has %d lines, %d beats, %d packets, %d writes, %d reads"
+                  % (label, sc.line, count, len(block.packets), len(sc.stim.writes), len(sc.stim.reads)),
+                  flush=True)
 
 
 if __name__ == "__main__":

@@ -19,6 +19,10 @@ MODE_ADD = 2
 FLAG_SHORT = 1
 FLAG_LONG = 2
 FLAG_DRIFT = 4
+FLAG_ABORTED = 8
+
+# Flags that the packet header carries
+HEADER_FLAGS = FLAG_SHORT | FLAG_LONG | FLAG_DRIFT
 
 DEFAULT_COEFFS = (4, 8, 4, -31752, 15385)
 
@@ -39,6 +43,7 @@ A2 = 0x30
 ERRORS = 0x34
 STEP = 0x38
 ID = 0x3C
+REVISION = 0x40
 
 OKAY = 0
 SLVERR = 2
@@ -46,6 +51,11 @@ SLVERR = 2
 
 class Ambiguous(Exception):
     """Raised when the stimulus falls in a window that the specification leaves free."""
+
+
+def unmapped_from(revision):
+    """First unmapped offset: REVISION at 0x40 exists from revision A1 on."""
+    return REVISION + 4 if revision else REVISION
 
 
 def slots_for(lanes):
@@ -326,10 +336,12 @@ def reset_windows(levels, first_low=0):
 
 
 class Block:
-    """Port-level model of btf at one LANES setting."""
+    """Port-level model of btf at one LANES setting and revision (0 for A0, 1 for A1)."""
 
-    def __init__(self, stimulus):
+    def __init__(self, stimulus, revision=0):
         self.stim = stimulus
+        self.revision = revision
+        self.unmapped = unmapped_from(revision)
         self.lanes = stimulus.lanes
         self.slots = slots_for(self.lanes)
         lines = stimulus.lines
@@ -439,7 +451,7 @@ class Block:
         config = self.config
         increment = step_increment(config.start_inc, config.step_inc, self.step)
         header = increment | (self.step << 32) | (config.dwell << 48) | (self.slots << 64)
-        header |= (self.lanes << 80) | (self.flags << 88)
+        header |= (self.lanes << 80) | ((self.flags & HEADER_FLAGS) << 88)
         beats = [header]
         defined = [True]
         for slot in range(self.slots):
@@ -488,6 +500,10 @@ class Block:
             self.blind_windows.append((self.blind_open, high + 12))
             self.blind_open = None
 
+    def note_abort(self):
+        if self.revision:
+            self.flags |= FLAG_ABORTED
+
     def enter_drain(self, line):
         self.state = DRAIN
         self.flags_live = False
@@ -517,6 +533,7 @@ class Block:
                 self.mode = MODE_WRITE
         elif self.state in (SETTLE, DWELL) and self.abort_pending:
             self.abort_pending = False
+            self.note_abort()
             self.enter_drain(line)
         elif self.state == SETTLE:
             self.turns += 1
@@ -607,7 +624,8 @@ class Block:
     def bus_write(self, op):
         line = op.take
         offset = op.address & 0xFC
-        if offset >= 0x40 or offset in (STATUS, ERRORS, STEP, ID):
+        # REVISION is read-only on A1 and unmapped on A0, so both refuse the write
+        if offset >= REVISION or offset in (STATUS, ERRORS, STEP, ID):
             return SLVERR
         if offset == CTRL:
             if not op.strobe & 1:
@@ -666,6 +684,7 @@ class Block:
     def core_command(self, line, command, argument):
         if command == "abort":
             if self.state == ARMED:
+                self.note_abort()
                 self.finish(line - 1, line + 10)
             elif self.state in (SETTLE, DWELL):
                 self.abort_pending = True
@@ -780,7 +799,7 @@ class Block:
                 continue
             take = op.take
             offset = op.address & 0xFC
-            if offset >= 0x40:
+            if offset >= self.unmapped:
                 op.response = SLVERR
                 op.read_data = 0
                 continue
@@ -803,6 +822,8 @@ class Block:
                 values = self.step_view.possible(take - 2, take + 2)
             elif offset == ID:
                 values = [0x42544600 | self.lanes]
+            elif offset == REVISION:
+                values = [self.revision]
             else:
                 # A write lands at its handshake edge, and a read returns the value
                 # from before its own handshake edge

@@ -47,6 +47,13 @@ function_checks() {
   verdict build/signoff_ci.log "SIGNOFF PARTIAL"
 }
 
+# Revision A1's sources: the patched RTL copy and its own bench runs
+a1_function_checks() {
+  make --no-print-directory a1-rtl || return 1
+  signoff run signoff/btf_a1.toml --only lock,design,bench,mutants,coverage -j "${NUM_CORES:-8}" --out build/signoff_ci_a1 2>&1 | tee build/signoff_ci_a1.log
+  verdict build/signoff_ci_a1.log "SIGNOFF PARTIAL"
+}
+
 early_checks() {
   signoff run signoff/btf.toml --early build/flow/gpl/3_3_place_gp.odb --out build/signoff_early 2>&1 | tee build/signoff_early.log
   verdict build/signoff_early.log "SIGNOFF PARTIAL"
@@ -57,6 +64,7 @@ SIGNOFF_FUNCTION_CHECKS="${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants,co
 step tools tools
 step model-tests python3 -m pytest tests/test_model.py -q
 step function-checks function_checks
+step a1-function-checks a1_function_checks
 step flow-to-global-placement bash scripts/flow/ci_flow.sh
 step early-signoff early_checks
 step floorplan-check python3 scripts/flow/check_floorplan.py build/flow/gpl

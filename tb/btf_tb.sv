@@ -14,6 +14,11 @@ module btf_tb;
   localparam int OP_DEPTH = 1024;
   localparam int ERROR_LIMIT = 30;
 
+  // Register words by address bits 7:2
+  localparam logic [5:0] W_ERRORS = 6'h0D;
+  localparam logic [5:0] W_ID = 6'h0F;
+  localparam logic [5:0] W_REVISION = 6'h10;
+
   // Control word of one clk cycle
   localparam int C_RST_N = 0;
   localparam int C_ARESETN = 1;
@@ -114,6 +119,9 @@ module btf_tb;
   logic [31:0] params [9];
 
   string test;
+  string folder;
+  int vector_file;
+  int revision;
   real period_ns;
   int lines;
   int beat_wrap;
@@ -326,6 +334,10 @@ module btf_tb;
       if (drn_data[87:80] !== 8'(LANES) || drn_data[79:64] !== 16'(SLOTS)) begin
         size_mismatch($sformatf("a packet header gives LANES %0d and SLOTS %0d", drn_data[87:80], drn_data[79:64]));
       end
+
+      // The header carries flag bits 2:0 alone on every revision
+      a_header: assert (drn_data[255:91] === '0)
+        else mismatch($sformatf("packet %0d header has %h above the flags", packet_index, drn_data[255:91]));
       in_packet = 1'b1;
       header_line = index;
       if (index < hop + 1 || index > hop + 32) begin
@@ -453,8 +465,19 @@ module btf_tb;
       if (!expect_response && (s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'h0)) begin
         mismatch($sformatf("rresp %0d rdata %h while rvalid is low", s_axi_rresp, s_axi_rdata));
       end
-      if (expect_response && op[135:130] == 6'h0F && s_axi_rvalid === 1'b1 && s_axi_rdata[7:0] !== 8'(LANES)) begin
+      if (expect_response && op[135:130] == W_ID && s_axi_rvalid === 1'b1 && s_axi_rdata[7:0] !== 8'(LANES)) begin
         size_mismatch($sformatf("the ID register gives LANES %0d", s_axi_rdata[7:0]));
+      end
+
+      // REVISION answers by revision, and ERRORS has no flag above the revision's own
+      if (expect_response && op[135:130] == W_REVISION) begin
+        a_revision: assert (revision == 0 ? s_axi_rresp === 2'b10 && s_axi_rdata === 32'h0
+                                          : s_axi_rresp === 2'b00 && s_axi_rdata === 32'(revision))
+          else mismatch($sformatf("read of REVISION on revision %0d: rresp %0d rdata %h", revision, s_axi_rresp, s_axi_rdata));
+      end
+      if (expect_response && op[135:130] == W_ERRORS && s_axi_rresp === 2'b00) begin
+        a_errors: assert (s_axi_rdata[31:4] === '0 && (revision != 0 || s_axi_rdata[3] === 1'b0))
+          else mismatch($sformatf("read of ERRORS on revision %0d: rdata %h", revision, s_axi_rdata));
       end
       if (expect_response && !op[112]) begin
         first_matches = s_axi_rresp === op[119:118] && (s_axi_rdata & op[47:16]) === op[111:80];
@@ -532,14 +555,33 @@ module btf_tb;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
 
+    if (!$value$plusargs("revision=%d", revision)) revision = 0;
+    if (revision < 0 || revision > 1) begin
+      $display("btf_tb: no vectors for revision %0d", revision);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // Revision A1 has a folder only for a run whose vectors differ from A0's, so take
+    // tests/cases/a1/<run> where it exists and the A0 folder tests/cases/<run> otherwise
+    folder = {"tests/cases/", test};
+    if (revision == 1) begin
+      vector_file = $fopen({"tests/cases/a1/", test, "/params.hex"}, "r");
+      if (vector_file != 0) begin
+        $fclose(vector_file);
+        folder = {"tests/cases/a1/", test};
+      end
+      $display("btf_tb: revision %0d reads the vectors in %s", revision, folder);
+    end
+
     // Load the vectors of this run
-    $readmemh({"tests/cases/", test, "/params.hex"}, params);
-    $readmemh({"tests/cases/", test, "/control.hex"}, control);
-    $readmemh({"tests/cases/", test, "/beats.hex"}, beats);
-    $readmemh({"tests/cases/", test, "/packets.hex"}, packet_beats);
-    $readmemh({"tests/cases/", test, "/packet_info.hex"}, packet_info);
-    $readmemh({"tests/cases/", test, "/writes.hex"}, write_ops);
-    $readmemh({"tests/cases/", test, "/reads.hex"}, read_ops);
+    $readmemh({folder, "/params.hex"}, params);
+    $readmemh({folder, "/control.hex"}, control);
+    $readmemh({folder, "/beats.hex"}, beats);
+    $readmemh({folder, "/packets.hex"}, packet_beats);
+    $readmemh({folder, "/packet_info.hex"}, packet_info);
+    $readmemh({folder, "/writes.hex"}, write_ops);
+    $readmemh({folder, "/reads.hex"}, read_ops);
     lines = int'(params[0]);
     beat_wrap = int'(params[1]);
     packet_count = int'(params[3]);
@@ -549,12 +591,12 @@ module btf_tb;
     if (lines <= 0 || lines > CONTROL_DEPTH || beat_wrap <= 0 || beat_wrap > BEAT_DEPTH
         || packet_count > PACKET_LIMIT || write_count > OP_DEPTH || read_count > OP_DEPTH
         || int'(params[7]) != SLOTS || int'(params[8]) != LANES) begin
-      $display("btf_tb: vectors of %s missing or out of range", test);
+      $display("btf_tb: vectors in %s missing or out of range", folder);
       $display("BENCH FAIL");
       $finish;
     end
-    $display("btf_tb: run %s, %0d cycles, %0d packets, %0d writes, %0d reads, clk %0.3f ns",
-             test, lines, packet_count, write_count, read_count, period_ns);
+    $display("btf_tb: run %s of revision %0d, %0d cycles, %0d packets, %0d writes, %0d reads, clk %0.3f ns",
+             test, revision, lines, packet_count, write_count, read_count, period_ns);
 
     // Watchdog
     fork

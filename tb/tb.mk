@@ -4,6 +4,7 @@ TB_BUILD ?= build/tb
 TB_THREADS ?= 4
 TB_PERIOD_NS ?= 8.695
 TB_RUNS ?= workload ring dwell256 drain abort coeff malformed bus reset_core reset_bus reset_both
+TB_REVISION ?= 0
 
 # RTL as design.json lists it, else every file in rtl/
 TB_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -14,7 +15,12 @@ TB_SRAM_MODEL = tb/btf_sram_model.sv
 TB_KIT_MODELS ?= $(TB_SRAM_MODEL) $(TB_CELLS)/sg13g2_udp.v $(TB_CELLS)/sg13g2_stdcell.v
 TB_SIM = $(TB_BUILD)/obj/Vbtf_tb
 
-.PHONY: cases bench
+# Revision A1: the patched RTL copy, its own vectors in tests/cases/a1 and one more run
+TB_A1_BUILD ?= build/tb_a1
+TB_A1_RUNS ?= $(TB_RUNS) abort_flag
+TB_A1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/a1/design.json"))["files"]))')
+
+.PHONY: cases bench bench-a1
 
 # Regenerate the vectors from the model
 cases:
@@ -35,7 +41,7 @@ bench: $(TB_SIM)
 	for run in $(TB_RUNS); do \
 		log=$(TB_BUILD)/logs/$$run.log; \
 		begin=$$(date +%s.%N); \
-		$(TB_SIM) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		$(TB_SIM) +test=$$run +revision=$(TB_REVISION) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
 		status=$$?; \
 		end=$$(date +%s.%N); \
 		seconds=$$(echo "$$end - $$begin" | bc); \
@@ -50,3 +56,9 @@ bench: $(TB_SIM)
 	done; \
 	echo "bench: $$failed failed"; \
 	test $$failed -eq 0
+
+# Patch the RTL, then run every A1 entry on it in a build folder of its own
+bench-a1:
+	@$(MAKE) --no-print-directory a1-rtl
+	@test -n "$(TB_A1_RTL)" || { echo "bench-a1: eco/a1/design.json names no RTL"; exit 1; }
+	@$(MAKE) --no-print-directory bench TB_BUILD=$(TB_A1_BUILD) TB_RTL="$(TB_A1_RTL)" TB_RUNS="$(TB_A1_RUNS)" TB_REVISION=1

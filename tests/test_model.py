@@ -266,3 +266,88 @@ def test_drain_case_stalls_after_long_ready_stretches():
             stretch = 0
     assert len(stalls) >= 20
     assert min(stalls[1:]) >= 20
+
+
+# Revision A1: ERRORS bit 3 and REVISION
+def flag_reads(scenario):
+    reads = [op for op in scenario.stim.reads if op.note.startswith("aborted=")]
+    return [(op, int(op.note[len("aborted=")])) for op in reads]
+
+
+@pytest.mark.parametrize("name", ["abort", "abort_flag"])
+def test_aborted_flag_reads(name):
+    scenario = cases.build(name, revision=1)
+    reads = flag_reads(scenario)
+    assert len(reads) >= 10
+    assert {expected for _, expected in reads} == {0, 1}
+    for op, expected in reads:
+        assert op.response == m.OKAY, op.note
+        assert op.alternate is None, op.note
+        assert op.read_data >> 3 == expected, op.note
+
+
+def test_abort_flag_case_covers_every_state_and_reset():
+    notes = " | ".join(op.note for op, _ in flag_reads(cases.build("abort_flag", revision=1)))
+    for what in ("abort while idle", "abort in ARMED", "abort marker in SETTLE", "abort marker in DWELL",
+                 "abort in DRAIN", "too late for the last hop", "after a start", "in core reset",
+                 "after a core reset", "bus reset alone while idle", "bus reset alone after an aborted sweep",
+                 "bus reset alone in DWELL", "bus reset alone in ARMED", "after both resets"):
+        assert what in notes
+
+
+def test_revision_zero_never_sets_bit_3():
+    scenario = cases.build("abort_flag", revision=1)
+    scenario.revision = 0
+    scenario.fresh_block().run()
+    reads = flag_reads(scenario)
+    assert len(reads) >= 10
+    for op, _ in reads:
+        assert op.read_data >> 3 == 0, op.note
+    for op in scenario.stim.reads:
+        if op.address & 0xFC == m.REVISION:
+            assert (op.response, op.read_data) == (m.SLVERR, 0)
+
+
+def test_abort_leaves_the_packets_as_they_were():
+    before = cases.build("abort", revision=0).block.packets
+    after = cases.build("abort", revision=1).block.packets
+    assert [packet.beats for packet in after] == [packet.beats for packet in before]
+    for packet in after:
+        assert packet.beats[0] >> 91 == 0
+
+
+def register_traffic(revision):
+    scenario = cases.Scenario("registers", 11, revision=revision)
+    scenario.power_up()
+    scenario.idle(40)
+    for address in (m.ID, m.REVISION, m.REVISION + 2, m.REVISION + 4, 0xFC):
+        scenario.read(address)
+    for address in (m.ID, m.REVISION, m.REVISION + 4):
+        scenario.write(address, 0xFFFFFFFF)
+    scenario.read(m.REVISION, at=scenario.write_free + 4)
+    scenario.idle(scenario.read_free - scenario.line + 20)
+    scenario.simulate()
+    reads = [(op.address, op.response, op.read_data) for op in scenario.stim.reads[1:]]
+    writes = [(op.address, op.response) for op in scenario.stim.writes]
+    return reads, writes
+
+
+def test_revision_register_on_a1():
+    reads, writes = register_traffic(1)
+    assert reads == [(m.ID, m.OKAY, 0x42544603), (m.REVISION, m.OKAY, 1), (m.REVISION + 2, m.OKAY, 1),
+                     (m.REVISION + 4, m.SLVERR, 0), (0xFC, m.SLVERR, 0), (m.REVISION, m.OKAY, 1)]
+    assert writes == [(m.ID, m.SLVERR), (m.REVISION, m.SLVERR), (m.REVISION + 4, m.SLVERR)]
+
+
+def test_revision_register_is_unmapped_on_a0():
+    reads, writes = register_traffic(0)
+    assert reads == [(m.ID, m.OKAY, 0x42544603), (m.REVISION, m.SLVERR, 0), (m.REVISION + 2, m.SLVERR, 0),
+                     (m.REVISION + 4, m.SLVERR, 0), (0xFC, m.SLVERR, 0), (m.REVISION, m.SLVERR, 0)]
+    assert writes == [(m.ID, m.SLVERR), (m.REVISION, m.SLVERR), (m.REVISION + 4, m.SLVERR)]
+
+
+def test_bus_case_reads_revision_by_revision():
+    for revision, expected in ((0, (m.SLVERR, 0)), (1, (m.OKAY, 1))):
+        scenario = cases.build("bus", revision=revision)
+        found = [(op.response, op.read_data) for op in scenario.stim.reads if op.address & 0xFC == m.REVISION]
+        assert found and set(found) == {expected}

@@ -51,21 +51,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases/a1"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=ring",
-      "+test=dwell256",
-      "+test=drain",
-      "+test=abort",
-      "+test=coeff",
-      "+test=malformed",
-      "+test=bus",
-      "+test=reset_core",
-      "+test=reset_bus",
-      "+test=reset_both"
+      "+test=workload +revision=1",
+      "+test=ring +revision=1",
+      "+test=dwell256 +revision=1",
+      "+test=drain +revision=1",
+      "+test=abort +revision=1",
+      "+test=coeff +revision=1",
+      "+test=malformed +revision=1",
+      "+test=bus +revision=1",
+      "+test=reset_core +revision=1",
+      "+test=reset_bus +revision=1",
+      "+test=reset_both +revision=1",
+      "+test=abort_flag +revision=1"
     ]
   },
   "spec": "doc/plan.rst",
