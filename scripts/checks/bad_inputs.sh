@@ -34,6 +34,7 @@ expect_failure() {
 
 # Write the layouts that are not committed
 "$python" "$cases/make_topmetal2_gds.py" "$build/topmetal2_box.gds" || echo "bad_inputs: could not write the TopMetal2 GDS"
+"$python" "$cases/make_moved_cell_gds.py" row "$build/moved_cell" || echo "bad_inputs: could not write the moved-cell GDS"
 
 expect_failure four-state-unreset-output \
   bash "$here/four_state.sh" "$cases/four_state_x_top.sv"
@@ -57,6 +58,11 @@ expect_failure antenna-over-limit \
 expect_failure sram-collision \
   bash -c 'verilator --binary --timing -Wno-fatal -j 2 --top-module sram_collision_tb -Mdir "$1" "$2" "$3" && "$1/Vsram_collision_tb"' \
   sram-collision "$build/sram_collision" "$root/tb/btf_sram_model.sv" "$cases/sram_collision_tb.sv"
+
+# One cell of a row moved by a site
+expect_failure moved-cell \
+  "$python" "$here/mask_xor.py" "$build/moved_cell/cell_row.gds" "$build/moved_cell/cell_row_moved.gds" btf \
+  "$build/moved_cell/masks_changed.rst" --threads 2
 
 # Scan controls late and untimed in shift
 expect_failure scan-enable-late \

@@ -25,9 +25,13 @@ SCAN_ENABLE_SPEF ?= $(CHECKS_ROOT)/build/signoff/btf/parasitics/slow_1p08V_125C.
 SCAN_ENABLE_TIMEOUT ?= 1800
 TM2_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
 ANTENNA_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
+MASKS_A0 ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/btf/eco/6_final.gds
+MASKS_A1 ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/btf/a1/6_final.gds
+MASKS_TABLE ?= $(CHECKS_ROOT)/build/checks/masks/masks_changed.rst
+MASKS_BUILD ?= $(CHECKS_BUILD)/masks
 
 .PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-antenna check-bad-inputs \
-  check-scan-enable
+  check-scan-enable check-masks check-masks-bad check-masks-same
 
 # Reset behaviour in four states, RTL then netlist
 check-four-state:
@@ -74,6 +78,31 @@ check-tm2:
 # Antenna ratios with no credit for a driver that only a higher metal joins
 check-antenna:
 	python3 $(CHECKS_SCRIPTS)/antenna_strict.py run $(ANTENNA_LAYOUT) --top btf --build $(CHECKS_BUILD)/antenna
+
+# Layer XOR of A0 and A1 and the table of masks changed
+check-masks:
+	@mkdir -p $(dir $(MASKS_TABLE))
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/mask_xor.py $(MASKS_A0) $(MASKS_A1) btf $(MASKS_TABLE) \
+	  $(basename $(MASKS_TABLE)).tsv --threads $(CHECKS_THREADS)
+
+# Move one standard cell of A0 by a site and expect the XOR to fail on base layers
+check-masks-bad:
+	@mkdir -p $(MASKS_BUILD)
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/cases/checks/make_moved_cell_gds.py move $(MASKS_A0) \
+	  $(MASKS_BUILD)/a0_moved_cell.gds --top btf || exit 1; \
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/mask_xor.py $(MASKS_A0) $(MASKS_BUILD)/a0_moved_cell.gds btf \
+	  $(MASKS_BUILD)/a0_moved_cell.rst --threads $(CHECKS_THREADS) > $(MASKS_BUILD)/a0_moved_cell.log 2>&1; \
+	status=$$?; cat $(MASKS_BUILD)/a0_moved_cell.log; \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(MASKS_BUILD)/a0_moved_cell.log)" = "mask_xor: FAIL" ] && \
+	  grep -q "^mask_xor: base layers changed: " $(MASKS_BUILD)/a0_moved_cell.log; then \
+	  echo "check-masks-bad: the moved cell failed on base layers, as it must"; \
+	else echo "check-masks-bad: the moved cell did not fail as expected"; exit 1; fi
+
+# Same shapes under other cell names must pass
+check-masks-same:
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/cases/checks/make_moved_cell_gds.py row $(MASKS_BUILD)/row
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/mask_xor.py $(MASKS_BUILD)/row/cell_row.gds $(MASKS_BUILD)/row/cell_row_same.gds btf \
+	  $(MASKS_BUILD)/row/masks_changed.rst --threads 2
 
 # Every check must fail on its bad input
 check-bad-inputs:
