@@ -7,7 +7,6 @@ include tb/tb.mk
 include flow/flow.mk
 include scripts/checks/checks.mk
 include scripts/views/views.mk
-include eco/a1/a1.mk
 
 .PHONY: help model-test signoff-function ci
 

@@ -42,7 +42,8 @@ SIGNOFF_OUT ?= build/signoff/btf
 # Extra arguments of signoff run, such as --record to write runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: synth floorplan gpl place cts grt route final eco-antenna eco views signoff check-slices check-slices-bad check-floorplan \
+.PHONY: synth floorplan gpl place cts grt route final eco-antenna eco views signoff own-checks check-slices check-slices-bad \
+  check-floorplan check-floorplan-a1 \
   check-floorplan-bad place-image layout-image spare-table early \
   check-route-fanout-bad
 
@@ -121,39 +122,70 @@ views: eco
 	  VIEWS_RESULTS=$(ECO_RESULTS)"
 
 # Whole sign-off run and the project's own checks, from a clean checkout
-# Every check runs, and the target fails if any of them failed.
+# Revision A0 (the ECO database) is built, signed off and checked first, then revision A1 from it. Every check runs,
+# and the target fails if any of them failed.
+SIGNOFF_A1_OUT ?= build/signoff/btf-a1
 signoff:
 	@failed=""; \
 	run() { echo "signoff: running $$1"; shift; if "$$@"; then echo "signoff: passed"; else failed="$$failed $$name"; echo "signoff: FAILED"; fi; }; \
 	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
 	  NUM_CORES=$(NUM_CORES); \
 	name=signoff; run "signoff run" bash -c "cd $(BTF_ROOT) && signoff run signoff/btf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
-	name=scan; run "scan flush on the final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-scan \
-	  SCAN_NETLIST=$(ECO_RESULTS)/6_final.v; \
-	name=four-state; run "four-state reset on RTL and final netlist" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
-	  check-four-state FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v; \
-	name=clock-tree; run "clock tree at slow and fast on sign-off's parasitics of each corner" $(MAKE) \
-	  -f $(BTF_ROOT)/scripts/checks/checks.mk check-clock-tree CLOCK_TREE_DB=$(ECO_RESULTS)/6_final.odb \
-	  CLOCK_TREE_SPEF_SLOW=$(BTF_ROOT)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	  CLOCK_TREE_SPEF_FAST=$(BTF_ROOT)/$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; \
-	name=current; run "current density" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-current \
-	  CURRENT_DB=$(ECO_RESULTS)/6_final.odb CURRENT_DIR=$(BTF_ROOT)/$(SIGNOFF_OUT)/ir; \
-	name=scan-enable; run "scan enable and scan mode arrival in shift" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
-	  check-scan-enable SCAN_ENABLE_DB=$(ECO_RESULTS)/6_final.odb \
-	  SCAN_ENABLE_SPEF=$(BTF_ROOT)/$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
-	name=tm2; run "no TopMetal2" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-tm2 TM2_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
-	name=antenna; run "antenna ratios with no credit for distant drivers" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk \
-	  check-antenna ANTENNA_LAYOUT=$(ECO_RESULTS)/6_final.gds; \
-	name=manifest; run "views against the committed manifest" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-manifest \
-	  VIEWS_BUILD=$(VIEWS_OUT); \
-	name=views-agree; run "agreement of the views" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-views-agree \
-	  VIEWS_BUILD=$(VIEWS_OUT) VIEWS_RESULTS=$(ECO_RESULTS); \
-	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices; \
-	name=floorplan; run "floorplan check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-floorplan; \
+	name=checks; run "own checks of revision A0" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks; \
 	name=route-fanout; run "route stage's fanout guard on a net loaded to 9" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk \
 	  check-route-fanout-bad; \
+	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \
+	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk a1-synth views-a1 NUM_CORES=$(NUM_CORES); \
+	name=signoff-a1; run "signoff run of revision A1" \
+	  bash -c "cd $(BTF_ROOT) && signoff run signoff/btf_a1.toml --out $(SIGNOFF_A1_OUT) $(SIGNOFF_ARGS)"; \
+	name=checks-a1; run "own checks of revision A1" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks OWN_RESULTS=$(A1_RESULTS) \
+	  OWN_SIGNOFF=$(SIGNOFF_A1_OUT) OWN_BUILD=$(BTF_ROOT)/build/checks_a1 OWN_DESIGN=eco/a1/design.json \
+	  OWN_VIEWS=$(VIEWS_A1_OUT) OWN_VIEWS_COMMITTED=$(BTF_ROOT)/views/a1 OWN_PLACED=$(A1_RESULTS)/6_final.odb \
+	  OWN_SLICE_REPORT=$(BTF_ROOT)/build/checks_a1/slice_check.tsv OWN_FLOORPLAN=check-floorplan-a1; \
+	name=masks; run "layer XOR of revisions A0 and A1" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-masks \
+	  MASKS_TABLE=$(BTF_ROOT)/build/checks_a1/masks/masks_changed.rst; \
+	name=masks-bad; run "layer XOR on a GDS with a moved cell" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-masks-bad; \
+	name=a1-map-bad; run "A1 map on a used spare and a missing join pin" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-a1-map-bad; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# The project's own checks on one revision's final database and views
+OWN_RESULTS ?= $(ECO_RESULTS)
+OWN_SIGNOFF ?= $(SIGNOFF_OUT)
+OWN_BUILD ?= $(BTF_ROOT)/build/checks
+OWN_DESIGN ?= design.json
+OWN_VIEWS ?= $(VIEWS_OUT)
+OWN_VIEWS_COMMITTED ?= $(BTF_ROOT)/views
+OWN_PLACED ?= $(FLOW_RESULTS)/3_place.odb
+OWN_SLICE_REPORT ?= $(FLOW_REPORTS)/slice_check.tsv
+OWN_FLOORPLAN ?= check-floorplan
+own-checks:
+	@failed=""; \
+	run() { echo "own-checks: running $$1"; shift; if "$$@"; then echo "own-checks: passed"; else failed="$$failed $$name"; echo "own-checks: FAILED"; fi; }; \
+	checks="$(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk CHECKS_BUILD=$(OWN_BUILD)"; \
+	name=scan; run "scan flush on the final netlist" $$checks check-scan SCAN_NETLIST=$(OWN_RESULTS)/6_final.v; \
+	name=four-state; run "four-state reset on RTL and final netlist" $$checks check-four-state \
+	  FOUR_STATE_DESIGN=$(OWN_DESIGN) FOUR_STATE_NETLIST=$(OWN_RESULTS)/6_final.v; \
+	name=clock-tree; run "clock tree at slow and fast on sign-off's parasitics of each corner" $$checks check-clock-tree \
+	  CLOCK_TREE_DB=$(OWN_RESULTS)/6_final.odb \
+	  CLOCK_TREE_SPEF_SLOW=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_TREE_SPEF_FAST=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; \
+	name=current; run "current density" $$checks check-current \
+	  CURRENT_DB=$(OWN_RESULTS)/6_final.odb CURRENT_DIR=$(BTF_ROOT)/$(OWN_SIGNOFF)/ir; \
+	name=scan-enable; run "scan enable and scan mode arrival in shift" $$checks check-scan-enable \
+	  SCAN_ENABLE_DB=$(OWN_RESULTS)/6_final.odb SCAN_ENABLE_SPEF=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef; \
+	name=tm2; run "no TopMetal2" $$checks check-tm2 TM2_LAYOUT=$(OWN_RESULTS)/6_final.gds; \
+	name=antenna; run "antenna ratios with no credit for distant drivers" $$checks check-antenna \
+	  ANTENNA_LAYOUT=$(OWN_RESULTS)/6_final.gds; \
+	name=manifest; run "views against the committed manifest" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-manifest \
+	  VIEWS_BUILD=$(OWN_VIEWS) VIEWS_COMMITTED=$(OWN_VIEWS_COMMITTED); \
+	name=views-agree; run "agreement of the views" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-views-agree \
+	  VIEWS_BUILD=$(OWN_VIEWS) VIEWS_RESULTS=$(OWN_RESULTS); \
+	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices SLICE_DB=$(OWN_PLACED) \
+	  SLICE_REPORT=$(OWN_SLICE_REPORT); \
+	name=floorplan; run "floorplan check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk $(OWN_FLOORPLAN); \
+	if [ -n "$$failed" ]; then echo "own-checks: FAILED:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed on $(OWN_RESULTS)"
 
 # Clock tree limits on the tree stage's database
 check-clock-tree-cts:
@@ -165,9 +197,12 @@ check-route-fanout-bad:
 	ROUTE_FANOUT_LIBS="$(UNIT_LIBS)" ROUTE_FANOUT_DB=$(FLOW_RESULTS)/5_2_route.odb BTF_FLOW=$(BTF_ROOT)/flow \
 	  DONT_USE_CELLS=sg13g2_lgcp_1 openroad -no_init -no_splash -exit -threads 2 $(FLOW_SCRIPTS)/route_fanout_bad.tcl
 
+SLICE_DB ?= $(FLOW_RESULTS)/3_place.odb
+SLICE_REPORT ?= $(FLOW_REPORTS)/slice_check.tsv
 check-slices:
-	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/check_slices.py measure $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/slice_check.tsv
-	python3 $(FLOW_SCRIPTS)/check_slices.py judge $(FLOW_REPORTS)/slice_check.tsv
+	@mkdir -p $(dir $(SLICE_REPORT))
+	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/check_slices.py measure $(SLICE_DB) $(SLICE_REPORT)
+	python3 $(FLOW_SCRIPTS)/check_slices.py judge $(SLICE_REPORT)
 
 # Show that the slice check fails on a report with displaced registers
 check-slices-bad:
@@ -184,10 +219,22 @@ LAYOUT_GDS ?= $(ECO_RESULTS)/6_final.gds
 layout-image: spare-table
 	python3 $(FLOW_SCRIPTS)/layout_image.py $(LAYOUT_GDS) $(BTF_ROOT)/doc/layout.png $(FLOW_BUILD)/spare_clusters.tsv
 
-# Spare cell table of the floorplan document and the clusters of the layout picture, from the ECO database
+# Routed layout picture of revision A1, with the spares that it uses filled in blue
+.PHONY: layout-image-a1
+LAYOUT_GDS_A1 ?= $(FLOW_BUILD)/results/ihp-sg13g2/btf/a1/6_final.gds
+layout-image-a1: spare-table
+	python3 $(FLOW_SCRIPTS)/layout_image.py $(LAYOUT_GDS_A1) $(BTF_ROOT)/doc/layout_a1.png $(FLOW_BUILD)/spare_clusters.tsv \
+	  $(FLOW_BUILD)/spare_used_a1.tsv
+
+# Spare cell table of the floorplan document and the boxes of the layout pictures, from the ECO database and A1's
+# Set SPARE_DB_A1 empty for a table of revision A0 alone. The old box list of A1 is removed first, so that
+# layout-image-a1 never marks spares from an earlier database.
 SPARE_DB ?= $(ECO_RESULTS)/6_final.odb
+SPARE_DB_A1 ?= $(FLOW_BUILD)/results/ihp-sg13g2/btf/a1/6_final.odb
 spare-table:
-	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_table.py $(SPARE_DB) $(BTF_ROOT)/doc/spare_cells.rst $(FLOW_BUILD)/spare_clusters.tsv
+	rm -f $(FLOW_BUILD)/spare_used_a1.tsv
+	$(OPENROAD_PYTHON) $(FLOW_SCRIPTS)/spare_table.py $(SPARE_DB) $(BTF_ROOT)/doc/spare_cells.rst $(FLOW_BUILD)/spare_clusters.tsv \
+	  $(if $(SPARE_DB_A1),--a1 $(SPARE_DB_A1) --logic $(BTF_ROOT)/eco/a1/logic.tsv --used $(FLOW_BUILD)/spare_used_a1.tsv)
 
 # Placement picture
 place-image:
@@ -195,6 +242,16 @@ place-image:
 
 check-floorplan:
 	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(FLOW_BUILD)/gpl
+
+# Floorplan check of revision A1, which has no floorplan stage of its own
+# A1 keeps A0's floorplan and placement (frozen base layers, pins and outline), so A0's floorplan database and settings
+# stand with A1's final database in the place of the placed one.
+FLOORPLAN_A1 = $(BTF_ROOT)/build/checks_a1/floorplan
+check-floorplan-a1:
+	@rm -rf $(FLOORPLAN_A1) && mkdir -p $(FLOORPLAN_A1)
+	cp $(FLOW_BUILD)/gpl/2_floorplan.odb $(FLOW_BUILD)/gpl/vars.sh $(FLOORPLAN_A1)/
+	cp $(A1_RESULTS)/6_final.odb $(FLOORPLAN_A1)/3_3_place_gp.odb
+	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(FLOORPLAN_A1)
 
 # Show that the floorplan check fails on a bad set of measurements
 check-floorplan-bad:
@@ -208,3 +265,6 @@ check-floorplan-bad:
 
 early:
 	cd $(BTF_ROOT) && signoff run signoff/btf.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
+
+# Revision A1, the metal-only change of release 1.2
+include $(BTF_ROOT)/eco/a1/a1.mk

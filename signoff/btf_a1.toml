@@ -127,3 +127,11 @@ built = "build/views_a1/btf_shift_typ.lib"
 [[rebuilt]]
 committed = "views/a1/btf_shift_fast.lib"
 built = "build/views_a1/btf_shift_fast.lib"
+
+# One join hung on the wrong spare must fail equivalence; the map alone writes the database, with no routing
+[[fault]]
+name = "a1_join_wrong_spare"
+patch = "tests/cases/faults/a1_join_wrong_spare.patch"
+build = "make -f flow/flow.mk a1-map-only"
+needs = ["build/flow/results/ihp-sg13g2/btf/eco/6_final.odb"]
+fails = "equiv"

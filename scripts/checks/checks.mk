@@ -8,6 +8,7 @@ CHECKS_THREADS ?= 4
 CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 FOUR_STATE_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+FOUR_STATE_DESIGN ?= design.json
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CLOCK_TREE_DB ?= $(CHECKS_RESULTS)/4_cts.odb
 CLOCK_TREE_SPEF ?=
@@ -35,8 +36,8 @@ MASKS_BUILD ?= $(CHECKS_BUILD)/masks
 
 # Reset behaviour in four states, RTL then netlist
 check-four-state:
-	bash $(CHECKS_SCRIPTS)/four_state.sh
-	bash $(CHECKS_SCRIPTS)/four_state.sh $(FOUR_STATE_NETLIST)
+	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state bash $(CHECKS_SCRIPTS)/four_state.sh
+	FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state bash $(CHECKS_SCRIPTS)/four_state.sh $(FOUR_STATE_NETLIST)
 
 # Scan shift through every chain
 check-scan:

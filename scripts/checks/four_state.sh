@@ -31,12 +31,13 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || fail "kit model $model is missing"
 done
 
-# Pick the design: the RTL that design.json lists, or the netlist given
+# Pick the design: the RTL that the design file lists, or the netlist given
+design_file="${FOUR_STATE_DESIGN:-design.json}"
 if [ -z "$netlist" ]; then
   label=rtl
-  mapfile -t design < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-    || fail "cannot read the file list from design.json"
-  [ "${#design[@]}" -gt 0 ] || fail "design.json lists no RTL"
+  mapfile -t design < <(cd "$root" && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
+    || fail "cannot read the file list from $design_file"
+  [ "${#design[@]}" -gt 0 ] || fail "$design_file lists no RTL"
   for index in "${!design[@]}"; do
     design[$index]="$root/${design[$index]}"
   done

@@ -15,10 +15,11 @@ def say(text):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: layout_image.py LAYOUT.gds OUT.png [CLUSTERS.tsv]")
+    if len(sys.argv) not in (3, 4, 5):
+        sys.exit("usage: layout_image.py LAYOUT.gds OUT.png [CLUSTERS.tsv [USED.tsv]]")
     layout_path, image_path = sys.argv[1:3]
-    clusters_path = sys.argv[3] if len(sys.argv) == 4 else None
+    clusters_path = sys.argv[3] if len(sys.argv) >= 4 else None
+    used_path = sys.argv[4] if len(sys.argv) == 5 else None
     if not os.path.isfile(layout_path):
         sys.exit(f"layout_image: {layout_path} is missing")
     properties = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech", "sg13g2.lyp")
@@ -75,6 +76,32 @@ def main():
         node.dither_pattern = 0
         view.insert_layer(view.end_layers(), node)
         say(f"{count} spare clusters framed")
+
+    # Mark the spares that a revision uses, from the boxes that spare_table.py writes
+    if used_path:
+        layout = view.cellview(0).layout()
+        top = layout.top_cell()
+        marks = layout.layer(db.LayerInfo(10001, 0, "used_spares"))
+        count = 0
+        with open(used_path) as table:
+            header = table.readline().rstrip("\n").split("\t")
+            if header[-4:] != ["x0_um", "y0_um", "x1_um", "y1_um"]:
+                sys.exit(f"layout_image: {used_path} has no box header")
+            for line in table:
+                x0, y0, x1, y1 = (float(value) for value in line.rstrip("\n").split("\t")[-4:])
+                # Grow each cell by 3 um on every side, so that a 2 um wide gate still shows as a few pixels
+                top.shapes(marks).insert(db.DBox(x0 - 3, y0 - 3, x1 + 3, y1 + 3))
+                count += 1
+        if count == 0:
+            sys.exit(f"layout_image: {used_path} holds no used spare")
+        node = lay.LayerPropertiesNode()
+        node.source = "10001/0"
+        node.name = "used spares"
+        node.fill_color = 0x0000ff
+        node.frame_color = 0x000080
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+        say(f"{count} used spares marked")
 
     # Write the picture at the die's aspect
     box = view.cellview(0).layout().top_cell().dbbox()
