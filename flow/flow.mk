@@ -122,30 +122,40 @@ views: eco
 	  VIEWS_RESULTS=$(ECO_RESULTS)"
 
 # Whole sign-off run and the project's own checks, from a clean checkout
-# Revision A0 (the ECO database) is built, signed off and checked first, then revision A1 from it. Every check runs,
-# and the target fails if any of them failed.
+# Revision A0 (the ECO database) is built first, then revision A1 from it. Each sign-off run goes in the background
+# beside the next build or check, and writes its log to the build folder. Every check runs, and the target fails
+# if any of them failed.
 SIGNOFF_A1_OUT ?= build/signoff/btf-a1
+SIGNOFF_CORES ?= 8
+SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
 signoff:
-	@failed=""; \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	run() { echo "signoff: running $$1"; shift; if "$$@"; then echo "signoff: passed"; else failed="$$failed $$name"; echo "signoff: FAILED"; fi; }; \
+	started() { echo "signoff: started $$1 in the background"; }; \
+	collect() { wait $$2; status=$$?; tail -n 3 $$3; \
+	  if [ $$status -eq 0 ] && tail -n 1 $$3 | grep -q "SIGNOFF PASS"; then echo "signoff: $$1 passed"; \
+	  else failed="$$failed $$1"; echo "signoff: $$1 FAILED (exit $$status, log $$3)"; fi; }; \
 	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
 	  NUM_CORES=$(NUM_CORES); \
-	name=signoff; run "signoff run" bash -c "cd $(BTF_ROOT) && signoff run signoff/btf.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; \
+	(cd $(BTF_ROOT) && signoff run signoff/btf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)) \
+	  > $(SIGNOFF_LOGS)/btf.log 2>&1 & a0=$$!; started "signoff run of revision A0"; \
+	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \
+	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk a1-synth views-a1 NUM_CORES=$(NUM_CORES); \
+	collect signoff $$a0 $(SIGNOFF_LOGS)/btf.log; \
+	(cd $(BTF_ROOT) && signoff run signoff/btf_a1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_A1_OUT) $(SIGNOFF_ARGS)) \
+	  > $(SIGNOFF_LOGS)/btf-a1.log 2>&1 & a1=$$!; started "signoff run of revision A1"; \
 	name=checks; run "own checks of revision A0" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks; \
 	name=route-fanout; run "route stage's fanout guard on a net loaded to 9" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk \
 	  check-route-fanout-bad; \
-	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \
-	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk a1-synth views-a1 NUM_CORES=$(NUM_CORES); \
-	name=signoff-a1; run "signoff run of revision A1" \
-	  bash -c "cd $(BTF_ROOT) && signoff run signoff/btf_a1.toml --out $(SIGNOFF_A1_OUT) $(SIGNOFF_ARGS)"; \
-	name=checks-a1; run "own checks of revision A1" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks OWN_RESULTS=$(A1_RESULTS) \
-	  OWN_SIGNOFF=$(SIGNOFF_A1_OUT) OWN_BUILD=$(BTF_ROOT)/build/checks_a1 OWN_DESIGN=eco/a1/design.json \
-	  OWN_VIEWS=$(VIEWS_A1_OUT) OWN_VIEWS_COMMITTED=$(BTF_ROOT)/views/a1 OWN_PLACED=$(A1_RESULTS)/6_final.odb \
-	  OWN_SLICE_REPORT=$(BTF_ROOT)/build/checks_a1/slice_check.tsv OWN_FLOORPLAN=check-floorplan-a1; \
 	name=masks; run "layer XOR of revisions A0 and A1" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-masks \
 	  MASKS_TABLE=$(BTF_ROOT)/build/checks_a1/masks/masks_changed.rst; \
 	name=masks-bad; run "layer XOR on a GDS with a moved cell" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-masks-bad; \
 	name=a1-map-bad; run "A1 map on a used spare and a missing join pin" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-a1-map-bad; \
+	collect signoff-a1 $$a1 $(SIGNOFF_LOGS)/btf-a1.log; \
+	name=checks-a1; run "own checks of revision A1" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks OWN_RESULTS=$(A1_RESULTS) \
+	  OWN_SIGNOFF=$(SIGNOFF_A1_OUT) OWN_BUILD=$(BTF_ROOT)/build/checks_a1 OWN_DESIGN=eco/a1/design.json \
+	  OWN_VIEWS=$(VIEWS_A1_OUT) OWN_VIEWS_COMMITTED=$(BTF_ROOT)/views/a1 OWN_PLACED=$(A1_RESULTS)/6_final.odb \
+	  OWN_SLICE_REPORT=$(BTF_ROOT)/build/checks_a1/slice_check.tsv OWN_FLOORPLAN=check-floorplan-a1; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 
@@ -243,15 +253,13 @@ place-image:
 check-floorplan:
 	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(FLOW_BUILD)/gpl
 
-# Floorplan check of revision A1, which has no floorplan stage of its own
-# A1 keeps A0's floorplan and placement (frozen base layers, pins and outline), so A0's floorplan database and settings
-# stand with A1's final database in the place of the placed one.
-FLOORPLAN_A1 = $(BTF_ROOT)/build/checks_a1/floorplan
+# Floorplan check of revision A1, which has no floorplan or placement stage of its own
+# The check measures the floorplan and global placement databases, and A1 keeps revision A0's: its sign-off run's
+# frozen check holds the base layers, pins, pin order and outline to A0's final database. So the check runs on A0's
+# databases and says so.
 check-floorplan-a1:
-	@rm -rf $(FLOORPLAN_A1) && mkdir -p $(FLOORPLAN_A1)
-	cp $(FLOW_BUILD)/gpl/2_floorplan.odb $(FLOW_BUILD)/gpl/vars.sh $(FLOORPLAN_A1)/
-	cp $(A1_RESULTS)/6_final.odb $(FLOORPLAN_A1)/3_3_place_gp.odb
-	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(FLOORPLAN_A1)
+	@echo "check-floorplan-a1: revision A1 has A0's floorplan and placement (frozen in signoff/btf_a1.toml); checking A0's"
+	python3 $(FLOW_SCRIPTS)/check_floorplan.py $(FLOW_BUILD)/gpl
 
 # Show that the floorplan check fails on a bad set of measurements
 check-floorplan-bad:

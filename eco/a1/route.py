@@ -120,7 +120,8 @@ if map_only:
 # Hold every other net as fixed special wiring
 # The detailed router tears up and reroutes neighbours of a changed net, the clock trunks among them, whatever
 # their wire type. Special wiring is only an obstacle to it, so each held net's shapes are copied into special
-# wires and its own wire is detached, to be attached again unchanged after routing.
+# wires and its own wire is detached, to be attached again unchanged after routing. The router extends a special
+# box of shape type NONE by half its width at both ends, so the boxes are typed COREWIRE, which it takes as drawn.
 touched_ids = {net.getId() for net in touched}
 held = {}
 unrouted = []
@@ -146,7 +147,7 @@ for net in block.getNets():
                 bounds = via.getBBox()
                 odb.dbSBox_create(special, via, box.xMin() - bounds.xMin(), box.yMin() - bounds.yMin(), "NONE")
             else:
-                odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "COREWIRE")
             boxes += 1
     wire.detach()
     net.setSpecial()
@@ -165,13 +166,21 @@ for layer, adjustment in (("Metal2", 0.65), ("Metal3", 0.5), ("Metal4", 0.15)):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 
 
+fresh_access = os.environ.get("A1_PIN_ACCESS", "0") == "1"
+pin_access = "" if fresh_access else "-no_pin_access "
+if fresh_access:
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+
+
 def route(nets, attempt):
     for net in nets:
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     drc = os.path.join(reports, f"a1_route_drc_{attempt}.rpt")
     tcl(f"global_route -congestion_report_file {os.path.join(reports, f'a1_congestion_{attempt}.rpt')} -verbose")
-    tcl(f"detailed_route -output_drc {drc} -output_maze {os.path.join(results, 'a1_maze.log')} -no_pin_access -verbose 1 "
+    tcl(f"detailed_route -output_drc {drc} -output_maze {os.path.join(results, 'a1_maze.log')} {pin_access}-verbose 1 "
         + os.environ.get("A1_DRT_ARGS", "-droute_end_iter 10"))
     if not os.path.exists(drc):
         sys.exit(f"a1 route: the router wrote no report {drc}")
