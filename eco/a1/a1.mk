@@ -12,7 +12,7 @@ A1_SYNTH_INPUTS = $(addprefix $(A1_ROOT)/,eco/a1/rtl.patch eco/a1/apply_patch.sh
 A1_ORFS = $(ORFS) FLOW_VARIANT=a1 BTF_RTL=$(A1_RTL)
 VIEWS_A1_OUT = $(A1_ROOT)/build/views_a1
 
-.PHONY: a1-rtl a1-synth a1-synth-stage a1 views-a1 a1-map-only check-a1-map-bad
+.PHONY: a1-rtl a1-synth a1-synth-stage a1 views-a1 a1-map-only check-a1-map-bad views-commit-a1
 
 # The A1 RTL: rtl/ with eco/a1/rtl.patch applied, in the build folder
 a1-rtl:
@@ -68,3 +68,8 @@ check-a1-map-bad:
 	  grep -qF "join pin u_axi.s_axi_rdata[0]/DX is not there" $(A1_MAP_BAD)/join.log && [ ! -e $(A1_MAP_BAD)/join/6_final.odb ]; then \
 	  echo "check-a1-map-bad: both bad inputs stopped the map, as they must"; \
 	else echo "check-a1-map-bad: a bad input did not stop the map as expected"; exit 1; fi
+
+# Copy the committed views of revision A1 from its own build
+views-commit-a1:
+	$(MAKE) -f $(A1_ROOT)/scripts/views/views.mk views-commit VIEWS_RESULTS=$(A1_RESULTS) VIEWS_BUILD=$(VIEWS_A1_OUT) \
+	  VIEWS_COMMITTED=$(A1_ROOT)/views/a1

@@ -123,8 +123,39 @@ if map_only:
 # wires and its own wire is detached, to be attached again unchanged after routing. The router extends a special
 # box of shape type NONE by half its width at both ends, so the boxes are typed COREWIRE, which it takes as drawn.
 touched_ids = {net.getId() for net in touched}
+
+# Read the wires' patches from a DEF of the block
+# The path iterator gives segments and vias but not the RECT patches that the router adds for minimum area, and a
+# held copy without them lets new wires run into them.
+patch_def = os.path.join(results, "a1_held.def")
+tcl(f"write_def {patch_def}")
+patches = {}
+patch_line = re.compile(r"(?:\+ ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+| MASK \d+| STYLE \d+)* \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+in_nets = False
+net_name = None
+with open(patch_def) as source:
+    for line in source:
+        line = line.strip()
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line == "END NETS":
+            break
+        elif in_nets and line.startswith("- "):
+            net_name = line.split()[1]
+        elif in_nets and "RECT" in line:
+            match = patch_line.search(line)
+            if not match or net_name is None:
+                sys.exit(f"a1 route: patch line '{line}' of {patch_def} is not parsed")
+            layer_name, x, y, dx1, dy1, dx2, dy2 = match.groups()
+            x, y = int(x), int(y)
+            patches.setdefault(net_name, []).append(
+                (layer_name, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2)))
+os.remove(patch_def)
+say(f"{sum(len(boxes) for boxes in patches.values())} patches on {len(patches)} nets read")
+
 held = {}
 unrouted = []
+layers = block.getDataBase().getTech()
 path = odb.dbWirePath()
 shape = odb.dbWirePathShape()
 paths = odb.dbWirePathItr()
@@ -149,6 +180,9 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(special, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "COREWIRE")
             boxes += 1
+    for layer_name, x1, y1, x2, y2 in patches.get(net.getName(), []):
+        odb.dbSBox_create(special, layers.findLayer(layer_name), x1, y1, x2, y2, "COREWIRE")
+        boxes += 1
     wire.detach()
     net.setSpecial()
     held[net.getId()] = (net, wire)
@@ -209,7 +243,6 @@ def restore():
 # The router can't move a held wire, and it can settle on a via that is legal only beside a wire it could move. A
 # routing obstruction over each such violation makes it take another way; the obstructions go once all is clean.
 dbu = block.getDbUnitsPerMicron()
-layers = block.getDataBase().getTech()
 obstructions = []
 for attempt in (1, 2, 3, 4):
     violations = route(touched, attempt)
