@@ -294,3 +294,79 @@ closed in release 1.0.1; R1, R5 and R8 in release 1.1 (commit 9c5e3e4).
        generated table. In release 1.1.
      - runs ``spares-1``, ``spares-2`` and ``release-1.1`` (no ``[[allow]]`` needed for the
        spares in sign-off)
+
+Revision A1 review
+------------------
+
+The plan of revision A1 (``ERRORS`` bit 3 ``aborted`` and the ``REVISION`` register, made on
+release 1.1's routed block with spare cells and metal alone) was read against the released design,
+its spare cells, timing and masks. Release 1.2 is revision A1. The table follows the same form as
+the ones above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1-JOIN
+     - Read data reaches the bus only through the D pins of the registers of ``s_axi_rdata[0]``,
+       ``s_axi_rdata[3]`` and ``s_axi_rresp[1]``. Rewiring spare pins alone can never change
+       what a read returns, and copying those registers' fan-in cones needs 60 to 70 gates
+       against the bus cluster's 47.
+     - high
+     - The logic table ``eco/a1/logic.tsv`` drives A0's logic at those three D pins only. Each
+       keeps its old D net on a spare input: an OR with the decode of ``REVISION`` or of
+       ``ERRORS`` bit 3 for the data bits, and a multiplexer that forces OKAY at ``REVISION`` for
+       the response bit. The map script finds every source net and spare by query and stops on a
+       missing or used spare and on a join pin that is not there. A1 uses 16 gates and 1 flop of
+       the ``seq`` cluster and 18 gates and 2 flops of the ``bus`` cluster.
+     - equivalence of A1's final netlist with the synthesized A1 RTL, the A1 bench on the final
+       netlist, and the fault ``a1_join_wrong_spare`` (one join on the wrong spare must fail
+       equivalence) in the sign-off run of ``btf-a1``; ``make check-a1-map-bad``
+   * - A1-DESIGN
+     - A configuration that names only A1's netlist, database and GDS takes A0's RTL and bench
+       from the design file, so the RTL check compares A1's netlist with A0's RTL and the
+       gate-level run expects SLVERR at 0x40.
+     - medium
+     - ``signoff/btf_a1.toml`` has its own design file, ``eco/a1/design.json``, which names the
+       patched RTL copy in ``build/a1/rtl`` and the A1 bench runs (``+revision=1``). Make builds
+       the copy (``make a1-rtl``) and its synthesis (``make a1-synth``) before the sign-off run.
+     - the RTL, equivalence, bench, gate simulation and mutant checks of ``btf-a1``; CI's
+       ``a1-function-checks``
+   * - A1-ANT
+     - Every net that gains a load is rerouted whole. The block's reroute procedure repairs
+       antennas with diodes, which would break ``cells_added`` = 0 and the frozen base layers,
+       and with no repair the strict antenna check can fail.
+     - medium
+     - The metal-only route adds no cell. It routes the touched nets on Metal2 to Metal4 and runs
+       ``check_antennas`` on the result, and an antenna violation would have to be fixed by
+       routing. None was found.
+     - the antenna and frozen checks of ``btf-a1`` (``cells_added`` = 0) and the strict antenna
+       check on A1's GDS in ``make signoff``
+   * - A1-TRUNK
+     - The detailed router tears up neighbouring wires, the ``clk`` trunk among them, so a plain
+       metal-only route near the ``seq`` and ``bus`` clusters opens ``clk`` or reroutes the
+       trunk on Metal4 and Metal5, changing masks and the tree.
+     - medium
+     - Every untouched net, the clock trunks among them, is held as fixed special wiring while
+       the touched nets are routed, and gets its own wire back unchanged afterwards. The held
+       copy carries the wires' minimum-area patches, and its boxes are typed so that the router
+       does not extend them. Where the router still leaves a violation against a held wire, a
+       routing obstruction keeps the new wire off that place in another attempt.
+     - the clock tree check on A1's database with sign-off's parasitics, and the layer XOR of
+       A0 and A1 (``make check-masks``), which shows no change on Metal5, Via4, TopVia1 or
+       TopMetal1
+   * - A1-VIEW
+     - With a bus reset on the two view stages of bit 3 and none on those of bits 2:0, a read at
+       the first allowed bus edge after a bus reset alone returns ``aborted`` = 0 while the core
+       holds 1.
+     - low
+     - The two view stages of bit 3 have no reset, like their neighbours: the reset pins of
+       their spare flops move from the bus reset to a tie-high by metal. The model and the bench
+       test a bus reset alone after an aborted sweep.
+     - the ``abort_flag`` run of the A1 bench (RTL and final netlist), and the four-state check
+       on A1's RTL and netlist

@@ -292,12 +292,21 @@ clock trunk's buffers, which are placed later and legalized among them. The spar
 ``sg13g2_sdfrbpq_1``, made before the scan stitching and the tree: each is clocked from its
 region's clock port and reset by the region's synchronized reset, has D tied low and Q only to
 the next flop of its region's chain, and carries no dont_touch, since that would stop the tree
-builder. An ECO that uses one rewires D and Q only. The spare gates are made after the stitching,
-with every input tied low through ``sg13g2_tielo`` cells (eight inputs to a tie cell), outputs
-open, and dont_touch on the gates and their tie cells. Every spare is named
+builder. An ECO that uses one rewires its D pin and adds loads to its Q net. Where the new stage
+has no reset, the ECO also moves the flop's reset pin to a tie-high net, as revision A1 does for
+the two view stages of ``ERRORS`` bit 3. The spare gates are made after the stitching, with every
+input tied low through ``sg13g2_tielo`` cells (eight inputs to a tie cell), outputs open, and
+dont_touch on the gates and their tie cells. Every spare is named
 ``spare_<region>_<kind>_<n>`` and every tie cell ``spare_<region>_tie_<n>``, so that a metal-only
-ECO finds them by query. The table counts them in the final database of run ``release-1.1``
-(``scripts/flow/spare_table.py``):
+ECO finds them by query.
+
+The table below is written by ``make spare-table`` (``scripts/flow/spare_table.py``) from the final
+databases of both revisions. It counts the spares of revision A0 (run ``release-1.1``) by kind and
+region and checks that A0 uses none of them. The rows "used in A1" and "free in A1" and the list
+after the table show which spares revision A1 uses, each with the gate of A1's logic table that it
+carries and the pins rewired on it. The script fails if a spare that A1 uses is not explained by
+exactly one gate of that table. With ``SPARE_DB_A1`` set empty, it writes A0's count alone.
+Revision A1 is described in Gislaved-BTF revision A1.
 
 .. include:: spare_cells.rst
 

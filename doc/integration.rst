@@ -8,6 +8,38 @@ edge, and the bus, the scan ports and the bus clock use the bottom edge. The top
 The supply pins are TopMetal1 straps across the whole core, and TopMetal2 is left to the chip.
 The ports and registers are specified in Gislaved-BTF interface.
 
+Revisions
+---------
+
+Two revisions of the block exist. Revision A0 is releases 1.0 to 1.1, and revision A1 is release
+1.2. A1 was made from A0's routed block with the spare cells and metal alone, and it adds bit 3 of
+``ERRORS`` and the ``REVISION`` register. How it was built is given in Gislaved-BTF revision A1.
+
+Software tells the revisions apart by a read at offset 0x40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read of 0x40
+     - Revision
+   * - OKAY, data 1 (``REVISION``)
+     - A1
+   * - SLVERR, data 0
+     - A0, taken as revision 0
+
+On A1, ``ERRORS`` bit 3 is the aborted flag. It is set when an abort takes effect and cleared at an
+accepted start, and it is read through the same view and with the same lag of two bus cycles as
+bits 2:0. Like them it reads 0 while the core is in reset. On A0 the bit reads 0. A write to
+``REVISION`` answers SLVERR, and on A1 the unmapped offsets start at 0x44. The drain packet is the
+same on both revisions.
+
+For the chip, A1 keeps A0's pins, outline and supply straps, and its abstract LEF is equal to A0's.
+Its layout differs from A0's on Metal1 to Metal4 and Via1 to Via3 only, and the base layers,
+Via4, Metal5, TopVia1 and TopMetal1 are A0's. The timing models are not A0's, because three
+registers of the read channel take their data through new gates. The setup constraint of
+``s_axi_rready`` is the one that moves most, by about 0.7 ns at the slow corner (Gislaved-BTF
+revision A1, section Views), so you must time a chip with A1 with A1's own models.
+
 Views
 -----
 
@@ -45,7 +77,27 @@ Views
      - ``make views``
 
 The figures of this guide are those of release 1.1 (commit 9c5e3e4, run ``release-1.1``) where
-they name its runs; the views in ``views/`` are that release's.
+they name its runs; the views in ``views/`` are that release's. The figures of revision A1 come
+from its own sign-off run, and the README gives them.
+
+``make views-a1`` writes the same files for revision A1 into ``build/views_a1``. Take every view
+from the folder of the revision that your chip carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Committed views and manifest
+     - Every view, rebuilt
+   * - A0 (release 1.1)
+     - ``views/``
+     - ``build/views`` (``make views``)
+   * - A1 (release 1.2)
+     - ``views/a1/``
+     - ``build/views_a1`` (``make views-a1``)
+
+The GDS, both netlists and the parasitics of A1 differ from A0's, so the chip's LVS and flat
+timing must read A1's.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The slow
 and fast parasitics follow sign-off's corners, with the extracted capacitance scaled by 1.12 at
@@ -381,7 +433,9 @@ the drain in each channel, the front end, the sweep sequencer and the bus interf
 them by kind and region. The spare gates have their inputs tied low through ``spare_<region>_tie_<n>``
 cells and their outputs open. The spare flops are scan flops in their region's chain, clocked and
 reset in the region's domain, with D tied low; they count among the chains' flops above. A fix
-that uses spares changes the block's metal layers only, and comes with new views.
+that uses spares changes the block's metal layers only, and comes with new views. Revision A1 uses
+16 gates and 1 flop of the sequencer's cluster and 18 gates and 2 flops of the bus interface's.
+Its spare flops stay in their chains, so the chain lengths above hold for both revisions.
 
 What you must still check
 -------------------------

@@ -71,6 +71,7 @@ step floorplan-check python3 scripts/flow/check_floorplan.py build/flow/gpl
 step own-checks-fail-on-bad-input bash scripts/checks/bad_inputs.sh
 step slice-check-fails-on-bad-input make --no-print-directory check-slices-bad
 step floorplan-check-fails-on-bad-input make --no-print-directory check-floorplan-bad
+step masks-check-passes-on-equal-layouts make --no-print-directory -f scripts/checks/checks.mk check-masks-same
 step manifest-check-fails-on-bad-input make --no-print-directory check-views-bad
 step views-check-fails-on-bad-input make --no-print-directory check-views-agree-bad VIEWS_BUILD=views \
   VIEWS_AGREE_DB=build/no_routed_database.odb

@@ -20,7 +20,7 @@ odb = "build/flow/results/ihp-sg13g2/btf/a1/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/btf/a1/6_final.gds"
 
 # Revision A1 keeps revision A0's base layers, pins, outline and top metal: only spare pins, tie connections,
-# three join pins and the wires of the nets they touch change, on Metal1 to Metal5 and their vias.
+# three join pins and the wires of the nets they touch change, on Metal1 to Metal4 and their vias.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/btf/eco/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]

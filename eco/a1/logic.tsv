@@ -31,7 +31,9 @@ seq	dff	seq_aborted	D=g:seq_aborted_next
 # Bus slave: two view stages of the flag with no reset, the ERRORS bit 3 and REVISION decodes, and the three joins
 #   revision = arready & read_index == 0x10
 #   errors3  = arready & read_index == 0x0D & ~core_in_reset & aborted_seen
-bus	dff	bus_aborted_first	D=g:seq_aborted	RESET_B=tie1
+#   The flag enters the bus domain through a spare buffer, for hold at the fast corner.
+bus	buf	bus_aborted_delay	A=g:seq_aborted
+bus	dff	bus_aborted_first	D=g:bus_aborted_delay	RESET_B=tie1
 bus	dff	bus_aborted_seen	D=g:bus_aborted_first	RESET_B=tie1
 bus	or2	bus_index_5_or_1	A=q:u_axi.read_index[5]	B=q:u_axi.read_index[1]
 bus	nor2	bus_read_5_1_low	A=g:bus_index_5_or_1	B=qn:u_axi.s_axi_arready
