@@ -420,13 +420,13 @@ Views
 the same scripts and file names as A0's views. The abstract LEF and the six Liberty models are
 committed in ``views/a1/``, with ``views/a1/btf.sha256`` for the views that are not committed.
 
-The abstract LEF written from A1's development database is byte for byte equal to A0's, because
+The abstract LEF of A1 is byte for byte equal to A0's, because
 no port net is touched and the pins, outline, obstructions and antenna data of the pins stay the
 same. The GDS, both netlists and the parasitics differ, and the two SDC files are the same.
 
 The Liberty models differ from A0's. ``s_axi_rready`` reaches the three join registers through
-their old D logic, which now passes one of the new gates, so its setup constraint grows. The models
-built from the development database with the view scripts give these figures for it:
+their old D logic, which now passes one of the new gates, so its setup constraint grows. The
+committed models give these figures for it:
 
 .. list-table::
    :header-rows: 1
@@ -438,19 +438,17 @@ built from the development database with the view scripts give these figures for
    * - ``btf_slow.lib``
      - ``s_axi_rready`` setup, rise and fall
      - -0.29550, -0.15051
-     - 0.40460, 0.51018
+     - 0.40360, 0.50818
    * - ``btf_fast.lib``
      - ``s_axi_rready`` setup, rise and fall
      - -0.14732, -0.08754
-     - 0.08980, 0.13713
+     - 0.08956, 0.13656
 
-In the three models compared (``btf_slow.lib``, ``btf_shift_slow.lib`` and ``btf_fast.lib``) every
-other arc moved by at most 17 ps, through the new loads and the new wires beside old ones. The
-typical models and the fast shift model were not compared.
+In the six committed models every other value moved by at most 17 ps, through the new loads
+and the new wires beside old ones.
 
-Note that ``make views-commit`` builds from ``VIEWS_RESULTS``, which defaults to A0's ECO
-database. To commit A1's views, set it to the ``a1`` results with ``VIEWS_BUILD=build/views_a1``
-and ``VIEWS_COMMITTED=views/a1``, or the files in ``views/a1/`` will be A0's.
+``make views-commit-a1`` copies A1's views into ``views/a1/``. Note that the plain ``make
+views-commit`` builds from ``VIEWS_RESULTS``, which defaults to A0's ECO database.
 
 Sign-off
 --------

@@ -7,90 +7,184 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-![Routed layout of Gislaved-BTF (run release-1.1)](doc/layout.png)
+It exists in two revisions on the same base layers. Revision A0 is release 1.1. Revision A1,
+release 1.2, adds an aborted flag and a revision register, made on metal alone with the spare
+cells that A0 placed.
 
-The picture shows the final layout on Metal2 to TopMetal1 (run `release-1.1`, the ECO database of
-release 1.1, with the eight spare clusters framed in magenta): the front end on the left, the SRAM
-rows on the right with the channels between them, the drain registers at the right edge of each
-channel, and the TopMetal1 supply straps across the block.
+![Routed layout of Gislaved-BTF revision A1 (run release-1.2)](doc/layout_a1.png)
+
+The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `release-1.2`): the front
+end on the left, the SRAM rows on the right with the channels between them, the drain registers at
+the right edge of each channel, the TopMetal1 supply straps across the block, the eight spare
+clusters framed in magenta, and the 37 spares that A1 uses filled in blue (the sequencer's cluster
+above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `release-1.1`).
 
 ## Status
 
-Release 1.1 is commit 9c5e3e4. `make signoff` from a clean checkout of it (run `release-1.1`)
-rebuilt the flow from the RTL to the ECO database and the hand-off views, ended its `signoff run`
-in **SIGNOFF PASS** (30 checks passed with the lock compared, the die area goal among them; not
-applicable: frozen, levels, faults, record), and every own check passed. `signoff run
-signoff/btf.toml --release` on the same databases (run `signoff-1.1`) ended in **SIGNOFF PASS**
-with the record compared and nothing open. The RTL is frozen at commit 1ddd71f. Each release is
-named by its commit: release 1.0 is f253314, release 1.0.1 is 1895835, and their figures are in
-`runs/release-1.0.rst` and `runs/release-1.0.1.rst`.
+Release 1.2 is revision A1, commit 74beb8c. Release 1.1 (commit 9c5e3e4) is revision A0, and its
+base layers stand as they are. `make signoff` from a clean checkout of 74beb8c (run `release-1.2`)
+rebuilt A0 from the RTL to the ECO database and its views, then A1 from A0's final database, and
+ended both sign-off runs in **SIGNOFF PASS**: `btf` (revision A0) and `btf-a1` (revision A1, with
+`frozen` passed and its four goals `cells_added`, `cells_removed`, `cells_moved` and
+`cells_resized` at 0). Every own check passed on both revisions. `signoff run ... --release` on the
+same databases (run `signoff-1.2`) passed for both. `runs/signoff.csv` holds the rows of `btf` and
+`btf-a1`. The RTL in `rtl/` is release 1.1's, frozen at commit 1ddd71f. Release 1.0 is f253314 and
+release 1.0.1 is 1895835; their figures are in `runs/`.
 
-Release 1.1 keeps the RTL, outline, pins, floorplan regions and targets of release 1.0.1 (which
-fixed release 1.0's `clk` skew of 0.624 ns on sign-off's parasitics, run `skew-cause`) and closes
-the three items of the release 1.0 review that 1.0.1 left open (see the design review):
+### Change request of revision A1
 
-- Spare cells for metal-only fixes (R8): 475 in eight clusters found by query (each lane's core,
-  the drain in each channel, the front end, the sequencer, the bus interface), beside 52,341
-  standard cells of the function and 119 tie cells for the spares' inputs. The 56 spare flops are
-  clocked, reset and stitched into their region's chain; the gates have tied inputs and
-  dont_touch. The floorplan document counts them by kind and region. Sign-off needed no entry for
-  them.
-- Timing models of scan shift (R1) at slow, typical and fast, committed in `views/` and compared
-  with STA by the view agreement check; the integration guide gives the budgets of `scan_en`,
-  `scan_mode` and the resets in each mode.
-- The detailed router's antenna diodes (R5): the route stage now splits the nets that they take
-  over 8 loads and stops if one is left, so the ECO finds none on entry (run `route-fanout`).
+The control software could not tell a sweep that ran to its last step from one aborted in its last
+step, since `STEP` and `ERRORS` read the same, nor one revision from another. Revision A1 adds:
 
-Every class of repair is made in the flow stage where it arises, and the ECO finds what remains by
-query, with no cell or net of the flow named in any committed file (see the closure review in the
-design review and `runs/closure.rst`).
+- `ERRORS` bit 3, `aborted`: cleared at an accepted start like bits 2:0, and set when an abort
+  takes effect (in `ARMED` at once, in `SETTLE` or `DWELL` at the abort marker), whether a `CTRL`
+  abort or a bus reset raised it. An abort with no effect (in `IDLE` or `DRAIN`, or too late for
+  the last hop marker) leaves it. It is read with the same view and two-cycle lag as bits 2:0, a
+  bus reset alone included, and reads 0 while the core is in reset. The drain packet is unchanged.
+- `REVISION` at offset 0x40: read-only, value 1. A write answers SLVERR with no effect, and the
+  unmapped offsets start at 0x44. On A0 a read at 0x40 answers SLVERR, which software takes as
+  revision 0.
+
+The specification (`doc/plan.rst`), the interface document and the integration guide give both
+revisions, and `doc/revision_a1.rst` describes the change as built. The A1 RTL is `rtl/` with
+`eco/a1/rtl.patch`, which make applies to a copy in `build/a1/rtl`. Make synthesizes that copy with
+A0's synthesis script, and equivalence compares A1's final netlist with that netlist. The reference
+model takes the revision, and the bench runs on each revision with its own vectors.
+
+### How A1 is made
+
+`eco/a1/map.tcl` maps the logic table `eco/a1/logic.tsv` by query onto free spares of the `seq`
+and `bus` clusters. It reads A0's nets where it needs them and drives A0's logic at three pins only,
+the D pins of the registers of `s_axi_rdata[0]`, `s_axi_rdata[3]` and `s_axi_rresp[1]`, each of
+which keeps its old D net on a spare input. It rewires nothing but the spares' pins, tie
+connections and those three pins, prints each spare and join, and stops on a missing or used spare
+or a join pin that is not there (`make check-a1-map-bad` shows both stops). `aborted` is a spare
+flop of the `seq` cluster on the core's reset, and the two view flops of bit 3 are spare flops of
+the `bus` cluster whose reset pins moved to a tie-high. Every used spare flop keeps its clock and
+its place in its scan chain.
+
+`eco/a1/route.py` then routes on metal alone (`make a1`, flow variant `a1`): every untouched net,
+the clock trunks among them, is held as fixed wiring while the 83 touched nets are routed on
+Metal2 to Metal4, and nothing is added, removed, moved or resized, antenna diodes included. The
+router left no violation and `check_antennas` found none. The hold time of the flag's crossing into
+the bus domain is met by a spare buffer. ORFS's final report and GDS follow.
+
+| Cluster | Spares | Used by A1 | Free after A1 |
+| --- | --- | --- | --- |
+| `seq` (sweep sequencer) | 56 | 17 (16 gates, 1 flop) | 39 |
+| `bus` (AXI4-Lite slave) | 55 | 20 (18 gates, 2 flops) | 35 |
+| the six others | 364 | 0 | 364 |
+
+The floorplan document lists each spare as used or free per revision (generated by `make
+spare-table`).
+
+### Masks changed
+
+`make check-masks` compares A0's and A1's GDS layer by layer (run `release-1.2`):
+
+| Layer | Changed | XOR area (um2) |
+| --- | --- | --- |
+| Metal1, Via1 | yes | 0.33, 2.48 |
+| Metal2, Via2 | yes | 483.8, 18.2 |
+| Metal3, Via3 | yes | 690.3, 3.5 |
+| Metal4 | yes | 382.5 |
+| Via4, Metal5 | no | 0 |
+| TopVia1, TopMetal1, TopVia2, TopMetal2 | no | 0 |
+| every base layer (Activ, GatPoly, Cont, implants, wells, markers) | no | 0 |
+
+So revision A1 needs new masks for Metal1 to Metal4 and Via1 to Via3 only. The check fails on a
+GDS with one cell moved (`make check-masks-bad` on A0's layout, and a small case in CI).
+
+### Views of each revision
+
+`make views` builds A0's views into `build/views`, committed in `views/`; `make views-a1` builds
+A1's into `build/views_a1`, committed in `views/a1/` with their own manifest. A1's abstract LEF is
+byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's: the setup
+of `s_axi_rready` grows by 0.70 ns at slow (to 0.404 ns rising) and by 0.24 ns at fast, because
+`s_axi_rready` reaches the three join registers through their old D logic and then a spare gate.
+Every other value moves by at most 17 ps.
+
+### Open items
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in `release-1.1`); the inside of the
-kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1 straps as ideal
-supplies (the own current-density check judges the straps at the chip's feed rule); glitch power
-is not counted; and the equivalence checks hold `scan_en` at 0. The requirements' estimate of
-about 31,000 cells was for four lanes; the three-lane synthesis (run `synth-3l`, 41,453 cells) is
-the corrected planned size, since this kit has no full-adder cell, and the frozen RTL counts 45,678
-(sign-off's `synth_cells`), inside the locked ceiling of 62,000. The block has six SRAMs where the
-specification's first paragraph names eight.
+kit's extra rules out for a block of this size (they passed in `release-1.2` for both revisions);
+the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
+straps as ideal supplies (the own current-density check judges the straps at the chip's feed
+rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
+check measures the floorplan and global placement databases, which revision A1 takes from A0, so
+it runs on A0's for both (A1's frozen check shows the same cells, places, pins and outline). The
+requirements' estimate of about 31,000 cells was for four lanes; the three-lane synthesis (run
+`synth-3l`, 41,453 cells) is the corrected planned size, since this kit has no full-adder cell, and
+the frozen RTL counts 45,678 (sign-off's `synth_cells`; 45,713 for A1), inside the locked ceiling
+of 62,000. The block has six SRAMs at three lanes, where the requirements name eight SRAMs at four
+lanes.
+
+### Targets
+
+Revision A0 (release 1.1's databases, rebuilt in run `release-1.2` equal to those of run
+`release-1.1`):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.1, 9c5e3e4 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.1, 9c5e3e4 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 74beb8c |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 74beb8c |
 | Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.1, 9c5e3e4 |
-| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | release-1.1, 9c5e3e4 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | release-1.1, 9c5e3e4 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.1, 9c5e3e4 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.1, 9c5e3e4 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.1, 9c5e3e4 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.851 ns, 0.067 ns | release-1.1, 9c5e3e4 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.1, 9c5e3e4 |
-| Hold, routed, every mode and corner | 0 ns | +0.064 ns | release-1.1, 9c5e3e4 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.509 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.1, 9c5e3e4 |
-| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.1, 9c5e3e4 |
-| DC current density, grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7%, TopVia1 2.0% | release-1.1, 9c5e3e4 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.1, 9c5e3e4 |
-| Nets over 8 loads when the ECO starts (flow) | 0 | 0 | release-1.1, 9c5e3e4 |
-| Power, sustained workload | | 53.5 mW (typical corner) | release-1.1, 9c5e3e4 |
-| DRC, LVS | clean | clean | release-1.1, 9c5e3e4 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.1, 9c5e3e4 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.1, signoff-1.1 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.2, 74beb8c |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | release-1.2, 74beb8c |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | release-1.2, 74beb8c |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 74beb8c |
+| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.2, 74beb8c |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 74beb8c |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.851 ns, 0.067 ns | release-1.2, 74beb8c |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 74beb8c |
+| Hold, routed, every mode and corner | 0 ns | +0.064 ns | release-1.2, 74beb8c |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.509 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 74beb8c |
+| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 74beb8c |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7%, TopVia1 2.0% | release-1.2, 74beb8c |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.2, 74beb8c |
+| Power, sustained workload | | 53.5 mW (typical corner) | release-1.2, 74beb8c |
+| DRC, LVS | clean | clean | release-1.2, 74beb8c |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 74beb8c |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.2, signoff-1.2 |
 
-The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.1's are in
-`runs/release-1.1.rst`.
+Revision A1 (run `release-1.2` unless named):
+
+| Target (specification) | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 74beb8c |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 74beb8c |
+| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 74beb8c |
+| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | release-1.2, 74beb8c |
+| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 83 nets rerouted | release-1.2, 74beb8c |
+| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | release-1.2, 74beb8c |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 74beb8c |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.852 ns, 0.068 ns | release-1.2, 74beb8c |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 74beb8c |
+| Hold, routed, every mode and corner | 0 ns | +0.043 ns (the flag's crossing into the bus domain, fast) | release-1.2, 74beb8c |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.512 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 74beb8c |
+| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 74beb8c |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7% | release-1.2, 74beb8c |
+| Antenna, sign-off and no credit for distant drivers (own check) | ratio 200 | 0 violations, 0 gates over | release-1.2, 74beb8c |
+| Power, sustained workload | | 53.6 mW (typical corner) | release-1.2, 74beb8c |
+| DRC, LVS | clean | clean | release-1.2, 74beb8c |
+| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | release-1.2, 74beb8c |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 74beb8c |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.2, signoff-1.2 |
+
+The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.2's are in
+`runs/release-1.2.rst`, and the metal-only route's development in `runs/a1-route.rst`.
 
 ## Hand-off views
 
-`make views` builds every view from the ECO database into `build/views`, and `make signoff` runs
-it. The abstract LEF and the Liberty models are also committed in `views/`, and sign-off compares a
-fresh build with them. The other views are not committed, and `views/btf.sha256` holds their
-SHA-256. The integration guide (`doc/integration.rst`) tells the chip team how to use them.
+`make views` builds every view of revision A0 from the ECO database into `build/views`, and `make
+views-a1` builds revision A1's from the `a1` database into `build/views_a1`, with the same file
+names; `make signoff` runs both. The abstract LEF and the Liberty models are also committed, A0's in
+`views/` and A1's in `views/a1/`, and each sign-off run compares a fresh build with them. The other
+views are not committed, and each folder's `btf.sha256` holds their SHA-256. The integration guide
+(`doc/integration.rst`) tells the chip team how to use them.
 
-| View | File in `build/views` | Target |
+| View | File in `build/views` (A0) or `build/views_a1` (A1) | Target |
 | --- | --- | --- |
 | Layout, as signed off | `btf.gds` | `make views` |
 | Abstract with antenna data | `btf.lef` (committed in `views/`) | `make views` |
@@ -99,7 +193,7 @@ SHA-256. The integration guide (`doc/integration.rst`) tells the chip team how t
 | Final netlist, and with supplies for LVS | `btf.v`, `btf_pg.v` | `make views` |
 | Parasitics at each corner | `btf_slow.spef`, `btf_typ.spef`, `btf_fast.spef` | `make views` |
 | Constraints of each mode, standalone | `btf_func.sdc`, `btf_shift.sdc` | `make views` |
-| Manifest of the uncommitted views | `btf.sha256` (committed in `views/`) | `make views`, checked by `make check-manifest` |
+| Manifest of the uncommitted views | `btf.sha256` (committed in `views/` and `views/a1/`) | `make views`, checked by `make check-manifest` |
 | Sign-off record | `runs/signoff.csv` | `make signoff SIGNOFF_ARGS=--record` |
 
 ## Tools
@@ -111,31 +205,38 @@ SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, and Python 3 with
 ## Test command
 
 CI runs `bash .ci/run`, which installs pytest and calls `make ci`. That runs the model's tests,
-`signoff run signoff/btf.toml --only lock,design,bench,mutants,coverage`, the flow through global
-placement with its checks, `signoff run --early` on the placed database, the floorplan check, and
-each of the project's own checks on a bad input (the manifest and view checks too), and ends with
-a line `ci: N passed, N failed`.
+`signoff run signoff/btf.toml --only lock,design,bench,mutants,coverage`, the same for revision A1
+(`make a1-rtl`, then `signoff run signoff/btf_a1.toml` with the A1 bench and mutants of the A1
+RTL), the flow through global placement with its checks, `signoff run --early` on the placed
+database, the floorplan check, each of the project's own checks on a bad input (the manifest, view
+and layer XOR checks too), the layer XOR on two equal layouts, and ends with a line `ci: N passed,
+N failed`.
 
-Other targets: `make bench` (the eleven testbench runs), `make cases` (vectors from the model),
+Other targets: `make bench` (the eleven testbench runs of A0), `make bench-a1` (the twelve of A1),
+`make cases` (vectors of both revisions from the model),
 `make model-test`, `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make eco`, `make views`, `make views-commit` (copies the
 committed views from `build/views`), `make signoff` (the flow from a clean checkout, the views, the
 whole sign-off run and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`),
 `make check-floorplan`, `make check-slices`, `make check-manifest`, `make check-views-agree`,
 `make check-route-fanout-bad` (the route stage's fanout guard on a net loaded to 9; it needs the routed block),
-`make integration-pins`, and the own checks of `scripts/checks/checks.mk`.
+`make integration-pins`, `make own-checks` (every own check on one revision), the own checks of
+`scripts/checks/checks.mk` (`make check-masks` and `make check-masks-bad` among them), and for
+revision A1 `make a1-rtl`, `make a1-synth`, `make a1`, `make views-a1`, `make views-commit-a1`,
+`make check-a1-map-bad`, `make spare-table` and `make layout-image-a1`.
 
 ## Contents
 
 | Path | What |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface, floorplan, integration guide, design review with the closure review, verification |
+| `doc/` | specification (`plan.rst`), interface, floorplan, integration guide, design review with the closure and revision A1 reviews, verification, revision A1 (`revision_a1.rst`) |
 | `rtl/` | SystemVerilog, one module per file, top `btf` |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | testbench, model tests, generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's SDC |
 | `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
-| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers |
+| `eco/a1/` | revision A1: the RTL patch, its design file, the logic table, the map onto spares and the metal-only route |
+| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers, layer XOR of two revisions |
 | `scripts/views/`, `views/` | hand-off view scripts, their manifest and agreement checks, and the committed LEF, Liberty and manifest |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both revisions (`btf.toml`, `btf_a1.toml`) and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
