@@ -188,7 +188,7 @@ own-checks:
 	name=antenna; run "antenna ratios with no credit for distant drivers" $$checks check-antenna \
 	  ANTENNA_LAYOUT=$(OWN_RESULTS)/6_final.gds; \
 	name=manifest; run "views against the committed manifest" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-manifest \
-	  VIEWS_BUILD=$(OWN_VIEWS) VIEWS_COMMITTED=$(OWN_VIEWS_COMMITTED); \
+	  VIEWS_RESULTS=$(OWN_RESULTS) VIEWS_BUILD=$(OWN_VIEWS) VIEWS_COMMITTED=$(OWN_VIEWS_COMMITTED); \
 	name=views-agree; run "agreement of the views" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-views-agree \
 	  VIEWS_BUILD=$(OWN_VIEWS) VIEWS_RESULTS=$(OWN_RESULTS); \
 	name=slices; run "slice check" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk check-slices SLICE_DB=$(OWN_PLACED) \

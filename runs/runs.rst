@@ -412,3 +412,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 750,205
      - release-1.1
+   * - a1-route
+     - 74beb8c
+     - revision A1 from release 1.1's database: map onto spares and metal-only route; the last layout SIGNOFF FAIL only on the record that --record writes (32 passed), every own check passed
+     - +0.129
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 750,205
+     - a1-route
