@@ -11,7 +11,7 @@ The ports and registers are specified in Gislaved-BTF interface.
 Revisions
 ---------
 
-Two revisions of the block exist. Revision A0 is releases 1.0 to 1.1, and revision A1 is release
+Two revisions of the block exist. Revision A0 is release 1.1, and revision A1 is release
 1.2. A1 was made from A0's routed block with the spare cells and metal alone, and it adds bit 3 of
 ``ERRORS`` and the ``REVISION`` register. How it was built is given in Gislaved-BTF revision A1.
 

@@ -275,11 +275,11 @@ the flow. It works by these rules:
 - Each new gate's output gets a net of its own, ``a1_<gate>``. A flop keeps its Q net, which also
   feeds the next flop of its scan chain.
 
-The map prints each spare that it uses, each input with its net, each join, and a summary. In the
-development run it passed over ``spare_bus_dff_2``, ``spare_bus_or2_1``, ``spare_bus_mux2_4`` and
+The map prints each spare that it uses, each input with its net, each join, and a summary. In run
+``release-1.2`` it passed over ``spare_bus_dff_2``, ``spare_bus_or2_1``, ``spare_bus_mux2_4`` and
 ``spare_bus_mux2_5`` for want of a Metal2 track, and it ended with this line::
 
-   a1 map: 36 spares used, 101 spare pins and 3 join pins rewired, 82 nets touched
+   a1 map: 37 spares used, 103 spare pins and 3 join pins rewired, 83 nets touched
 
 Gislaved-BTF floorplan, section Spare cells, lists the spares that A1 uses. Note that the map
 stops at a used spare, so a later change made on A1's database needs a rule for choosing among the
@@ -289,7 +289,7 @@ Metal-only route
 ----------------
 
 ``make a1`` runs ``eco/a1/route.py`` on A0's final database in the ``a1`` flow variant. The script
-maps the logic, routes the 82 touched nets on Metal2 to Metal4 and writes the database, and the
+maps the logic, routes the 83 touched nets on Metal2 to Metal4 and writes the database, and the
 target then runs ORFS's final report and GDS stages on it.
 
 Held nets
@@ -331,15 +331,16 @@ After the held wires are restored, the script checks that every touched net with
 wire and runs ``check_antennas``. An antenna violation would have to be fixed by routing, since
 a diode would add a cell.
 
-The development run gave these lines::
+Run ``release-1.2`` gave these lines::
 
    a1 route: 10 spare pins without a free Metal2 track (5 s)
-   a1 route: 86220 patches on 34895 nets read (16 s)
-   a1 route: 52352 nets held as 697497 special shapes, 82 nets to route (20 s)
-   a1 route: attempt 1: 0 violations left by the router (77 s)
-   a1 route: 52352 held nets restored (77 s)
-   a1 route: check_antennas: 0 nets over the ratio (97 s)
-   a1 route: 6_1_fill.odb written (98 s)
+   a1 route: 86220 patches on 34895 nets read (15 s)
+   a1 route: 52352 nets held as 697497 special shapes, 83 nets to route (20 s)
+   a1 route: attempt 1: 0 violations left by the router (113 s)
+   a1 route: 83 nets routed in 1 attempts, 0 obstructions used and removed (113 s)
+   a1 route: 52352 held nets restored (113 s)
+   a1 route: check_antennas: 0 nets over the ratio (133 s)
+   a1 route: 6_1_fill.odb written (133 s)
 
 The router left no violation in its first attempt, so no obstruction was needed. A1's final
 database has the same 167,525 instances as A0's, with the same masters, locations and
@@ -369,8 +370,8 @@ Masks
 layer and datatype that either holds, and writes a table of the masks that changed. Each layer is
 named and classed from the kit's layer table. A change on a base layer, TopVia1, TopMetal1,
 TopVia2 or TopMetal2 fails the check, and a change on Metal5 or Via4 is noted, because it needs a
-new mask there as well. ``make check-masks`` on the development build compared 34 layer and
-datatype pairs and found 7 changed, all of them drawing layers.
+new mask there as well. ``make check-masks`` in run ``release-1.2`` compared 34 layer and datatype
+pairs and found 7 changed, all of them drawing layers.
 
 .. list-table::
    :header-rows: 1
@@ -381,37 +382,37 @@ datatype pairs and found 7 changed, all of them drawing layers.
      - XOR polygons
    * - Metal1
      - 8/0
-     - 0.329
-     - 24
+     - 0.377
+     - 27
    * - Via1
      - 19/0
-     - 2.482
-     - 72
+     - 2.667
+     - 79
    * - Metal2
      - 10/0
-     - 483.830
-     - 431
+     - 437.588
+     - 414
    * - Via2
      - 29/0
-     - 18.194
-     - 504
+     - 17.256
+     - 478
    * - Metal3
      - 30/0
-     - 690.281
-     - 266
+     - 696.432
+     - 252
    * - Via3
      - 49/0
-     - 3.502
-     - 97
+     - 3.249
+     - 90
    * - Metal4
      - 50/0
-     - 382.535
-     - 47
+     - 416.388
+     - 43
 
 No base layer and no pin or text layer changed, and neither did Via4, Metal5, TopVia1 or
 TopMetal1. Neither layout has shapes on TopVia2 or TopMetal2. A1 therefore needs new masks for
-Metal1 to Metal4 and Via1 to Via3 only. The release run will regenerate the table
-(``make signoff`` writes it to ``build/checks_a1/masks/masks_changed.rst``).
+Metal1 to Metal4 and Via1 to Via3 only. ``make signoff`` writes the table to
+``build/checks_a1/masks/masks_changed.rst``.
 
 Views
 -----

@@ -6,7 +6,7 @@ logic table is mapped onto spares, every untouched net is held as fixed special 
 the touched nets are routed. The runs below were made on the development build
 (``/var/cache/btf/a1dev``, from the release 1.1 database of run ``release-1.1``) and then in the
 work tree's build with ``make a1``, at 4 and 8 threads, while the script was written. The script as
-it stands is in commit 74beb8c, the release 1.2 commit.
+it stands is in commit 74beb8c; release 1.2 (commit 620ec94) has it unchanged.
 
 Held wires the router could not see
 -----------------------------------
@@ -76,10 +76,13 @@ bus domain through a spare buffer (``bus_aborted_delay``).
      - -0.004
    * - patches held, hold buffer
      - 0 (83 nets, 113 s)
-     - see run ``release-1.2``
+     - passed (6 of 6)
      - +0.129
      - +0.043
 
 The last row's slacks are sign-off's, from ``signoff run signoff/btf_a1.toml --only slack`` on the
-work tree's build (run ``signoff_a1_slack``). The layer XOR of that layout against A0 changes
+work tree's build (run ``signoff_a1_slack``), and the whole sign-off run of that layout passed every
+check but the record, which ``--record`` writes. The own checks of the work tree then failed only on
+the manifest: its step named A1's view folder but not A1's database, so make rebuilt the views
+there from A0's. Commit 620ec94 passes the database too. The layer XOR of that layout against A0 changes
 Metal1 to Metal4 and Via1 to Via3 only.

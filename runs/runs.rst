@@ -414,7 +414,7 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - release-1.1
    * - a1-route
      - 74beb8c
-     - revision A1 from release 1.1's database: map onto spares and metal-only route; the last layout SIGNOFF FAIL only on the record that --record writes (32 passed), every own check passed
+     - revision A1 from release 1.1's database: map onto spares and metal-only route; the last layout SIGNOFF FAIL only on the record that --record writes (32 passed), every own check passed but the manifest, whose step rebuilt A1's views from A0's database (fixed in 620ec94)
      - +0.129
      - 0
      - +0.043
@@ -422,3 +422,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 750,205
      - a1-route
+   * - release-1.2
+     - 620ec94
+     - make signoff from a clean clone: SIGNOFF PASS for btf (30 passed) and btf-a1 (32 passed, frozen and its four goals at 0), every own check passed on both
+     - +0.129
+     - 0
+     - +0.064 (A0), +0.043 (A1)
+     - 0
+     - 0
+     - 750,205
+     - release-1.2
+   * - signoff-1.2
+     - 620ec94
+     - signoff run --release on the release databases: SIGNOFF PASS for btf (31 passed) and btf-a1 (33 passed), record compared
+     - +0.129
+     - 0
+     - +0.064 (A0), +0.043 (A1)
+     - 0
+     - 0
+     - 750,205
+     - release-1.2

@@ -21,8 +21,8 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
-Release 1.2 is revision A1, commit 74beb8c. Release 1.1 (commit 9c5e3e4) is revision A0, and its
-base layers stand as they are. `make signoff` from a clean checkout of 74beb8c (run `release-1.2`)
+Release 1.2 is revision A1, commit 620ec94. Release 1.1 (commit 9c5e3e4) is revision A0, and its
+base layers stand as they are. `make signoff` from a clean checkout of 620ec94 (run `release-1.2`)
 rebuilt A0 from the RTL to the ECO database and its views, then A1 from A0's final database, and
 ended both sign-off runs in **SIGNOFF PASS**: `btf` (revision A0) and `btf-a1` (revision A1, with
 `frozen` passed and its four goals `cells_added`, `cells_removed`, `cells_moved` and
@@ -84,10 +84,10 @@ spare-table`).
 
 | Layer | Changed | XOR area (um2) |
 | --- | --- | --- |
-| Metal1, Via1 | yes | 0.33, 2.48 |
-| Metal2, Via2 | yes | 483.8, 18.2 |
-| Metal3, Via3 | yes | 690.3, 3.5 |
-| Metal4 | yes | 382.5 |
+| Metal1, Via1 | yes | 0.38, 2.67 |
+| Metal2, Via2 | yes | 437.6, 17.3 |
+| Metal3, Via3 | yes | 696.4, 3.2 |
+| Metal4 | yes | 416.4 |
 | Via4, Metal5 | no | 0 |
 | TopVia1, TopMetal1, TopVia2, TopMetal2 | no | 0 |
 | every base layer (Activ, GatPoly, Cont, implants, wells, markers) | no | 0 |
@@ -127,49 +127,49 @@ Revision A0 (release 1.1's databases, rebuilt in run `release-1.2` equal to thos
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 74beb8c |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 74beb8c |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 620ec94 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 620ec94 |
 | Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.2, 74beb8c |
-| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | release-1.2, 74beb8c |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | release-1.2, 74beb8c |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 74beb8c |
-| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.2, 74beb8c |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 74beb8c |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.851 ns, 0.067 ns | release-1.2, 74beb8c |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 74beb8c |
-| Hold, routed, every mode and corner | 0 ns | +0.064 ns | release-1.2, 74beb8c |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.509 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 74beb8c |
-| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 74beb8c |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7%, TopVia1 2.0% | release-1.2, 74beb8c |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.2, 74beb8c |
-| Power, sustained workload | | 53.5 mW (typical corner) | release-1.2, 74beb8c |
-| DRC, LVS | clean | clean | release-1.2, 74beb8c |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 74beb8c |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.2, 620ec94 |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | release-1.2, 620ec94 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | release-1.2, 620ec94 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 620ec94 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.2, 620ec94 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 620ec94 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.851 ns, 0.067 ns | release-1.2, 620ec94 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 620ec94 |
+| Hold, routed, every mode and corner | 0 ns | +0.064 ns | release-1.2, 620ec94 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.509 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 620ec94 |
+| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 620ec94 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7%, TopVia1 2.0% | release-1.2, 620ec94 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.2, 620ec94 |
+| Power, sustained workload | | 53.5 mW (typical corner) | release-1.2, 620ec94 |
+| DRC, LVS | clean | clean | release-1.2, 620ec94 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 620ec94 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.2, signoff-1.2 |
 
 Revision A1 (run `release-1.2` unless named):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 74beb8c |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 74beb8c |
-| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 74beb8c |
-| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | release-1.2, 74beb8c |
-| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 83 nets rerouted | release-1.2, 74beb8c |
-| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | release-1.2, 74beb8c |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 74beb8c |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.852 ns, 0.068 ns | release-1.2, 74beb8c |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 74beb8c |
-| Hold, routed, every mode and corner | 0 ns | +0.043 ns (the flag's crossing into the bus domain, fast) | release-1.2, 74beb8c |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.512 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 74beb8c |
-| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 74beb8c |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7% | release-1.2, 74beb8c |
-| Antenna, sign-off and no credit for distant drivers (own check) | ratio 200 | 0 violations, 0 gates over | release-1.2, 74beb8c |
-| Power, sustained workload | | 53.6 mW (typical corner) | release-1.2, 74beb8c |
-| DRC, LVS | clean | clean | release-1.2, 74beb8c |
-| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | release-1.2, 74beb8c |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 74beb8c |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 620ec94 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 620ec94 |
+| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 620ec94 |
+| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | release-1.2, 620ec94 |
+| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 83 nets rerouted | release-1.2, 620ec94 |
+| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | release-1.2, 620ec94 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 620ec94 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.852 ns, 0.068 ns | release-1.2, 620ec94 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 620ec94 |
+| Hold, routed, every mode and corner | 0 ns | +0.043 ns (the flag's crossing into the bus domain, fast) | release-1.2, 620ec94 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.512 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 620ec94 |
+| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 620ec94 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7% | release-1.2, 620ec94 |
+| Antenna, sign-off and no credit for distant drivers (own check) | ratio 200 | 0 violations, 0 gates over | release-1.2, 620ec94 |
+| Power, sustained workload | | 53.6 mW (typical corner) | release-1.2, 620ec94 |
+| DRC, LVS | clean | clean | release-1.2, 620ec94 |
+| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | release-1.2, 620ec94 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 620ec94 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.2, signoff-1.2 |
 
 The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.2's are in
