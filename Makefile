@@ -7,8 +7,9 @@ include tb/tb.mk
 include flow/flow.mk
 include scripts/checks/checks.mk
 include scripts/views/views.mk
+include 4l/4l.mk
 
-.PHONY: help model-test signoff-function ci
+.PHONY: help model-test signoff-function ci a1-gate-tables
 
 help:
 	@echo "make cases             regenerate tests/cases from the reference model"
@@ -29,3 +30,7 @@ signoff-function:
 
 ci:
 	bash scripts/ci.sh
+
+# Revision A1's gate tables from its logic table
+a1-gate-tables:
+	python3 scripts/docs/a1_gate_tables.py --logic eco/a1/logic.tsv --document doc/revision_a1.rst

@@ -1,0 +1,3 @@
+# Gislaved-BTF four-lane derivative: the released clock_balance.tcl, unchanged
+# The released hooks source their helpers from $BTF_FLOW, which is this folder in the derivative's flow.
+source $::env(BTF_ROOT)/flow/clock_balance.tcl
