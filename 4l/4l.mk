@@ -96,6 +96,27 @@ D4L_ROUTE_INPUTS = $(addprefix $(D4L_RELEASED)/,route_fanout.tcl reroute.tcl)
 	$(D4L_STAGE) final --after route --outputs $(D4L_RESULTS)/6_final.odb $(D4L_RESULTS)/6_final.gds \
 	  --command "rm -f $(D4L_RESULTS)/6_* && $(D4L_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(D4L_ORFS) do-gds"
 
+# Gates over the antenna limit in the routed GDS, with no credit for distant drivers
+D4L_ECO_ANTENNA = $(D4L_BUILD)/eco_antenna
+.PHONY: 4l-eco-antenna 4l-eco
+4l-eco-antenna: 4l-final
+	$(D4L_STAGE) eco-antenna --after final --inputs $(D4L_ROOT)/scripts/checks/antenna_strict.py \
+	  --outputs $(D4L_ECO_ANTENNA)/items.tsv \
+	  --command "rm -rf $(D4L_ECO_ANTENNA) && python3 $(D4L_ROOT)/scripts/checks/antenna_strict.py list $(D4L_RESULTS)/6_final.gds \
+	  --top btf_4l --build $(D4L_ECO_ANTENNA) --table $(D4L_ECO_ANTENNA)/items.tsv"
+
+# Metal and placement ECO on the routed database with the released script, in a variant of its own
+D4L_ECO_INPUTS = $(addprefix $(D4L_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl) $(D4L_SHIMS)
+D4L_ECO_ORFS = $(D4L_ORFS) FLOW_VARIANT=4l_eco BTF_ECO_SOURCE=$(D4L_RESULTS) BTF_ECO_ANTENNA=$(D4L_ECO_ANTENNA)/items.tsv \
+  BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
+D4L_ECO_CLOCK_WINDOW = 0.40
+4l-eco: 4l-eco-antenna
+	$(D4L_STAGE) eco --after eco-antenna --inputs $(D4L_ECO_INPUTS) --outputs $(D4L_ECO_RESULTS)/6_final.odb $(D4L_ECO_RESULTS)/6_final.gds \
+	  --command "rm -rf $(D4L_ECO_RESULTS) && mkdir -p $(D4L_ECO_RESULTS) && \
+	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
+	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
+	  $(D4L_ORFS) FLOW_VARIANT=4l_eco do-6_report && $(D4L_ORFS) FLOW_VARIANT=4l_eco do-gds"
+
 # Slice check on the placed database
 D4L_SLICE_DB ?= $(D4L_RESULTS)/3_place.odb
 D4L_SLICE_REPORT ?= $(D4L_REPORTS)/slice_check.tsv

@@ -12,7 +12,6 @@ import released
 SLICED = 4 * 2 * (32 + 32 + 24)
 DRAIN = 2 * 256
 
-slices = released.strip_prefix(released.load("slices"))
 check = released.load("check_slices")
 
 
@@ -30,6 +29,7 @@ def count(report_path):
 
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "measure":
+        released.strip_prefix(released.load("slices"))
         check.measure(sys.argv[2], sys.argv[3])
     elif len(sys.argv) == 3 and sys.argv[1] == "judge":
         count(sys.argv[2])
