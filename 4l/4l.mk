@@ -35,7 +35,7 @@ D4L_GPL_INPUTS = $(addprefix $(D4L_RELEASED)/,slices.tcl scan_stitch.tcl port_bu
   $(addprefix $(D4L_FLOW)/,spares.tcl spares.tsv) $(D4L_SCRIPTS)/slices.py
 D4L_PLACE_INPUTS = $(D4L_RELEASED)/place_report.tcl $(D4L_SCRIPTS)/check_slices.py
 D4L_CTS_INPUTS = $(D4L_FLOW)/clock_trunk.tcl $(addprefix $(D4L_RELEASED)/,cts_repair.tcl clock_lift.tcl)
-D4L_GRT_INPUTS = $(addprefix $(D4L_RELEASED)/,route_layers.tcl sram_diodes.tcl antennas.tcl clock_balance.tcl clock_lift.tcl)
+D4L_GRT_INPUTS = $(addprefix $(D4L_RELEASED)/,route_layers.tcl sram_diodes.tcl clock_balance.tcl clock_lift.tcl) $(D4L_FLOW)/antennas.tcl
 D4L_ROUTE_INPUTS = $(addprefix $(D4L_RELEASED)/,route_fanout.tcl reroute.tcl)
 
 .PHONY: 4l-rtl 4l-synth 4l-synth-stage 4l-floorplan 4l-gpl 4l-place 4l-cts 4l-grt 4l-route 4l-final
@@ -144,3 +144,26 @@ D4L_SLICE_REPORT ?= $(D4L_REPORTS)/slice_check.tsv
 	  grep -q "FAIL chain 7 holds 750 flops" $(D4L_BUILD)/floorplan_check_bad.log; then \
 	  echo "4l-check-floorplan-bad: the bad measurements failed, as they must"; \
 	else echo "4l-check-floorplan-bad: the bad measurements did not fail as expected"; exit 1; fi
+
+# Whole sign-off run of the derivative and its own checks, from its ECO database and views
+# The sign-off run's parasitics and IR folders feed the own checks, so they run after it. Every check runs, and the
+# target fails if any of them failed.
+D4L_SIGNOFF_OUT ?= build/signoff/btf-4l
+D4L_SIGNOFF_CORES ?= 8
+D4L_SIGNOFF_ARGS ?=
+D4L_SIGNOFF_LOCK ?=
+.PHONY: 4l-signoff
+4l-signoff:
+	@failed=""; \
+	run() { echo "4l-signoff: running $$1"; shift; if "$$@"; then echo "4l-signoff: passed"; \
+	  else failed="$$failed $$name"; echo "4l-signoff: FAILED"; fi; }; \
+	name=flow; run "the derivative's flow to the ECO database and its views" \
+	  $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-views D4L_CORES=$(D4L_CORES); \
+	name=signoff; run "signoff run of btf-4l" bash -c "cd $(D4L_ROOT) && $(D4L_SIGNOFF_LOCK) signoff run signoff/btf_4l.toml \
+	  -j $(D4L_SIGNOFF_CORES) --out $(D4L_SIGNOFF_OUT) $(D4L_SIGNOFF_ARGS) > $(D4L_BUILD)/signoff.log 2>&1; \
+	  tail -n 3 $(D4L_BUILD)/signoff.log; tail -n 1 $(D4L_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \
+	name=checks; run "own checks of the derivative" $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-own-checks; \
+	name=slices; run "slice check" $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-check-slices; \
+	name=floorplan; run "floorplan check" $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-check-floorplan; \
+	if [ -n "$$failed" ]; then echo "4l-signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "4l-signoff: every check passed"

@@ -386,3 +386,58 @@ input budget counts from an ideal clock here. With the tree built and the budget
 mean clock arrival, the tree stage closes it (slack +0.190 ns at slow after repair). The drift
 compensator's ``level`` register, which held the worst path before ``DRIFT_DELAY`` 6, no longer
 shows among the worst 40 endpoints, and its new ``part_mid`` stage has 0.66 ns of slack.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``btf_4l`` is laid out on the same plan with a fourth SRAM row. Its
+outline comes from the same method (``flow/outline.tcl``, 54% at an aspect of 1.6) on its own
+synthesized netlist, and is fixed at its RTL freeze (run ``place-4l``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``btf``
+     - ``btf_4l``
+   * - standard cells at the floorplan
+     - 666,298 um2
+     - 827,697 um2
+   * - SRAMs
+     - six, 903,901 um2
+     - eight, 1,205,201 um2
+   * - core
+     - 2,159.04 x 1,349.46 um
+     - 2,455.68 x 1,534.68 um
+   * - die
+     - 2,179.20 x 1,372.14 um
+     - 2,475.84 x 1,557.36 um
+   * - left region
+     - 728.06 um wide
+     - 1,024.70 um wide
+   * - channels A and B
+     - 345.07 um tall
+     - 327.80 um tall
+
+The SRAM rows are, from the top: lane 0 (R0, on the top edge, pins down), channel A, lane 1 (MX,
+pins up), lane 2 (R0, pins down, back to back with lane 1), channel B, and lane 3 (MX, pins up, on
+the bottom edge). Channel B therefore lies between lanes 2 and 3 and holds both lanes' sliced
+registers, and the drain registers of ``drn_data[255:128]`` stand in its right 200 um. Lane 3's
+input registers, phase generator and excitation scaler sit in the left region's bottom band,
+beside the sequencer and the bus interface. The pin sides and layers are those of ``btf``, with
+lane 3's ``adc_data`` and ``exc_data`` bits on the left edge in lane 3's band.
+
+The derivative's flow (``4l/flow/config.mk``) includes the released settings of every stage and
+uses the released hooks where they fit both parts. Its own hooks in ``4l/flow`` place the SRAMs and
+pins (``macros.tcl``, ``pins.tcl``), build the clock trunk for four rows (``clock_trunk.tcl``) and
+make the spares of nine clusters (``spares.tcl``, ``spares.tsv``, with lane 3's cluster added).
+Each finds its objects by query below the top's instance ``u_btf`` and derives every position from
+the core box and the SRAM rows. Its Python scripts in ``4l/scripts`` load the released ones
+unchanged and read the names without that prefix. The targets are those of ``btf`` with the
+prefix ``4l-`` (``make 4l-synth`` to ``make 4l-eco``), building in ``build/4l``.
+
+``make 4l-check-floorplan`` holds the derivative's global placement to the released floorplan
+rules and three of its own: eight SRAMs, 256 drain pins, and chains 0 to 6 of 640 to 840 flops and
+chain 7 of 250 to 400. ``make 4l-check-floorplan-bad`` shows it failing on measurements with six
+SRAMs and a chain 7 of 750 flops. ``make 4l-check-slices`` checks all 704 sliced registers of the
+four lanes and the 512 drain registers of both channels.

@@ -14,7 +14,9 @@ the testbench are written from. The ports and the register map are in the interf
 
 Two revisions of the block exist. Revision A0 is the design of releases 1.0 to 1.1, and revision A1
 (release 1.2) adds the aborted flag and the ``REVISION`` register. Every rule in this document holds
-for both revisions unless it names one. The differences are listed under Revisions.
+for both revisions unless it names one. The differences are listed under Revisions. The four-lane
+derivative ``btf_4l`` (release 1.3) has revision A1's function at ``LANES`` = 4, with eight SRAMs,
+and is described under Four-lane derivative.
 
 Sizes
 -----
@@ -574,10 +576,59 @@ Software reads ``REVISION`` and takes a SLVERR answer as revision 0. The referen
 testbench take the revision as a parameter (0 for A0, the default, and 1 for A1), and each revision
 is verified on its own RTL with its own vectors.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``btf_4l`` is a second hard macro from the same RTL, for a chip that wants
+more margin than 345 M samples/s. Its top module (``4l/rtl/btf_4l.sv``) instantiates ``btf`` as
+``u_btf`` with ``LANES = 4`` and adds nothing else, on revision A1's RTL, so ``ID`` reads ``LANES`` =
+4 and ``REVISION`` reads 1. The ports, clocks, resets, modes and register map are those of ``btf``,
+with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``btf`` (three lanes)
+     - ``btf_4l``
+   * - ``adc_data``, ``exc_data``
+     - 48 bits
+     - 64 bits
+   * - ``SLOTS``, beats in a turn
+     - 427, the last one partial
+     - 320, none partial
+   * - lane ``l``'s phase
+     - ``base + l * f`` up to ``2 * f``
+     - ``base + l * f`` up to ``3 * f``
+   * - samples summed in a beat by the drift compensator
+     - 3 (2 in the last beat)
+     - 4
+   * - ``drn_data[255:192]``
+     - tied low
+     - lane 3's I and Q
+   * - SRAMs
+     - 6
+     - 8
+   * - sustained rate
+     - 345 M samples/s
+     - 460 M samples/s
+
+At 4 lanes every beat advances the base phase by ``4 * f``, so a turn advances it by ``1280 * f`` as
+at 3 lanes, and every bunch sees the same phase in both parts. A drained step has a header beat and
+320 data beats, which fit within one turn of 491 cycles.
+
+The planned size at four lanes was about 57,000 cells with the RTL as released. Synthesis gave
+56,616 (run ``synth-4l-a1``), under the ceiling of 62,000. The derivative's RTL needs no change of
+its own at four lanes, since its placed timing met the period with 0.26 ns to spare (run
+``place-4l``), and it is frozen at that run's commit with its outline (2,475.84 x 1,557.36 um, see
+Gislaved-BTF floorplan, section Four-lane derivative).
+
 Scan
 ----
 
 Full scan with muxed scan flops (``sg13g2_sdfrbpq_1``) in 8 chains stitched by placement: chains
 0 to 6 in the ``clk`` domain and chain 7 in the ``axi_aclk`` domain, so no chain crosses clocks. Clock
 gates pass the clock while ``scan_en`` is high. No chain ends on a synchronizer's first stage. The
-scan ports stand in the RTL, with ``scan_out`` tied low until scan insertion.
+scan ports stand in the RTL, with ``scan_out`` tied low until scan insertion. In the four-lane
+derivative chains 0 to 6 hold about 725 flops each and chain 7 about 330, since the bus domain does
+not grow with ``LANES``.

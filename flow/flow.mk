@@ -123,13 +123,19 @@ views: eco
 
 # Whole sign-off run and the project's own checks, from a clean checkout
 # Revision A0 (the ECO database) is built first, then revision A1 from it. Each sign-off run goes in the background
-# beside the next build or check, and writes its log to the build folder. Every check runs, and the target fails
-# if any of them failed.
+# beside the next build or check, and writes its log to the build folder. The four-lane derivative builds and signs
+# off beside them from the start, at its own thread count. Sign-off runs take a lock in turn, so that only one
+# writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them failed.
 SIGNOFF_A1_OUT ?= build/signoff/btf-a1
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
+SIGNOFF_LOCK = flock $(SIGNOFF_LOGS)/signoff.lock
+D4L_CORES ?= 8
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	$(MAKE) --no-print-directory -f $(BTF_ROOT)/4l/4l.mk 4l-signoff D4L_CORES=$(D4L_CORES) \
+	  D4L_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" D4L_SIGNOFF_LOCK="$(SIGNOFF_LOCK)" > $(SIGNOFF_LOGS)/btf-4l-all.log 2>&1 & d4l=$$!; \
+	echo "signoff: started the four-lane derivative's flow, sign-off and own checks in the background"; \
 	run() { echo "signoff: running $$1"; shift; if "$$@"; then echo "signoff: passed"; else failed="$$failed $$name"; echo "signoff: FAILED"; fi; }; \
 	started() { echo "signoff: started $$1 in the background"; }; \
 	collect() { wait $$2; status=$$?; tail -n 3 $$3; \
@@ -137,12 +143,12 @@ signoff:
 	  else failed="$$failed $$1"; echo "signoff: $$1 FAILED (exit $$status, log $$3)"; fi; }; \
 	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
 	  NUM_CORES=$(NUM_CORES); \
-	(cd $(BTF_ROOT) && signoff run signoff/btf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)) \
+	(cd $(BTF_ROOT) && $(SIGNOFF_LOCK) signoff run signoff/btf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)) \
 	  > $(SIGNOFF_LOGS)/btf.log 2>&1 & a0=$$!; started "signoff run of revision A0"; \
 	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \
 	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk a1-synth views-a1 NUM_CORES=$(NUM_CORES); \
 	collect signoff $$a0 $(SIGNOFF_LOGS)/btf.log; \
-	(cd $(BTF_ROOT) && signoff run signoff/btf_a1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_A1_OUT) $(SIGNOFF_ARGS)) \
+	(cd $(BTF_ROOT) && $(SIGNOFF_LOCK) signoff run signoff/btf_a1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_A1_OUT) $(SIGNOFF_ARGS)) \
 	  > $(SIGNOFF_LOGS)/btf-a1.log 2>&1 & a1=$$!; started "signoff run of revision A1"; \
 	name=checks; run "own checks of revision A0" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks; \
 	name=route-fanout; run "route stage's fanout guard on a net loaded to 9" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk \
@@ -156,6 +162,10 @@ signoff:
 	  OWN_SIGNOFF=$(SIGNOFF_A1_OUT) OWN_BUILD=$(BTF_ROOT)/build/checks_a1 OWN_DESIGN=eco/a1/design.json \
 	  OWN_VIEWS=$(VIEWS_A1_OUT) OWN_VIEWS_COMMITTED=$(BTF_ROOT)/views/a1 OWN_PLACED=$(A1_RESULTS)/6_final.odb \
 	  OWN_SLICE_REPORT=$(BTF_ROOT)/build/checks_a1/slice_check.tsv OWN_FLOORPLAN=check-floorplan-a1; \
+	echo "signoff: waiting for the four-lane derivative"; wait $$d4l; status=$$?; \
+	grep "^4l-signoff:" $(SIGNOFF_LOGS)/btf-4l-all.log | tail -n 12; \
+	if [ $$status -eq 0 ]; then echo "signoff: btf-4l passed"; \
+	else failed="$$failed btf-4l"; echo "signoff: btf-4l FAILED (exit $$status, log $(SIGNOFF_LOGS)/btf-4l-all.log)"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

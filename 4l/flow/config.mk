@@ -58,7 +58,7 @@ export POST_DETAIL_PLACE_TCL = $(BTF_RELEASED)/place_report.tcl
 export PRE_CTS_TCL = $(BTF_FLOW)/clock_trunk.tcl
 export POST_CTS_TCL = $(BTF_RELEASED)/cts_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BTF_RELEASED)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BTF_RELEASED)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BTF_FLOW)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(BTF_RELEASED)/route_fanout.tcl
 
 # The block's own prefix: the derivative's top instantiates btf as u_btf, so every name inside starts with it
