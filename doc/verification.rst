@@ -31,7 +31,8 @@ The bench has no parameter override of ``dut``. It is built for 3 lanes (``adc_d
 connection, so the bench checks the size through the block itself. Every run reads ``ID`` right
 after the power-up reset, and an ``ID`` read or a packet header that gives another ``LANES`` or
 ``SLOTS`` stops the run at once with a message naming both sizes. The vectors carry the size they
-were written for, and the bench refuses vectors of another size.
+were written for, and the bench refuses vectors of another size. With the define ``BTF_4L`` the same
+bench is built for the four-lane derivative instead (see Four-lane derivative).
 
 What is checked
 ---------------
@@ -216,6 +217,16 @@ Model tests
    * - Packets on both revisions
      - The ``abort`` run drains the same packets at both revisions, with nothing above the flags
        in the header.
+   * - Four lanes
+     - 320 slots with four buckets in every beat, lane 3 drained at the last slot, lane ``l`` at
+       ``B + l * f``, and a turn sum that takes lane 3's sample.
+   * - Four-lane vectors
+     - The workload's rate is above 450 M samples/s, every ``drn_data`` bit of its packets takes
+       both levels, and the ``drain`` run puts at least 400 beats of every lane on each tie.
+   * - Four-lane resets and busy
+     - The reset windows of ``reset_core``, ``reset_bus`` and ``reset_both`` match the three-lane
+       runs, with the minimum lengths alone and together, and the ``bus`` run reads busy two bus
+       edges after two starts.
 
 Mutants
 -------
@@ -386,6 +397,206 @@ revision A1 adds. It holds the condition ``(state == SETTLE) || (state == DWELL)
 caught it because its ``ERRORS`` reads after the abort markers in ``SETTLE`` and ``DWELL`` then
 return bit 3 clear.
 
+Four-lane derivative
+--------------------
+
+The derivative ``btf_4l`` is revision A1's function at ``LANES`` = 4. Its top sets the parameter on
+the block's instance ``u_btf``, so the bench drives it through the ports with no override.
+``make -f 4l/4l.mk 4l-rtl`` writes its RTL into ``build/4l/rtl``, and ``4l/design.json`` names that
+copy, the bench define and the vectors for sign-off.
+
+Running the four-lane bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``BTF_4L`` defined, ``dut`` is ``btf_4l``, the bench is built for 4 lanes and 320 slots
+(``adc_data`` and ``exc_data`` 64 bits), and every run reads ``tests/cases/4l/<run>``. The vectors
+are written for revision A1 alone, so the bench takes revision 1 when ``+revision`` is not given
+and ends a run of any other revision with ``BENCH FAIL``. Without the define the bench is the
+three-lane bench of the sections above, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make bench-4l``
+     - writes the derivative's RTL, builds the bench with ``+define+BTF_4L`` in ``build/tb_4l``
+       (``TB_4L_BUILD``) and runs the twelve runs with ``+revision=1``
+   * - ``make cases-4l``
+     - writes ``tests/cases/4l`` from the model (``python3 model/btf_cases.py tests/cases --lanes 4``)
+   * - ``make cases``
+     - writes the vectors of revisions A0 and A1 and then those of the derivative
+   * - ``make signoff-function-4l``
+     - writes the RTL and runs ``signoff/btf_4l.toml`` with ``--only lock,design,bench,mutants,coverage``
+       into ``build/signoff_function_4l``
+
+Every folder in ``tests/cases/4l`` is written, including those of runs whose stimulus matches A0's.
+Regenerating leaves every vector file of revisions A0 and A1 as it is, and ``git diff tests/cases``
+after ``make cases`` shows no change outside ``tests/cases/4l``.
+
+What differs at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A well-formed turn has 320 beats. The last beat carries four bunches like every other, so no lane
+is dropped at the last slot and every bit of ``drn_data`` carries data. Lane 3 takes the phase
+``B + 3f``, and the turn sum adds four samples a beat. The bench checks these through the ports as
+before: ``exc_data`` in every cycle, lane 3 included, and every drained word over all 256 bits. Each
+four-lane run also prints how many bits of ``drn_data`` it saw at both levels in the data beats it
+compared::
+
+   btf_tb: 256 of 256 drn_data bits seen at both levels in data beats
+
+Eleven runs print 256. ``dwell256`` prints 192 because 256 equal products leave bits 7:0 of every
+word at zero.
+
+The generator builds the stimulus of each run at 4 lanes with the code of revision A1's run. Three
+runs differ on purpose, and only in the derivative's vectors, because the released three-lane
+vectors stay as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Addition at four lanes
+   * - ``bus``
+     - A ``STATUS`` read two bus edges after the handshake of each of two starts, compared on the
+       busy bit alone. Busy must be high from the start's handshake edge, before the core's view
+       shows ``ARMED``. The model takes that edge as exact for this bit and keeps its two-cycle
+       window for the state field.
+   * - ``reset_core``
+     - A core reset of 16 cycles while idle, a marker beat in the last cycle that the core ignores
+       after it, and then a turn with no marker. Were that marker taken, the turn would be summed.
+   * - ``drain``
+     - Increments of the tie sweep 0x2BA00000 and 0x00E00000 instead of 0x2B800000 and 0x05000000.
+       At 4 lanes every bunch of a lane has the same residue mod 4, so odd multiples of 2^23 would put
+       lanes 1 and 3 alone on the rounding tie. Odd multiples of 2^21 and 2^23 in turn put 419 to
+       740 beats of every lane on it, for a negative sine and for a negative cosine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles at 4 lanes
+   * - ``workload``
+     - 6,106
+   * - ``ring``
+     - 9,846
+   * - ``dwell256``
+     - 83,546
+   * - ``drain``
+     - 32,923
+   * - ``abort``
+     - 15,247
+   * - ``coeff``
+     - 16,229
+   * - ``malformed``
+     - 10,918
+   * - ``bus``
+     - 5,785
+   * - ``reset_core``
+     - 22,051
+   * - ``reset_bus``
+     - 20,369
+   * - ``reset_both``
+     - 14,756
+   * - ``abort_flag``
+     - 15,738
+
+The workload sends 6,080 beats in 6,106 cycles and prints ``FIGURE msps 458.1``. Every run
+measures an excitation latency of exactly 8 cycles.
+
+The resets of ``reset_core``, ``reset_bus`` and ``reset_both`` are those of the three-lane runs:
+each reset alone mid-traffic, a marker or a transfer in the first cycle that each reset allows,
+and both resets at their minimum lengths (16 ``clk`` cycles and 8 ``axi_aclk`` cycles), alone and
+together. The model tests compare the reset windows of both sizes, and the four-lane
+``reset_core`` has the one reset added above.
+
+Four-lane sign-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``h1_sig4l`` ran ``signoff/btf_4l.toml`` with ``--only lock,design,bench,mutants,coverage``
+and ``-j 4``, and ended in ``SIGNOFF PARTIAL`` with all five checks passed. The twelve runs took
+1.1 s of simulation together. The runs ``h1_sig_a0`` (``signoff/btf.toml``) and ``h1_sig_a1``
+(``signoff/btf_a1.toml``, after ``make a1-rtl``) ran the same checks with the changed bench, and both
+ended in ``SIGNOFF PARTIAL`` with all five passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``h1_sig4l``
+     - ``h1_sig_a0``
+     - ``h1_sig_a1``
+     - Bar
+   * - Mutants caught, all modules
+     - 28 of 30
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - Mutants caught, control logic
+     - 18 of 20
+     - 18 of 20
+     - 18 of 20
+     - 14
+   * - Lines covered
+     - 99.9% (874 of 875)
+     - 99.9% (865 of 866)
+     - 99.9% (876 of 877)
+     - 90%
+   * - Branches covered
+     - 98.7% (379 of 384)
+     - 99.0% (378 of 382)
+     - 99.0% (383 of 387)
+     - 90%
+   * - ``bench_msps``
+     - 458.1
+     - 343.9
+     - 343.9
+     - 300
+   * - Excitation latency, cycles
+     - 8 to 8
+     - 8 to 8
+     - 8 to 8
+     - 8, spread 0
+
+At 4 lanes the line missed is the empty default of the register write decoder. The branches
+missed are that default, the scan bypass of the reset synchronizers, and the phase advances of 1
+and 2 buckets and the zero arm of the advance of 4, which are constant at 4 lanes.
+
+The mutant draw at 4 lanes is not the draw at 3 lanes, because the RTL is read through its own
+top. An earlier run into the same folder, before the ``bus`` reads of busy were added, caught 17 of
+20 in control logic. The fifth survivor was ``seen_state != 3'd0`` inverted in the clear of ``start_pending`` in
+``btf_axi``, which lets busy fall for one bus cycle after a start and is now caught by the ``bus``
+run. These four survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``~abort_level_q`` inverted in ``abort_hit`` of ``btf_seq``
+     - The abort then takes effect one core cycle later, inside the 8 cycles after the bus edge in
+       which the interface document lets a marker go either way. The generator keeps every marker
+       out of that window.
+   * - ``beat_marker`` of ``btf_input`` never reset
+     - After a core reset the register can hold a marker in the first cycle that the core leaves
+       reset, while ``beat_valid`` is still low. It can only open the turn sum. Beats are counted only
+       after a marker that the core takes, so the sum is empty and the recursion's extra update leaves
+       its zero state at zero.
+   * - ``hop`` stuck at 1 as the load condition of ``hdr_dwell`` in ``btf_seq``
+     - ``dwell`` changes only at an accepted start, which comes only when the block is idle, once
+       every header has been sent. Loading the header field in every cycle loads the same value.
+   * - The load of ``header_issued`` in ``btf_drain`` stuck at 1
+     - A drain starts with no word outstanding, so a read is issued in its first cycle and sets the
+       flag in that cycle either way. Outside a drain the flag is not used.
+
+Not run at four lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's gate-level simulation, power activity run and every check of its netlists and
+layout were not run, because its synthesis and layout are not part of this record. Its
+configuration has no ``[[rebuilt]]`` views and no die area goal yet.
+
 Not run
 -------
 
@@ -475,3 +686,20 @@ joins the gate only through a higher metal, and a small driver's drain as a diod
 database the stricter copy found one net: ``A_ADDR[8]`` of lane 1's in-phase SRAM, driven by the
 wrapper's delay cell from 280 um away on Metal3, at a cumulative ratio of 238.9 on Metal3 (the
 limit is 200). The ECO puts an ``sg13g2_antennanp`` beside that pin.
+
+Released inputs
+~~~~~~~~~~~~~~~
+
+Revision A1's masks are made on revision A0's routed database, so every file that either database
+is made from must stay as it was at release 1.2 (commit 620ec94). These are the files in
+``rtl/``, ``constraints/``, ``flow/`` and ``eco/a1/``, and the Python and Tcl hooks in
+``scripts/flow/``. The make files ``flow/flow.mk`` and ``eco/a1/a1.mk`` are left out, because
+targets can be added to them. ``signoff/released_inputs.sha256`` holds the SHA-256 of each file as
+that commit holds it, and it is written from the commit, not from the work tree, by
+``python3 scripts/checks/released_inputs.py write``.
+
+``make check-released`` compares the work tree with that list. It fails on a file that differs, is
+missing or is new in one of those folders, and prints its name, and it fails on a list that can't
+be read, has a line it can't parse or names no file. ``make check-released-bad`` runs it on a
+changed, a missing and a new file, an altered hash, a cut line and a list with no entry, and passes
+only when each of them fails for its own reason. CI runs both.

@@ -352,6 +352,7 @@ class Block:
         self.taken = [0] * lines
         self.packets = []
         self.status = Timeline(0)
+        self.busy_view = Timeline(0)
         self.errors_view = Timeline(0)
         self.step_view = Timeline(0)
         self.register_history = {offset: [(-1, value)] for offset, value in REGISTER_RESET.items()}
@@ -403,6 +404,7 @@ class Block:
 
     def note_status(self, low, high):
         self.status.change(low, high, self.status_value())
+        self.busy_view.change(low, high, self.status_value() & 1)
         self.errors_view.change(low, high, self.flags)
         known = self.state in (SETTLE, DWELL) or self.never_swept
         self.step_view.change(low, high, self.step if known else None)
@@ -679,6 +681,8 @@ class Block:
         self.start_lines.append(line)
         self.forbid(line - 2, line + 14, "start window")
         self.status.change(line, line + 2, 1)
+        # Busy rises at the start's own handshake edge, as a register write lands
+        self.busy_view.change(line, line, 1)
         return OKAY
 
     def core_command(self, line, command, argument):
@@ -753,6 +757,7 @@ class Block:
         self.reset_core()
         self.pending_start = False
         self.status.change(low, low + 10, 0x2)
+        self.busy_view.change(low, low + 10, 0)
         self.errors_view.change(low, low + 10, 0)
         self.step_view.change(low, low + 10, 0)
         self.status.change(high, high + 10, 0)
@@ -814,6 +819,8 @@ class Block:
                 continue
             if offset == CTRL:
                 values = [0]
+            elif offset == STATUS and op.read_mask == 1:
+                values = self.busy_view.possible(take - 2, take + 2)
             elif offset == STATUS:
                 values = self.status.possible(take - 2, take + 2)
             elif offset == ERRORS:

@@ -4,8 +4,14 @@
 
 module btf_tb;
 
+  // The four-lane derivative btf_4l sets LANES inside its own top
+`ifdef BTF_4L
+  localparam int LANES = 4;
+  localparam int SLOTS = 320;
+`else
   localparam int LANES = 3;
   localparam int SLOTS = 427;
+`endif
   localparam int PACKET_BEATS = SLOTS + 1;
   localparam int CONTROL_DEPTH = 131072;
   localparam int BEAT_DEPTH = 65536;
@@ -70,7 +76,11 @@ module btf_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+`ifdef BTF_4L
+  btf_4l dut (
+`else
   btf dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .axi_aclk(axi_aclk),
@@ -157,6 +167,10 @@ module btf_tb;
   logic [255:0] held_data;
   logic held_last;
   int drain_gaps;
+`ifdef BTF_4L
+  logic [255:0] seen_high;
+  logic [255:0] seen_low;
+`endif
 
   // write channel
   int write_index;
@@ -348,6 +362,12 @@ module btf_tb;
     if (beat[256] && drn_data !== beat[255:0]) begin
       mismatch($sformatf("packet %0d beat %0d expected %h got %h", packet_index, beat_in_packet, beat[255:0], drn_data));
     end
+`ifdef BTF_4L
+    if (beat[256] && beat_in_packet > 0) begin
+      seen_high |= drn_data;
+      seen_low |= ~drn_data;
+    end
+`endif
     if (drn_last !== (beat_in_packet == SLOTS)) begin
       mismatch($sformatf("packet %0d beat %0d has drn_last %0d", packet_index, beat_in_packet, drn_last));
     end
@@ -534,6 +554,10 @@ module btf_tb;
     held_data = '0;
     held_last = 1'b0;
     drain_gaps = 0;
+`ifdef BTF_4L
+    seen_high = '0;
+    seen_low = '0;
+`endif
     write_index = 0;
     write_active = 1'b0;
     write_free = 0;
@@ -555,6 +579,17 @@ module btf_tb;
     end
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
 
+`ifdef BTF_4L
+    // Take the derivative's own vectors, which are written for revision A1 alone
+    if (!$value$plusargs("revision=%d", revision)) revision = 1;
+    if (revision != 1) begin
+      $display("btf_tb: no four-lane vectors for revision %0d", revision);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    folder = {"tests/cases/4l/", test};
+    $display("btf_tb: btf_4l at revision %0d reads the vectors in %s", revision, folder);
+`else
     if (!$value$plusargs("revision=%d", revision)) revision = 0;
     if (revision < 0 || revision > 1) begin
       $display("btf_tb: no vectors for revision %0d", revision);
@@ -573,6 +608,7 @@ module btf_tb;
       end
       $display("btf_tb: revision %0d reads the vectors in %s", revision, folder);
     end
+`endif
 
     // Load the vectors of this run
     $readmemh({folder, "/params.hex"}, params);
@@ -646,6 +682,9 @@ module btf_tb;
     if (latency_max < 0) mismatch("no excitation seen");
     if (latency_min != latency_max) mismatch($sformatf("excitation latency varies from %0d to %0d", latency_min, latency_max));
     $display("FIGURE exc_latency_cycles %0d", latency_max);
+`ifdef BTF_4L
+    $display("btf_tb: %0d of 256 drn_data bits seen at both levels in data beats", $countones(seen_high & seen_low));
+`endif
     if (print_rate) begin
       figure = real'(LANES) * taken_count * 1000.0 / (lines * period_ns);
       $display("FIGURE msps %0.1f", figure);

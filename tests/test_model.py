@@ -2,6 +2,7 @@
 
 import os
 import sys
+from collections import Counter
 
 import pytest
 
@@ -351,3 +352,102 @@ def test_bus_case_reads_revision_by_revision():
         scenario = cases.build("bus", revision=revision)
         found = [(op.response, op.read_data) for op in scenario.stim.reads if op.address & 0xFC == m.REVISION]
         assert found and set(found) == {expected}
+
+
+# Four-lane derivative: revision A1's function at LANES = 4
+def test_four_lanes_have_no_partial_last_beat():
+    assert m.slots_for(4) == 320
+    assert {m.beat_buckets(slot, 4) for slot in range(320)} == {4}
+    fields = cases.sweep_fields(0x01000000, 0, num_steps=1, dwell=1, settle=0, amplitude=1000)
+    _, block = sweep(4, fields, 4)
+    packet = block.packets[0]
+    assert len(packet.beats) == 321
+    assert packet.beats[0] >> 64 & 0xFFFF == 320
+    assert packet.beats[0] >> 80 & 0xFF == 4
+    last = packet.beats[-1]
+    for lane in range(4):
+        assert last >> (64 * lane) & m.MASK32
+        assert last >> (64 * lane + 32) & m.MASK32
+
+
+def test_four_lanes_reach_three_f():
+    increment = 0x0A3D70A4
+    fields = cases.sweep_fields(increment, 0x00123457, num_steps=2, dwell=1, settle=1, amplitude=1000)
+    _, block = sweep(4, fields, 6)
+    assert len(block.phase_log) > 2 * 320
+    for line, slot, step, phases in block.phase_log:
+        f = m.step_increment(increment, 0x00123457, step)
+        assert phases == tuple((phases[0] + lane * f) & m.MASK32 for lane in range(4))
+
+
+def test_four_lane_turn_sum_takes_lane_three():
+    scenario = cases.Scenario("sum", 5, lanes=4)
+    scenario.power_up()
+    scenario.turns(3, lambda turn, slot: (0, 0, 0, 4000), full=True)
+    block = scenario.simulate()
+    assert block.drift.x1 == (320 * 4000 + 640) // 1280
+
+
+def test_four_lane_workload_rate_and_drain_bits():
+    scenario = cases.build("workload", revision=1, lanes=4)
+    block = scenario.block
+    stim = scenario.stim
+    beats = sum(stim.valid)
+    assert 4 * beats * 1000 / (stim.lines * 8.695) > 450
+    high = low = 0
+    for packet in block.packets:
+        for beat in packet.beats[1:]:
+            high |= beat
+            low |= ~beat
+    assert high & low & ((1 << 256) - 1) == (1 << 256) - 1
+    lane_three = {values[3] for values in block.exc_data if values is not None}
+    assert len(lane_three) > 100
+
+
+def test_four_lane_drain_case_puts_every_lane_on_the_rounding_tie():
+    scenario = cases.build("drain", revision=1, lanes=4)
+    ties = tie_count(scenario.block, scenario.block.start_lines[-1])
+    for name in ("sine", "cosine"):
+        for lane in range(4):
+            assert len([item for item in ties if item[:2] == (name, lane)]) >= 400
+
+
+def reset_shapes(scenario):
+    stim = scenario.stim
+    core = m.reset_windows(stim.rst_n)
+    bus = m.reset_windows(stim.aresetn)
+    shapes = []
+    for low, high in core:
+        shapes.append(("core", high - low, (low, high) in bus, stim.valid[high + 2] and stim.turn[high + 2]))
+    for low, high in bus:
+        taken = [op for op in stim.writes + stim.reads if high <= op.start <= high + 5]
+        shapes.append(("bus", high - low, (low, high) in core, bool(taken)))
+    return sorted(shapes)
+
+
+# Minimum lengths alone and together, and a marker or transfer in the first cycle after the reset
+@pytest.mark.parametrize("name, shapes", [
+    ("reset_core", [("core", 16, False, False), ("core", 40, False, True)]),
+    ("reset_bus", [("bus", 16, False, True)]),
+    ("reset_both", [("core", 16, True, False), ("bus", 16, True, True)]),
+])
+def test_four_lane_resets_match_three_lanes(name, shapes):
+    scenario = cases.build(name, revision=1, lanes=4)
+    four = reset_shapes(scenario)
+    three = reset_shapes(cases.build(name, revision=0))
+    assert not Counter(three) - Counter(four)
+    assert len(four) - len(three) == (1 if name == "reset_core" else 0)
+    for shape in shapes:
+        assert shape in four
+    if name == "reset_core":
+        assert any(packet.cut for packet in scenario.block.packets)
+
+
+def test_four_lane_bus_case_reads_busy_right_after_a_start():
+    scenario = cases.build("bus", revision=1, lanes=4)
+    starts = [op for op in scenario.stim.writes if op.note == "start" and op.response == m.OKAY]
+    busy = [op for op in scenario.stim.reads if op.note.startswith("busy")]
+    assert len(busy) == 2
+    for op in busy:
+        assert any(op.take == start.take + 4 for start in starts)
+        assert (op.read_mask, op.response, op.read_data, op.alternate) == (1, m.OKAY, 1, None)
