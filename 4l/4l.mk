@@ -162,8 +162,18 @@ D4L_SIGNOFF_LOCK ?=
 	name=signoff; run "signoff run of btf-4l" bash -c "cd $(D4L_ROOT) && $(D4L_SIGNOFF_LOCK) signoff run signoff/btf_4l.toml \
 	  -j $(D4L_SIGNOFF_CORES) --out $(D4L_SIGNOFF_OUT) $(D4L_SIGNOFF_ARGS) > $(D4L_BUILD)/signoff.log 2>&1; \
 	  tail -n 3 $(D4L_BUILD)/signoff.log; tail -n 1 $(D4L_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \
-	name=checks; run "own checks of the derivative" $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-own-checks; \
-	name=slices; run "slice check" $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-check-slices; \
-	name=floorplan; run "floorplan check" $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-check-floorplan; \
+	name=checks; run "own checks of the derivative, slices and floorplan included" \
+	  $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-own-checks; \
 	if [ -n "$$failed" ]; then echo "4l-signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "4l-signoff: every check passed"
+
+# Spare cell table of the floorplan document and the cluster boxes of the layout picture, from the ECO database
+D4L_SPARE_DB ?= $(D4L_ECO_RESULTS)/6_final.odb
+.PHONY: 4l-spare-table 4l-layout-image
+4l-spare-table:
+	$(D4L_PYTHON) $(D4L_SCRIPTS)/spare_table.py $(D4L_SPARE_DB) $(D4L_ROOT)/doc/spare_cells_4l.rst $(D4L_BUILD)/spare_clusters.tsv
+
+# Routed layout picture from the GDS, with the spare clusters framed
+D4L_LAYOUT_GDS ?= $(D4L_ECO_RESULTS)/6_final.gds
+4l-layout-image: 4l-spare-table
+	python3 $(D4L_ROOT)/scripts/flow/layout_image.py $(D4L_LAYOUT_GDS) $(D4L_ROOT)/doc/layout_4l.png $(D4L_BUILD)/spare_clusters.tsv

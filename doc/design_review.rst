@@ -370,3 +370,66 @@ the ones above.
        test a bus reset alone after an aborted sweep.
      - the ``abort_flag`` run of the A1 bench (RTL and final netlist), and the four-state check
        on A1's RTL and netlist
+
+Four-lane derivative review
+---------------------------
+
+The plan of the four-lane derivative ``btf_4l`` (revision A1's function at ``LANES`` = 4, on its
+own outline with eight SRAMs) was read against the released block, its scripts and its CI. The
+table follows the same form as the ones above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 4L-SCRP
+     - One set of scripts for both parts must change at four lanes (lane 3's row on the bottom
+       edge, channel B between rows 2 and 3, a ninth spare cluster). An edit that moves one of
+       A0's coordinates by one database unit changes A0's rebuilt database. A1 is rebuilt on it
+       and its frozen check still passes, since it compares with the rebuilt A0 and not with the
+       released masks, and only the manifest at the end of ``make signoff`` would show it.
+     - high
+     - Every file that A0's or A1's databases are made from stays byte for byte as in release 1.2
+       (``rtl/``, ``constraints/``, ``flow/`` but its make file, the Python and Tcl of
+       ``scripts/flow``, ``eco/a1/`` but its make file), listed with its SHA-256 in
+       ``signoff/released_inputs.sha256``. The derivative's own hooks are in ``4l/flow`` and its
+       Python in ``4l/scripts``, found by query below the top's ``u_btf``. Released hooks that
+       fit both parts are used unchanged, and released helpers that hooks source from
+       ``$BTF_FLOW`` stand there as one-line shims.
+     - ``make check-released`` in CI, and ``make check-released-bad`` (an altered file must fail);
+       A0's and A1's manifests in ``make signoff``
+   * - 4L-OUTL
+     - The outline was to be fixed at the derivative's first floorplan while four-lane RTL
+       patches stayed allowed. One more 64-bit sample stage with its tags (about 80 scan flops,
+       5,080 um2) grows the computed core by about 9,400 um2, and a die-area window of 100 um2
+       then fails, or the goal is moved.
+     - medium
+     - The derivative's RTL was frozen after its placed timing (+0.256 ns at slow with ideal
+       clocks, run ``place-4l``) and before its first routed run, with no four-lane patch. The
+       outline of that netlist (die 2,475.84 x 1,557.36 um, 3,855,774 um2) is the
+       ``die_area_um2`` goal of ``signoff/btf_4l.toml``, 3,855,700 to 3,855,800 um2.
+     - the goals check of ``btf-4l``
+   * - 4L-CI
+     - Lane 3's ``3 * f`` term and the drain registers of ``drn_data[255:192]`` exist only at
+       four lanes and are elaborated in no A0 or A1 run, so a weak bench check there would show
+       first in a ``make signoff`` run hours later.
+     - medium
+     - CI runs the lock, design, bench, mutants and coverage checks of ``btf-4l`` and its flow
+       through global placement with ``--early`` and the floorplan check. The four-lane bench
+       checks every bit of ``drn_data`` in every data beat and counts the bits seen at both
+       levels (256 of 256 in eleven runs).
+     - CI's four-lane steps; mutants of the four-lane RTL 28 of 30 and 18 of 20
+   * - 4L-SCAN
+     - A scan target of eight chains of about 750 flops is wrong for chain 7, which holds only
+       the ``axi_aclk`` domain (about 320 flops), since that domain does not grow with
+       ``LANES``.
+     - low
+     - The derivative's floorplan check expects chains 0 to 6 of 640 to 840 flops and chain 7 of
+       250 to 400. The placed block has chains of 724 or 725 flops and a chain 7 of 330.
+     - ``make 4l-check-floorplan`` in CI and ``make 4l-check-floorplan-bad`` (a chain 7 of 750
+       flops must fail); the scan flush of every chain on the final netlist

@@ -35,6 +35,7 @@ proc judge {report} {
   set count -1
   set arrivals {}
   set crossings {}
+  set macro_pins {A_CLK 0 B_CLK 0}
   set handle [open $report]
   set number 0
   while {[gets $handle line] >= 0} {
@@ -54,6 +55,9 @@ proc judge {report} {
           return 0
         }
         dict lappend arrivals [lindex $fields 1] [lindex $fields 3]
+        if {[regexp {/([AB]_CLK)$} [lindex $fields 2] -> port]} {
+          dict incr macro_pins $port
+        }
       }
       crossing {
         if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 5]] || ![string is double -strict [lindex $fields 6]]} {
@@ -89,8 +93,25 @@ proc judge {report} {
     return 0
   }
 
-  # Compare insertion and skew with the limits
+  # Count the SRAMs by their two clock pins, where a count is given
+  # A sink pattern that finds no SRAM would otherwise leave the macros out of the insertion and skew unnoticed.
   set passed 1
+  set srams [setting CLOCK_TREE_SRAMS]
+  if {$srams ne ""} {
+    if {![string is integer -strict $srams] || $srams < 1} {
+      say "CLOCK_TREE_SRAMS '$srams' is not a count of SRAMs"
+      return 0
+    }
+    set found [dict get $macro_pins A_CLK]
+    if {$found != $srams || [dict get $macro_pins B_CLK] != $srams} {
+      say "$corner: $found A_CLK and [dict get $macro_pins B_CLK] B_CLK sinks in $report, $srams SRAMs expected"
+      set passed 0
+    } else {
+      say "$corner: $srams SRAMs, each with both clock pins among the sinks"
+    }
+  }
+
+  # Compare insertion and skew with the limits
   dict for {clock limit} $limits {
     lassign $limit insertion_limit skew_limit
     if {![dict exists $arrivals $clock]} {

@@ -31,6 +31,14 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || fail "kit model $model is missing"
 done
 
+# Pick the top: the block, or the four-lane derivative with 64-bit sample and excitation buses
+top="${FOUR_STATE_TOP:-btf}"
+case "$top" in
+  btf) defines=() ;;
+  btf_4l) defines=(-DFOUR_STATE_4L) ;;
+  *) fail "top $top is neither btf nor btf_4l" ;;
+esac
+
 # Pick the design: the RTL that the design file lists, or the netlist given
 design_file="${FOUR_STATE_DESIGN:-design.json}"
 if [ -z "$netlist" ]; then
@@ -50,12 +58,12 @@ fi
 for file in "${design[@]}"; do
   [ -f "$file" ] || fail "design file $file is missing"
 done
-echo "four_state: simulating $label (${#design[@]} files)"
+echo "four_state: simulating $label of $top (${#design[@]} files)"
 
 # Compile with four-state models
 mkdir -p "$build"
 log="$build/$label.compile.log"
-timeout "$limit" iverilog -g2012 -DFUNCTIONAL -o "$build/$label.vvp" -s four_state_tb \
+timeout "$limit" iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -o "$build/$label.vvp" -s four_state_tb \
   "$here/four_state_tb.sv" "${design[@]}" "${models[@]}" >"$log" 2>&1
 status=$?
 [ "$status" -eq 124 ] && fail "iverilog timed out after $limit s"

@@ -4,7 +4,12 @@
 
 module four_state_tb;
 
+  // Pick the lane count of the design
+`ifdef FOUR_STATE_4L
+  localparam int LANES = 4;
+`else
   localparam int LANES = 3;
+`endif
   localparam real CLK_PERIOD = 8.695;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int BUS_RESET_CYCLES = 8;
@@ -48,7 +53,11 @@ module four_state_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
+`ifdef FOUR_STATE_4L
+  btf_4l dut (
+`else
   btf dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .axi_aclk(axi_aclk),

@@ -38,7 +38,7 @@ def gds_numbers(layer_properties, name):
     return numbers.pop()
 
 
-def check_gds(path, layer_properties):
+def check_gds(path, layer_properties, top_name):
     try:
         import klayout.db as kdb
     except ImportError:
@@ -56,6 +56,8 @@ def check_gds(path, layer_properties):
         raise CheckError(f"{path} has {len(tops)} top cells")
     top = tops[0]
     say(f"read {path}: top cell {top.name}, {layout.cells()} cells, {len(layout.layer_indexes())} layers")
+    if top_name and top.name != top_name:
+        raise CheckError(f"{path} has the top cell {top.name}, {top_name} expected")
 
     # Count shapes of every purpose, each placement of a cell counted
     found = {}
@@ -98,7 +100,7 @@ SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS
 SHAPE_SECTIONS = ("VIAS", "PINS", "BLOCKAGES", "FILLS", "SPECIALNETS", "NETS")
 
 
-def check_def(path, technology_lef):
+def check_def(path, technology_lef, top_name):
     vias = lef_vias(technology_lef)
     say(f"{len(vias)} vias of {Path(technology_lef).name} reach {LAYER}")
     found = {}
@@ -142,12 +144,15 @@ def check_def(path, technology_lef):
     if not ended:
         raise CheckError(f"{path} has no END DESIGN")
     say(f"read {path}: design {design}")
+    if top_name and design != top_name:
+        raise CheckError(f"{path} is the design {design}, {top_name} expected")
     return found
 
 
 def main():
     parser = argparse.ArgumentParser(description="Fail if anything is drawn on TopMetal2")
     parser.add_argument("layout", help="GDS or DEF of the macro")
+    parser.add_argument("--top", help="name that the top cell or design must have")
     arguments = parser.parse_args()
     try:
         flow = os.environ.get("FLOW_HOME")
@@ -162,9 +167,9 @@ def main():
         layout = Path(arguments.layout)
         suffix = layout.name.lower()
         if suffix.endswith((".gds", ".gds2", ".gdsii", ".gds.gz")):
-            found = check_gds(layout, layer_properties)
+            found = check_gds(layout, layer_properties, arguments.top)
         elif suffix.endswith((".def", ".def.gz")):
-            found = check_def(layout, technology_lef)
+            found = check_def(layout, technology_lef, arguments.top)
         else:
             raise CheckError(f"{layout} is neither GDS nor DEF")
     except CheckError as error:

@@ -3,6 +3,7 @@
 set started [clock milliseconds]
 set results $::env(VIEWS_RESULTS)
 set out $::env(VIEWS_BUILD)
+set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) : "btf"}]
 set work $out/work
 file mkdir $work
 
@@ -47,19 +48,19 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set physical [lsort $physical]
-write_verilog -remove_cells $physical $out/btf.v
-say "wrote btf.v without $physical"
+write_verilog -remove_cells $physical $out/$design.v
+say "wrote $design.v without $physical"
 
 # Keep every device in the LVS netlist
 # Antenna diodes and decaps are physical-only but hold devices, so only the fill cells are left out here.
 set fill [lsort $::env(VIEWS_FILL_CELLS)]
-write_verilog -include_pwr_gnd -remove_cells $fill $out/btf_pg.v
-say "wrote btf_pg.v without $fill"
+write_verilog -include_pwr_gnd -remove_cells $fill $out/${design}_pg.v
+say "wrote ${design}_pg.v without $fill"
 
 # Extract once at nominal RC
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
-write_spef $work/btf_rcx.spef
+write_spef $work/${design}_rcx.spef
 say "extracted [llength [$block getNets]] nets"
 
 # Scale the capacitance unit for each corner
@@ -67,14 +68,14 @@ say "extracted [llength [$block getNets]] nets"
 # the capacitance, which it writes as *C_UNIT. The same rule is used here, and the date is fixed so that a rebuild
 # gives the same bytes.
 foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
-  set source [open $work/btf_rcx.spef]
-  set copy [open $out/btf_$corner.spef w]
+  set source [open $work/${design}_rcx.spef]
+  set copy [open $out/${design}_$corner.spef w]
   set scaled 0
   set dated 0
   while {!($scaled && $dated) && [gets $source line] >= 0} {
     if {[string match {[*]C_UNIT *} $line]} {
       if {$line ne "*C_UNIT 1 PF"} {
-        fail "unexpected capacitance unit '$line' in $work/btf_rcx.spef"
+        fail "unexpected capacitance unit '$line' in $work/${design}_rcx.spef"
       }
       set line "*C_UNIT $scale PF"
       set scaled 1
@@ -85,12 +86,12 @@ foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
     puts $copy $line
   }
   if {!($scaled && $dated)} {
-    fail "$work/btf_rcx.spef has no *C_UNIT or no *DATE line"
+    fail "$work/${design}_rcx.spef has no *C_UNIT or no *DATE line"
   }
   fcopy $source $copy
   close $source
   close $copy
-  say "wrote btf_$corner.spef with *C_UNIT $scale PF"
+  say "wrote ${design}_$corner.spef with *C_UNIT $scale PF"
 }
-file delete $work/btf_rcx.spef
+file delete $work/${design}_rcx.spef
 say "done"

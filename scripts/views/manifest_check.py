@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from manifest import FILES, file_hash
+from manifest import file_hash, view_files
 
 ENTRY = re.compile(r"([0-9a-f]{64})  (\S+)")
 
@@ -19,7 +19,7 @@ def say(text):
     print(f"manifest: {text}", flush=True)
 
 
-def read_manifest(path):
+def read_manifest(path, files):
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     entries = {}
@@ -35,11 +35,11 @@ def read_manifest(path):
         if name in entries:
             problems.append(f"{path} line {number} lists {name} a second time")
         entries[name] = digest
-    for name in FILES:
+    for name in files:
         if name not in entries:
             problems.append(f"{path} has no entry for {name}")
     for name in entries:
-        if name not in FILES:
+        if name not in files:
             problems.append(f"{path} lists {name}, which is no hand-off view")
     say(f"read {path}: {len(entries)} entries")
     return entries, problems
@@ -50,16 +50,18 @@ def main():
     parser.add_argument("committed", type=Path)
     parser.add_argument("fresh", type=Path)
     parser.add_argument("--built", type=Path, help="folder whose files the fresh manifest must match")
+    parser.add_argument("--design", default="btf", help="design that names every view")
     args = parser.parse_args()
+    files = view_files(args.design)
 
     # Read both manifests
-    committed, problems = read_manifest(args.committed)
-    fresh, fresh_problems = read_manifest(args.fresh)
+    committed, problems = read_manifest(args.committed, files)
+    fresh, fresh_problems = read_manifest(args.fresh, files)
     problems += fresh_problems
 
     # Hash the built files again
     if args.built:
-        for name in FILES:
+        for name in files:
             path = args.built / name
             if not path.is_file():
                 problems.append(f"{path} is missing")
@@ -70,7 +72,7 @@ def main():
                 say(f"{name} matches the fresh manifest")
 
     # Compare entry by entry
-    for name in FILES:
+    for name in files:
         if name in committed and name in fresh:
             if committed[name] == fresh[name]:
                 say(f"{name}: same")
@@ -82,7 +84,7 @@ def main():
     if problems:
         say(f"{len(problems)} problem{'s' if len(problems) != 1 else ''}")
         return 1
-    say(f"all {len(FILES)} views agree")
+    say(f"all {len(files)} views agree")
     return 0
 
 

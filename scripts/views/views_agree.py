@@ -129,12 +129,16 @@ def list_table(lines, where):
 
 
 # Read direction, width and clock of every port
-def spec_ports():
+# A lane count that is given replaces the table's, so that the four-lane derivative is held to the same table.
+def spec_ports(lanes=None):
     section = rst_section(INTERFACE_DOC, "Ports")
-    lanes = re.search(r"``LANES`` is (\d+)", " ".join(section))
-    if not lanes:
+    found = re.search(r"``LANES`` is (\d+)", " ".join(section))
+    if not found:
         raise Unparsed("the Ports section does not give LANES")
-    constants = {"LANES": int(lanes.group(1))}
+    constants = {"LANES": int(found.group(1))}
+    if lanes is not None:
+        say(f"LANES is {lanes} as given, the interface table gives {constants['LANES']}")
+        constants["LANES"] = lanes
     rows = list_table(section, "the interface port table")
     if rows[0] != ["Port", "Dir", "Width", "Clock", "Function"]:
         raise Unparsed(f"the interface port table has the header {rows[0]}")
@@ -217,12 +221,13 @@ def spec_edges(ports):
     return edges
 
 
-def spec_limits():
-    with open(LIMITS, "rb") as source:
+# The die area goal is needed only against the frozen outline
+def spec_limits(path, need_area=True):
+    with open(path, "rb") as source:
         limits = tomllib.load(source)
     area = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
-    if len(area) != 1 or "min" not in area[0] or "max" not in area[0]:
-        raise Unparsed("the limits give no die_area_um2 goal with min and max")
+    if (need_area or area) and (len(area) != 1 or "min" not in area[0] or "max" not in area[0]):
+        raise Unparsed(f"{os.path.relpath(path, ROOT)} gives no single die_area_um2 goal with min and max")
     clocks = {clock["name"]: clock["period_ns"] for clock in limits["timing"]["clock"]
               if "func" in clock.get("modes", []) and clock["name"] != "*"}
     every_port = [port for port in limits["timing"]["port"] if port.get("name") == "*" and "load_ff" in port]
@@ -232,9 +237,17 @@ def spec_limits():
              if "shift" in clock.get("modes", []) and clock["name"] == "*"]
     if len(shift) != 1:
         raise Unparsed("the limits give no single shift period for every clock")
-    return {"area": (area[0]["min"], area[0]["max"]), "clocks": clocks,
+    return {"area": (area[0]["min"], area[0]["max"]) if area else None, "clocks": clocks,
             "shift_clocks": {name: shift[0] for name in clocks},
             "load_pf": every_port[0]["load_ff"] / 1000.0}
+
+
+def given_outline(text):
+    try:
+        width, height = (float(value) for value in text.split(","))
+    except ValueError:
+        raise Unparsed(f"outline '{text}' is not WIDTH,HEIGHT in um")
+    return (width, height)
 
 
 # Views
@@ -747,10 +760,17 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "checks", "views_agree"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--top", help="top cell of the views, by default the design file's top")
+    parser.add_argument("--limits", default=LIMITS, help="sign-off limits, for the clocks, the port load and the die area")
+    parser.add_argument("--lanes", type=int, help="lane count in place of the interface table's")
+    parser.add_argument("--outline", help="die WIDTH,HEIGHT in um, by default the block's outline frozen at RTL freeze")
     args = parser.parse_args()
 
-    with open(DESIGN) as source:
-        top = json.load(source)["top"]
+    if args.top:
+        top = args.top
+    else:
+        with open(DESIGN) as source:
+            top = json.load(source)["top"]
     args.lef = args.lef or os.path.join(args.views, f"{top}.lef")
     args.netlist = args.netlist or os.path.join(args.views, f"{top}.v")
     args.gds = args.gds or os.path.join(args.views, f"{top}.gds")
@@ -778,23 +798,30 @@ def main():
 
     # Read the specification
     say("reading the interface table, the floorplan pin table and the limits")
-    ports = attempt("interface table", spec_ports)
+    ports = attempt("interface table", lambda: spec_ports(args.lanes))
     if ports is None:
         print("views_agree: FAIL")
         sys.exit(1)
     edges = attempt("floorplan pin table", lambda: spec_edges(ports))
-    limits = attempt("limits", spec_limits)
+    limits = attempt("limits", lambda: spec_limits(args.limits, need_area=args.outline is None))
     bits = sum(port["width"] for port in ports.values())
     say(f"specification: {len(ports)} ports, {bits} bits, {len(edges or {})} bits with an edge")
 
+    # Take the outline
+    outline = OUTLINE_UM if args.outline is None else attempt("outline", lambda: given_outline(args.outline))
+
     # Check the outline against the limits
-    if limits:
-        area = OUTLINE_UM[0] * OUTLINE_UM[1]
-        low, high = limits["area"]
-        if low <= area <= high:
-            say(f"ok   outline {OUTLINE_UM[0]:.2f} x {OUTLINE_UM[1]:.2f} um, {area:,.0f} um2 within the goal {low:,} to {high:,}")
+    if limits and outline:
+        area = outline[0] * outline[1]
+        if limits["area"] is None:
+            say(f"note {os.path.relpath(args.limits, ROOT)} gives no die_area_um2 goal, so the area of "
+                f"{area:,.0f} um2 is held to none")
         else:
-            fail(f"outline area {area:,.0f} um2 is outside the goal {low:,} to {high:,}")
+            low, high = limits["area"]
+            if low <= area <= high:
+                say(f"ok   outline {outline[0]:.2f} x {outline[1]:.2f} um, {area:,.0f} um2 within the goal {low:,} to {high:,}")
+            else:
+                fail(f"outline area {area:,.0f} um2 is outside the goal {low:,} to {high:,}")
 
     # Check the pins of the abstract
     say(f"reading {args.lef}")
@@ -817,20 +844,20 @@ def main():
             compare_ports("LEF", found, ports, fail)
 
     # Compare the outline of the abstract and the layout
-    if macro:
+    if macro and outline:
         size = macro["size"]
         if size is None:
             fail("LEF has no SIZE")
         elif macro["origin"] != (0.0, 0.0):
             fail(f"LEF ORIGIN is {macro['origin']}, the pins are read as if it were 0 0")
-        elif max(abs(size[0] - OUTLINE_UM[0]), abs(size[1] - OUTLINE_UM[1])) > GEOMETRY_TOLERANCE_UM:
-            fail(f"LEF SIZE {size[0]} x {size[1]} um differs from the outline {OUTLINE_UM[0]} x {OUTLINE_UM[1]} um")
+        elif max(abs(size[0] - outline[0]), abs(size[1] - outline[1])) > GEOMETRY_TOLERANCE_UM:
+            fail(f"LEF SIZE {size[0]} x {size[1]} um differs from the outline {outline[0]} x {outline[1]} um")
         else:
             say(f"ok   LEF SIZE {size[0]} x {size[1]} um equals the outline")
     say(f"reading {args.gds}")
     gds = attempt("GDS", lambda: read_gds(args.gds, top))
-    if gds:
-        expected = (0.0, 0.0) + OUTLINE_UM
+    if gds and outline:
+        expected = (0.0, 0.0) + outline
         layer = f"{DIEAREA_LAYER[0]}/{DIEAREA_LAYER[1]}"
         if gds["shapes"] != 1:
             fail(f"GDS has {gds['shapes']} shapes on the die area layer {layer}, one expected")
