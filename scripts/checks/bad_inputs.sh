@@ -13,11 +13,25 @@ caught=0
 missed=0
 
 # Run one check on one bad input and expect it to fail
+# A bad input that was not written counts as not caught, because the check would fail on the missing file alone.
 expect_failure() {
   local name="$1"
   shift
+  local needs=()
+  while [ "${1:-}" = "--needs" ]; do
+    needs+=("$2")
+    shift 2
+  done
   local log="$build/$name.log"
   echo "bad_inputs: running $name"
+  local input
+  for input in "${needs[@]}"; do
+    if [ ! -s "$input" ]; then
+      missed=$((missed + 1))
+      echo "bad_inputs: $name can't run, its input $input is missing"
+      return
+    fi
+  done
   "$@" >"$log" 2>&1
   local status=$?
   local verdict
@@ -33,11 +47,14 @@ expect_failure() {
 }
 
 # Write the layouts that are not committed
+# Remove the old ones first, so that a writer that fails can't leave a stale layout in place.
+moved="${BAD_INPUTS_MOVED_CELL:-$build/moved_cell}"
+rm -f "$build/topmetal2_box.gds" "$moved/cell_row.gds" "$moved/cell_row_moved.gds"
 "$python" "$cases/make_topmetal2_gds.py" "$build/topmetal2_box.gds" || echo "bad_inputs: could not write the TopMetal2 GDS"
-"$python" "$cases/make_moved_cell_gds.py" row "$build/moved_cell" || echo "bad_inputs: could not write the moved-cell GDS"
+"$python" "$cases/make_moved_cell_gds.py" row "$moved" || echo "bad_inputs: could not write the moved-cell GDS"
 
 expect_failure four-state-unreset-output \
-  bash "$here/four_state.sh" "$cases/four_state_x_top.sv"
+  env FOUR_STATE_BUILD="$build/four_state" bash "$here/four_state.sh" "$cases/four_state_x_top.sv"
 expect_failure scan-broken-chain \
   python3 "$here/scan_flush.py" "$cases/scan_broken_chain.v" --threads 2 --build "$build/scan_broken_chain"
 expect_failure scan-enable-tied \
@@ -49,7 +66,7 @@ expect_failure current-over-limit \
   python3 "$here/current_density.py" "$cases/current_over_limit.csv" --net VDD --shapes "$cases/current_over_limit_shapes.tsv"
 expect_failure topmetal2-in-def \
   python3 "$here/no_topmetal2.py" "$cases/topmetal2_wire.def"
-expect_failure topmetal2-in-gds \
+expect_failure topmetal2-in-gds --needs "$build/topmetal2_box.gds" \
   "$python" "$here/no_topmetal2.py" "$build/topmetal2_box.gds"
 expect_failure antenna-over-limit \
   python3 "$here/antenna_strict.py" judge "$cases/antenna_over_limit.lyrdb"
@@ -60,9 +77,9 @@ expect_failure sram-collision \
   sram-collision "$build/sram_collision" "$root/tb/btf_sram_model.sv" "$cases/sram_collision_tb.sv"
 
 # One cell of a row moved by a site
-expect_failure moved-cell \
-  "$python" "$here/mask_xor.py" "$build/moved_cell/cell_row.gds" "$build/moved_cell/cell_row_moved.gds" btf \
-  "$build/moved_cell/masks_changed.rst" --threads 2
+expect_failure moved-cell --needs "$moved/cell_row.gds" --needs "$moved/cell_row_moved.gds" \
+  "$python" "$here/mask_xor.py" "$moved/cell_row.gds" "$moved/cell_row_moved.gds" btf \
+  "$moved/masks_changed.rst" --threads 2
 
 # Scan controls late and untimed in shift
 expect_failure scan-enable-late \
@@ -85,6 +102,19 @@ expect_failure corner-current-no-database \
   env CURRENT_DB="$cases/no_such_database.odb" CURRENT_ACTIVITY="$cases/no_such_activity.tcl" CURRENT_SPEF_TYP=none \
   CURRENT_SPEF_FAST=none CURRENT_OUT="$build/corner_factor.tsv" openroad -no_init -no_splash -exit -threads 1 \
   "$here/corner_current.tcl"
+
+# Four-lane derivative: X on lane 3's excitation, six SRAMs clocked of eight, a top cell of another name
+expect_failure four-state-4l-lane3-unreset \
+  env FOUR_STATE_TOP=btf_4l FOUR_STATE_BUILD="$build/four_state_4l" bash "$here/four_state.sh" "$cases/four_state_x_lane3.sv"
+expect_failure clock-tree-4l-six-srams \
+  env CLOCK_TREE_SRAMS=8 CLOCK_TREE_REPORT="$cases/clock_tree_six_srams.tsv" CLOCK_TREE_OUT="$build/clock_tree_4l" \
+  openroad -no_init -no_splash -exit -threads 1 "$here/clock_tree.tcl"
+expect_failure topmetal2-4l-top-name --needs "$moved/cell_row.gds" \
+  "$python" "$here/no_topmetal2.py" "$moved/cell_row.gds" --top btf_4l
+
+# Three-lane manifest read as the derivative's
+expect_failure manifest-4l-names \
+  python3 "$root/scripts/views/manifest_check.py" "$root/views/btf.sha256" "$root/views/btf.sha256" --design btf_4l
 
 echo "bad_inputs: $caught caught, $missed not caught"
 if [ "$missed" -ne 0 ]; then

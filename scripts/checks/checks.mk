@@ -7,6 +7,8 @@ CHECKS_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/btf/base
 CHECKS_THREADS ?= 4
 CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
+# Top cell of the design under check: btf, or btf_4l for the four-lane derivative
+CHECKS_TOP ?= btf
 FOUR_STATE_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 FOUR_STATE_DESIGN ?= design.json
 SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
@@ -14,6 +16,7 @@ CLOCK_TREE_DB ?= $(CHECKS_RESULTS)/4_cts.odb
 CLOCK_TREE_SPEF ?=
 CLOCK_TREE_SPEF_SLOW ?=
 CLOCK_TREE_SPEF_FAST ?=
+CLOCK_TREE_SRAMS ?=
 CURRENT_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CURRENT_DIR ?= $(CHECKS_ROOT)/build/signoff/btf/ir
 CURRENT_NETS ?= VDD VSS
@@ -32,21 +35,25 @@ MASKS_TABLE ?= $(CHECKS_ROOT)/build/checks/masks/masks_changed.rst
 MASKS_BUILD ?= $(CHECKS_BUILD)/masks
 
 .PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-antenna check-bad-inputs \
-  check-scan-enable check-masks check-masks-bad check-masks-same
+  check-scan-enable check-masks check-masks-bad check-masks-same check-released check-released-bad
 
 # Reset behaviour in four states, RTL then netlist
 check-four-state:
-	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state bash $(CHECKS_SCRIPTS)/four_state.sh
-	FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state bash $(CHECKS_SCRIPTS)/four_state.sh $(FOUR_STATE_NETLIST)
+	FOUR_STATE_DESIGN=$(FOUR_STATE_DESIGN) FOUR_STATE_TOP=$(CHECKS_TOP) FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state \
+	  bash $(CHECKS_SCRIPTS)/four_state.sh
+	FOUR_STATE_TOP=$(CHECKS_TOP) FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state bash $(CHECKS_SCRIPTS)/four_state.sh \
+	  $(FOUR_STATE_NETLIST)
 
 # Scan shift through every chain
 check-scan:
-	python3 $(CHECKS_SCRIPTS)/scan_flush.py $(SCAN_NETLIST) --threads $(CHECKS_THREADS) --build $(CHECKS_BUILD)/scan
+	python3 $(CHECKS_SCRIPTS)/scan_flush.py $(SCAN_NETLIST) --top $(CHECKS_TOP) --threads $(CHECKS_THREADS) \
+	  --build $(CHECKS_BUILD)/scan
 
 # Insertion delay and skew at the slow and fast corners
+# A CLOCK_TREE_SRAMS count also holds the sinks to both clock pins of that many SRAMs.
 check-clock-tree:
 	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) \
-	  CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
+	  CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) CLOCK_TREE_SRAMS=$(CLOCK_TREE_SRAMS) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/clock_tree.tcl
 
 # DC current density of each supply net from the sign-off drop analysis, straps at the worst-case current
@@ -74,11 +81,11 @@ check-scan-enable:
 
 # Nothing on TopMetal2
 check-tm2:
-	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/no_topmetal2.py $(TM2_LAYOUT)
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/no_topmetal2.py $(TM2_LAYOUT) --top $(CHECKS_TOP)
 
 # Antenna ratios with no credit for a driver that only a higher metal joins
 check-antenna:
-	python3 $(CHECKS_SCRIPTS)/antenna_strict.py run $(ANTENNA_LAYOUT) --top btf --build $(CHECKS_BUILD)/antenna
+	python3 $(CHECKS_SCRIPTS)/antenna_strict.py run $(ANTENNA_LAYOUT) --top $(CHECKS_TOP) --build $(CHECKS_BUILD)/antenna
 
 # Layer XOR of A0 and A1 and the table of masks changed
 check-masks:
@@ -108,3 +115,33 @@ check-masks-same:
 # Every check must fail on its bad input
 check-bad-inputs:
 	bash $(CHECKS_SCRIPTS)/bad_inputs.sh
+
+# Released inputs of A0 and A1 as at release 1.2
+RELEASED_LIST ?= $(CHECKS_ROOT)/signoff/released_inputs.sha256
+RELEASED_BUILD ?= $(CHECKS_BUILD)/released
+check-released:
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/released_inputs.py check --list $(RELEASED_LIST)
+
+# Run the check on one bad input and expect its own failure line
+define released_expect
+$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/released_inputs.py check $(2) > $(RELEASED_BUILD)/$(1).log 2>&1; \
+status=$$?; cat $(RELEASED_BUILD)/$(1).log; \
+if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(RELEASED_BUILD)/$(1).log)" = "released_inputs: FAIL" ] && \
+  grep -q -E "^released_inputs: $(3)$$" $(RELEASED_BUILD)/$(1).log; then \
+  echo "check-released-bad: $(1) failed, as it must"; \
+else echo "check-released-bad: $(1) did not fail as expected"; failed=1; fi;
+endef
+
+# Altered, missing and new files, an altered hash, an unparsed line and a list with no entry
+check-released-bad:
+	@mkdir -p $(RELEASED_BUILD)
+	@$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/cases/checks/make_released_cases.py $(RELEASED_BUILD) --list $(RELEASED_LIST) \
+	  || exit 1; \
+	failed=0; \
+	$(call released_expect,changed_file,--root $(RELEASED_BUILD)/changed_file,changed: rtl/btf_seq.sv) \
+	$(call released_expect,missing_file,--root $(RELEASED_BUILD)/missing_file,missing: constraints/btf_shift.sdc) \
+	$(call released_expect,new_file,--root $(RELEASED_BUILD)/new_file,new: flow/extra_hook.tcl) \
+	$(call released_expect,altered_hash,--list $(RELEASED_BUILD)/altered_hash.sha256,changed: constraints/btf_flow.sdc) \
+	$(call released_expect,unparsed,--list $(RELEASED_BUILD)/unparsed.sha256,.* line [0-9]+ is not parsed: .*) \
+	$(call released_expect,empty,--list $(RELEASED_BUILD)/empty.sha256,.* lists no file) \
+	test $$failed -eq 0

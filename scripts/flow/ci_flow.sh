@@ -3,9 +3,30 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=${FLOW_BUILD:-$PWD/build/flow}
-logs=$build/logs/ihp-sg13g2/btf/base
-reports=$build/reports/ihp-sg13g2/btf/base
+# Design under test, revision A0 unless told otherwise
+design=${CI_FLOW_DESIGN:-btf}
+threads=${NUM_CORES:-8}
+case "$design" in
+  btf)
+    build=${FLOW_BUILD:-$PWD/build/flow}
+    logs=$build/logs/ihp-sg13g2/btf/base
+    reports=$build/reports/ihp-sg13g2/btf/base
+    srams="6 8"
+    flow=(make --no-print-directory gpl NUM_CORES="$threads" FLOW_BUILD="$build")
+    ;;
+  btf_4l)
+    build=${D4L_BUILD:-$PWD/build/4l}
+    logs=$build/logs/ihp-sg13g2/btf_4l/4l
+    reports=$build/reports/ihp-sg13g2/btf_4l/4l
+    srams="8"
+    flow=(make --no-print-directory -f 4l/4l.mk 4l-gpl D4L_CORES="$threads" D4L_BUILD="$build")
+    ;;
+  *)
+    echo "ci_flow: unknown design $design, btf or btf_4l expected"
+    echo "ci_flow: FAIL"
+    exit 1
+    ;;
+esac
 failures=0
 
 fail() {
@@ -18,8 +39,8 @@ require_file() {
   [ -s "$1" ] || { fail "missing $1"; return 1; }
 }
 
-echo "ci_flow: building through global placement with ${NUM_CORES:-8} threads"
-if ! make --no-print-directory gpl NUM_CORES="${NUM_CORES:-8}" FLOW_BUILD="$build"; then
+echo "ci_flow: building $design through global placement with $threads threads"
+if ! "${flow[@]}"; then
   fail "the flow stopped before global placement"
 fi
 
@@ -54,10 +75,11 @@ if grep -n -E "\[(ERROR|WARNING) (MPL|ODB)-[0-9]+\]|macros: .*(outside|overlaps)
   fail "illegal macro placement"
 fi
 placed=$(grep -c "^macros: lane [0-9] [iq] at" "$logs/2_2_floorplan_macro.log" 2>/dev/null)
-case "${placed:-0}" in
-  6|8) echo "ci_flow: $placed SRAMs placed by the script" ;;
-  *) fail "${placed:-0} SRAMs placed by the script, 6 or 8 expected" ;;
-esac
+if [[ " $srams " == *" ${placed:-0} "* ]]; then
+  echo "ci_flow: $placed SRAMs placed by the script"
+else
+  fail "${placed:-0} SRAMs placed by the script, ${srams// / or } expected"
+fi
 
 # Supplies
 echo "ci_flow: checking the supply connections"
