@@ -11,7 +11,7 @@ case "$design" in
     build=${FLOW_BUILD:-$PWD/build/flow}
     logs=$build/logs/ihp-sg13g2/btf/base
     reports=$build/reports/ihp-sg13g2/btf/base
-    srams="6 8"
+    srams="6"
     flow=(make --no-print-directory gpl NUM_CORES="$threads" FLOW_BUILD="$build")
     ;;
   btf_4l)
