@@ -152,13 +152,14 @@ lane_short() {
   step views-check-fails-on-bad-input make --no-print-directory check-views-agree-bad VIEWS_BUILD=views \
     VIEWS_AGREE_DB=build/no_routed_database.odb
   step 4l-floorplan-check-fails-on-bad-input make_4l 4l-check-floorplan-bad
+  step 4l-views-check-fails-on-bad-input make_4l 4l-check-views-agree-bad
 }
 
 steps=(tools model-tests function-checks a1-function-checks 4l-function-checks flow-to-global-placement early-signoff
   floorplan-check 4l-flow-to-global-placement 4l-early-signoff 4l-floorplan-check released-inputs-check
   released-inputs-check-fails-on-bad-input own-checks-fail-on-bad-input slice-check-fails-on-bad-input
   floorplan-check-fails-on-bad-input masks-check-passes-on-equal-layouts manifest-check-fails-on-bad-input
-  views-check-fails-on-bad-input 4l-floorplan-check-fails-on-bad-input)
+  views-check-fails-on-bad-input 4l-floorplan-check-fails-on-bad-input 4l-views-check-fails-on-bad-input)
 
 # Write the derivative's RTL before its two lanes start
 # Its flow and its function run both call 4l-rtl, and two first writes into one folder at once would collide. Once
