@@ -11,7 +11,7 @@ D4L_VIEWS_MAKE = $(MAKE) --no-print-directory -f $(D4L_ROOT)/scripts/views/views
   VIEWS_TARGET=4l-views VIEWS_RESULTS=$(D4L_ECO_RESULTS) VIEWS_BUILD=$(D4L_VIEWS) \
   VIEWS_COMMITTED=$(D4L_VIEWS_COMMITTED) VIEWS_THREADS=$(D4L_CHECK_THREADS)
 
-.PHONY: 4l-views 4l-views-stage 4l-views-commit 4l-own-checks 4l-check-views-agree-bad
+.PHONY: 4l-views 4l-views-stage 4l-views-commit 4l-own-checks 4l-check-views-agree-bad 4l-integration-pins
 
 # Hand-off views from the ECO database, redone when the content of the database or the scripts changes
 D4L_VIEWS_INPUTS = $(D4L_ECO_RESULTS)/6_final.odb $(D4L_ECO_RESULTS)/6_final.gds \
@@ -31,6 +31,11 @@ D4L_VIEWS_STAGE = $(D4L_STAGE) views --after eco --inputs $(D4L_VIEWS_INPUTS) --
 # Copy the abstract, the six timing views and the manifest to views/4l
 4l-views-commit:
 	$(D4L_VIEWS_MAKE) views-commit
+
+# Pin table of the derivative's integration guide, from its abstract in build/views_4l
+4l-integration-pins:
+	$(D4L_VIEWS_MAKE) integration-pins VIEWS_PINS_DOC=$(D4L_ROOT)/doc/integration_pins_4l.rst \
+	  VIEWS_PINS_TITLE="Gislaved-BTF four-lane integration pins"
 
 # The project's own checks on the derivative's final database and views
 # The slice and floorplan checks are the derivative's own targets in 4l/4l.mk.

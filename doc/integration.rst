@@ -6,7 +6,9 @@ six two-port SRAMs on ``clk`` at 115 MHz and its AXI4-Lite slave on ``axi_aclk``
 divided by 2. The samples and the excitation use the left edge, the drain link uses the right
 edge, and the bus, the scan ports and the bus clock use the bottom edge. The top edge has no pins.
 The supply pins are TopMetal1 straps across the whole core, and TopMetal2 is left to the chip.
-The ports and registers are specified in Gislaved-BTF interface.
+The ports and registers are specified in Gislaved-BTF interface. A four-lane derivative,
+``btf_4l``, is a second macro with its own outline and views, and the section Four-lane derivative
+gives what differs for it.
 
 Revisions
 ---------
@@ -451,3 +453,140 @@ The block's sign-off leaves the following to the chip:
   Check every chip net that meets a pin of the block with the LEF's antenna data for that pin:
   ``ANTENNAGATEAREA`` on the inputs, and ``ANTENNADIFFAREA`` on the outputs and on inputs that
   have an antenna diode inside.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``btf_4l`` is a second hard macro with revision A1's function at
+``LANES`` = 4, and its sign-off name is ``btf-4l``. Its top module instantiates ``btf`` as
+``u_btf`` and adds no logic. The clocks, resets, modes, register map, scan ports and port
+constraints are therefore those of ``btf``. The rules of the sections above hold for the
+derivative, and this section gives its own figures. It takes 460 M samples/s. ``ID`` reads
+0x42544604 (``LANES`` = 4 in bits 7:0) and ``REVISION`` reads 1, so software can tell the
+derivative from ``btf`` by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``btf``
+     - ``btf_4l``
+   * - die
+     - 2,179.20 x 1,372.14 um
+     - 2,475.84 x 1,557.36 um
+   * - core
+     - 2,159.04 x 1,349.46 um
+     - 2,455.68 x 1,534.68 um
+   * - signal pins on the left, bottom and right edges
+     - 101, 124 and 259 (484)
+     - 133, 124 and 259 (516)
+   * - ``adc_data``, ``exc_data``
+     - 48 bits
+     - 64 bits
+   * - ``drn_data[255:192]``
+     - constant low
+     - lane 3's I and Q
+   * - drain packet of a step
+     - a header and 427 data beats
+     - a header and 320 data beats
+   * - SRAMs
+     - six
+     - eight
+   * - spare cells
+     - 475 in eight clusters
+     - 539 in nine clusters (run ``place-4l``)
+   * - scan chain flops
+     - 580 or 581 in chains 0 to 6, 328 in chain 7
+     - 724 or 725 in chains 0 to 6, 330 in chain 7 (run ``place-4l``)
+   * - view files
+     - ``btf.*``
+     - ``btf_4l.*``
+
+The outline was fixed at the derivative's RTL freeze (run ``place-4l``) from 54% utilization at an
+aspect of 1.6. The core is inset from the die by 10.08 um at the left and right edges and by
+11.34 um at the top and bottom, as in ``btf``. Whether the margin ring is free of cells, so that
+the derivative needs no halo either, will be given by run ``release-1.3``.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pin layers and edges are those of ``btf``. Pins on the left and right edges are on Metal3,
+pins on the bottom edge are on Metal2, and the top edge has no pins. The bottom edge carries the
+same pins at the same positions as ``btf``, so the bus, the scan ports, ``axi_aclk`` and
+``axi_aresetn`` need no change in the chip's routing.
+
+The left edge is taller, and each lane's samples and excitation are spread over that lane's SRAM
+row as before. Lane 0 is at the top, and ``adc_valid``, ``adc_turn`` and ``exc_valid`` still sit
+at the boundary between lanes 1 and 2. Lane 3's ``adc_data[63:48]`` and ``exc_data[63:48]`` are
+in the bottom band of the left edge, directly above ``clk`` and ``rst_n``. On the right edge,
+``drn_data[127:0]`` and the drain controls are in the middle of channel A, and bits 255:128 in the
+middle of channel B, which in the derivative lies between lanes 2 and 3.
+
+In the data beats every bit of ``drn_data`` carries data, so the chip's drain receiver must
+connect all 256 bits. The header gives ``SLOTS`` = 320 and ``LANES`` = 4. Bit 0 of
+``s_axi_bresp`` and ``s_axi_rresp`` is constant low, as in ``btf``.
+
+``make 4l-integration-pins`` writes the derivative's pin table, Gislaved-BTF four-lane integration
+pins, from ``build/views_4l/btf_4l.lef``. The table follows the routed derivative's abstract, which
+run ``release-1.3`` will build, and it will give the position of every pin.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make 4l-views`` writes every view of the derivative from its ECO database into
+``build/views_4l``, with the files of the table in section Views renamed from ``btf`` to
+``btf_4l`` (``btf_4l.gds``, ``btf_4l.lef``, ``btf_4l_slow.lib`` to ``btf_4l_shift_fast.lib``,
+``btf_4l.v``, ``btf_4l_pg.v``, ``btf_4l_slow.spef`` to ``btf_4l_fast.spef``, ``btf_4l_func.sdc``
+and ``btf_4l_shift.sdc``). Every timing model names the cell ``btf_4l``. The corners, the modes and
+what the models leave out are those of ``btf``. ``make 4l-views-commit`` copies the LEF, the six
+Liberty models and the manifest ``btf_4l.sha256`` to ``views/4l/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Committed views and manifest
+     - Every view, rebuilt
+   * - ``btf_4l`` (release 1.3)
+     - ``views/4l/``
+     - ``build/views_4l`` (``make 4l-views``)
+
+The derivative's own models must be used for its timing. The values of its arcs will be given by
+run ``release-1.3``.
+
+Clocks and port timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The periods, the alignment of ``axi_aclk`` to ``clk`` within 0.20 ns and the port budgets of the
+table in section Port timing are those of ``btf``, because the derivative's sign-off reads the same
+constraints. The budgets count from the derivative's own mean clock arrival at its port
+registers. The mean arrival, insertion delay and skew of both clocks at the slow and fast corners
+will be given by run ``release-1.3``, and you must balance the chip's tree to those figures, not
+to those of ``btf``.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply grid is made by the same rules as that of ``btf``. The ``VDD`` and ``VSS`` straps are
+2.2 um wide on TopMetal1 at a pitch of 75.6 um, the first ``VSS`` strap is centered 13.6 um right
+of the core's left edge (23.68 um from the die's), and each ``VDD`` strap lies 37.8 um right of a
+``VSS`` strap. Across the derivative's core this gives 33 full-height straps of ``VSS`` and 32 of
+``VDD``. The short pieces at the SRAMs and the count of pin shapes of each net come with the
+routed abstract and its pin table.
+
+You must join every strap to the chip's TopMetal2 as for ``btf``. The derivative's power on the
+sustained workload and the current that the chip must deliver on ``VDD`` will be given by run
+``release-1.3``, and so will the largest current of a strap and of a join, which decide whether
+the join spacing of 200 um still holds. The static IR drop of the derivative itself, and so the
+share of the 3% limit that is left to the chip's grid, will also be given by run ``release-1.3``.
+The project's TopMetal2 check in the same run will show whether the derivative leaves TopMetal2
+and TopVia2 free as ``btf`` does. The rule TM2.bR for the chip's TopMetal2 over the block applies
+as for ``btf``.
+
+What you must still check on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every item of section What you must still check applies to the derivative too.
+Its eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are black boxes to its DRC and LVS. Check the
+antennas of the chip nets at lane 3's pins and at ``drn_data[255:192]`` too, which ``btf`` leaves
+constant low, with the antenna data of ``btf_4l.lef``.

@@ -514,9 +514,9 @@ together. The model tests compare the reset windows of both sizes, and the four-
 Four-lane sign-off figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run ``h1_sig4l`` ran ``signoff/btf_4l.toml`` with ``--only lock,design,bench,mutants,coverage``
+The run ``function-4l`` ran ``signoff/btf_4l.toml`` with ``--only lock,design,bench,mutants,coverage``
 and ``-j 4``, and ended in ``SIGNOFF PARTIAL`` with all five checks passed. The twelve runs took
-1.1 s of simulation together. The runs ``h1_sig_a0`` (``signoff/btf.toml``) and ``h1_sig_a1``
+1.1 s of simulation together. The runs ``function-4l-a0`` (``signoff/btf.toml``) and ``function-4l-a1``
 (``signoff/btf_a1.toml``, after ``make a1-rtl``) ran the same checks with the changed bench, and both
 ended in ``SIGNOFF PARTIAL`` with all five passed.
 
@@ -524,9 +524,9 @@ ended in ``SIGNOFF PARTIAL`` with all five passed.
    :header-rows: 1
 
    * - Figure
-     - ``h1_sig4l``
-     - ``h1_sig_a0``
-     - ``h1_sig_a1``
+     - ``function-4l``
+     - ``function-4l-a0``
+     - ``function-4l-a1``
      - Bar
    * - Mutants caught, all modules
      - 28 of 30

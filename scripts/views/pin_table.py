@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 # Integration pin table from the abstract LEF
 
+import argparse
 import os
+import shlex
 import sys
 
 from views_agree import EDGES, ROOT, SUPPLY_PINS, parse_lef, pin_edge
 
+DESIGN = "btf"
 TITLE = "Gislaved-BTF integration pins"
 
 
@@ -23,9 +26,15 @@ def number(value):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: pin_table.py LEF OUT.rst")
-    lef_path, out_path = sys.argv[1], sys.argv[2]
+    parser = argparse.ArgumentParser(description="Write the integration pin table from the abstract LEF.")
+    parser.add_argument("lef")
+    parser.add_argument("output", metavar="OUT.rst")
+    parser.add_argument("--design", default=DESIGN, help="macro that the LEF must hold")
+    parser.add_argument("--title", default=TITLE, help="title of the table's document")
+    args = parser.parse_args()
+    lef_path, out_path = args.lef, args.output
+    if not os.path.isfile(lef_path):
+        sys.exit(f"pin_table: no abstract at {lef_path}")
 
     # Read the abstract
     say(f"reading {lef_path}")
@@ -34,6 +43,8 @@ def main():
         sys.exit(f"pin_table: {lef_path} has no SIZE")
     if macro["origin"] != (0.0, 0.0):
         sys.exit(f"pin_table: {lef_path} has the ORIGIN {macro['origin']}, 0 0 expected")
+    if macro["name"] != args.design:
+        sys.exit(f"pin_table: {lef_path} holds the macro {macro['name']}, {args.design} expected")
     width, height = macro["size"]
 
     # Sort the signal pins by edge and position
@@ -71,16 +82,23 @@ def main():
         widths = " or ".join(number(value) for value in narrow)
         supplies.append(f"``{name}`` is {len(pin['shapes'])} shapes on {' and '.join(layers)}, {widths} um wide.")
 
+    # Record the command, naming only the options that differ from the defaults
+    command = ["python3", "scripts/views/pin_table.py", shown(lef_path), shown(out_path)]
+    if args.design != DESIGN:
+        command += ["--design", args.design]
+    if args.title != TITLE:
+        command += ["--title", args.title]
+    command = shlex.join(command)
+
     # Write the document
-    command = f"python3 scripts/views/pin_table.py {shown(lef_path)} {shown(out_path)}"
     empty = [edge for edge, found in rows.items() if not found]
     depth = (f"every pin reaches {number(min(depths))} um into the macro" if len(depths) == 1 else
              f"the pins reach {number(min(depths))} to {number(max(depths))} um into the macro")
     lines = [
         f".. Generated from the abstract LEF by ``{command}``. Do not edit.",
         "",
-        TITLE,
-        "=" * len(TITLE),
+        args.title,
+        "=" * len(args.title),
         "",
         f"The macro ``{macro['name']}`` is {width:.2f} x {height:.2f} um with its origin at the lower-left corner. "
         f"Its {total} signal pins stand on the die edges, and {depth}. The tables below give the center of each pin "

@@ -137,5 +137,8 @@ check-views-agree-bad:
 	else echo "check-views-agree-bad: the bad views did not fail as expected"; exit 1; fi
 
 # Pin table of the integration guide, from the abstract
+VIEWS_PINS_DOC ?= $(VIEWS_ROOT)/doc/integration_pins.rst
+VIEWS_PINS_TITLE ?=
 integration-pins:
-	python3 $(VIEWS_SCRIPTS)/pin_table.py $(VIEWS_BUILD)/btf.lef $(VIEWS_ROOT)/doc/integration_pins.rst
+	python3 $(VIEWS_SCRIPTS)/pin_table.py $(VIEWS_NAME).lef $(VIEWS_PINS_DOC) --design $(VIEWS_DESIGN) \
+	  $(if $(VIEWS_PINS_TITLE),--title "$(VIEWS_PINS_TITLE)")
