@@ -8,7 +8,10 @@ rising edge where the block captures that port.
 
 The document covers revision A0 (releases 1.0 to 1.1) and revision A1 (release 1.2). The ports and
 their timing are the same on both. Revision A1 adds ``ERRORS`` bit 3 and the ``REVISION`` register,
-and a rule that holds for one revision alone names it.
+and a rule that holds for one revision alone names it. The four-lane derivative ``btf_4l`` (release
+1.3) has revision A1's ports, registers and timing at ``LANES`` = 4: ``adc_data`` and ``exc_data``
+are 64 bits wide, lane 3 fills ``drn_data[255:192]``, a drain packet has 320 data beats, and ``ID``
+reads 0x42544604.
 
 Ports
 -----
