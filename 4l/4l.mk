@@ -34,9 +34,9 @@ D4L_FLOORPLAN_INPUTS = $(addprefix $(D4L_RELEASED)/,outline.tcl scan_replace.tcl
 D4L_GPL_INPUTS = $(addprefix $(D4L_RELEASED)/,slices.tcl scan_stitch.tcl port_buffers.tcl) $(D4L_SHIMS) \
   $(addprefix $(D4L_FLOW)/,spares.tcl spares.tsv) $(D4L_SCRIPTS)/slices.py
 D4L_PLACE_INPUTS = $(D4L_RELEASED)/place_report.tcl $(D4L_SCRIPTS)/check_slices.py
-D4L_CTS_INPUTS = $(D4L_FLOW)/clock_trunk.tcl $(addprefix $(D4L_RELEASED)/,cts_repair.tcl clock_lift.tcl)
-D4L_GRT_INPUTS = $(addprefix $(D4L_RELEASED)/,route_layers.tcl sram_diodes.tcl clock_balance.tcl clock_lift.tcl) $(D4L_FLOW)/antennas.tcl
-D4L_ROUTE_INPUTS = $(addprefix $(D4L_RELEASED)/,route_fanout.tcl reroute.tcl)
+D4L_CTS_INPUTS = $(D4L_FLOW)/clock_trunk.tcl $(addprefix $(D4L_RELEASED)/,cts_repair.tcl clock_lift.tcl) $(D4L_SHIMS)
+D4L_GRT_INPUTS = $(addprefix $(D4L_RELEASED)/,route_layers.tcl sram_diodes.tcl clock_balance.tcl clock_lift.tcl) $(D4L_FLOW)/antennas.tcl $(D4L_SHIMS)
+D4L_ROUTE_INPUTS = $(D4L_RELEASED)/reroute.tcl $(D4L_FLOW)/route_fanout.tcl
 
 .PHONY: 4l-rtl 4l-synth 4l-synth-stage 4l-floorplan 4l-gpl 4l-place 4l-cts 4l-grt 4l-route 4l-final
 

@@ -41,25 +41,8 @@ include $(BTF_RELEASED)/place.mk
 include $(BTF_RELEASED)/cts.mk
 include $(BTF_RELEASED)/route.mk
 
-# Hooks: the released script where it fits both parts, the derivative's own where it does not
-export SYNTH_SCRIPT = $(BTF_RELEASED)/synth.tcl
-export PRE_FLOORPLAN_TCL = $(BTF_RELEASED)/outline.tcl
-export POST_FLOORPLAN_TCL = $(BTF_RELEASED)/scan_replace.tcl
-export MAKE_TRACKS = $(BTF_RELEASED)/tracks.tcl
-export FASTROUTE_TCL = $(BTF_RELEASED)/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(BTF_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(BTF_FLOW)/pins.tcl
-export TAPCELL_TCL = $(BTF_RELEASED)/tapcell.tcl
-export PDN_TCL = $(BTF_RELEASED)/pdn.tcl
-export POST_PDN_TCL = $(BTF_RELEASED)/pdn_check.tcl
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BTF_RELEASED)/slices.tcl
-export POST_GLOBAL_PLACE_TCL = $(BTF_RELEASED)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(BTF_RELEASED)/place_report.tcl
-export PRE_CTS_TCL = $(BTF_FLOW)/clock_trunk.tcl
-export POST_CTS_TCL = $(BTF_RELEASED)/cts_repair.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(BTF_RELEASED)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BTF_FLOW)/antennas.tcl
-export POST_DETAIL_ROUTE_TCL = $(BTF_RELEASED)/route_fanout.tcl
+# Hooks of each stage
+include $(BTF_FLOW)/hooks.mk
 
 # The block's own prefix: the derivative's top instantiates btf as u_btf, so every name inside starts with it
 export BTF_PREFIX = u_btf.
