@@ -117,7 +117,12 @@ requirements' estimate of about 31,000 cells was for four lanes; the three-lane 
 `synth-3l`, 41,453 cells) is the corrected planned size, since this kit has no full-adder cell, and
 the frozen RTL counts 45,678 (sign-off's `synth_cells`; 45,713 for A1), inside the locked ceiling
 of 62,000. The block has six SRAMs at three lanes, where the requirements name eight SRAMs at four
-lanes.
+lanes; the four-lane derivative `btf_4l` has the eight.
+
+Two parts of revision A1's metal-only route, `eco/a1/route.py`, stay as released and were never
+exercised: its fallback that keeps a new wire off a place where the router left a violation against
+a held wire (no run needed it, and no bad input drives it), and its two separate walks over the wire
+paths (of the held nets and of the patched DEF), which repeat each other and are not merged.
 
 ### Targets
 
@@ -204,39 +209,48 @@ SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, and Python 3 with
 
 ## Test command
 
-CI runs `bash .ci/run`, which installs pytest and calls `make ci`. That runs the model's tests,
-`signoff run signoff/btf.toml --only lock,design,bench,mutants,coverage`, the same for revision A1
-(`make a1-rtl`, then `signoff run signoff/btf_a1.toml` with the A1 bench and mutants of the A1
-RTL), the flow through global placement with its checks, `signoff run --early` on the placed
-database, the floorplan check, each of the project's own checks on a bad input (the manifest, view
-and layer XOR checks too), the layer XOR on two equal layouts, and ends with a line `ci: N passed,
-N failed`.
+CI runs `bash .ci/run`, which installs pytest and calls `make ci` (`scripts/ci.sh`). That starts six
+lanes side by side, each step with its own log in `build/ci/`: revision A0's flow through global
+placement with its checks, `signoff run --early` on the placed database and the floorplan check; the
+same for the four-lane derivative (`make 4l-gpl`, its `--early` run and `make 4l-check-floorplan`);
+the function checks (`--only lock,design,bench,mutants,coverage`) of `btf`, of `btf-a1` (after
+`make a1-rtl`) and of `btf-4l` (after `make 4l-rtl`); and a lane of short checks: the model's tests,
+the released-inputs check and its bad inputs, every own check on a bad input (the manifest, view,
+floorplan, slice and layer XOR checks too, and the derivative's floorplan and view checks), and the
+layer XOR on two equal layouts. It counts every step in a fixed order and ends with a line `ci: N
+passed, N failed`. In a clean clone it takes about 6 minutes.
 
 Other targets: `make bench` (the eleven testbench runs of A0), `make bench-a1` (the twelve of A1),
-`make cases` (vectors of both revisions from the model),
+`make bench-4l` (the twelve of the derivative), `make cases` (vectors of every part from the model),
 `make model-test`, `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make eco`, `make views`, `make views-commit` (copies the
-committed views from `build/views`), `make signoff` (the flow from a clean checkout, the views, the
-whole sign-off run and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`),
+committed views from `build/views`), `make signoff` (every part from a clean checkout, their views,
+whole sign-off runs and own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`),
 `make check-floorplan`, `make check-slices`, `make check-manifest`, `make check-views-agree`,
+`make check-released` (the released inputs against `signoff/released_inputs.sha256`),
 `make check-route-fanout-bad` (the route stage's fanout guard on a net loaded to 9; it needs the routed block),
 `make integration-pins`, `make own-checks` (every own check on one revision), the own checks of
-`scripts/checks/checks.mk` (`make check-masks` and `make check-masks-bad` among them), and for
+`scripts/checks/checks.mk` (`make check-masks` and `make check-masks-bad` among them), for
 revision A1 `make a1-rtl`, `make a1-synth`, `make a1`, `make views-a1`, `make views-commit-a1`,
-`make check-a1-map-bad`, `make spare-table` and `make layout-image-a1`.
+`make check-a1-map-bad`, `make a1-gate-tables`, `make spare-table` and `make layout-image-a1`, and
+for the derivative `make 4l-rtl`, `make 4l-synth` to `make 4l-eco` stage by stage, `make 4l-views`,
+`make 4l-views-commit`, `make 4l-own-checks`, `make 4l-check-slices`, `make 4l-check-floorplan`,
+`make 4l-spare-table`, `make 4l-layout-image`, `make 4l-integration-pins` and `make 4l-signoff`.
 
 ## Contents
 
 | Path | What |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface, floorplan, integration guide, design review with the closure and revision A1 reviews, verification, revision A1 (`revision_a1.rst`) |
+| `doc/` | specification (`plan.rst`), interface, floorplan, integration guide, design review with the closure, revision A1 and four-lane derivative reviews, verification, revision A1 (`revision_a1.rst`) |
 | `rtl/` | SystemVerilog, one module per file, top `btf` |
 | `model/` | bit-exact reference model and the vector generator |
-| `tb/`, `tests/` | testbench, model tests, generated vectors (`tests/cases/`) |
+| `tb/`, `tests/` | testbench (the derivative by the define `BTF_4L`), model tests, generated vectors (`tests/cases/`, the derivative's in `tests/cases/4l/`) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's SDC |
 | `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
 | `eco/a1/` | revision A1: the RTL patch, its design file, the logic table, the map onto spares and the metal-only route |
-| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers, layer XOR of two revisions |
+| `4l/` | the four-lane derivative: its top (`rtl/btf_4l.sv`), design file, make files, its own hooks and shims (`flow/`) and scripts (`scripts/`) |
+| `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers, layer XOR of two revisions, released inputs |
+| `scripts/docs/` | generator of the revision A1 document's gate tables |
 | `scripts/views/`, `views/` | hand-off view scripts, their manifest and agreement checks, and the committed LEF, Liberty and manifest |
-| `signoff/` | sign-off configurations of both revisions (`btf.toml`, `btf_a1.toml`) and the locked limits |
+| `signoff/` | sign-off configurations of both revisions and the derivative (`btf.toml`, `btf_a1.toml`, `btf_4l.toml`), the locked limits, and the list of released inputs |
 | `runs/` | table of runs and a record of each run that decided something |
