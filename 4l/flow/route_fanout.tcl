@@ -11,6 +11,59 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Rounds of split and reroute; 0 only shows the final count failing on a routed block that has such nets
 set rounds [expr {[info exists ::env(BTF_ROUTE_FANOUT_ROUNDS)] ? $::env(BTF_ROUTE_FANOUT_ROUNDS) : 3}]
 
+# Move all but the three loads nearest the driver behind buffers, at most five loads to a buffer
+# repair_design splits a net down to exactly 8 loads, and on this block the router's next repair put a diode on each new
+# net again, three rounds running. A split that leaves room for diodes converges. Loads are grouped along the longer side
+# of their box, so that a diode stays with the gate beside it, and each buffer stands at its group's centroid.
+proc split_net {net round} {
+  set block [ord::get_db_block]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "route_fanout: [$net getName] has no driver"
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set by_distance [lsort -integer -index 1 [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+  }]]
+  set moved [lrange $by_distance 3 end]
+  set xs [lmap entry $moved {lindex $entry 2}]
+  set ys [lmap entry $moved {lindex $entry 3}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 2 : 3}]
+  set moved [lsort -integer -index $axis $moved]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set groups [expr {int(ceil([llength $moved] / 5.0))}]
+  set size [expr {int(ceil([llength $moved] / double($groups)))}]
+  for {set start 0} {$start < [llength $moved]} {incr start $size} {
+    set group [lrange $moved $start [expr {$start + $size - 1}]]
+    set name "route_fanout_${round}_[incr ::route_fanout_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $branch
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  return $groups
+}
+
 proc describe_nets {nets} {
   set words {}
   foreach net [lrange $nets 0 9] {
@@ -35,30 +88,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[llength $over] == 0} {
     break
   }
-  # Split them with the global routes' parasitics, as the global-route stage does, and reroute what changed
+  # Split them, connect the new buffers' supplies and reroute what changed
   set before [cell_states]
   set connections_before [net_signatures]
-  # Free the held delay cells among their loads for the split
-  # The SRAM wrappers' hold delay cells are held dont_touch, and repair_design stops with RSZ-3006 rather than split a
-  # net that one of them loads, as lane 2's read enable with 10 of the router's diodes was. The cells are held again
-  # at once.
-  set held {}
-  foreach net $over {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [$inst isDoNotTouch] && [lsearch -exact $held $inst] < 0} {
-        $inst setDoNotTouch 0
-        lappend held $inst
-      }
-    }
-  }
-  puts "route_fanout: round $round, [llength $held] held cells among the loads freed for the split"
-  estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -verbose
-  foreach inst $held {
-    $inst setDoNotTouch 1
+  set buffers 0
+  foreach net $over {
+    incr buffers [split_net $net $round]
   }
+  global_connect
+  puts "route_fanout: round $round, $buffers buffers split [llength $over] nets"
   reroute $before $connections_before $round route_fanout $::all_args
 }
 
