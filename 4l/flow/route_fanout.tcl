@@ -14,7 +14,8 @@ set rounds [expr {[info exists ::env(BTF_ROUTE_FANOUT_ROUNDS)] ? $::env(BTF_ROUT
 # Move all but the three loads nearest the driver behind buffers, at most five loads to a buffer
 # repair_design splits a net down to exactly 8 loads, and on this block the router's next repair put a diode on each new
 # net again, three rounds running. A split that leaves room for diodes converges. Loads are grouped along the longer side
-# of their box, so that a diode stays with the gate beside it, and each buffer stands at its group's centroid.
+# of their box, so that a diode stays with the gate beside it, and each buffer stands at its group's centroid. A held
+# load, such as an SRAM wrapper's hold delay cell, is freed only while its pin moves.
 proc split_net {net round} {
   set block [ord::get_db_block]
   set driver ""
@@ -53,8 +54,12 @@ proc split_net {net round} {
     set sum_y 0
     foreach entry $group {
       set iterm [lindex $entry 0]
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $branch
+      $inst setDoNotTouch $held
       set sum_x [expr {$sum_x + [lindex $entry 2]}]
       set sum_y [expr {$sum_y + [lindex $entry 3]}]
     }
