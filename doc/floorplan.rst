@@ -436,6 +436,13 @@ the core box and the SRAM rows. Its Python scripts in ``4l/scripts`` load the re
 unchanged and read the names without that prefix. The targets are those of ``btf`` with the
 prefix ``4l-`` (``make 4l-synth`` to ``make 4l-eco``), building in ``build/4l``.
 
+The derivative's spares stand in nine clusters, lane 3's added to the eight of ``btf`` with the
+same kinds and mix. The table below is written by ``make 4l-spare-table``
+(``4l/scripts/spare_table.py``) from the derivative's final database, and the script fails if a
+region has no spare or a spare is used.
+
+.. include:: spare_cells_4l.rst
+
 ``make 4l-check-floorplan`` holds the derivative's global placement to the released floorplan
 rules and three of its own: eight SRAMs, 256 drain pins, and chains 0 to 6 of 640 to 840 flops and
 chain 7 of 250 to 400. ``make 4l-check-floorplan-bad`` shows it failing on measurements with six

@@ -526,9 +526,10 @@ In the data beats every bit of ``drn_data`` carries data, so the chip's drain re
 connect all 256 bits. The header gives ``SLOTS`` = 320 and ``LANES`` = 4. Bit 0 of
 ``s_axi_bresp`` and ``s_axi_rresp`` is constant low, as in ``btf``.
 
-``make 4l-integration-pins`` writes the derivative's pin table, Gislaved-BTF four-lane integration
-pins, from ``build/views_4l/btf_4l.lef``. The table follows the routed derivative's abstract, which
-run ``release-1.3`` will build, and it will give the position of every pin.
+``make 4l-integration-pins`` writes the derivative's pin table below from the abstract
+``build/views_4l/btf_4l.lef`` of run ``signoff-4l``, with the position of every pin.
+
+.. include:: integration_pins_4l.rst
 
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

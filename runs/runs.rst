@@ -442,3 +442,53 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 750,205
      - release-1.2
+   * - synth-4l-a1
+     - 294da51
+     - four-lane derivative: synthesis of revision A1's RTL at LANES = 4 with the released script, 56,616 cells
+     -
+     -
+     -
+     -
+     -
+     - 760,560
+     - synth-4l-a1
+   * - place-4l
+     - 294da51
+     - four-lane derivative: detailed placement on the outline of the released method; RTL frozen at bd6d7bb
+     - +0.256 (func)
+     - 0 (func)
+     -
+     -
+     -
+     - 872,900
+     - place-4l
+   * - function-4l
+     - f15f611
+     - four-lane derivative: lock, design, bench, mutants and coverage, SIGNOFF PARTIAL with all five passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - function-4l
+   * - grt-4l
+     - 4dc3aa7
+     - four-lane derivative: global route stopped in the released antenna hook with EST-0104; grt-4l-a (an empty incremental route ahead) stopped the same way, grt-4l-b (placement parasitics for the split) passed
+     - -0.084 (global route)
+     -
+     - +0.033 (fast)
+     - 0
+     -
+     -
+     - route-4l
+   * - route-4l
+     - 4dc3aa7
+     - four-lane derivative: detailed route clean, the released fanout split stopped with RSZ-3006 on a held load; route-4l-c (held loads freed) split down to 8 loads and took a diode again in each of three rounds
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - route-4l

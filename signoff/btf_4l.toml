@@ -78,3 +78,33 @@ mode = "func"
 figure = "die_area_um2"
 min = 3855700
 max = 3855800
+
+# Hand-off views committed in views/4l/, rebuilt by make 4l-views from the derivative's ECO database
+[[rebuilt]]
+committed = "views/4l/btf_4l.lef"
+built = "build/views_4l/btf_4l.lef"
+
+[[rebuilt]]
+committed = "views/4l/btf_4l_slow.lib"
+built = "build/views_4l/btf_4l_slow.lib"
+
+[[rebuilt]]
+committed = "views/4l/btf_4l_typ.lib"
+built = "build/views_4l/btf_4l_typ.lib"
+
+[[rebuilt]]
+committed = "views/4l/btf_4l_fast.lib"
+built = "build/views_4l/btf_4l_fast.lib"
+
+# Timing models of scan shift, both clocks at 40 ns with scan_en and scan_mode high
+[[rebuilt]]
+committed = "views/4l/btf_4l_shift_slow.lib"
+built = "build/views_4l/btf_4l_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/4l/btf_4l_shift_typ.lib"
+built = "build/views_4l/btf_4l_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/4l/btf_4l_shift_fast.lib"
+built = "build/views_4l/btf_4l_shift_fast.lib"

@@ -9,7 +9,9 @@ sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-
 
 It exists in two revisions on the same base layers. Revision A0 is release 1.1. Revision A1,
 release 1.2, adds an aborted flag and a revision register, made on metal alone with the spare
-cells that A0 placed.
+cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l` (release 1.3, in
+progress), carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s, on an
+outline of its own.
 
 ![Routed layout of Gislaved-BTF revision A1 (run release-1.2)](doc/layout_a1.png)
 
