@@ -124,12 +124,12 @@ views: eco
 # Whole sign-off run and the project's own checks, from a clean checkout
 # Revision A0 (the ECO database) is built first, then revision A1 from it. Each sign-off run goes in the background
 # beside the next build or check, and writes its log to the build folder. The four-lane derivative builds and signs
-# off beside them from the start, at its own thread count. Sign-off runs take a lock in turn, so that only one
-# writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them failed.
+# off beside them from the start, at its own thread count. With --record the sign-off runs take a lock in turn, so
+# that only one writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them failed.
 SIGNOFF_A1_OUT ?= build/signoff/btf-a1
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
-SIGNOFF_LOCK = flock $(SIGNOFF_LOGS)/signoff.lock
+SIGNOFF_LOCK = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOGS)/signoff.lock)
 D4L_CORES ?= 8
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
