@@ -492,3 +492,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      -
      - route-4l
+   * - route-4l-d
+     - 6fbfea2
+     - four-lane derivative: detailed route clean, the derivative's own split moved 3 nets' far loads behind 7 buffers and no net was over 8 loads after one round
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - route-4l
+   * - signoff-4l
+     - 6fbfea2
+     - four-lane derivative: ECO (two rounds), views, whole sign-off run in the work tree: 29 passed, failed only on the record that had no row yet; every own check passed
+     - +0.130
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 934,596
+     - signoff-4l

@@ -33,6 +33,32 @@ same databases (run `signoff-1.2`) passed for both. `runs/signoff.csv` holds the
 `btf-a1`. The RTL in `rtl/` is release 1.1's, frozen at commit 1ddd71f. Release 1.0 is f253314 and
 release 1.0.1 is 1895835; their figures are in `runs/`.
 
+### Four-lane derivative (release 1.3, in progress)
+
+`btf_4l` is a second hard macro from the same RTL: its top (`4l/rtl/btf_4l.sv`) instantiates `btf`
+as `u_btf` with `LANES = 4` on revision A1's RTL (`rtl/` with `eco/a1/rtl.patch`, written by `make
+4l-rtl` into `build/4l/rtl`), so `ID` reads 4 lanes and `REVISION` reads 1. It has eight SRAMs,
+64-bit `adc_data` and `exc_data`, every bit of `drn_data` live, and 458.1 M samples/s. Its RTL
+needed no four-lane patch and was frozen at commit bd6d7bb (run `place-4l`), with the outline of
+that netlist: die 2,475.84 x 1,557.36 um (3,855,774 um2), the `die_area_um2` goal of
+`signoff/btf_4l.toml`.
+
+The derivative builds in `build/4l` with flow variant `4l` (`make 4l-synth` to `make 4l-eco`,
+`4l/4l.mk`), from the released settings of every stage. Its own hooks are in `4l/flow`: SRAM and
+pin placement, the clock trunk for four rows, nine spare clusters, and two route hooks that differ
+from the released ones (`runs/route-4l.rst`): the antenna stage splits on placement parasitics,
+where the released one stopped with EST-0104, and the route stage's fanout split leaves room for the
+router's diodes, where the released one stopped on a held load and then never converged. Its
+Python in `4l/scripts` loads the released scripts unchanged. Every file that A0's or A1's databases
+are made from stays byte for byte as in release 1.2, and `make check-released` fails when one
+differs (`signoff/released_inputs.sha256`, 70 files).
+
+![Routed layout of the four-lane derivative btf_4l (run signoff-4l)](doc/layout_4l.png)
+
+The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `signoff-4l`): four
+SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
+front end on the left, and its nine spare clusters framed in magenta.
+
 ### Change request of revision A1
 
 The control software could not tell a sweep that ran to its last step from one aborted in its last
@@ -181,6 +207,35 @@ Revision A1 (run `release-1.2` unless named):
 
 The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.2's are in
 `runs/release-1.2.rst`, and the metal-only route's development in `runs/a1-route.rst`.
+
+The four-lane derivative `btf-4l` (runs from the work tree: `place-4l` at 294da51, the whole
+sign-off run `signoff-4l` on the databases of 6fbfea2, and `signoff-4l-record` at c4c8da4 with its
+views committed; the release run `release-1.3` from a clean checkout is still to be made):
+
+| Target (specification) | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.256 ns after placement, ideal clocks | place-4l, 294da51 |
+| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-4l, 6fbfea2 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-4l, 6fbfea2 |
+| Utilization at the floorplan | 54% | 53.94% | place-4l, 294da51 |
+| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-4l, 6fbfea2 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 56,592 | signoff-4l, 6fbfea2 |
+| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-4l, 6fbfea2 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-4l, 6fbfea2 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff-4l, 6fbfea2 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-4l, 6fbfea2 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.283 ns, 0.351 ns; fast 0.979 ns, 0.136 ns | signoff-4l, 6fbfea2 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.458 ns, 0.210 ns; fast 1.001 ns, 0.082 ns | signoff-4l, 6fbfea2 |
+| Clock pin slew at the typical corner | at most 150 ps | 71.3 ps | signoff-4l, 6fbfea2 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.130 ns (func, slow) | signoff-4l, 6fbfea2 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns (shift, fast) | signoff-4l, 6fbfea2 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.874 ns, `scan_mode` 5.641 ns (slow, from the port) | signoff-4l, 6fbfea2 |
+| Static IR drop per rail | 3% | 0.077% at most | signoff-4l, 6fbfea2 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.1% of a limit (Metal1); straps 2.0%, TopVia1 1.9% | signoff-4l, 6fbfea2 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-4l, 6fbfea2 |
+| Power, sustained workload | | 68.6 mW (typical corner) | signoff-4l, 6fbfea2 |
+| DRC, LVS | clean | clean | signoff-4l, 6fbfea2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal | signoff-4l-record, c4c8da4 |
 
 ## Hand-off views
 
