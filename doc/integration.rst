@@ -504,8 +504,8 @@ derivative from ``btf`` by ``ID``.
 
 The outline was fixed at the derivative's RTL freeze (run ``place-4l``) from 54% utilization at an
 aspect of 1.6. The core is inset from the die by 10.08 um at the left and right edges and by
-11.34 um at the top and bottom, as in ``btf``. Whether the margin ring is free of cells, so that
-the derivative needs no halo either, will be given by run ``release-1.3``.
+11.34 um at the top and bottom, as in ``btf``. No cell of the derivative's final database lies
+outside the core (run ``signoff-4l``), so it needs no halo either.
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -552,8 +552,8 @@ Liberty models and the manifest ``btf_4l.sha256`` to ``views/4l/``.
      - ``views/4l/``
      - ``build/views_4l`` (``make 4l-views``)
 
-The derivative's own models must be used for its timing. The values of its arcs will be given by
-run ``release-1.3``.
+The derivative's own models must be used for its timing. They were built from the ECO database of
+run ``signoff-4l``, and its sign-off runs compare a fresh build with them.
 
 Clocks and port timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,9 +561,32 @@ Clocks and port timing of the derivative
 The periods, the alignment of ``axi_aclk`` to ``clk`` within 0.20 ns and the port budgets of the
 table in section Port timing are those of ``btf``, because the derivative's sign-off reads the same
 constraints. The budgets count from the derivative's own mean clock arrival at its port
-registers. The mean arrival, insertion delay and skew of both clocks at the slow and fast corners
-will be given by run ``release-1.3``, and you must balance the chip's tree to those figures, not
-to those of ``btf``.
+registers. You must balance the chip's tree to the derivative's figures below (run
+``signoff-4l``, sign-off's parasitics), not to those of ``btf``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean arrival
+     - Insertion (latest)
+     - Skew
+   * - ``clk``, slow
+     - 2.054 ns
+     - 2.283 ns
+     - 0.351 ns
+   * - ``clk``, fast
+     - 0.892 ns
+     - 0.979 ns
+     - 0.136 ns
+   * - ``axi_aclk``, slow
+     - 2.317 ns
+     - 2.458 ns
+     - 0.210 ns
+   * - ``axi_aclk``, fast
+     - 0.945 ns
+     - 1.001 ns
+     - 0.082 ns
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,17 +595,17 @@ The supply grid is made by the same rules as that of ``btf``. The ``VDD`` and ``
 2.2 um wide on TopMetal1 at a pitch of 75.6 um, the first ``VSS`` strap is centered 13.6 um right
 of the core's left edge (23.68 um from the die's), and each ``VDD`` strap lies 37.8 um right of a
 ``VSS`` strap. Across the derivative's core this gives 33 full-height straps of ``VSS`` and 32 of
-``VDD``. The short pieces at the SRAMs and the count of pin shapes of each net come with the
-routed abstract and its pin table.
+``VDD``. With the short pieces at the SRAMs, the abstract has 39 pin shapes of ``VSS`` and 38 of
+``VDD`` on TopMetal1, as the derivative's pin table gives.
 
-You must join every strap to the chip's TopMetal2 as for ``btf``. The derivative's power on the
-sustained workload and the current that the chip must deliver on ``VDD`` will be given by run
-``release-1.3``, and so will the largest current of a strap and of a join, which decide whether
-the join spacing of 200 um still holds. The static IR drop of the derivative itself, and so the
-share of the 3% limit that is left to the chip's grid, will also be given by run ``release-1.3``.
-The project's TopMetal2 check in the same run will show whether the derivative leaves TopMetal2
-and TopVia2 free as ``btf`` does. The rule TM2.bR for the chip's TopMetal2 over the block applies
-as for ``btf``.
+You must join every strap to the chip's TopMetal2 as for ``btf``. On the sustained workload the
+derivative takes 68.6 mW at the typical corner, 57.2 mA on ``VDD`` at 1.20 V and 64.4 mA at the
+fast corner (run ``signoff-4l``). With joins at most 200 um apart, the largest current through one
+join is 1.24 mA, which one TopVia2 cut carries, and the largest current of a TopMetal1 strap is
+0.68 mA, 2.0% of its limit, so the join spacing of 200 um still holds. The derivative's own static
+IR drop is 0.077% (0.92 mV), which leaves nearly all of the 3% limit to the chip's grid. The
+project's TopMetal2 check finds nothing on TopMetal2 or TopVia2, as in ``btf``. The rule TM2.bR for
+the chip's TopMetal2 over the block applies as for ``btf``.
 
 What you must still check on the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
