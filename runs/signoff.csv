@@ -1,7 +1,49 @@
 name,figure,value
 btf,bench_exc_latency_cycles,8
 btf,bench_msps,343.9
+btf,cell_area_um2,750205
+btf,core_area_um2,2.91354e+06
+btf,die_area_um2,2.99017e+06
 btf,exc_latency_spread_cycles,0
+btf,excepted_endpoints,6310
+btf,exceptions,10
+btf,hold_slack_ns,0.063793
+btf,max_delays_ns,66.085
+btf,period_ns,8.695
+btf,power_mw,53.5489
+btf,setup_slack_ns,0.128579
+btf,synth_cells,45678
+btf,timed_endpoints,25326
+btf,wire_length_um,2.09617e+06
+btf-4l,bench_exc_latency_cycles,8
+btf-4l,bench_msps,458.1
+btf-4l,cell_area_um2,934596
+btf-4l,core_area_um2,3.76868e+06
+btf-4l,die_area_um2,3.85577e+06
+btf-4l,exc_latency_spread_cycles,0
+btf-4l,excepted_endpoints,7602
+btf-4l,exceptions,10
+btf-4l,hold_slack_ns,0.050517
+btf-4l,max_delays_ns,66.085
+btf-4l,period_ns,8.695
+btf-4l,power_mw,68.6176
+btf-4l,setup_slack_ns,0.129816
+btf-4l,synth_cells,56592
+btf-4l,timed_endpoints,31150
+btf-4l,wire_length_um,2.68425e+06
 btf-a1,bench_exc_latency_cycles,8
 btf-a1,bench_msps,343.9
+btf-a1,cell_area_um2,750205
+btf-a1,core_area_um2,2.91354e+06
+btf-a1,die_area_um2,2.99017e+06
 btf-a1,exc_latency_spread_cycles,0
+btf-a1,excepted_endpoints,6306
+btf-a1,exceptions,10
+btf-a1,hold_slack_ns,0.042509
+btf-a1,max_delays_ns,66.085
+btf-a1,period_ns,8.695
+btf-a1,power_mw,53.552
+btf-a1,setup_slack_ns,0.128574
+btf-a1,synth_cells,45713
+btf-a1,timed_endpoints,25328
+btf-a1,wire_length_um,2.10119e+06

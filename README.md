@@ -23,6 +23,14 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
+Release 1.3, the four-lane derivative `btf_4l`, is in progress. Its RTL is frozen, its layout is
+routed and through the ECO, and in the work tree its whole sign-off run (`signoff-4l`) passed every
+check but the record, which had no row yet, and every own check passed on it; the run that wrote its
+record is `signoff-4l-record`. Not made yet: `make signoff` from a clean checkout of the release
+1.3 commit for all three parts (run `release-1.3`), and `signoff run --release` of `btf` and
+`btf-a1` on it. Releases 1.0 to 1.2 stand as recorded below, and every file that A0's or A1's
+databases are made from is still byte for byte release 1.2's (`make check-released`).
+
 Release 1.2 is revision A1, commit 620ec94. Release 1.1 (commit 9c5e3e4) is revision A0, and its
 base layers stand as they are. `make signoff` from a clean checkout of 620ec94 (run `release-1.2`)
 rebuilt A0 from the RTL to the ECO database and its views, then A1 from A0's final database, and
