@@ -512,3 +512,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 934,596
      - signoff-4l
+   * - signoff-4l-record
+     - c4c8da4
+     - four-lane derivative: whole sign-off run with --record and the committed views: SIGNOFF PASS (30 passed, rebuilt 7 of 7)
+     - +0.130
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 934,596
+     - signoff-4l

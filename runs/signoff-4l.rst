@@ -23,8 +23,23 @@ the route stage's split), the strict antenna list, the ECO's two rounds with the
 Every check of the sign-off run passed but ``record``, which failed because ``runs/signoff.csv`` had
 no row for ``btf-4l`` yet. ``rebuilt`` was not applicable, since the views were committed from this
 run's build afterwards (commit 78a9445). Run ``signoff-4l-record`` is the same sign-off at commit
-c4c8da4 with ``-j 10 --record`` and the views under ``[[rebuilt]]``, into its own folder; it wrote
-the rows of ``btf-4l``.
+c4c8da4 with ``-j 10 --record`` and the views under ``[[rebuilt]]``, into its own folder. It passed
+every check, ``rebuilt`` among them (the LEF and six Liberty models rebuilt equal to the committed
+ones), and wrote the 16 rows of ``btf-4l`` in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  lvs          10 of 10 items passed, 426 s
+   PASS  drc          3 of 3 items passed, 1835 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS btf-4l: 30 passed; not applicable: frozen, levels, faults, record
+
+A stray sign-off run of ``btf`` and ``btf-a1``, started in the work tree by a dry run of ``make
+signoff`` (``make -n`` runs the recipe's lines that call make, and this recipe is one line), found no
+A0 or A1 build and failed, and left ``runs/signoff.csv`` with only the three bench figures of each
+revision. Commit c4c8da4 took that file, and commit 748123f restores the rows of release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -243,7 +243,8 @@ views committed; the release run `release-1.3` from a clean checkout is still to
 | Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-4l, 6fbfea2 |
 | Power, sustained workload | | 68.6 mW (typical corner) | signoff-4l, 6fbfea2 |
 | DRC, LVS | clean | clean | signoff-4l, 6fbfea2 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal | signoff-4l-record, c4c8da4 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-4l-record, c4c8da4; signoff-4l, 6fbfea2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed) | signoff-4l-record, c4c8da4 |
 
 ## Hand-off views
 
