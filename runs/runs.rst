@@ -522,3 +522,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 934,596
      - signoff-4l
+   * - signoff-4l-release
+     - 748123f
+     - four-lane derivative: signoff run --release on the same databases: SIGNOFF PASS (31 passed, record compared)
+     - +0.130
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 934,596
+     - signoff-4l

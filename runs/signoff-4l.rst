@@ -92,5 +92,18 @@ eight chains (725, 724, 724, 725, 724, 724, 724 and 330 flops), four-state on th
 tree, current density, scan enable, TopMetal2, strict antenna, manifest, view agreement, slices and
 floorplan.
 
+Run ``signoff-4l-release`` is ``signoff run signoff/btf_4l.toml --release -j 12`` at commit 748123f on
+the same databases and views, into its own folder, with the record compared. As for ``btf``, it
+leaves the kit's extra DRC rules out for a release of over 10,000 cells; they passed in both runs
+above.
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 529 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS btf-4l: 31 passed; not applicable: frozen, levels, faults
+
 Not run here: the whole ``make signoff`` from a clean checkout with all three parts (run
 ``release-1.3``), and ``signoff run --release`` for ``btf`` and ``btf-a1`` on the release commit.

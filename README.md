@@ -25,8 +25,10 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 Release 1.3, the four-lane derivative `btf_4l`, is in progress. Its RTL is frozen, its layout is
 routed and through the ECO, and in the work tree its whole sign-off run (`signoff-4l`) passed every
-check but the record, which had no row yet, and every own check passed on it; the run that wrote its
-record is `signoff-4l-record`. Not made yet: `make signoff` from a clean checkout of the release
+check but the record, which had no row yet, and every own check passed on it. The run that wrote its
+record (`signoff-4l-record`) ended in **SIGNOFF PASS**, and so did `signoff run --release` on the same
+databases (`signoff-4l-release`). `runs/signoff.csv` holds the rows of `btf`, `btf-a1` and `btf-4l`.
+Not made yet: `make signoff` from a clean checkout of the release
 1.3 commit for all three parts (run `release-1.3`), and `signoff run --release` of `btf` and
 `btf-a1` on it. Releases 1.0 to 1.2 stand as recorded below, and every file that A0's or A1's
 databases are made from is still byte for byte release 1.2's (`make check-released`).
@@ -244,7 +246,7 @@ views committed; the release run `release-1.3` from a clean checkout is still to
 | Power, sustained workload | | 68.6 mW (typical corner) | signoff-4l, 6fbfea2 |
 | DRC, LVS | clean | clean | signoff-4l, 6fbfea2 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-4l-record, c4c8da4; signoff-4l, 6fbfea2 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed) | signoff-4l-record, c4c8da4 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | signoff-4l-record, c4c8da4; signoff-4l-release, 748123f |
 
 ## Hand-off views
 
