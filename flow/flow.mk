@@ -187,7 +187,7 @@ own-checks:
 	name=four-state; run "four-state reset on RTL and final netlist" $$checks check-four-state \
 	  FOUR_STATE_DESIGN=$(OWN_DESIGN) FOUR_STATE_NETLIST=$(OWN_RESULTS)/6_final.v; \
 	name=clock-tree; run "clock tree at slow and fast on sign-off's parasitics of each corner" $$checks check-clock-tree \
-	  CLOCK_TREE_DB=$(OWN_RESULTS)/6_final.odb \
+	  CLOCK_TREE_DB=$(OWN_RESULTS)/6_final.odb CLOCK_TREE_SRAMS=6 \
 	  CLOCK_TREE_SPEF_SLOW=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_TREE_SPEF_FAST=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; \
 	name=current; run "current density" $$checks check-current \
