@@ -27,11 +27,11 @@ Release 1.3, the four-lane derivative `btf_4l`, is in progress. Its RTL is froze
 routed and through the ECO, and in the work tree its whole sign-off run (`signoff-4l`) passed every
 check but the record, which had no row yet, and every own check passed on it. The run that wrote its
 record (`signoff-4l-record`) ended in **SIGNOFF PASS**, and so did `signoff run --release` on the same
-databases (`signoff-4l-release`). `runs/signoff.csv` holds the rows of `btf`, `btf-a1` and `btf-4l`.
-Not made yet: `make signoff` from a clean checkout of the release
-1.3 commit for all three parts (run `release-1.3`), and `signoff run --release` of `btf` and
-`btf-a1` on it. Releases 1.0 to 1.2 stand as recorded below, and every file that A0's or A1's
-databases are made from is still byte for byte release 1.2's (`make check-released`).
+databases (`signoff-4l-release`). `runs/signoff.csv` holds the rows of `btf`, `btf-a1` and
+`btf-4l`. Not made yet: `make signoff` from a clean checkout of the release 1.3 commit for all
+three parts (run `release-1.3`), and `signoff run --release` of `btf` and `btf-a1` on it. Releases
+1.0 to 1.2 stand as recorded below, and every file that A0's or A1's databases are made from is
+still byte for byte release 1.2's (`make check-released`).
 
 Release 1.2 is revision A1, commit 620ec94. Release 1.1 (commit 9c5e3e4) is revision A0, and its
 base layers stand as they are. `make signoff` from a clean checkout of 620ec94 (run `release-1.2`)
@@ -61,7 +61,10 @@ where the released one stopped with EST-0104, and the route stage's fanout split
 router's diodes, where the released one stopped on a held load and then never converged. Its
 Python in `4l/scripts` loads the released scripts unchanged. Every file that A0's or A1's databases
 are made from stays byte for byte as in release 1.2, and `make check-released` fails when one
-differs (`signoff/released_inputs.sha256`, 70 files).
+differs (`signoff/released_inputs.sha256`, 70 files). For that reason the derivative's six own
+hooks are edited copies of released ones and repeat most of their code. Its views are built by
+`make 4l-views` into `build/views_4l`, and the LEF, six Liberty models and manifest are committed
+in `views/4l/`.
 
 ![Routed layout of the four-lane derivative btf_4l (run signoff-4l)](doc/layout_4l.png)
 
