@@ -432,7 +432,9 @@ uses the released hooks where they fit both parts. Its own hooks in ``4l/flow`` 
 pins (``macros.tcl``, ``pins.tcl``), build the clock trunk for four rows (``clock_trunk.tcl``) and
 make the spares of nine clusters (``spares.tcl``, ``spares.tsv``, with lane 3's cluster added).
 Each finds its objects by query below the top's instance ``u_btf`` and derives every position from
-the core box and the SRAM rows. Its Python scripts in ``4l/scripts`` load the released ones
+the core box and the SRAM rows. Two more of its hooks differ from the released ones in routing
+(``antennas.tcl``, ``route_fanout.tcl``), for the tool traps of run ``route-4l``. The hooks of each
+stage are set in ``4l/flow/hooks.mk``. Its Python scripts in ``4l/scripts`` load the released ones
 unchanged and read the names without that prefix. The targets are those of ``btf`` with the
 prefix ``4l-`` (``make 4l-synth`` to ``make 4l-eco``), building in ``build/4l``.
 
