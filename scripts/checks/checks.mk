@@ -54,6 +54,7 @@ check-scan:
 check-clock-tree:
 	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) \
 	  CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) CLOCK_TREE_SRAMS=$(CLOCK_TREE_SRAMS) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
+	  CLOCK_TREE_THREADS=$(CHECKS_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/clock_tree.tcl
 
 # DC current density of each supply net from the sign-off drop analysis, straps at the worst-case current
