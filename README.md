@@ -257,8 +257,11 @@ views committed; the release run `release-1.3` from a clean checkout is still to
 views-a1` builds revision A1's from the `a1` database into `build/views_a1`, with the same file
 names; `make signoff` runs both. The abstract LEF and the Liberty models are also committed, A0's in
 `views/` and A1's in `views/a1/`, and each sign-off run compares a fresh build with them. The other
-views are not committed, and each folder's `btf.sha256` holds their SHA-256. The integration guide
-(`doc/integration.rst`) tells the chip team how to use them.
+views are not committed, and each folder's `btf.sha256` holds their SHA-256. The four-lane
+derivative's views are the same files named `btf_4l.*` (Liberty cell `btf_4l`), built by `make
+4l-views` into `build/views_4l` and committed in `views/4l/` with their manifest `btf_4l.sha256`.
+The integration guide (`doc/integration.rst`) tells the chip team how to use them, the derivative's
+in its own section.
 
 | View | File in `build/views` (A0) or `build/views_a1` (A1) | Target |
 | --- | --- | --- |
