@@ -532,3 +532,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 934,596
      - signoff-4l
+   * - repro-4l
+     - 10531ac
+     - four-lane derivative: make 4l-views in a fresh clone; LEF, six Liberty models and manifest equal the committed views/4l byte for byte
+     - +0.149 (ECO, extracted)
+     - 0
+     - +0.050 (ECO, fast)
+     - 0
+     - 0
+     -
+     - signoff-4l

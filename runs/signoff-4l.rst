@@ -105,5 +105,12 @@ above.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS btf-4l: 31 passed; not applicable: frozen, levels, faults
 
+Run ``repro-4l`` is ``make 4l-views`` in a fresh clone of commit 10531ac with an empty build folder,
+at 8 threads. Its clock-tree database is byte for byte the work tree's, its ECO repaired to the same
+slacks, and its LEF, six Liberty models and manifest equal those committed in ``views/4l`` byte for
+byte (``manifest: all 8 views agree``, the GDS, netlists, SPEF and SDC among them). The global-route
+database differs in its bytes between runs while its DEF and route guides are equal, so the
+manifest's comparison of the views' content is the one that holds.
+
 Not run here: the whole ``make signoff`` from a clean checkout with all three parts (run
 ``release-1.3``), and ``signoff run --release`` for ``btf`` and ``btf-a1`` on the release commit.

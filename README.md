@@ -250,6 +250,7 @@ views committed; the release run `release-1.3` from a clean checkout is still to
 | DRC, LVS | clean | clean | signoff-4l, 6fbfea2 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-4l-record, c4c8da4; signoff-4l, 6fbfea2 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | signoff-4l-record, c4c8da4; signoff-4l-release, 748123f |
+| Views rebuilt from a clean clone equal to the committed ones | equal | LEF, six Liberty models and manifest equal byte for byte | repro-4l, 10531ac |
 
 ## Hand-off views
 
