@@ -542,3 +542,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      -
      - signoff-4l
+   * - release-1.3
+     - e60f5a1
+     - make signoff from a clean clone: SIGNOFF PASS for btf, btf-a1 and btf-4l, every own check passed on all three, views equal to views/, views/a1 and views/4l; btf and btf-4l made again with --record beside the locked limits (lock compared)
+     - +0.129 (A0, A1), +0.130 (4L)
+     - 0
+     - +0.064 (A0), +0.043 (A1), +0.051 (4L)
+     - 0
+     - 0
+     - 750,205 (A0), 934,596 (4L)
+     - release-1.3
+   * - signoff-1.3
+     - e60f5a1
+     - signoff run --release on the release databases: SIGNOFF PASS for btf (31 passed), btf-a1 (33 passed) and btf-4l (31 passed), lock and record compared
+     - +0.129 (A0, A1), +0.130 (4L)
+     - 0
+     - +0.064 (A0), +0.043 (A1), +0.051 (4L)
+     - 0
+     - 0
+     - 750,205 (A0), 934,596 (4L)
+     - release-1.3

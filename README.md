@@ -9,8 +9,8 @@ sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-
 
 It exists in two revisions on the same base layers. Revision A0 is release 1.1. Revision A1,
 release 1.2, adds an aborted flag and a revision register, made on metal alone with the spare
-cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l` (release 1.3, in
-progress), carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s, on an
+cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l` (release 1.3),
+carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s, on an
 outline of its own.
 
 ![Routed layout of Gislaved-BTF revision A1 (run release-1.2)](doc/layout_a1.png)
@@ -23,15 +23,18 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
-Release 1.3, the four-lane derivative `btf_4l`, is in progress. Its RTL is frozen, its layout is
-routed and through the ECO, and in the work tree its whole sign-off run (`signoff-4l`) passed every
-check but the record, which had no row yet, and every own check passed on it. The run that wrote its
-record (`signoff-4l-record`) ended in **SIGNOFF PASS**, and so did `signoff run --release` on the same
-databases (`signoff-4l-release`). `runs/signoff.csv` holds the rows of `btf`, `btf-a1` and
-`btf-4l`. Not made yet: `make signoff` from a clean checkout of the release 1.3 commit for all
-three parts (run `release-1.3`), and `signoff run --release` of `btf` and `btf-a1` on it. Releases
-1.0 to 1.2 stand as recorded below, and every file that A0's or A1's databases are made from is
-still byte for byte release 1.2's (`make check-released`).
+Release 1.3 is commit e60f5a1. It adds the four-lane derivative `btf_4l` beside revisions A0 and
+A1, whose inputs stay byte for byte release 1.2's (`make check-released`). `make signoff` from a
+clean checkout of e60f5a1 (run `release-1.3`, 147 minutes) rebuilt all three parts, A0 from the RTL
+to the ECO database, A1 from A0's final database, and the derivative from its RTL, and ended the
+sign-off runs of `btf`, `btf-a1` and `btf-4l` in **SIGNOFF PASS**; every own check passed on all
+three, and the rebuilt views of each part equal its committed views and manifest. In that run the
+lock was compared for `btf-a1` only, since the locked limits were not yet beside the clone when the
+other two started; the sign-off runs of `btf` and `btf-4l` made again with `--record` on the same
+databases beside the limits passed with the lock compared, and wrote the committed rows unchanged.
+`signoff run ... --release` on those databases (run `signoff-1.3`) passed for all three with the
+lock and the record compared. `runs/signoff.csv` holds the rows of `btf`, `btf-a1` and `btf-4l`
+(`runs/release-1.3.rst`).
 
 Release 1.2 is revision A1, commit 620ec94. Release 1.1 (commit 9c5e3e4) is revision A0, and its
 base layers stand as they are. `make signoff` from a clean checkout of 620ec94 (run `release-1.2`)
@@ -43,7 +46,7 @@ same databases (run `signoff-1.2`) passed for both. `runs/signoff.csv` holds the
 `btf-a1`. The RTL in `rtl/` is release 1.1's, frozen at commit 1ddd71f. Release 1.0 is f253314 and
 release 1.0.1 is 1895835; their figures are in `runs/`.
 
-### Four-lane derivative (release 1.3, in progress)
+### Four-lane derivative (release 1.3)
 
 `btf_4l` is a second hard macro from the same RTL: its top (`4l/rtl/btf_4l.sv`) instantiates `btf`
 as `u_btf` with `LANES = 4` on revision A1's RTL (`rtl/` with `eco/a1/rtl.patch`, written by `make
@@ -148,7 +151,7 @@ Every other value moves by at most 17 ps.
 ### Open items
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in `release-1.2` for both revisions);
+kit's extra rules out for a block of this size (they passed in `release-1.3` for all three parts);
 the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
@@ -167,8 +170,8 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Revision A0 (release 1.1's databases, rebuilt in run `release-1.2` equal to those of run
-`release-1.1`):
+Revision A0 (release 1.1's databases, rebuilt in runs `release-1.2` and `release-1.3` equal to
+those of run `release-1.1`, with the same figures):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -191,10 +194,10 @@ Revision A0 (release 1.1's databases, rebuilt in run `release-1.2` equal to thos
 | Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.2, 620ec94 |
 | Power, sustained workload | | 53.5 mW (typical corner) | release-1.2, 620ec94 |
 | DRC, LVS | clean | clean | release-1.2, 620ec94 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 620ec94 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.2, signoff-1.2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1; release-1.2, 620ec94 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
 
-Revision A1 (run `release-1.2` unless named):
+Revision A1 (run `release-1.2` unless named; rebuilt in run `release-1.3` with the same figures):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -215,41 +218,41 @@ Revision A1 (run `release-1.2` unless named):
 | Power, sustained workload | | 53.6 mW (typical corner) | release-1.2, 620ec94 |
 | DRC, LVS | clean | clean | release-1.2, 620ec94 |
 | Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | release-1.2, 620ec94 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.2, 620ec94 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.2, signoff-1.2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1; release-1.2, 620ec94 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
 
 The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.2's are in
 `runs/release-1.2.rst`, and the metal-only route's development in `runs/a1-route.rst`.
 
-The four-lane derivative `btf-4l` (runs from the work tree: `place-4l` at 294da51, the whole
-sign-off run `signoff-4l` on the databases of 6fbfea2, and `signoff-4l-record` at c4c8da4 with its
-views committed; the release run `release-1.3` from a clean checkout is still to be made):
+The four-lane derivative `btf-4l` (placement in the work tree, run `place-4l` at 294da51; every
+routed figure from the clean checkout's run `release-1.3` at e60f5a1, equal to those of the work
+tree's runs `signoff-4l` and `signoff-4l-record`):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.256 ns after placement, ideal clocks | place-4l, 294da51 |
-| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-4l, 6fbfea2 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-4l, 6fbfea2 |
+| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | release-1.3, e60f5a1 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.3, e60f5a1 |
 | Utilization at the floorplan | 54% | 53.94% | place-4l, 294da51 |
-| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-4l, 6fbfea2 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 56,592 | signoff-4l, 6fbfea2 |
-| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-4l, 6fbfea2 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-4l, 6fbfea2 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff-4l, 6fbfea2 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-4l, 6fbfea2 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.283 ns, 0.351 ns; fast 0.979 ns, 0.136 ns | signoff-4l, 6fbfea2 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.458 ns, 0.210 ns; fast 1.001 ns, 0.082 ns | signoff-4l, 6fbfea2 |
-| Clock pin slew at the typical corner | at most 150 ps | 71.3 ps | signoff-4l, 6fbfea2 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.130 ns (func, slow) | signoff-4l, 6fbfea2 |
-| Hold, routed, every mode and corner | 0 ns | +0.051 ns (shift, fast) | signoff-4l, 6fbfea2 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.874 ns, `scan_mode` 5.641 ns (slow, from the port) | signoff-4l, 6fbfea2 |
-| Static IR drop per rail | 3% | 0.077% at most | signoff-4l, 6fbfea2 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.1% of a limit (Metal1); straps 2.0%, TopVia1 1.9% | signoff-4l, 6fbfea2 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-4l, 6fbfea2 |
-| Power, sustained workload | | 68.6 mW (typical corner) | signoff-4l, 6fbfea2 |
-| DRC, LVS | clean | clean | signoff-4l, 6fbfea2 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-4l-record, c4c8da4; signoff-4l, 6fbfea2 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | signoff-4l-record, c4c8da4; signoff-4l-release, 748123f |
+| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | release-1.3, e60f5a1 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 56,592 | release-1.3, e60f5a1 |
+| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | release-1.3, e60f5a1 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | release-1.3, e60f5a1 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.3, e60f5a1 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | release-1.3, e60f5a1 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.283 ns, 0.351 ns; fast 0.979 ns, 0.136 ns | release-1.3, e60f5a1 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.458 ns, 0.210 ns; fast 1.001 ns, 0.082 ns | release-1.3, e60f5a1 |
+| Clock pin slew at the typical corner | at most 150 ps | 71.3 ps | release-1.3, e60f5a1 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.130 ns (func, slow) | release-1.3, e60f5a1 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns (shift, fast) | release-1.3, e60f5a1 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.874 ns, `scan_mode` 5.641 ns (slow, from the port) | release-1.3, e60f5a1 |
+| Static IR drop per rail | 3% | 0.077% at most | release-1.3, e60f5a1 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.1% of a limit (Metal1); straps 2.0%, TopVia1 beside them 2.1% (VDD at the fast corner) | release-1.3, e60f5a1 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.3, e60f5a1 |
+| Power, sustained workload | | 68.6 mW (typical corner) | release-1.3, e60f5a1 |
+| DRC, LVS | clean | clean | release-1.3, e60f5a1 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | release-1.3, signoff-1.3 |
 | Views rebuilt from a clean clone equal to the committed ones | equal | LEF, six Liberty models and manifest equal byte for byte | repro-4l, 10531ac |
 
 ## Hand-off views
