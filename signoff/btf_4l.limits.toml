@@ -87,3 +87,9 @@ max = 8
 figure = "exc_latency_spread_cycles"
 value = "bench_max_exc_latency_cycles - bench_min_exc_latency_cycles"
 max = 0
+
+# outline fixed at the derivative's RTL freeze: 54% utilization at 1.6:1, die 2,475.84 x 1,557.36 um
+[[goal]]
+figure = "die_area_um2"
+min = 3855700
+max = 3855800
