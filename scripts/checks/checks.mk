@@ -142,7 +142,7 @@ check-released-bad:
 	$(call released_expect,changed_file,--root $(RELEASED_BUILD)/changed_file,changed: rtl/btf_seq.sv) \
 	$(call released_expect,missing_file,--root $(RELEASED_BUILD)/missing_file,missing: constraints/btf_shift.sdc) \
 	$(call released_expect,new_file,--root $(RELEASED_BUILD)/new_file,new: flow/extra_hook.tcl) \
-	$(call released_expect,altered_hash,--list $(RELEASED_BUILD)/altered_hash.sha256,changed: constraints/btf_flow.sdc) \
+	$(call released_expect,altered_hash,--list $(RELEASED_BUILD)/altered_hash.sha256,changed: 4l/checks.mk) \
 	$(call released_expect,unparsed,--list $(RELEASED_BUILD)/unparsed.sha256,.* line [0-9]+ is not parsed: .*) \
 	$(call released_expect,empty,--list $(RELEASED_BUILD)/empty.sha256,.* lists no file) \
 	test $$failed -eq 0

@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-COPIED = ["rtl", "constraints", "flow", "eco/a1", "scripts/flow"]
+sys.path.insert(0, str(ROOT / "scripts" / "checks"))
+from released_inputs import FILES, FOLDERS  # noqa: E402
 
 
 def say(text):
@@ -17,8 +18,11 @@ def say(text):
 def copy_tree(out):
     if out.exists():
         shutil.rmtree(out)
-    for folder in COPIED:
+    for folder in FOLDERS:
         shutil.copytree(ROOT / folder, out / folder, ignore=shutil.ignore_patterns("__pycache__"))
+    for name in FILES:
+        (out / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / name, out / name)
 
 
 def main():
