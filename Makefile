@@ -8,6 +8,7 @@ include flow/flow.mk
 include scripts/checks/checks.mk
 include scripts/views/views.mk
 include 4l/4l.mk
+include lp/lp.mk
 
 .PHONY: help model-test signoff-function ci a1-gate-tables
 

@@ -433,3 +433,75 @@ table follows the same form as the ones above.
        250 to 400. The placed block has chains of 724 or 725 flops and a chain 7 of 330.
      - ``make 4l-check-floorplan`` in CI and ``make 4l-check-floorplan-bad`` (a chain 7 of 750
        flops must fail); the scan flush of every chain on the final netlist
+
+Low-power implementation review
+-------------------------------
+
+The plan of the low-power implementation ``btf-lp`` (revision A1's function, at least 10% less power
+in the sustained workload, as a drop-in for A1 in the same site) was read against the released
+block, its configurations, the locked testbench and the kit's SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-SRAM
+     - The kit's typical SRAM model books about 36 pJ a read and 42 pJ a write on the clock pin
+       while the enables are high, and the power check weighs the clock's toggles by the enables'
+       probabilities. Gating the SRAM clocks to their access cycles lowers the reported figure by
+       about 5.5 mW, the whole gap to 48 mW, while the silicon saves almost nothing, and it delays
+       the SRAM clock against hold and the ``A_DOUT`` capture.
+     - high
+     - The SRAMs' clock, enable and address pins are driven as in A1, with no new gate:
+       ``lp/rtl.patch`` touches only the sequencer and the bus interface. ``macro_power_mw`` is
+       given beside each figure, and the saving comes from the standard cells.
+     - ``runs/power-lp.rst``: ``macro_power_mw`` of A1 and the implementation, whole run and
+       dwell window
+   * - LP-ARRIVAL
+     - Port budgets count from the block's mean clock arrival, and the chip balances its tree to
+       A1's. A smaller tree that arrives 0.2 ns earlier costs the chip 0.2 ns of setup on the
+       ``adc_`` and ``drn_ready`` inputs and risks hold on the outputs, while the implementation's
+       own sign-off still passes.
+     - high
+     - The clock tree check holds each clock's mean arrival within 0.10 ns of A1's at the slow
+       and fast corners on sign-off's parasitics (A1's means in ``lp/clock_arrival_a1.tsv``). The
+       integration guide lists each Liberty figure that moves by more than 50 ps, and says that
+       the scan patterns are generated again, since the chains are stitched anew.
+     - the own clock tree check of ``btf-lp``; ``bad_inputs.sh`` (a mean 0.20 ns from the
+       reference must fail)
+   * - LP-WINDOW
+     - The workload is 19 turns, of which 8 accumulate. A saving made in settle, drain and idle
+       beats weighs about 58% in the whole-run figure but 1 to 5% in a real sweep of 64 to 256
+       dwell turns, so 48 mW could be reached while the chip's power in a sweep barely moves.
+     - medium
+     - A second figure over the two dwell turns of step 1 (26,300 to 33,700 ns,
+       ``signoff/btf_a1_dwell.toml`` and ``signoff/btf_lp_dwell.toml``) must fall at least 10%
+       below A1's 88.26 mW in the same window.
+     - ``make lp-power-dwell`` in ``make signoff``; ``make lp-power-window-bad`` in CI (9.2%
+       below A1 must fail)
+   * - LP-FROZEN
+     - The make and CI files name every part, so adding the implementation changes them, while
+       the released-inputs list of release 1.2 held nothing of the derivative, the benches, the
+       model or the vectors.
+     - medium
+     - The list is generated again from release 1.3 (commit e60f5a1): 299 files of ``rtl/``,
+       ``constraints/``, ``flow/``, ``eco/a1/``, ``4l/``, ``scripts/flow``, ``scripts/views``,
+       ``tb/``, ``model/``, ``tests/cases/`` and the design files. The make files that name every
+       part, the own checks and their bad inputs, and the implementation's own cases are left
+       out. The release run holds the released parts to their rebuilt databases, views and
+       manifests.
+     - ``make check-released`` and ``make check-released-bad`` in CI
+   * - LP-EQUIV
+     - Equivalence compares the implementation's netlist with its own RTL only, and the twelve
+       bench runs seldom reach a gated register after a core reset in mid-turn or an abort with
+       ``drn_ready`` low across a hop.
+     - medium
+     - A side-by-side simulation of A1's and the implementation's RTL compares every output in
+       every cycle after reset over long seeded runs (gapped beats, stalls across hops, aborts in
+       every state, both resets in mid-turn, bus traffic). No register without a reset is gated.
+     - ``make lp-equiv`` in CI, and ``make lp-equiv-bad`` (one enable inverted must fail)

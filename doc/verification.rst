@@ -703,3 +703,104 @@ missing or is new in one of those folders, and prints its name, and it fails on 
 be read, has a line it can't parse or names no file. ``make check-released-bad`` runs it on a
 changed, a missing and a new file, an altered hash, a cut line and a list with no entry, and passes
 only when each of them fails for its own reason. CI runs both.
+
+Side-by-side check of A1 and the low-power RTL
+----------------------------------------------
+
+The low-power implementation must be cycle for cycle identical to revision A1 at every output port.
+This check (design review item LP-EQUIV) simulates both RTL copies in one Verilator model, drives
+them with the same inputs and compares ``exc_valid``, ``exc_data``, ``drn_valid``, ``drn_last``,
+``drn_data``, every ``s_axi_*`` output and ``scan_out`` at every falling edge of ``clk``, from the
+edge at which the power-up reset takes effect. The first cycle with a difference ends the run with
+one ``MISMATCH`` line for each port that differs, giving both values, then ``LP-EQUIV FAIL`` and a
+non-zero exit.
+
+Revision A1's RTL is written by ``eco/a1/apply_patch.sh`` and the LP RTL by ``lp/make_rtl.sh``, both
+into the build folder. Every module of the LP copy is then renamed with the prefix ``lp_``, so the
+testbench instantiates ``btf`` and ``lp_btf`` side by side. Both copies share the SRAM model
+``tb/btf_sram_model.sv`` and the kit's cell models. The simulator is built with ``--x-initial 0``,
+so registers without reset start at zero in both copies. An SRAM collision in either copy also
+fails the run, because the word read is undefined and two states would hide it.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+From the repository root you run::
+
+   make -f lp/equiv/equiv.mk lp-equiv
+   make -f lp/equiv/equiv.mk lp-equiv-bad
+
+The same targets work where ``lp/lp.mk`` includes the file. ``lp-equiv`` runs every seed and ends
+with ``LP-EQUIV PASS`` when all of them pass. ``lp-equiv-bad`` builds the LP RTL from a copy of
+``lp/rtl.patch`` edited by ``tests/cases/lp/enable_inverted.sed``, which inverts the enable of the
+sequencer's new header gate, and passes only when every seed ends on a
+mismatch (``LP-EQUIV BAD INPUT CAUGHT``). The simulator is built again only when the content of a
+source changes. Each seed runs as one process of one thread, and its log is
+``build/lp_equiv/<good or bad>/logs/seed_<n>.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``LP_EQUIV_SEEDS``
+     - 1 to 6
+     - seeds of ``lp-equiv``
+   * - ``LP_EQUIV_BAD_SEEDS``
+     - 1 2
+     - seeds of ``lp-equiv-bad``
+   * - ``LP_EQUIV_THREADS``
+     - 4
+     - Verilator build jobs, and seeds run at a time
+   * - ``LP_EQUIV_CYCLES``
+     - 0
+     - ``clk`` cycles of a run, 0 for the testbench's 5,000,000
+   * - ``LP_EQUIV_PATCH``
+     - ``lp/rtl.patch``
+     - patch of the LP RTL
+   * - ``LP_EQUIV_BUILD``
+     - ``build/lp_equiv``
+     - build folder
+
+A seed can also be run by hand, for example
+``build/lp_equiv/good/obj/Vlp_equiv_tb +seed=7 +cycles=1000000 +malformed=0``. ``+malformed`` sets
+the malformed turns per 1,000 turns (20 by default).
+
+Stimulus
+~~~~~~~~
+
+The sample stream runs without a break: turns of 427 beats, back to back, at the ring rate (491
+cycles), with random gaps, and a few sparse ones, plus 2% malformed turns (short, very short, long
+or without a marker). ``adc_data`` follows a per-bunch pattern with a slow offset, noise and
+full-scale samples, and one turn in ten is fully random. Between beats ``adc_turn`` and
+``adc_data`` carry junk.
+
+The bus master on ``axi_aclk`` holds one write and one read at a time, with random delays on every
+channel. A plan programs short sweeps (1 to 4 steps, settle 0 to 3 and dwell 1 to 3 turns, random
+increments, amplitudes and now and then coefficient sets), starts them and aborts them in each
+sequencer state in turn, one abort in three aimed at the cycles before a marker. A few longer sweeps
+(up to 40 steps, dwell up to 256 or settle up to 255 turns) make the counters' high bits toggle.
+Between the plan's writes the master reads every register and unmapped offsets, and writes values
+out of range, partial strobes, read-only and unmapped offsets, both ``CTRL`` bits, ``CTRL`` without
+``wstrb[0]``, and now and then a stray start or abort.
+
+``drn_ready`` runs in stretches that are held high, random, in short stalls after ready runs, held
+low or mostly low, and one last dwell turn in three is stalled for 60 to 1,500 cycles across its
+hop. Core and bus resets come alone and together (in one cycle or a few cycles apart), half of them
+at the minimum length of 16 ``clk`` cycles (8 bus cycles for ``axi_aresetn``), in a sweep, within
+a few cycles of a start write or just behind a hop marker. ``scan_en`` and ``scan_mode`` stay low
+and ``scan_in`` is random.
+
+A run ends with a coverage summary and fails unless it saw an abort in each of the five states, a
+hop, a hop with ``drn_ready`` low, a packet, a core reset alone, a bus reset alone, both resets, a
+reset of the minimum length, a refused write and a read of every register word.
+
+Limits
+~~~~~~
+
+The comparison sees the ports alone, so a difference that stays inside the block during a run is
+not found. The check runs the RTL at zero delay, with the kit's clock-gate model, and it says nothing
+about glitches or timing of the gated clocks. Scan shift and ``scan_mode`` are never used. The
+accumulators stay far from their bound, step indices stay below 40, and inputs change only at the
+falling edge of ``clk``.

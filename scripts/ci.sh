@@ -4,12 +4,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Threads for a 15-core machine
-# The two flows and the three function runs take most of the time, so they run side by side from the start. The
-# short checks share one lane and take what is left for the few minutes they need.
+# The three flows and the four function runs take most of the time, so they run side by side from the start. The
+# short checks share one lane and take what is left for the few minutes they need. The cores are oversubscribed for
+# the first minutes, while every flow synthesizes on one thread.
 FLOW_CORES=${CI_FLOW_CORES:-4}
 FUNCTION_CORES_A0=${CI_FUNCTION_CORES_A0:-3}
 FUNCTION_CORES_A1=${CI_FUNCTION_CORES_A1:-2}
 FUNCTION_CORES_4L=${CI_FUNCTION_CORES_4L:-2}
+FUNCTION_CORES_LP=${CI_FUNCTION_CORES_LP:-2}
 EARLY_CORES=${CI_EARLY_CORES:-2}
 SIGNOFF_FUNCTION_CHECKS="${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 
@@ -101,6 +103,21 @@ function_checks_4l() {
   verdict build/signoff_ci_4l.log "SIGNOFF PARTIAL"
 }
 
+# The low-power implementation's sources, from A1's RTL with its own patch
+function_checks_lp() {
+  need_target lp/lp.mk lp-rtl || return 1
+  need_file signoff/btf_lp.toml || return 1
+  make --no-print-directory -f lp/lp.mk lp-rtl || return 1
+  signoff run signoff/btf_lp.toml --only lock,design,bench,mutants,coverage -j "$FUNCTION_CORES_LP" \
+    --out build/signoff_ci_lp 2>&1 | tee build/signoff_ci_lp.log
+  verdict build/signoff_ci_lp.log "SIGNOFF PARTIAL"
+}
+
+make_lp() {
+  need_target lp/lp.mk "$1" || return 1
+  make --no-print-directory -f lp/lp.mk "$@"
+}
+
 early_checks() {
   signoff run signoff/btf.toml --early build/flow/gpl/3_3_place_gp.odb -j "$EARLY_CORES" --out build/signoff_early 2>&1 |
     tee build/signoff_early.log
@@ -117,6 +134,18 @@ early_checks_4l() {
   signoff run signoff/btf_4l.toml --early build/4l/gpl/3_3_place_gp.odb -j "$EARLY_CORES" --out build/signoff_early_4l 2>&1 |
     tee build/signoff_early_4l.log
   verdict build/signoff_early_4l.log "SIGNOFF PARTIAL"
+}
+
+flow_lp() {
+  need_target lp/lp.mk lp-gpl || return 1
+  NUM_CORES="$FLOW_CORES" bash lp/scripts/ci_flow.sh
+}
+
+early_checks_lp() {
+  need_file signoff/btf_lp.toml || return 1
+  signoff run signoff/btf_lp.toml --early build/lp/gpl/3_3_place_gp.odb -j "$EARLY_CORES" --out build/signoff_early_lp 2>&1 |
+    tee build/signoff_early_lp.log
+  verdict build/signoff_early_lp.log "SIGNOFF PARTIAL"
 }
 
 make_4l() {
@@ -138,6 +167,20 @@ lane_flow_4l() {
   step 4l-floorplan-check make_4l 4l-check-floorplan
 }
 
+# The low-power implementation's flow and the checks of its placed database
+lane_flow_lp() {
+  step lp-flow-to-global-placement flow_lp
+  step lp-early-signoff early_checks_lp
+  step lp-floorplan-check make_lp lp-check-floorplan
+}
+
+# The low-power implementation's function: sign-off's checks of its sources, then its RTL against A1's cycle by cycle
+lane_function_lp() {
+  step lp-function-checks function_checks_lp
+  step lp-side-by-side-with-a1 make_lp lp-equiv LP_EQUIV_THREADS="$FUNCTION_CORES_LP"
+  step lp-side-by-side-fails-on-bad-input make_lp lp-equiv-bad LP_EQUIV_THREADS="$FUNCTION_CORES_LP"
+}
+
 # Short checks, one after another
 lane_short() {
   step tools tools
@@ -153,24 +196,32 @@ lane_short() {
     VIEWS_AGREE_DB=build/no_routed_database.odb
   step 4l-floorplan-check-fails-on-bad-input make_4l 4l-check-floorplan-bad
   step 4l-views-check-fails-on-bad-input make_4l 4l-check-views-agree-bad
+  step lp-power-breakdown-fails-on-bad-input make_lp lp-power-breakdown-bad
+  step lp-power-window-fails-on-bad-input make_lp lp-power-window-bad
 }
 
 steps=(tools model-tests function-checks a1-function-checks 4l-function-checks flow-to-global-placement early-signoff
   floorplan-check 4l-flow-to-global-placement 4l-early-signoff 4l-floorplan-check released-inputs-check
   released-inputs-check-fails-on-bad-input own-checks-fail-on-bad-input slice-check-fails-on-bad-input
   floorplan-check-fails-on-bad-input masks-check-passes-on-equal-layouts manifest-check-fails-on-bad-input
-  views-check-fails-on-bad-input 4l-floorplan-check-fails-on-bad-input 4l-views-check-fails-on-bad-input)
+  views-check-fails-on-bad-input 4l-floorplan-check-fails-on-bad-input 4l-views-check-fails-on-bad-input
+  lp-function-checks lp-side-by-side-with-a1 lp-side-by-side-fails-on-bad-input lp-flow-to-global-placement
+  lp-early-signoff lp-floorplan-check lp-power-breakdown-fails-on-bad-input lp-power-window-fails-on-bad-input)
 
-# Write the derivative's RTL before its two lanes start
-# Its flow and its function run both call 4l-rtl, and two first writes into one folder at once would collide. Once
+# Write the derivative's and the low-power implementation's RTL before their lanes start
+# Each part's flow and function run both write its RTL, and two first writes into one folder at once would collide. Once
 # the folder is written, a second call changes no file.
 echo "ci: writing the four-lane derivative's RTL"
 make --no-print-directory -f 4l/4l.mk 4l-rtl > "$logs/4l-rtl.log" 2>&1 || echo "ci: 4l-rtl failed, see $logs/4l-rtl.log"
+echo "ci: writing the low-power implementation's RTL"
+make --no-print-directory -f lp/lp.mk lp-rtl > "$logs/lp-rtl.log" 2>&1 || echo "ci: lp-rtl failed, see $logs/lp-rtl.log"
 
 # Start every lane and wait for all of them
 start=$SECONDS
 lane_flow_a0 &
 lane_flow_4l &
+lane_flow_lp &
+lane_function_lp &
 step function-checks function_checks &
 step a1-function-checks a1_function_checks &
 step 4l-function-checks function_checks_4l &

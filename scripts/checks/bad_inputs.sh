@@ -116,6 +116,12 @@ expect_failure topmetal2-4l-top-name --needs "$moved/cell_row.gds" \
 expect_failure manifest-4l-names \
   python3 "$root/scripts/views/manifest_check.py" "$root/views/btf.sha256" "$root/views/btf.sha256" --design btf_4l
 
+# Low-power implementation: a clk mean arrival 0.20 ns from the reference part's
+expect_failure clock-tree-lp-arrival-moved \
+  env CLOCK_TREE_ARRIVAL_REFERENCE="$root/tests/cases/lp/clock_arrival_moved.tsv" \
+  CLOCK_TREE_REPORT="$root/tests/cases/lp/clock_tree_arrival.tsv" CLOCK_TREE_OUT="$build/clock_tree_lp" \
+  openroad -no_init -no_splash -exit -threads 1 "$here/clock_tree.tcl"
+
 echo "bad_inputs: $caught caught, $missed not caught"
 if [ "$missed" -ne 0 ]; then
   echo "bad_inputs: FAIL"

@@ -17,6 +17,8 @@ CLOCK_TREE_SPEF ?=
 CLOCK_TREE_SPEF_SLOW ?=
 CLOCK_TREE_SPEF_FAST ?=
 CLOCK_TREE_SRAMS ?=
+CLOCK_TREE_ARRIVAL_REFERENCE ?=
+CLOCK_TREE_MEANS ?=
 CURRENT_DB ?= $(CHECKS_RESULTS)/6_final.odb
 CURRENT_DIR ?= $(CHECKS_ROOT)/build/signoff/btf/ir
 CURRENT_NETS ?= VDD VSS
@@ -50,10 +52,13 @@ check-scan:
 	  --build $(CHECKS_BUILD)/scan
 
 # Insertion delay and skew at the slow and fast corners
-# A CLOCK_TREE_SRAMS count also holds the sinks to both clock pins of that many SRAMs.
+# A CLOCK_TREE_SRAMS count also holds the sinks to both clock pins of that many SRAMs. A CLOCK_TREE_ARRIVAL_REFERENCE
+# file holds each clock's mean arrival to that of another part, and CLOCK_TREE_MEANS names a file for this part's means.
 check-clock-tree:
+	@rm -f $(CLOCK_TREE_MEANS)
 	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_SPEF_SLOW=$(CLOCK_TREE_SPEF_SLOW) \
 	  CLOCK_TREE_SPEF_FAST=$(CLOCK_TREE_SPEF_FAST) CLOCK_TREE_SRAMS=$(CLOCK_TREE_SRAMS) CLOCK_TREE_OUT=$(CHECKS_BUILD)/clock_tree \
+	  CLOCK_TREE_ARRIVAL_REFERENCE=$(CLOCK_TREE_ARRIVAL_REFERENCE) CLOCK_TREE_MEANS=$(CLOCK_TREE_MEANS) \
 	  CLOCK_TREE_THREADS=$(CHECKS_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) $(CHECKS_SCRIPTS)/clock_tree.tcl
 

@@ -130,6 +130,9 @@ proc judge {report} {
     }
     say [format "%s: %-8s %5d sinks, insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f), earliest %.3f ns, %s" \
       $corner $clock [llength $values] $latest $insertion_limit $skew $skew_limit $earliest $verdict]
+    if {![mean_arrival $corner $clock $values]} {
+      set passed 0
+    }
   }
   if {[dict size $crossings] == 0} {
     say "$corner: no path between the two clocks found"
@@ -144,6 +147,64 @@ proc judge {report} {
       [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
   }
   return $passed
+}
+
+# Write the mean arrival of a clock, and hold it to a reference part's where one is given
+# The chip balances its own tree to the block's mean arrival, so a second implementation of the same function keeps
+# each clock's mean within CLOCK_TREE_ARRIVAL_WINDOW of the reference at every corner.
+proc mean_arrival {corner clock values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set mean [expr {$total / [llength $values]}]
+  set means [setting CLOCK_TREE_MEANS]
+  if {$means ne ""} {
+    set handle [open $means a]
+    puts $handle [format "%s\t%s\t%.4f" $corner $clock $mean]
+    close $handle
+  }
+  set reference [setting CLOCK_TREE_ARRIVAL_REFERENCE]
+  if {$reference eq ""} {
+    say [format "%s: %-8s mean arrival %.3f ns" $corner $clock $mean]
+    return 1
+  }
+  if {![file readable $reference]} {
+    say "arrival reference $reference is missing"
+    return 0
+  }
+  set found ""
+  set handle [open $reference]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[string index $line 0] eq "#" || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+      close $handle
+      say "$reference line $number is not parsed: $line"
+      return 0
+    }
+    if {[lindex $fields 0] eq $corner && [lindex $fields 1] eq $clock} {
+      set found [lindex $fields 2]
+    }
+  }
+  close $handle
+  if {$found eq ""} {
+    say "$corner: $reference gives no mean arrival of $clock"
+    return 0
+  }
+  set window [setting CLOCK_TREE_ARRIVAL_WINDOW 0.10]
+  set difference [expr {$mean - $found}]
+  set verdict ok
+  if {abs($difference) > $window} {
+    set verdict "OUTSIDE THE WINDOW"
+  }
+  say [format "%s: %-8s mean arrival %.3f ns, reference %.3f ns, difference %+.3f ns (window %.2f), %s" \
+    $corner $clock $mean $found $difference $window $verdict]
+  return [expr {$verdict eq "ok"}]
 }
 
 # Measure one corner in this session and write its report
