@@ -279,10 +279,11 @@ puts "clock_trunk: [llength $tap_nets] taps, [llength $gated_nets] gated nets, a
 # The tree builder reads CTS_ARGS in place of the separate settings, so the cluster size and buffer distance are repeated.
 # It splits the net list at spaces and takes each name as it is stored, escapes included.
 # The trunk's buf_16 is left out of the tool's buffers, because it skips a net whose driver is one of its own.
-# Below the taps every buffer is a buf_4: a leaf drives at most eight clock pins within the buffer distance, and a
-# buf_8 there took twice the internal energy and input load for no slew that the limits need. Dummy loads, which
-# the tool adds to balance levels, are left out, since the stages after the tree balance by delay stages.
+# The leaves are buf_4: a leaf drives at most eight clock pins within the buffer distance, and a buf_8 there took twice
+# the internal energy and input load for no slew that the limits need. The levels above keep buf_8, since a tree of
+# buf_4 alone reached 3.0 ns of insertion at slow. Dummy loads, which the tool adds to balance levels, are left out,
+# because the stages after the tree balance by delay stages.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join [concat $tap_nets $gated_nets axi_aclk] " "]]
