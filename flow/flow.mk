@@ -124,13 +124,16 @@ views: eco
 # Whole sign-off run and the project's own checks, from a clean checkout
 # Revision A0 (the ECO database) is built first, then revision A1 from it. Each sign-off run goes in the background
 # beside the next build or check, and writes its log to the build folder. The four-lane derivative builds and signs
-# off beside them from the start, at its own thread count. With --record the sign-off runs take a lock in turn, so
-# that only one writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them failed.
+# off beside them from the start, at its own thread count. The low-power implementation starts once A0's ECO database
+# exists, since its frozen check reads A0's outline and pins there. With --record the sign-off runs take a lock in
+# turn, so that only one writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them
+# failed.
 SIGNOFF_A1_OUT ?= build/signoff/btf-a1
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
 SIGNOFF_LOCK = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOGS)/signoff.lock)
 D4L_CORES ?= 8
+LP_CORES ?= 8
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory -f $(BTF_ROOT)/4l/4l.mk 4l-signoff D4L_CORES=$(D4L_CORES) \
@@ -143,6 +146,9 @@ signoff:
 	  else failed="$$failed $$1"; echo "signoff: $$1 FAILED (exit $$status, log $$3)"; fi; }; \
 	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
 	  NUM_CORES=$(NUM_CORES); \
+	$(MAKE) --no-print-directory -f $(BTF_ROOT)/lp/lp.mk lp-signoff LP_CORES=$(LP_CORES) \
+	  LP_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LP_SIGNOFF_LOCK="$(SIGNOFF_LOCK)" > $(SIGNOFF_LOGS)/btf-lp-all.log 2>&1 & lp=$$!; \
+	echo "signoff: started the low-power implementation's flow, sign-off and own checks in the background"; \
 	(cd $(BTF_ROOT) && $(SIGNOFF_LOCK) signoff run signoff/btf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)) \
 	  > $(SIGNOFF_LOGS)/btf.log 2>&1 & a0=$$!; started "signoff run of revision A0"; \
 	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \
@@ -166,6 +172,10 @@ signoff:
 	grep "^4l-signoff:" $(SIGNOFF_LOGS)/btf-4l-all.log | tail -n 12; \
 	if [ $$status -eq 0 ]; then echo "signoff: btf-4l passed"; \
 	else failed="$$failed btf-4l"; echo "signoff: btf-4l FAILED (exit $$status, log $(SIGNOFF_LOGS)/btf-4l-all.log)"; fi; \
+	echo "signoff: waiting for the low-power implementation"; wait $$lp; status=$$?; \
+	grep "^lp-signoff:" $(SIGNOFF_LOGS)/btf-lp-all.log | tail -n 12; \
+	if [ $$status -eq 0 ]; then echo "signoff: btf-lp passed"; \
+	else failed="$$failed btf-lp"; echo "signoff: btf-lp FAILED (exit $$status, log $(SIGNOFF_LOGS)/btf-lp-all.log)"; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed"
 

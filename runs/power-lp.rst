@@ -1,0 +1,99 @@
+Runs lp-cts-1 to lp-cts-3: power attempts of the low-power implementation
+==========================================================================
+
+Each attempt is judged at the tree stage with ``make -f lp/lp.mk lp-power-estimate``: sign-off's own
+simulation of that stage's netlist gives the workload's activity (its power check writes the activity and
+then stops, because the database has no routes), and ``lp/scripts/power_estimate.tcl`` takes the typical
+corner, the specification's port drivers and loads, and wires estimated from placement. Revision A1 is
+estimated the same way on revision A0's tree-stage database, since A1 changes only spare cells on metal.
+On A1 the estimate reads 53.8 mW over the whole run and 88.6 mW in the dwell window, against sign-off's
+53.55 and 88.26 mW on the routed database (run ``power-a1``), so the estimate is about 0.3 mW high on both.
+
+The goals, from sign-off's figures: 48.0 mW over the whole run, and 79.4 mW in the dwell window (10%
+below A1's 88.26 mW).
+
+Attempt 1: gate the holding registers, buf_4 below the taps (run lp-cts-1)
+---------------------------------------------------------------------------
+
+The RTL patch (``lp/rtl.patch``) puts the seven register groups of the ranked cause 2 in
+``runs/power-a1.rst`` behind seven new clock gates, each with the existing gate module and ``scan_en``
+as its test enable: the sequencer's configuration copy, next and present increment, and header with the
+step count, and the bus interface's register file, write capture and read data (551 flip-flops). The
+twelve bench runs of revision A1 pass on it, mutants 28 of 30 and 18 of 20, and the side-by-side check
+with A1's RTL passes 12 seeds of 5 million cycles.
+
+The flow keeps A0's floorplan, outline, pins and scripts, with the implementation's own hooks for the
+frozen outline, the scan stitch and the tree. The tree builder was given ``sg13g2_buf_4`` alone, with no
+dummy loads. The tree then reached 3.01 ns at slow on placement estimates, against 2.60 ns on A0, and 356
+delay stages lifted the early leaves; hold repair stopped on an SRAM input whose only loads were held
+delay cells::
+
+    cts_repair: latest clk sink at 3.011 ns, 356 delay stages lift the leaves to 2.561 ns
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_lane\[2\].u_core.u_accum_q.wr_data\[0\]/Q'.
+
+A ``buf_4`` tree over the whole channel is too slow: the levels above the leaves span up to 1,300 um.
+
+Attempt 1b: buf_4 leaves, buf_8 above (run lp-cts-2)
+----------------------------------------------------
+
+With ``-sink_clustering_buffer sg13g2_buf_4`` and ``buf_8`` left above the leaves, the tree stage
+passed: latest ``clk`` sink at 2.640 ns on placement estimates (A0 2.597), 97 delay stages (A0 126),
+setup +0.147 ns at slow and hold +0.031 ns at fast after repair. The mean arrival on placement estimates
+is 2.106 ns for ``clk`` and 2.125 ns for ``axi_aclk``, against 2.071 and 2.080 ns on A0's tree stage.
+
+.. list-table:: Estimates at the tree stage, mW
+   :header-rows: 1
+
+   * - Group
+     - A1 whole
+     - 1b whole
+     - A1 dwell
+     - 1b dwell
+   * - Clock network
+     - 12.8
+     - 9.7
+     - 15.0
+     - 11.9
+   * - Sequential
+     - 18.2
+     - 16.3
+     - 22.0
+     - 19.9
+   * - Combinational
+     - 12.8
+     - 12.7
+     - 15.5
+     - 15.3
+   * - SRAM macros
+     - 10.0
+     - 10.0
+     - 36.2
+     - 36.2
+   * - **Total**
+     - **53.8**
+     - **48.6**
+     - **88.6**
+     - **83.3**
+
+The whole run falls by 5.2 mW (9.7%) and the dwell window by 5.3 mW (6.0%). By cell kind in the window,
+the clock buffers fall from 14.3 to 11.1 mW and the flip-flops from 21.7 to 19.6 mW. Of the remaining
+11.1 mW of clock buffers, 7.7 mW are ``buf_8`` (1,070 of them) in the trees below the clock gates: the
+tree builder takes ``-sink_clustering_buffer`` only below the taps, and keeps ``buf_8`` in the small trees
+that each gate copy drives.
+
+Global routing of this database stopped in the released antenna hook, with the error that the four-lane
+derivative met there (``EST-0104`` after ``repair_antennas``), and before it in the flow's own repair on a
+delay cell that synthesis mapped into the logic of this netlist and that the floorplan had held with the
+SRAM wrappers' delay cells (``RSZ-3006``). The implementation's own hooks ``lp/flow/antennas.tcl`` (the
+derivative's fix) and ``lp/flow/route_layers.tcl`` (the logic's delay cell freed) answer both.
+
+A repair of ``repair_timing -recover_power 100 -setup_margin 0.15`` on this database was also judged: it
+resized cells for 1,825 um2 (0.1% of the area), took setup from +0.147 to +0.074 ns and left the estimate
+at 48.6 mW, so it was left out (ranked cause 3 has almost nothing to give here).
+
+Attempt 2: buf_4 in the trees below the clock gates (run lp-cts-3)
+------------------------------------------------------------------
+
+``lp/flow/cts_repair.tcl`` downsizes each ``buf_8`` that the tree builder put below a clock gate to
+``buf_4`` before the released repair runs, and puts back every one whose output slew at slow would pass
+0.15 ns. The trees below the taps keep their sizes.

@@ -23,6 +23,11 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
+Release 1.4, the low-power implementation `btf-lp` of revision A1 (below), is in progress and not
+signed off: its RTL, side-by-side check, flow to global routing, sign-off configurations and CI
+lanes are in place, its power is estimated at the clock tree stage, and no routed database, views or
+sign-off run of it exists yet.
+
 Release 1.3 is commit e60f5a1. It adds the four-lane derivative `btf_4l` beside revisions A0 and
 A1, whose inputs stay byte for byte release 1.2's (`make check-released`). `make signoff` from a
 clean checkout of e60f5a1 (run `release-1.3`, 147 minutes) rebuilt all three parts, A0 from the RTL
@@ -64,7 +69,8 @@ where the released one stopped with EST-0104, and the route stage's fanout split
 router's diodes, where the released one stopped on a held load and then never converged. Its
 Python in `4l/scripts` loads the released scripts unchanged. Every file that A0's or A1's databases
 are made from stays byte for byte as in release 1.2, and `make check-released` fails when one
-differs (`signoff/released_inputs.sha256`, 70 files). For that reason the derivative's six own
+differs (`signoff/released_inputs.sha256`, 70 files at release 1.3, 299 since release 1.4 added the
+derivative's, the benches' and the model's files). For that reason the derivative's six own
 hooks are edited copies of released ones and repeat most of their code. Its views are built by
 `make 4l-views` into `build/views_4l`, and the LEF, six Liberty models and manifest are committed
 in `views/4l/`.
@@ -74,6 +80,36 @@ in `views/4l/`.
 The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `signoff-4l`): four
 SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
 front end on the left, and its nine spare clusters framed in magenta.
+
+### Low-power implementation (release 1.4, in progress)
+
+`btf-lp` is a second layout of revision A1's function that takes less power, as a drop-in for the
+chip: the same function at the ports in every cycle, A0's outline, pins and pin order, and the same
+clock arrival. The chip places either A1 or `btf-lp` in the same site. Its RTL is A1's with
+`lp/rtl.patch` (`make lp-rtl` writes it into `build/lp/rtl`), which puts seven more register groups of
+the sequencer and the bus interface behind clock gates (551 flip-flops that otherwise take every clock
+edge while they hold). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
+`lp-eco`), from A0's settings and hooks, with its own hooks in `lp/flow`: A0's frozen outline, a scan
+stitch that keeps a chain's end off a held net, a clock tree with `buf_4` leaves and no dummy loads,
+`buf_4` in the trees below the clock gates, and the derivative's antenna hook.
+
+Where A1's power goes (run `power-a1`, `runs/power-a1.rst`), in mW at the typical corner:
+
+| Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
+| --- | --- | --- | --- | --- |
+| Clock network | 12.84 | 15.02 | 9.7 (estimate) | 11.9 (estimate) |
+| Sequential | 18.16 | 21.90 | 16.3 (estimate) | 19.9 (estimate) |
+| Combinational | 12.52 | 15.15 | 12.7 (estimate) | 15.3 (estimate) |
+| SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.0 (estimate) | 36.2 (estimate) |
+| Total (`power_mw`) | 53.55 | 88.26 | 48.6 (estimate) | 83.3 (estimate) |
+
+A1's figures are sign-off's (runs `release-1.3` and `a1-dwell`). The dwell window is the two dwell
+turns of the workload's step 1 (26,300 to 33,700 ns), where every beat is accumulated as in a real
+sweep. The `btf-lp` figures are estimates at the clock tree stage of run `lp-cts-2`
+(`runs/power-lp.rst`), on placement parasitics, which read A1 0.3 mW high. The goals are 48.0 mW
+over the whole run (a goal of `signoff/btf_lp.toml`) and 79.4 mW in the window (10% below A1, `make
+lp-power-dwell`); the estimate misses the window by about 4 mW, and the further attempts are in
+`runs/power-lp.rst`.
 
 ### Change request of revision A1
 
@@ -287,16 +323,19 @@ SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, and Python 3 with
 
 ## Test command
 
-CI runs `bash .ci/run`, which installs pytest and calls `make ci` (`scripts/ci.sh`). That starts six
+CI runs `bash .ci/run`, which installs pytest and calls `make ci` (`scripts/ci.sh`). That starts eight
 lanes side by side, each step with its own log in `build/ci/`: revision A0's flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan check; the
-same for the four-lane derivative (`make 4l-gpl`, its `--early` run and `make 4l-check-floorplan`);
-the function checks (`--only lock,design,bench,mutants,coverage`) of `btf`, of `btf-a1` (after
-`make a1-rtl`) and of `btf-4l` (after `make 4l-rtl`); and a lane of short checks: the model's tests,
-the released-inputs check and its bad inputs, every own check on a bad input (the manifest, view,
-floorplan, slice and layer XOR checks too, and the derivative's floorplan and view checks), and the
-layer XOR on two equal layouts. It counts every step in a fixed order and ends with a line `ci: N
-passed, N failed`. In a clean clone it takes about 6 minutes.
+same for the four-lane derivative (`make 4l-gpl`, its `--early` run and `make 4l-check-floorplan`)
+and for the low-power implementation (`lp/scripts/ci_flow.sh`, its `--early` run and `make
+lp-check-floorplan`); the function checks (`--only lock,design,bench,mutants,coverage`) of `btf`, of
+`btf-a1` (after `make a1-rtl`), of `btf-4l` (after `make 4l-rtl`) and of `btf-lp` (after `make
+lp-rtl`), the last followed by the side-by-side check of A1's and the implementation's RTL and its bad
+input; and a lane of short checks: the model's tests, the released-inputs check and its bad inputs,
+every own check on a bad input (the manifest, view, floorplan, slice, layer XOR, arrival, power
+breakdown and dwell-window checks too, and the derivative's floorplan and view checks), and the layer
+XOR on two equal layouts. It counts every step in a fixed order and ends with a line `ci: N passed, N
+failed`. In a clean clone it took 7 minutes.
 
 Other targets: `make bench` (the eleven testbench runs of A0), `make bench-a1` (the twelve of A1),
 `make bench-4l` (the twelve of the derivative), `make cases` (vectors of every part from the model),
@@ -313,7 +352,12 @@ revision A1 `make a1-rtl`, `make a1-synth`, `make a1`, `make views-a1`, `make vi
 `make check-a1-map-bad`, `make a1-gate-tables`, `make spare-table` and `make layout-image-a1`, and
 for the derivative `make 4l-rtl`, `make 4l-synth` to `make 4l-eco` stage by stage, `make 4l-views`,
 `make 4l-views-commit`, `make 4l-own-checks`, `make 4l-check-slices`, `make 4l-check-floorplan`,
-`make 4l-spare-table`, `make 4l-layout-image`, `make 4l-integration-pins` and `make 4l-signoff`.
+`make 4l-spare-table`, `make 4l-layout-image`, `make 4l-integration-pins` and `make 4l-signoff`, and for
+the low-power implementation `make lp-rtl`, `make lp-bench` (the twelve runs of A1 on its RTL), `make
+lp-equiv` and `make lp-equiv-bad`, `make -f lp/lp.mk lp-synth` to `lp-eco` stage by stage,
+`make lp-power-estimate LP_ESTIMATE_STAGE=4_cts` (a stage's power against A1's),
+`make lp-power-breakdown-a1`, `make lp-power-dwell`, `make lp-views`, `make lp-own-checks` and
+`make lp-signoff`.
 
 ## Contents
 
@@ -327,6 +371,7 @@ for the derivative `make 4l-rtl`, `make 4l-synth` to `make 4l-eco` stage by stag
 | `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
 | `eco/a1/` | revision A1: the RTL patch, its design file, the logic table, the map onto spares and the metal-only route |
 | `4l/` | the four-lane derivative: its top (`rtl/btf_4l.sv`), design file, make files, its own hooks and shims (`flow/`) and scripts (`scripts/`) |
+| `lp/` | the low-power implementation: its RTL patch, design file, make files, own hooks (`flow/`), power scripts (`scripts/`), the side-by-side check with A1's RTL (`equiv/`), and A1's reference figures |
 | `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers, layer XOR of two revisions, released inputs |
 | `scripts/docs/` | generator of the revision A1 document's gate tables |
 | `scripts/views/`, `views/` | hand-off view scripts, their manifest and agreement checks, and the committed LEF, Liberty and manifest |
