@@ -97,3 +97,73 @@ Attempt 2: buf_4 in the trees below the clock gates (run lp-cts-3)
 ``lp/flow/cts_repair.tcl`` downsizes each ``buf_8`` that the tree builder put below a clock gate to
 ``buf_4`` before the released repair runs, and puts back every one whose output slew at slow would pass
 0.15 ns. The trees below the taps keep their sizes.
+
+It downsized 866 buffers and put none back. The tree stage passed with the latest ``clk`` sink at 2.691 ns
+on placement estimates and 111 delay stages, setup +0.166 ns at slow and hold +0.030 ns at fast. The mean
+arrival on placement estimates rose to 2.146 ns for ``clk`` and 2.170 ns for ``axi_aclk``, 0.075 and
+0.090 ns after A0's tree stage, close to the 0.10 ns that the chip allows (LP-ARRIVAL).
+
+.. list-table:: Estimates at the tree stage, mW
+   :header-rows: 1
+
+   * - Group
+     - A1 whole
+     - 2 whole
+     - A1 dwell
+     - 2 dwell
+   * - Clock network
+     - 12.8
+     - 8.7
+     - 15.0
+     - 10.1
+   * - Sequential
+     - 18.2
+     - 16.3
+     - 22.0
+     - 19.9
+   * - Combinational
+     - 12.8
+     - 12.7
+     - 15.5
+     - 15.3
+   * - SRAM macros
+     - 10.0
+     - 10.0
+     - 36.2
+     - 36.2
+   * - **Total**
+     - **53.8**
+     - **47.7**
+     - **88.6**
+     - **81.5**
+
+The whole run falls by 6.1 mW (11.3%), and by the estimate's 0.3 mW offset sign-off would read about
+47.4 mW against the goal of 48.0 mW. The dwell window falls by 7.1 mW (8.0%), about 1.8 mW short of the
+10% cut. With the fixed hooks, global routing of this database passed the antenna stage
+(``antennas: round 1, 5 nets over 8 loads``) and balanced the clock to a skew of 0.414 ns at slow on
+global routes, setup +0.022 ns at slow and hold +0.030 ns at fast::
+
+    clock_balance: after 43 delay stages, clk sinks at slow from 1.833 to 2.247 ns, skew 0.414 ns
+    clock_balance: slow setup WNS 0.022 ns, hold WNS 0.126 ns
+    clock_balance: fast setup WNS 2.586 ns, hold WNS 0.030 ns
+
+Not yet run: detailed routing, the ECO, the views and sign-off of this database.
+
+What is left for the dwell window
+---------------------------------
+
+The window needs about 1.8 mW more. The causes that remain, from the tables of ``runs/power-a1.rst`` and
+the estimate of attempt 2:
+
+- the trees below the taps, which still use ``buf_8`` above the leaves (about 110 buffers in the front
+  end's tree alone), where a slew-checked downsizing like that below the gates can take part of their
+  internal energy, at a cost in insertion delay that the mean arrival can no longer afford without a
+  later root (LP-ARRIVAL);
+- the 856 hold delay cells on the SRAMs' inputs (0.53 mW in the window), part of whose hold can come
+  from an earlier SRAM clock within the skew limit;
+- the drain's inputs, which switch with the SRAMs' read data through every dwell turn (under 0.9 mW);
+- the clock gate copies, 150 against A1's 129, since the new gates of the sequencer and the bus interface
+  were cloned by the released hook into up to nine copies each.
+
+The arrival, measured on sign-off's parasitics by the own clock tree check against
+``lp/clock_arrival_a1.tsv``, decides how much of the tree's delay can still move.

@@ -562,3 +562,53 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 750,205 (A0), 934,596 (4L)
      - release-1.3
+   * - power-a1
+     - cd533f4
+     - revision A1's sign-off power broken down by unit, cell kind and register, whole run (release-1.3's check) and dwell window
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-a1
+   * - a1-dwell
+     - cd533f4
+     - signoff run signoff/btf_a1_dwell.toml --only power on release-1.3's A1 database: 88.264 mW over 26,300 to 33,700 ns, SRAM macros 36.195 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-a1
+   * - lp-cts-1
+     - 9b1cf6b
+     - btf-lp tree stage with buf_4 throughout: latest clk sink 3.011 ns at slow on placement estimates, hold repair stopped (RSZ-3009)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-lp
+   * - lp-cts-2
+     - 1b696d9
+     - btf-lp tree stage with buf_4 leaves: estimate 48.6 mW whole run, 83.3 mW dwell window (A1 53.8, 88.6 by the same estimate); global route stopped (RSZ-3006, EST-0104)
+     - +0.147
+     - 0
+     - +0.031
+     -
+     -
+     -
+     - power-lp
+   * - lp-cts-3
+     - 0773323
+     - btf-lp with the trees below the clock gates at buf_4: estimate 47.7 mW whole run, 81.5 mW dwell window at the tree stage; global route balanced to 0.414 ns of skew at slow
+     - +0.022
+     - 0
+     - +0.030
+     -
+     -
+     -
+     - power-lp

@@ -91,25 +91,28 @@ the sequencer and the bus interface behind clock gates (551 flip-flops that othe
 edge while they hold). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
 `lp-eco`), from A0's settings and hooks, with its own hooks in `lp/flow`: A0's frozen outline, a scan
 stitch that keeps a chain's end off a held net, a clock tree with `buf_4` leaves and no dummy loads,
-`buf_4` in the trees below the clock gates, and the derivative's antenna hook.
+`buf_4` in the trees below the clock gates, the derivative's antenna hook, and a global-route hook that
+frees a delay cell which synthesis mapped into the logic.
 
 Where A1's power goes (run `power-a1`, `runs/power-a1.rst`), in mW at the typical corner:
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.84 | 15.02 | 9.7 (estimate) | 11.9 (estimate) |
+| Clock network | 12.84 | 15.02 | 8.7 (estimate) | 10.1 (estimate) |
 | Sequential | 18.16 | 21.90 | 16.3 (estimate) | 19.9 (estimate) |
 | Combinational | 12.52 | 15.15 | 12.7 (estimate) | 15.3 (estimate) |
 | SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.0 (estimate) | 36.2 (estimate) |
-| Total (`power_mw`) | 53.55 | 88.26 | 48.6 (estimate) | 83.3 (estimate) |
+| Total (`power_mw`) | 53.55 | 88.26 | 47.7 (estimate) | 81.5 (estimate) |
 
 A1's figures are sign-off's (runs `release-1.3` and `a1-dwell`). The dwell window is the two dwell
 turns of the workload's step 1 (26,300 to 33,700 ns), where every beat is accumulated as in a real
-sweep. The `btf-lp` figures are estimates at the clock tree stage of run `lp-cts-2`
+sweep. The `btf-lp` figures are estimates at the clock tree stage of run `lp-cts-3`
 (`runs/power-lp.rst`), on placement parasitics, which read A1 0.3 mW high. The goals are 48.0 mW
 over the whole run (a goal of `signoff/btf_lp.toml`) and 79.4 mW in the window (10% below A1, `make
-lp-power-dwell`); the estimate misses the window by about 4 mW, and the further attempts are in
-`runs/power-lp.rst`.
+lp-power-dwell`). The estimate meets the first and misses the window by about 1.8 mW; what is left
+for it is listed in `runs/power-lp.rst`. The mean clock arrival on placement estimates is 0.075 ns
+(`clk`) and 0.090 ns (`axi_aclk`) after A0's, inside the 0.10 ns that the chip allows but with
+little margin; the check on sign-off's parasitics is still to be run.
 
 ### Change request of revision A1
 
@@ -185,6 +188,10 @@ of `s_axi_rready` grows by 0.70 ns at slow (to 0.404 ns rising) and by 0.24 ns a
 Every other value moves by at most 17 ps.
 
 ### Open items
+
+The low-power implementation `btf-lp` is not yet routed, so it has no views, sign-off run or own
+checks of its final database, and its power in the dwell window is estimated at 81.5 mW at the tree
+stage against the 79.4 mW allowed; both stand in `signoff/pending` (`lp-routed`, `lp-power-window`).
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
 kit's extra rules out for a block of this size (they passed in `release-1.3` for all three parts);
