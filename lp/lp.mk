@@ -32,8 +32,8 @@ LP_GPL_INPUTS = $(LP_FLOW)/scan_stitch.tcl $(addprefix $(LP_ROOT)/,flow/slices.t
   flow/spares.tcl flow/spares.tsv)
 LP_PLACE_INPUTS = $(addprefix $(LP_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py)
 LP_CTS_INPUTS = $(addprefix $(LP_FLOW)/,clock_trunk.tcl cts_repair.tcl) $(addprefix $(LP_RELEASED)/,cts_repair.tcl clock_lift.tcl)
-LP_GRT_INPUTS = $(addprefix $(LP_FLOW)/,route_layers.tcl antennas.tcl) $(addprefix $(LP_RELEASED)/,route_layers.tcl sram_diodes.tcl \
-  clock_balance.tcl clock_lift.tcl)
+LP_GRT_INPUTS = $(LP_FLOW)/route_layers.tcl $(LP_ROOT)/4l/flow/antennas.tcl $(addprefix $(LP_RELEASED)/,route_layers.tcl \
+  sram_diodes.tcl clock_balance.tcl clock_lift.tcl)
 LP_ROUTE_INPUTS = $(addprefix $(LP_RELEASED)/,route_fanout.tcl reroute.tcl)
 
 .PHONY: lp-rtl lp-synth lp-synth-stage lp-floorplan lp-gpl lp-place lp-cts lp-grt lp-route lp-final
@@ -82,11 +82,12 @@ lp-cts: lp-place
 	  --command "$(LP_ORFS) clean_cts && $(LP_ORFS) POST_CTS_TCL=$(LP_FLOW)/cts_repair.tcl do-4_1_cts do-4_cts"
 
 # Global route with antenna repair and the clock balance
-# As in global placement, the implementation's own hooks are named for this stage alone.
+# As in global placement, the implementation's own hooks are named for this stage alone. The antenna hook is the
+# four-lane derivative's, which fits this block unchanged.
 lp-grt: lp-cts
 	$(LP_STAGE) grt --after cts --inputs $(LP_GRT_INPUTS) --outputs $(LP_RESULTS)/5_1_grt.odb \
 	  --command "rm -f $(LP_RESULTS)/5_*.odb && $(LP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(LP_FLOW)/route_layers.tcl \
-	  POST_GLOBAL_ROUTE_TCL=$(LP_FLOW)/antennas.tcl do-5_1_grt"
+	  POST_GLOBAL_ROUTE_TCL=$(LP_ROOT)/4l/flow/antennas.tcl do-5_1_grt"
 
 # Detailed route and fill
 lp-route: lp-grt

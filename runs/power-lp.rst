@@ -84,8 +84,8 @@ that each gate copy drives.
 Global routing of this database stopped in the released antenna hook, with the error that the four-lane
 derivative met there (``EST-0104`` after ``repair_antennas``), and before it in the flow's own repair on a
 delay cell that synthesis mapped into the logic of this netlist and that the floorplan had held with the
-SRAM wrappers' delay cells (``RSZ-3006``). The implementation's own hooks ``lp/flow/antennas.tcl`` (the
-derivative's fix) and ``lp/flow/route_layers.tcl`` (the logic's delay cell freed) answer both.
+SRAM wrappers' delay cells (``RSZ-3006``). The derivative's antenna hook ``4l/flow/antennas.tcl``, which fits this block unchanged, and the
+implementation's own ``lp/flow/route_layers.tcl`` (the logic's delay cell freed) answer both.
 
 A repair of ``repair_timing -recover_power 100 -setup_margin 0.15`` on this database was also judged: it
 resized cells for 1,825 um2 (0.1% of the area), took setup from +0.147 to +0.074 ns and left the estimate

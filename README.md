@@ -91,7 +91,7 @@ the sequencer and the bus interface behind clock gates (551 flip-flops that othe
 edge while they hold). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
 `lp-eco`), from A0's settings and hooks, with its own hooks in `lp/flow`: A0's frozen outline, a scan
 stitch that keeps a chain's end off a held net, a clock tree with `buf_4` leaves and no dummy loads,
-`buf_4` in the trees below the clock gates, the derivative's antenna hook, and a global-route hook that
+`buf_4` in the trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook that
 frees a delay cell which synthesis mapped into the logic.
 
 Where A1's power goes (run `power-a1`, `runs/power-a1.rst`), in mW at the typical corner:
