@@ -147,7 +147,8 @@ global routes, setup +0.022 ns at slow and hold +0.030 ns at fast::
     clock_balance: slow setup WNS 0.022 ns, hold WNS 0.126 ns
     clock_balance: fast setup WNS 2.586 ns, hold WNS 0.030 ns
 
-Not yet run: detailed routing, the ECO, the views and sign-off of this database.
+The stage ended with no overflow (18.3% of the routing resources used) and no net over 8 loads after
+the second antenna round. Not yet run: detailed routing, the ECO, the views and sign-off of this database.
 
 What is left for the dwell window
 ---------------------------------

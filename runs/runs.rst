@@ -608,7 +608,7 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - +0.022
      - 0
      - +0.030
-     -
+     - 0
      -
      -
      - power-lp
