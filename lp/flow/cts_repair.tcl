@@ -26,4 +26,39 @@ foreach inst $resized {
 }
 puts "cts_repair: [expr {[llength $resized] - $kept}] buffers below the clock gates downsized to buf_4, $kept kept for slew"
 
+# Downsize the tap trees' buf_8 whose sinks all end well before the latest one
+# Those sinks would otherwise get delay stages from the lift below, so a buf_4 gives them part of that delay for less
+# energy. Only buffers whose sinks end 0.45 ns or more before the latest sink are taken, the window that the lift
+# leaves open, so the lift's floor and the mean arrival stay where they were (0.30 ns moved the mean 0.1 ns later).
+global sink_pins
+source $::env(BTF_FLOW)/clock_lift.tcl
+set sink_pins [clock_sink_pins]
+set latest [latest_clk_arrival]
+set early {}
+foreach inst [get_cells -quiet clkbuf_*] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[get_property $inst ref_name] ne "sg13g2_buf_8" || ![string match *clk_tap_* [get_full_name $inst]] ||
+      [$db_inst isDoNotTouch]} {
+    continue
+  }
+  set below [sinks_below [[$db_inst findITerm X] getNet]]
+  if {[llength $below] > 0 && [latest_of $below] < $latest - 0.45} {
+    lappend early $inst
+  }
+}
+foreach inst $early {
+  replace_cell $inst sg13g2_buf_4
+}
+estimate_parasitics -placement
+set kept 0
+foreach inst $early {
+  if {[get_property [get_pins [get_full_name $inst]/X] slew_max] > 0.15} {
+    replace_cell $inst sg13g2_buf_8
+    incr kept
+  }
+}
+estimate_parasitics -placement
+puts [format "cts_repair: %d tap tree buffers downsized to buf_4, %d kept for slew, latest clk sink %.3f ns before, %.3f ns after" \
+  [expr {[llength $early] - $kept}] $kept $latest [latest_clk_arrival]]
+
 source $::env(BTF_FLOW)/cts_repair.tcl
