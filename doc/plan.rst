@@ -459,6 +459,14 @@ never runs while a drain is outstanding.
 Clock gates (``btf_clock_gate``) switch off the demodulator, accumulator and drain registers outside
 dwell and drain, and the drift recursion registers between turns. Their enables follow the tags.
 
+The low-power implementation (section Low-power implementation) gates seven more register groups in the
+same way, each on the edges on which it loads: the sequencer's configuration copy (an accepted start), its
+next and present phase increment (a start or a frequency switch, and ``IDLE`` or ``DRAIN`` for the
+present one), its header and step count (a start or a hop), and the bus interface's register file (a
+write that is taken), write capture (the write handshake) and read data (the read handshake, and the
+cycle in which the data is taken). Its drain passes the lanes' read data into its data word only while a
+drain read is valid. No register without a reset is gated, and nothing at the ports changes.
+
 Size
 ----
 
@@ -632,3 +640,16 @@ gates pass the clock while ``scan_en`` is high. No chain ends on a synchronizer'
 scan ports stand in the RTL, with ``scan_out`` tied low until scan insertion. In the four-lane
 derivative chains 0 to 6 hold about 725 flops each and chain 7 about 330, since the bus domain does
 not grow with ``LANES``.
+
+Low-power implementation
+------------------------
+
+The low-power implementation ``btf-lp`` is a second layout of revision A1's function with less power in
+the sustained workload. Its top module is ``btf``, its ports, pins, pin order, outline, clocks, resets,
+modes and register map are A1's, and ``ID`` and ``REVISION`` read as on A1, so the chip places either in
+the same site and software sees no difference. Its RTL is A1's with the clock gates and the drain's read
+data gating described in section Pipeline, and its outputs are the same as A1's in every cycle. Its
+mean clock arrival stays within 0.10 ns of A1's at the slow and fast corners, so the chip's clock tree
+and port timing serve both. Its scan chains are stitched anew from its own placement, so the chip
+generates its scan patterns again for it.
+

@@ -156,6 +156,8 @@ LP_SIGNOFF_DWELL_OUT ?= build/signoff/btf-lp-dwell
 LP_SIGNOFF_CORES ?= 8
 LP_SIGNOFF_ARGS ?=
 LP_SIGNOFF_LOCK ?=
+# The build folder as sign-off's configuration names it, from the project's root
+LP_SIGNOFF_BUILD = -D build=$(patsubst $(LP_ROOT)/%,%,$(LP_BUILD))
 .PHONY: lp-signoff lp-power-dwell
 lp-signoff:
 	@failed=""; \
@@ -164,7 +166,7 @@ lp-signoff:
 	name=flow; run "the implementation's flow to the ECO database and its views" \
 	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-views LP_CORES=$(LP_CORES); \
 	name=signoff; run "signoff run of btf-lp" bash -c "cd $(LP_ROOT) && $(LP_SIGNOFF_LOCK) signoff run signoff/btf_lp.toml \
-	  -j $(LP_SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS) > $(LP_BUILD)/signoff.log 2>&1; \
+	  $(LP_SIGNOFF_BUILD) -j $(LP_SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS) > $(LP_BUILD)/signoff.log 2>&1; \
 	  tail -n 3 $(LP_BUILD)/signoff.log; tail -n 1 $(LP_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \
 	name=dwell; run "power in the dwell window against revision A1's" $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk \
 	  lp-power-dwell; \
@@ -176,7 +178,7 @@ lp-signoff:
 # Sign-off's power check of the implementation over the dwell window, held 10% below revision A1's figure there
 # A1's figure is its own power check over the same window (run a1-dwell), given in lp/power_window_a1.txt.
 lp-power-dwell:
-	cd $(LP_ROOT) && signoff run signoff/btf_lp_dwell.toml --only power -j 4 --out $(LP_SIGNOFF_DWELL_OUT) \
+	cd $(LP_ROOT) && signoff run signoff/btf_lp_dwell.toml $(LP_SIGNOFF_BUILD) --only power -j 4 --out $(LP_SIGNOFF_DWELL_OUT) \
 	  > $(LP_BUILD)/signoff_dwell.log 2>&1; tail -n 4 $(LP_BUILD)/signoff_dwell.log
 	python3 $(LP_ROOT)/lp/scripts/power_window.py $(LP_ROOT)/$(LP_SIGNOFF_DWELL_OUT)/report.json \
 	  $(LP_ROOT)/lp/power_window_a1.txt
@@ -208,7 +210,7 @@ LP_ESTIMATE_OUT = $(LP_BUILD)/estimate/$(LP_ESTIMATE_STAGE)
 lp-power-estimate:
 	@rm -rf $(LP_ESTIMATE_OUT) && mkdir -p $(LP_ESTIMATE_OUT)
 	@cd $(LP_ROOT) && for part in lp a1; do \
-	  if [ $$part = lp ]; then config=signoff/btf_lp.toml; db=build/lp/results/ihp-sg13g2/btf/lp/$(LP_ESTIMATE_STAGE).odb; \
+	  if [ $$part = lp ]; then config=signoff/btf_lp.toml; db=$(LP_RESULTS)/$(LP_ESTIMATE_STAGE).odb; \
 	  else config=signoff/btf_a1.toml; db=build/flow/results/ihp-sg13g2/btf/base/$(LP_ESTIMATE_STAGE).odb; fi; \
 	  test -s $$db || { echo "lp-power-estimate: $$db is missing"; exit 1; }; \
 	  for window in whole dwell; do \

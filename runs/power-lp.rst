@@ -150,6 +150,58 @@ global routes, setup +0.022 ns at slow and hold +0.030 ns at fast::
 The stage ended with no overflow (18.3% of the routing resources used) and no net over 8 loads after
 the second antenna round. Not yet run: detailed routing, the ECO, the views and sign-off of this database.
 
+Attempt 3: the drain's inputs and the tap trees' early buffers (runs lp-exp-1, lp-exp-2, lp-3)
+-------------------------------------------------------------------------------------------
+
+Two experiments on attempt 2's placed database took the tap trees' ``buf_8`` to ``buf_4`` where every
+sink below the buffer ends a margin before the latest ``clk`` sink, before the released lift runs. The
+lift then needs fewer delay stages, since the slower buffers give the early sinks part of the delay it
+would add.
+
+.. list-table:: Tap-tree downsizing at the tree stage
+   :header-rows: 1
+
+   * - Run
+     - Margin
+     - Buffers downsized
+     - Lift stages
+     - Mean ``clk`` arrival (placement estimate)
+     - Whole run (mW)
+     - Dwell window (mW)
+   * - lp-cts-3 (attempt 2)
+     - none
+     - 0
+     - 111
+     - 2.146 ns
+     - 47.7
+     - 81.5
+   * - lp-exp-1
+     - 0.30 ns
+     - 158
+     - 32
+     - 2.244 ns
+     - 46.6
+     - 80.4
+   * - lp-exp-2
+     - 0.45 ns
+     - 46
+     - 78
+     - 2.147 ns
+     - 47.3
+     - 81.1
+
+A margin of 0.30 ns saves 1.1 mW in the window but moves the mean arrival 0.10 ns later, which would take
+the implementation outside the 0.10 ns that the chip allows (LP-ARRIVAL: attempt 2 already sits 0.075 ns
+after A0 on these estimates). A margin of 0.45 ns, the window that the lift leaves open, leaves the mean
+where it was and saves 0.4 mW. Attempt 3 takes 0.45 ns.
+
+Attempt 3 also changes the RTL for ranked cause 5: the drain's data word passes the lanes' read registers
+only while a drain read is valid (``lp/rtl.patch``, ``btf_drain.sv``). Those registers change on every
+dwell beat, and in A1 the three skid entries' inputs (576 flip-flops) and the output multiplexer switch
+with them, although only a valid read's word is ever stored or sent (``out_data`` loads zero without a
+valid source). The twelve bench runs and six seeds of the side-by-side check pass on it. Its saving is
+judged at the tree stage of run ``lp-3``, built from synthesis in ``build/lp3``.
+
 What is left for the dwell window
 ---------------------------------
 

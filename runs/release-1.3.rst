@@ -174,3 +174,10 @@ rules passed in run ``release-1.3`` for all three parts.
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS btf-4l: 31 passed; not applicable: frozen, levels, faults
+
+Two of the derivative's figures had no stated cause at the release: its ``axi_aclk`` insertion of
+2.458 ns at slow, above the plan's 2.45 ns and its own ``clk`` tree, and the rise of the ``scan_en``
+arrival from 11.5 ns (``btf``) to 13.9 ns, both within the limits. Run ``leftovers-1.3`` measures
+them on this run's databases: the root delay stages of ``axi_aclk`` were matched to the ``clk`` crossing
+registers on placement estimates, which read the derivative's longer ``clk`` trunk slower than sign-off
+does, and the ``scan_en`` tree has four more buffer stages on its far branch across the larger die.

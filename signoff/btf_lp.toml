@@ -13,11 +13,15 @@ patience = 3
 # so every transfer between the two domains is synchronous and timed by STA at one core period.
 related_clocks = [["clk", "axi_aclk"]]
 
+# The implementation's build folder; -D build=build/lp3 judges a second build of it
+[vars]
+build = "build/lp"
+
 # The low-power RTL synthesized with the released synthesis script, and the implementation's ECO variant
 [files]
-synth = "build/lp/results/ihp-sg13g2/btf/lp/1_2_yosys.v"
-odb = "build/lp/results/ihp-sg13g2/btf/lp_eco/6_final.odb"
-gds = "build/lp/results/ihp-sg13g2/btf/lp_eco/6_final.gds"
+synth = "$build/results/ihp-sg13g2/btf/lp/1_2_yosys.v"
+odb = "$build/results/ihp-sg13g2/btf/lp_eco/6_final.odb"
+gds = "$build/results/ihp-sg13g2/btf/lp_eco/6_final.gds"
 
 # The chip places revision A1 or this implementation in the same site, so the outline, pins and pin order are A0's
 [frozen]
