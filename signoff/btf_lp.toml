@@ -118,3 +118,10 @@ built = "build/views_lp/btf_shift_typ.lib"
 [[rebuilt]]
 committed = "views/lp/btf_shift_fast.lib"
 built = "build/views_lp/btf_shift_fast.lib"
+
+# One new clock gate enabled by the inverse of its enable must fail the bench, which runs on the RTL that lp-rtl writes
+[[fault]]
+name = "lp_header_gate_inverted"
+patch = "tests/cases/lp/lp_header_gate_inverted.patch"
+build = "make -f lp/lp.mk lp-rtl"
+fails = "bench"
