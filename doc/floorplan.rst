@@ -450,3 +450,36 @@ rules and three of its own: eight SRAMs, 256 drain pins, and chains 0 to 6 of 64
 chain 7 of 250 to 400. ``make 4l-check-floorplan-bad`` shows it failing on measurements with six
 SRAMs and a chain 7 of 750 flops. ``make 4l-check-slices`` checks all 704 sliced registers of the
 four lanes and the 512 drain registers of both channels.
+
+Low-power implementation
+------------------------
+
+The low-power implementation ``btf-lp`` is laid out anew from its own netlist with the floorplan,
+scripts and settings of ``btf``. Four hooks of its own in ``lp/flow`` differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hook
+     - What differs, and why
+   * - ``outline.tcl``
+     - Runs the released outline script, then sets the die to revision A0's frozen outline (core
+       2,159.04 x 1,349.46 um). The netlist's own area would give a die about 6 um narrower, and the
+       chip places ``btf-lp`` in A1's site.
+   * - ``scan_stitch.tcl``
+     - Moves a register that would end a chain on a net held for an SRAM's hold delay cells to the
+       chain's start. Otherwise the scan output's buffer joins the held net, and hold repair can
+       buffer neither.
+   * - ``clock_trunk.tcl``, ``cts_repair.tcl``
+     - The tree's leaves are ``sg13g2_buf_4`` with no dummy loads, the trees below the clock gates are
+       downsized to ``buf_4`` and the tap trees' buffers whose sinks end 0.45 ns or more before the
+       latest one as well, each put back where its output slew at slow would pass 0.15 ns. The
+       trunk is the released one.
+   * - ``route_layers.tcl``
+     - Frees from its hold the one delay cell that synthesis mapped into this netlist's logic, which
+       the floorplan held with the SRAM wrappers' delay cells.
+
+The antenna hook of global routing is the four-lane derivative's, used as it is. The spare cells
+are A0's eight clusters with the same kinds and counts. ``make lp-check-floorplan`` holds the
+implementation's global placement to the released floorplan rules, and ``make lp-check-slices``
+checks its 912 sliced registers.
