@@ -455,7 +455,7 @@ Low-power implementation
 ------------------------
 
 The low-power implementation ``btf-lp`` is laid out anew from its own netlist with the floorplan,
-scripts and settings of ``btf``. Four hooks of its own in ``lp/flow`` differ:
+scripts and settings of ``btf``. Five hooks of its own in ``lp/flow`` differ:
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +478,10 @@ scripts and settings of ``btf``. Four hooks of its own in ``lp/flow`` differ:
    * - ``route_layers.tcl``
      - Frees from its hold the one delay cell that synthesis mapped into this netlist's logic, which
        the floorplan held with the SRAM wrappers' delay cells.
+   * - ``eco_source.py``
+     - Gives the released ECO a copy of the routed database in which the SRAM wrappers' delay cells
+       are free. The ECO's clock balance left an SRAM input a few ps short of hold, and hold repair
+       stopped (RSZ-3009) on its driver, whose only loads were held delay cells.
 
 The antenna hook of global routing is the four-lane derivative's, used as it is. The spare cells
 are A0's eight clusters with the same kinds and counts. ``make lp-check-floorplan`` holds the

@@ -97,3 +97,12 @@ lp-liberty-diff-bad:
 	if [ $$status -ne 0 ] && grep -q "holds no timing table" $(LP_ROOT)/build/lp_liberty_diff_bad.log; then \
 	  echo "lp-liberty-diff-bad: the file failed, as it must"; \
 	else echo "lp-liberty-diff-bad: the file did not fail as expected"; exit 1; fi
+
+# Routed layout picture of the implementation, with its spare clusters framed
+# The spare table is written into the build folder only, since the implementation keeps A0's clusters.
+LP_LAYOUT_GDS ?= $(LP_ECO_RESULTS)/6_final.gds
+.PHONY: lp-layout-image
+lp-layout-image:
+	$(LP_PYTHON) $(LP_ROOT)/scripts/flow/spare_table.py $(LP_ECO_RESULTS)/6_final.odb $(LP_BUILD)/spare_cells_lp.rst \
+	  $(LP_BUILD)/spare_clusters.tsv
+	python3 $(LP_ROOT)/scripts/flow/layout_image.py $(LP_LAYOUT_GDS) $(LP_ROOT)/doc/layout_lp.png $(LP_BUILD)/spare_clusters.tsv

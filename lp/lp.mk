@@ -110,13 +110,17 @@ lp-eco-antenna: lp-final
 	  --top btf --build $(LP_ECO_ANTENNA) --table $(LP_ECO_ANTENNA)/items.tsv"
 
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
-LP_ECO_INPUTS = $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl)
+LP_ECO_INPUTS = $(LP_FLOW)/eco_source.py $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl \
+  reroute.tcl)
+# The ECO starts from a copy of the routed database in which the SRAM wrappers' delay cells are free (lp/flow/eco_source.py)
+LP_ECO_SOURCE = $(LP_BUILD)/eco_source
 LP_ECO_CLOCK_WINDOW = 0.40
-LP_ECO_ORFS = $(LP_ORFS) FLOW_VARIANT=lp_eco BTF_ECO_SOURCE=$(LP_RESULTS) BTF_ECO_ANTENNA=$(LP_ECO_ANTENNA)/items.tsv \
+LP_ECO_ORFS = $(LP_ORFS) FLOW_VARIANT=lp_eco BTF_ECO_SOURCE=$(LP_ECO_SOURCE) BTF_ECO_ANTENNA=$(LP_ECO_ANTENNA)/items.tsv \
   BTF_ECO_CLOCK_WINDOW=$(LP_ECO_CLOCK_WINDOW) RUN_SCRIPT=$(LP_RELEASED)/eco.tcl
 lp-eco: lp-eco-antenna
 	$(LP_STAGE) eco --after eco-antenna --inputs $(LP_ECO_INPUTS) --outputs $(LP_ECO_RESULTS)/6_final.odb $(LP_ECO_RESULTS)/6_final.gds \
-	  --command "rm -rf $(LP_ECO_RESULTS) && mkdir -p $(LP_ECO_RESULTS) && \
+	  --command "rm -rf $(LP_ECO_RESULTS) $(LP_ECO_SOURCE) && mkdir -p $(LP_ECO_RESULTS) && \
+	  $(LP_PYTHON) $(LP_FLOW)/eco_source.py $(LP_RESULTS) $(LP_ECO_SOURCE) && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(LP_ORFS) FLOW_VARIANT=lp_eco do-6_report && $(LP_ORFS) FLOW_VARIANT=lp_eco do-gds"

@@ -202,6 +202,51 @@ with them, although only a valid read's word is ever stored or sent (``out_data`
 valid source). The twelve bench runs and six seeds of the side-by-side check pass on it. Its saving is
 judged at the tree stage of run ``lp-3``, built from synthesis in ``build/lp3``.
 
+In run ``lp-3`` the tree stage downsized 893 buffers below the clock gates and 80 tap-tree buffers (2 put
+back for slew), the latest ``clk`` sink moved from 2.628 to 2.678 ns, 54 delay stages lifted the early
+leaves, and repair ended at setup +0.149 ns (slow) and hold +0.031 ns (fast). The mean arrival on placement
+estimates is 2.151 ns for ``clk`` and 2.109 ns for ``axi_aclk`` (A0: 2.071 and 2.080 ns).
+
+.. list-table:: Estimates at the tree stage, mW
+   :header-rows: 1
+
+   * - Group
+     - A1 whole
+     - 3 whole
+     - A1 dwell
+     - 3 dwell
+   * - Clock network
+     - 12.8
+     - 8.5
+     - 15.0
+     - 9.9
+   * - Sequential
+     - 18.2
+     - 16.0
+     - 22.0
+     - 19.4
+   * - Combinational
+     - 12.8
+     - 12.6
+     - 15.5
+     - 15.1
+   * - SRAM macros
+     - 10.0
+     - 10.0
+     - 36.2
+     - 36.2
+   * - **Total**
+     - **53.8**
+     - **47.2**
+     - **88.6**
+     - **80.6**
+
+By cell kind in the window, the drain's gating took the flip-flops from 19.6 to 19.1 mW (the skid
+entries' inputs) and the logic from 12.6 to 12.4 mW against attempt 2, and the tap trees took the clock
+buffers from 9.7 to 9.3 mW. The whole run falls by 6.6 mW (12.3%) and the window by 8.0 mW (9.0%), so by
+the estimate's offset the window would read about 80.3 mW at sign-off, about 0.9 mW over the 79.4 mW
+allowed. Attempt 3 is the one that is routed and signed off.
+
 What is left for the dwell window
 ---------------------------------
 

@@ -98,20 +98,20 @@ Where A1's power goes (run `power-a1`, `runs/power-a1.rst`), in mW at the typica
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.84 | 15.02 | 8.7 (estimate) | 10.1 (estimate) |
-| Sequential | 18.16 | 21.90 | 16.3 (estimate) | 19.9 (estimate) |
-| Combinational | 12.52 | 15.15 | 12.7 (estimate) | 15.3 (estimate) |
+| Clock network | 12.84 | 15.02 | 8.5 (estimate) | 9.9 (estimate) |
+| Sequential | 18.16 | 21.90 | 16.0 (estimate) | 19.4 (estimate) |
+| Combinational | 12.52 | 15.15 | 12.6 (estimate) | 15.1 (estimate) |
 | SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.0 (estimate) | 36.2 (estimate) |
-| Total (`power_mw`) | 53.55 | 88.26 | 47.7 (estimate) | 81.5 (estimate) |
+| Total (`power_mw`) | 53.55 | 88.26 | 47.2 (estimate) | 80.6 (estimate) |
 
 A1's figures are sign-off's (runs `release-1.3` and `a1-dwell`). The dwell window is the two dwell
 turns of the workload's step 1 (26,300 to 33,700 ns), where every beat is accumulated as in a real
-sweep. The `btf-lp` figures are estimates at the clock tree stage of run `lp-cts-3`
+sweep. The `btf-lp` figures are estimates at the clock tree stage of run `lp-3`
 (`runs/power-lp.rst`), on placement parasitics, which read A1 0.3 mW high. The goals are 48.0 mW
 over the whole run (a goal of `signoff/btf_lp.toml`) and 79.4 mW in the window (10% below A1, `make
-lp-power-dwell`). The estimate meets the first and misses the window by about 1.8 mW; what is left
-for it is listed in `runs/power-lp.rst`. The mean clock arrival on placement estimates is 0.075 ns
-(`clk`) and 0.090 ns (`axi_aclk`) after A0's, inside the 0.10 ns that the chip allows but with
+lp-power-dwell`). The estimate meets the first and misses the window by about 0.9 mW; what is left
+for it is listed in `runs/power-lp.rst`. The mean clock arrival on placement estimates is 0.080 ns
+(`clk`) and 0.029 ns (`axi_aclk`) after A0's, inside the 0.10 ns that the chip allows but with
 little margin; the check on sign-off's parasitics is still to be run.
 
 ### Change request of revision A1
