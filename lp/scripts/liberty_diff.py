@@ -56,45 +56,56 @@ def read(path):
     return figures
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("reference", help="Liberty view of the reference part")
-    parser.add_argument("other", help="Liberty view of the part compared with it")
-    parser.add_argument("--threshold", type=float, default=0.050, help="least difference listed, ns")
-    parser.add_argument("--label", default="", help="name of the view, for the table")
-    parser.add_argument("--rst", help="append the listed rows to this file as list-table rows")
-    args = parser.parse_args()
-
-    # Compare every table that both views have, and name the arcs that only one has
-    reference = read(args.reference)
-    other = read(args.other)
-    listed = []
+def compare(reference, other, threshold):
+    """Worst difference of each arc over its tables, for the arcs over the threshold or in one view only."""
+    arcs = {}
     for key in sorted(set(reference) | set(other)):
+        arc = key[:3]
         if key not in reference or key not in other:
-            listed.append((key, None, None, "only in " + ("the reference" if key in reference else "this part")))
+            arcs[arc] = "only in " + ("A1" if key in reference else "this part")
             continue
         before, after = reference[key], other[key]
         if len(before) != len(after):
-            listed.append((key, None, None, f"{len(before)} values against {len(after)}"))
+            arcs[arc] = f"{len(before)} values against {len(after)}"
             continue
-        worst = max(range(len(before)), key=lambda index: abs(after[index] - before[index]))
-        if abs(after[worst] - before[worst]) > args.threshold:
-            listed.append((key, before[worst], after[worst], ""))
-    say(f"{args.label or args.other}: {len(reference)} tables read, {len(listed)} differ by more than "
-        f"{args.threshold * 1000:.0f} ps")
-    rows = []
-    for (pin, related, kind, table), before, after, note in listed:
-        if note:
-            figure = note
-        else:
-            figure = f"{before:.3f} to {after:.3f} ns ({(after - before) * 1000:+.0f} ps)"
-        say(f"  {pin} {kind} {related} {table}: {figure}")
-        rows.append([args.label, pin, f"{kind} {related}".strip(), table, figure])
+        worst = max((after[index] - before[index] for index in range(len(before))), key=abs)
+        if abs(worst) > threshold and (arc not in arcs or isinstance(arcs[arc], float) and abs(worst) > abs(arcs[arc])):
+            arcs[arc] = worst
+    return arcs
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--view", nargs=3, action="append", required=True, metavar=("NAME", "REFERENCE", "OTHER"),
+                        help="a view's name, the reference part's Liberty file and the compared part's")
+    parser.add_argument("--threshold", type=float, default=0.050, help="least difference listed, ns")
+    parser.add_argument("--rst", help="write the arcs that differ to this file as a list-table")
+    parser.add_argument("--title", default="Liberty figures that differ", help="title of the table")
+    args = parser.parse_args()
+
+    # Compare each view and gather the arcs that differ in any of them
+    names = [view[0] for view in args.view]
+    found = {}
+    for name, reference_path, other_path in args.view:
+        reference = read(reference_path)
+        arcs = compare(reference, read(other_path), args.threshold)
+        say(f"{name}: {len(reference)} tables read, {len(arcs)} arcs differ by more than {args.threshold * 1000:.0f} ps")
+        for arc, figure in arcs.items():
+            found.setdefault(arc, {})[name] = figure
+    say(f"{len(found)} arcs differ in at least one view")
+
+    # Write one row for each arc, with the worst change of each view in ps
     if args.rst:
+        lines = [".. list-table:: " + args.title, "   :header-rows: 1", "",
+                 "   * - Pin", "     - Arc"] + [f"     - {name} (ps)" for name in names]
+        for (pin, related, kind), figures in sorted(found.items()):
+            lines.append(f"   * - ``{pin}``")
+            lines.append(f"     - {kind} {related}".rstrip())
+            for name in names:
+                figure = figures.get(name, "")
+                lines.append("     - " + (f"{figure * 1000:+.0f}" if isinstance(figure, float) else figure))
         with open(args.rst, "a") as handle:
-            for row in rows:
-                handle.write("   * - " + "\n     - ".join(f"``{cell}``" if index in (1, 3) else cell
-                                                          for index, cell in enumerate(row)) + "\n")
+            handle.write("\n".join(lines) + "\n")
     return 0
 
 
