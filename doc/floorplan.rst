@@ -455,7 +455,7 @@ Low-power implementation
 ------------------------
 
 The low-power implementation ``btf-lp`` is laid out anew from its own netlist with the floorplan,
-scripts and settings of ``btf``. Five hooks of its own in ``lp/flow`` differ:
+scripts and settings of ``btf``. Six hooks of its own in ``lp/flow`` differ:
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +482,12 @@ scripts and settings of ``btf``. Five hooks of its own in ``lp/flow`` differ:
      - Gives the released ECO a copy of the routed database in which the SRAM wrappers' delay cells
        are free. The ECO's clock balance left an SRAM input a few ps short of hold, and hold repair
        stopped (RSZ-3009) on its driver, whose only loads were held delay cells.
+   * - ``eco_arrival.tcl``
+     - Chooses the ``axi_aclk`` root stage again after the ECO, on extracted parasitics, so that the
+       bus clock's mean arrival at slow comes nearest revision A1's. The tree stage had matched it to
+       the ``clk`` crossing registers on placement estimates, and the gated bus registers' trees
+       left it 0.18 ns after A1's. Where no single cell comes within 0.05 ns, an ``sg13g2_buf_2``
+       beside the delay cell drives the wire to the tree's root.
 
 The antenna hook of global routing is the four-lane derivative's, used as it is. The spare cells
 are A0's eight clusters with the same kinds and counts. ``make lp-check-floorplan`` holds the

@@ -614,3 +614,53 @@ Every item of section What you must still check applies to the derivative too.
 Its eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are black boxes to its DRC and LVS. Check the
 antennas of the chip nets at lane 3's pins and at ``drn_data[255:192]`` too, which ``btf`` leaves
 constant low, with the antenna data of ``btf_4l.lef``.
+
+Low-power implementation
+------------------------
+
+``btf-lp`` (release 1.4) is a second layout of revision A1's function that takes less power. It is
+a drop-in for A1: the cell is ``btf``, its outline, pins, pin order, supply straps and register map
+are A1's, ``REVISION`` reads 1, and every output is the same as A1's in every cycle. You place A1 or
+``btf-lp`` in the same site. What differs is inside: seven more register groups of the sequencer and
+the bus interface take the clock only when they load, the drain's inputs stay still during dwell, and
+the clock tree is built with smaller buffers. Gislaved-BTF plan, section Low-power implementation,
+describes it.
+
+Views of the low-power implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lp-views`` writes every view of ``btf-lp`` from its ECO database into ``build/views_lp``, with
+the file names of section Views. ``make lp-views-commit`` copies the LEF, the six Liberty models and
+the manifest to ``views/lp/``. The LEF's pins equal A1's. The GDS, both netlists and the parasitics
+are the implementation's own, so the chip's LVS and flat timing must read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Committed views and manifest
+     - Every view, rebuilt
+   * - ``btf-lp`` (release 1.4)
+     - ``views/lp/``
+     - ``build/views_lp`` (``make lp-views``)
+
+Timing of the low-power implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree can stay as it was balanced for A1, because the mean clock arrival of
+``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast corners (the own clock tree
+check holds it there). The arrival at each port register is not A1's, though, so many port figures
+of the timing models move, and you must time a chip with ``btf-lp`` with its own models. The table
+below lists every timing arc whose figure differs from A1's by more than 50 ps in any of the six
+models, with the worst change of each model. It is written by ``make lp-liberty-diff`` from the
+committed views.
+
+.. include:: integration_lp_liberty.rst
+
+Scan of the low-power implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains of ``btf-lp`` keep A1's ports and domains (chains 0 to 6 on ``clk``, chain 7 on
+``axi_aclk``), but they are stitched anew from the implementation's own placement, so each chain
+holds other flops in another order. The chip must generate its scan patterns again for ``btf-lp``;
+A1's patterns do not apply.

@@ -110,11 +110,14 @@ lp-eco-antenna: lp-final
 	  --top btf --build $(LP_ECO_ANTENNA) --table $(LP_ECO_ANTENNA)/items.tsv"
 
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
-LP_ECO_INPUTS = $(LP_FLOW)/eco_source.py $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl \
+LP_ECO_INPUTS = $(LP_FLOW)/eco_source.py $(LP_FLOW)/eco_arrival.tcl $(LP_ROOT)/lp/clock_arrival_a1.tsv $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl \
   reroute.tcl)
 # The ECO starts from a copy of the routed database in which the SRAM wrappers' delay cells are free (lp/flow/eco_source.py)
 LP_ECO_SOURCE = $(LP_BUILD)/eco_source
 LP_ECO_CLOCK_WINDOW = 0.40
+# The bus clock's root stage chosen again on extracted parasitics after the ECO, against revision A1's mean arrival
+LP_ARRIVAL_ORFS = $(LP_ORFS) FLOW_VARIANT=lp_eco BTF_LP_ARRIVAL_REFERENCE=$(LP_ROOT)/lp/clock_arrival_a1.tsv \
+  RUN_SCRIPT=$(LP_FLOW)/eco_arrival.tcl RUN_LOG_NAME_STEM=6_0_eco_arrival run
 LP_ECO_ORFS = $(LP_ORFS) FLOW_VARIANT=lp_eco BTF_ECO_SOURCE=$(LP_ECO_SOURCE) BTF_ECO_ANTENNA=$(LP_ECO_ANTENNA)/items.tsv \
   BTF_ECO_CLOCK_WINDOW=$(LP_ECO_CLOCK_WINDOW) RUN_SCRIPT=$(LP_RELEASED)/eco.tcl
 lp-eco: lp-eco-antenna
@@ -123,6 +126,7 @@ lp-eco: lp-eco-antenna
 	  $(LP_PYTHON) $(LP_FLOW)/eco_source.py $(LP_RESULTS) $(LP_ECO_SOURCE) && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
+	  $(LP_ARRIVAL_ORFS) && \
 	  $(LP_ORFS) FLOW_VARIANT=lp_eco do-6_report && $(LP_ORFS) FLOW_VARIANT=lp_eco do-gds"
 
 # Slice check on the placed database
@@ -162,6 +166,9 @@ LP_SIGNOFF_ARGS ?=
 LP_SIGNOFF_LOCK ?=
 # The build folder as sign-off's configuration names it, from the project's root
 LP_SIGNOFF_BUILD = -D build=$(patsubst $(LP_ROOT)/%,%,$(LP_BUILD))
+# Sign-off builds each planted fault with make in a copy of the project, so this make's variables are kept from it
+# (a build folder given here would otherwise send the copy's build into this one).
+LP_SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
 .PHONY: lp-signoff lp-power-dwell
 lp-signoff:
 	@failed=""; \
@@ -169,7 +176,7 @@ lp-signoff:
 	  else failed="$$failed $$name"; echo "lp-signoff: FAILED"; fi; }; \
 	name=flow; run "the implementation's flow to the ECO database and its views" \
 	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-views LP_CORES=$(LP_CORES); \
-	name=signoff; run "signoff run of btf-lp" bash -c "cd $(LP_ROOT) && $(LP_SIGNOFF_LOCK) signoff run signoff/btf_lp.toml \
+	name=signoff; run "signoff run of btf-lp" bash -c "cd $(LP_ROOT) && $(LP_SIGNOFF_LOCK) $(LP_SIGNOFF_ENV) signoff run signoff/btf_lp.toml \
 	  $(LP_SIGNOFF_BUILD) -j $(LP_SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS) > $(LP_BUILD)/signoff.log 2>&1; \
 	  tail -n 3 $(LP_BUILD)/signoff.log; tail -n 1 $(LP_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \
 	name=dwell; run "power in the dwell window against revision A1's" $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk \
@@ -182,7 +189,7 @@ lp-signoff:
 # Sign-off's power check of the implementation over the dwell window, held 10% below revision A1's figure there
 # A1's figure is its own power check over the same window (run a1-dwell), given in lp/power_window_a1.txt.
 lp-power-dwell:
-	cd $(LP_ROOT) && signoff run signoff/btf_lp_dwell.toml $(LP_SIGNOFF_BUILD) --only power -j 4 --out $(LP_SIGNOFF_DWELL_OUT) \
+	cd $(LP_ROOT) && $(LP_SIGNOFF_ENV) signoff run signoff/btf_lp_dwell.toml $(LP_SIGNOFF_BUILD) --only power -j 4 --out $(LP_SIGNOFF_DWELL_OUT) \
 	  > $(LP_BUILD)/signoff_dwell.log 2>&1; tail -n 4 $(LP_BUILD)/signoff_dwell.log
 	python3 $(LP_ROOT)/lp/scripts/power_window.py $(LP_ROOT)/$(LP_SIGNOFF_DWELL_OUT)/report.json \
 	  $(LP_ROOT)/lp/power_window_a1.txt
