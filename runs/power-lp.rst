@@ -1,5 +1,5 @@
-Runs lp-cts-1 to lp-cts-3: power attempts of the low-power implementation
-==========================================================================
+Runs lp-cts-1 to lp-3: power attempts of the low-power implementation
+=====================================================================
 
 Each attempt is judged at the tree stage with ``make -f lp/lp.mk lp-power-estimate``: sign-off's own
 simulation of that stage's netlist gives the workload's activity (its power check writes the activity and
@@ -247,21 +247,78 @@ buffers from 9.7 to 9.3 mW. The whole run falls by 6.6 mW (12.3%) and the window
 the estimate's offset the window would read about 80.3 mW at sign-off, about 0.9 mW over the 79.4 mW
 allowed. Attempt 3 is the one that is routed and signed off.
 
+Attempt 3 at sign-off (run lp-3)
+--------------------------------
+
+Attempt 3 was routed, taken through the ECO and signed off (``runs/signoff-lp.rst``). Sign-off's power
+check on its final database, A1's beside it (runs ``release-1.3`` and ``a1-dwell``), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - A1 whole
+     - ``btf-lp`` whole
+     - A1 dwell
+     - ``btf-lp`` dwell
+   * - Clock network
+     - 12.84
+     - 8.49
+     - 15.02
+     - 9.82
+   * - Sequential
+     - 18.16
+     - 15.96
+     - 21.90
+     - 19.35
+   * - Combinational
+     - 12.52
+     - 12.41
+     - 15.15
+     - 14.85
+   * - SRAM macros (``macro_power_mw``)
+     - 10.04
+     - 10.04
+     - 36.20
+     - 36.19
+   * - Internal
+     - 38.94
+     - 33.51
+     - 70.87
+     - 64.39
+   * - Switching
+     - 14.60
+     - 13.37
+     - 17.38
+     - 15.82
+   * - **Total** (``power_mw``)
+     - **53.55**
+     - **46.89**
+     - **88.26**
+     - **80.22**
+
+The whole run falls by 6.66 mW (12.4%) and meets its goal of 48.0 mW (``goals`` passed). The dwell
+window falls by 8.05 mW (9.1%), 0.78 mW short of the 10% cut, so that goal is missed after three
+attempts and stands in ``signoff/pending``. The estimate at the tree stage read both figures 0.3 to
+0.4 mW high, as it did for A1.
+
 What is left for the dwell window
 ---------------------------------
 
-The window needs about 1.8 mW more. The causes that remain, from the tables of ``runs/power-a1.rst`` and
-the estimate of attempt 2:
+The window needs 0.78 mW more. The causes that remain, from the tables of ``runs/power-a1.rst`` and the
+estimates of the attempts:
 
-- the trees below the taps, which still use ``buf_8`` above the leaves (about 110 buffers in the front
-  end's tree alone), where a slew-checked downsizing like that below the gates can take part of their
-  internal energy, at a cost in insertion delay that the mean arrival can no longer afford without a
-  later root (LP-ARRIVAL);
+- the trees below the taps, whose ``buf_8`` above the late sinks are kept: a margin of 0.30 ns instead of
+  0.45 ns (run ``lp-exp-1``) saves about 0.7 mW more but moves the ``clk`` mean 0.10 ns later, and the
+  implementation's ``clk`` already sits 0.082 ns after A1's at slow (LP-ARRIVAL);
 - the 856 hold delay cells on the SRAMs' inputs (0.53 mW in the window), part of whose hold can come
   from an earlier SRAM clock within the skew limit;
-- the drain's inputs, which switch with the SRAMs' read data through every dwell turn (under 0.9 mW);
 - the clock gate copies, 150 against A1's 129, since the new gates of the sequencer and the bus interface
   were cloned by the released hook into up to nine copies each.
 
-The arrival, measured on sign-off's parasitics by the own clock tree check against
-``lp/clock_arrival_a1.tsv``, decides how much of the tree's delay can still move.
+- about 400 flip-flops that still take every edge while they hold (1.8 mW in the window), spread over
+  small registers, the spare flip-flops (which stay on the clock for metal fixes) and the bus
+  interface's status stages (which have no reset and are not gated).
+
+None of these reaches 0.78 mW alone without giving up arrival margin, so the implementation stands at
+attempt 3.

@@ -47,3 +47,19 @@ btf-a1,setup_slack_ns,0.128574
 btf-a1,synth_cells,45713
 btf-a1,timed_endpoints,25328
 btf-a1,wire_length_um,2.10119e+06
+btf-lp,bench_exc_latency_cycles,8
+btf-lp,bench_msps,343.9
+btf-lp,cell_area_um2,731566
+btf-lp,core_area_um2,2.91354e+06
+btf-lp,die_area_um2,2.99017e+06
+btf-lp,exc_latency_spread_cycles,0
+btf-lp,excepted_endpoints,6320
+btf-lp,exceptions,10
+btf-lp,hold_slack_ns,0.050418
+btf-lp,max_delays_ns,66.085
+btf-lp,period_ns,8.695
+btf-lp,power_mw,46.8947
+btf-lp,setup_slack_ns,0.150949
+btf-lp,synth_cells,44785
+btf-lp,timed_endpoints,25400
+btf-lp,wire_length_um,2.07899e+06

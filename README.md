@@ -23,10 +23,12 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
-Release 1.4, the low-power implementation `btf-lp` of revision A1 (below), is in progress and not
-signed off: its RTL, side-by-side check, flow to global routing, sign-off configurations and CI
-lanes are in place, its power is estimated at the clock tree stage, and no routed database, views or
-sign-off run of it exists yet.
+Release 1.4, the low-power implementation `btf-lp` of revision A1 (below), is in progress. Its
+routed database from the work tree (run `lp-3`) ends in **SIGNOFF PASS** (32 passed) with every own
+check passed, and takes 46.89 mW over the sustained workload against A1's 53.55 mW. Its power in the
+dwell window, 80.22 mW, misses the goal of 10% below A1 (79.44 mW) by 0.78 mW after three attempts,
+and `make signoff` of all four parts from a clean clone has not been run yet; both stand in
+`signoff/pending`.
 
 Release 1.3 is commit e60f5a1. It adds the four-lane derivative `btf_4l` beside revisions A0 and
 A1, whose inputs stay byte for byte release 1.2's (`make check-released`). `make signoff` from a
@@ -98,21 +100,25 @@ Where A1's power goes (run `power-a1`, `runs/power-a1.rst`), in mW at the typica
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.84 | 15.02 | 8.5 (estimate) | 9.9 (estimate) |
-| Sequential | 18.16 | 21.90 | 16.0 (estimate) | 19.4 (estimate) |
-| Combinational | 12.52 | 15.15 | 12.6 (estimate) | 15.1 (estimate) |
-| SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.0 (estimate) | 36.2 (estimate) |
-| Total (`power_mw`) | 53.55 | 88.26 | 47.2 (estimate) | 80.6 (estimate) |
+| Clock network | 12.84 | 15.02 | 8.49 | 9.82 |
+| Sequential | 18.16 | 21.90 | 15.96 | 19.35 |
+| Combinational | 12.52 | 15.15 | 12.41 | 14.85 |
+| SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.04 | 36.19 |
+| Total (`power_mw`) | 53.55 | 88.26 | 46.89 | 80.22 |
 
-A1's figures are sign-off's (runs `release-1.3` and `a1-dwell`). The dwell window is the two dwell
+Every figure is sign-off's power check at the typical corner: A1's from runs `release-1.3` and
+`a1-dwell`, `btf-lp`'s from run `lp-3` (`runs/signoff-lp.rst`). The dwell window is the two dwell
 turns of the workload's step 1 (26,300 to 33,700 ns), where every beat is accumulated as in a real
-sweep. The `btf-lp` figures are estimates at the clock tree stage of run `lp-3`
-(`runs/power-lp.rst`), on placement parasitics, which read A1 0.3 mW high. The goals are 48.0 mW
-over the whole run (a goal of `signoff/btf_lp.toml`) and 79.4 mW in the window (10% below A1, `make
-lp-power-dwell`). The estimate meets the first and misses the window by about 0.9 mW; what is left
-for it is listed in `runs/power-lp.rst`. The mean clock arrival on placement estimates is 0.080 ns
-(`clk`) and 0.029 ns (`axi_aclk`) after A0's, inside the 0.10 ns that the chip allows but with
-little margin; the check on sign-off's parasitics is still to be run.
+sweep. The whole run meets its goal of 48.0 mW (a goal of `signoff/btf_lp.toml`); the window misses
+its 79.44 mW (`make lp-power-dwell`) by 0.78 mW, and `runs/power-lp.rst` gives the three attempts and
+what is left. The SRAMs' clock, enable and address pins are driven as in A1, so their figure stays.
+Each clock's mean arrival lies within 0.10 ns of A1's at slow and fast on sign-off's parasitics (own
+clock tree check), and the integration guide lists every timing figure that moved by more than 50 ps.
+
+![Routed layout of the low-power implementation btf-lp (run lp-3)](doc/layout_lp.png)
+
+The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `lp-3`), laid out anew
+on A0's floorplan, with A0's eight spare clusters framed in magenta.
 
 ### Change request of revision A1
 
@@ -189,9 +195,11 @@ Every other value moves by at most 17 ps.
 
 ### Open items
 
-The low-power implementation `btf-lp` is not yet routed, so it has no views, sign-off run or own
-checks of its final database, and its power in the dwell window is estimated at 81.5 mW at the tree
-stage against the 79.4 mW allowed; both stand in `signoff/pending` (`lp-routed`, `lp-power-window`).
+The low-power implementation's power in the dwell window (80.22 mW, run `lp-3`) misses its goal
+of 79.44 mW by 0.78 mW, and `make signoff` of all four parts from a clean clone and `signoff run
+--release` of `btf-lp` have not been run; both stand in `signoff/pending` (`lp-power-window`,
+`lp-release`). Its work-tree database was built at 6 threads in `build/lp3`, while `make signoff`
+builds it at 8 threads in `build/lp`.
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
 kit's extra rules out for a block of this size (they passed in `release-1.3` for all three parts);
@@ -297,6 +305,34 @@ tree's runs `signoff-4l` and `signoff-4l-record`):
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | release-1.3, signoff-1.3 |
 | Views rebuilt from a clean clone equal to the committed ones | equal | LEF, six Liberty models and manifest equal byte for byte | repro-4l, 10531ac |
+
+The low-power implementation `btf-lp` (run `lp-3` from the work tree, commit 376f621 with its views
+committed after it; function figures from the same sign-off run):
+
+| Target (specification) | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 46.89 mW (A1 53.55 mW) | lp-3, 376f621 |
+| Power in the dwell window (own check) | at most 79.44 mW, 10% below A1's 88.26 mW | 80.22 mW, 0.78 mW over (pending) | lp-3, 376f621 |
+| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.20 mW) | lp-3, 376f621 |
+| Outputs equal to A1's in every cycle (own side-by-side check) | equal | 6 seeds of 5 million cycles equal; one inverted enable caught | lp-3, 376f621 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | lp-3, 376f621 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | lp-3, 376f621 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | lp-3, 376f621 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | lp-3, 376f621 |
+| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | lp-3, 376f621 |
+| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.082 ns slow, +0.027 ns fast; `axi_aclk` -0.048 ns slow, -0.013 ns fast | lp-3, 376f621 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.273 ns, 0.429 ns; fast 0.971 ns, 0.174 ns | lp-3, 376f621 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.136 ns, 0.435 ns; fast 0.869 ns, 0.176 ns | lp-3, 376f621 |
+| Clock pin slew at the typical corner | at most 150 ps | 123.1 ps | lp-3, 376f621 |
+| Setup WNS, routed, every mode and corner | 0 ns | +0.151 ns | lp-3, 376f621 |
+| Hold, routed, every mode and corner | 0 ns | +0.050 ns | lp-3, 376f621 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.688 ns, `scan_mode` 5.700 ns (slow, from the port) | lp-3, 376f621 |
+| Static IR drop per rail | 3% | 0.079% at most | lp-3, 376f621 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.9% of a limit (Metal1); straps 2.4% | lp-3, 376f621 |
+| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | lp-3, 376f621 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | lp-3, 376f621 |
+| DRC, LVS | clean | clean | lp-3, 376f621 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) from the work tree; clean rebuild and `--release` not run | lp-3, 376f621 |
 
 ## Hand-off views
 
