@@ -648,14 +648,57 @@ Timing of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's clock tree can stay as it was balanced for A1, because the mean clock arrival of
-``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast corners (the own clock tree
-check holds it there). The arrival at each port register is not A1's, though, so many port figures
-of the timing models move, and you must time a chip with ``btf-lp`` with its own models. The table
-below lists every timing arc whose figure differs from A1's by more than 50 ps in any of the six
-models, with the worst change of each model. It is written by ``make lp-liberty-diff`` from the
+``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast corners, on sign-off's
+parasitics (run ``lp-3``, own clock tree check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Mean arrival, ``btf-lp``
+     - Mean arrival, A1
+     - Insertion (latest), ``btf-lp``
+     - Skew, ``btf-lp``
+   * - ``clk``, slow
+     - 1.991 ns
+     - 1.909 ns
+     - 2.273 ns
+     - 0.429 ns
+   * - ``clk``, fast
+     - 0.857 ns
+     - 0.829 ns
+     - 0.971 ns
+     - 0.174 ns
+   * - ``axi_aclk``, slow
+     - 2.031 ns
+     - 2.079 ns
+     - 2.136 ns
+     - 0.435 ns
+   * - ``axi_aclk``, fast
+     - 0.830 ns
+     - 0.843 ns
+     - 0.869 ns
+     - 0.176 ns
+
+The arrival at each port register is not A1's, though, and the input paths carry other buffers, so
+many port figures of the timing models move. The largest moves at slow are on ``adc_data`` (setup
+and hold each up to 0.91 ns either way), the bus inputs (the setup of ``s_axi_rready``,
+``s_axi_wvalid`` and ``s_axi_awvalid`` falls by 1.0 to 1.1 ns, the hold of ``s_axi_awaddr`` by up to
+0.64 ns) and ``scan_in`` (up to 0.76 ns). You must time a chip with ``btf-lp`` with its own models.
+The table below lists every timing arc whose figure differs from A1's by more than 50 ps in any of the
+six models, with the worst change of each model. It is written by ``make lp-liberty-diff`` from the
 committed views.
 
 .. include:: integration_lp_liberty.rst
+
+Power of the low-power implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply straps are A1's. On the sustained workload ``btf-lp`` takes 46.89 mW at the typical
+corner (A1 53.55 mW), and 80.22 mW over the dwell turns alone (A1 88.26 mW), of which the SRAMs take
+36.19 mW (run ``lp-3``). Its static IR drop is 0.079%, and the largest current of a TopMetal1 strap
+with joins at most 200 um apart is 0.78 mA, 2.4% of its limit, so the join spacing of section Supply
+connection and current holds. Budget the chip's supply for a sweep with the dwell figure.
 
 Scan of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -612,3 +612,43 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      -
      -
      - power-lp
+   * - lp-exp-1
+     - ea490c4
+     - btf-lp tree stage with the tap trees' early buffers downsized at a margin of 0.30 ns: estimate 46.6 mW whole run, 80.4 mW dwell window, clk mean 0.10 ns later; not taken
+     - +0.115
+     - 0
+     - +0.031
+     -
+     -
+     -
+     - power-lp
+   * - lp-exp-2
+     - ea490c4
+     - the same at a margin of 0.45 ns: estimate 47.3 mW, 81.1 mW, clk mean unchanged; taken into attempt 3
+     - +0.166
+     - 0
+     - +0.032
+     -
+     -
+     -
+     - power-lp
+   * - lp-3
+     - 376f621
+     - btf-lp attempt 3 from synthesis to sign-off in build/lp3: SIGNOFF PASS (32 passed), every own check passed, 46.89 mW whole run, 80.22 mW dwell window (goal 79.44 mW, missed)
+     - +0.151
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 731,566
+     - signoff-lp
+   * - leftovers-1.3
+     - 4602c71
+     - causes of the derivative's axi_aclk insertion (2.458 ns) and scan_en arrival (13.874 ns), measured on release-1.3's databases
+     -
+     -
+     -
+     -
+     -
+     -
+     - leftovers-1.3

@@ -306,8 +306,8 @@ tree's runs `signoff-4l` and `signoff-4l-record`):
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | release-1.3, signoff-1.3 |
 | Views rebuilt from a clean clone equal to the committed ones | equal | LEF, six Liberty models and manifest equal byte for byte | repro-4l, 10531ac |
 
-The low-power implementation `btf-lp` (run `lp-3` from the work tree, commit 376f621 with its views
-committed after it; function figures from the same sign-off run):
+The low-power implementation `btf-lp` (run `lp-3` from the work tree at commit 376f621, its views
+committed in c5f0791; function figures from the same sign-off run):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
