@@ -461,7 +461,7 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        ``lp/rtl.patch`` touches only the sequencer and the bus interface. ``macro_power_mw`` is
        given beside each figure, and the saving comes from the standard cells.
      - ``runs/power-lp.rst``: ``macro_power_mw`` of A1 and the implementation, whole run and
-       dwell window
+       dwell window (run ``lp-3``: 10.04 and 36.19 mW, A1 10.04 and 36.20 mW)
    * - LP-ARRIVAL
      - Port budgets count from the block's mean clock arrival, and the chip balances its tree to
        A1's. A smaller tree that arrives 0.2 ns earlier costs the chip 0.2 ns of setup on the
@@ -472,8 +472,9 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        and fast corners on sign-off's parasitics (A1's means in ``lp/clock_arrival_a1.tsv``). The
        integration guide lists each Liberty figure that moves by more than 50 ps, and says that
        the scan patterns are generated again, since the chains are stitched anew.
-     - the own clock tree check of ``btf-lp``; ``bad_inputs.sh`` (a mean 0.20 ns from the
-       reference must fail)
+     - the own clock tree check of ``btf-lp`` (run ``lp-3``: ``clk`` +0.082 and +0.027 ns,
+       ``axi_aclk`` -0.048 and -0.013 ns at slow and fast, after ``lp/flow/eco_arrival.tcl`` moved the
+       bus clock from +0.183 ns); ``bad_inputs.sh`` (a mean 0.20 ns from the reference must fail)
    * - LP-WINDOW
      - The workload is 19 turns, of which 8 accumulate. A saving made in settle, drain and idle
        beats weighs about 58% in the whole-run figure but 1 to 5% in a real sweep of 64 to 256
@@ -482,8 +483,8 @@ block, its configurations, the locked testbench and the kit's SRAM models.
      - A second figure over the two dwell turns of step 1 (26,300 to 33,700 ns,
        ``signoff/btf_a1_dwell.toml`` and ``signoff/btf_lp_dwell.toml``) must fall at least 10%
        below A1's 88.26 mW in the same window.
-     - ``make lp-power-dwell`` in ``make signoff``; ``make lp-power-window-bad`` in CI (9.2%
-       below A1 must fail)
+     - ``make lp-power-dwell`` in ``make signoff`` (run ``lp-3``: 80.22 mW, 9.1% below A1, so the
+       goal is missed and pending); ``make lp-power-window-bad`` in CI (9.2% below A1 must fail)
    * - LP-FROZEN
      - The make and CI files name every part, so adding the implementation changes them, while
        the released-inputs list of release 1.2 held nothing of the derivative, the benches, the
