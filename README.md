@@ -11,7 +11,9 @@ It exists in two revisions on the same base layers. Revision A0 is release 1.1. 
 release 1.2, adds an aborted flag and a revision register, made on metal alone with the spare
 cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l` (release 1.3),
 carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s, on an
-outline of its own.
+outline of its own. The low-power implementation `btf-lp` (release 1.4, in progress) is a second
+layout of revision A1's function for A1's site, with the same pins and clock arrival and 12% less
+power over the sustained workload.
 
 ![Routed layout of Gislaved-BTF revision A1 (run release-1.2)](doc/layout_a1.png)
 
