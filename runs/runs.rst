@@ -652,3 +652,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      -
      -
      - leftovers-1.3
+   * - signoff-lp-release
+     - 218e985
+     - signoff run --release of btf-lp on run lp-3's database: SIGNOFF PASS (33 passed), lock and record compared
+     - +0.151
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 731,566
+     - signoff-lp

@@ -115,6 +115,19 @@ clock pin slew at typical rose from 73 to 123 ps with the ``buf_4`` trees, insid
 bus clock's skew rose to 0.435 ns because its gated and free registers now sit 0.4 ns apart, inside the
 0.6 ns limit.
 
-Not run here: ``signoff run --release`` and the clean rebuild of ``make signoff`` with all four parts.
+Not run here: the clean rebuild of ``make signoff`` with all four parts.
 The database was built at 6 threads in ``build/lp3``; ``make signoff`` builds the implementation at 8 in
 ``build/lp``.
+
+Release bars
+------------
+
+``signoff run signoff/btf_lp.toml -D build=build/lp3 --release`` on the same database (run
+``signoff-lp-release``), with the lock and the record compared::
+
+    PASS  drc          3 of 3 items passed, 479 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS btf-lp: 33 passed; not applicable: levels
+
+The kit's extra DRC rules passed in run ``lp-3``.

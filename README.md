@@ -26,8 +26,8 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 ## Status
 
 Release 1.4, the low-power implementation `btf-lp` of revision A1 (below), is in progress. Its
-routed database from the work tree (run `lp-3`) ends in **SIGNOFF PASS** (32 passed) with every own
-check passed, and takes 46.89 mW over the sustained workload against A1's 53.55 mW. Its power in the
+routed database from the work tree (run `lp-3`) ends in **SIGNOFF PASS** (32 passed, and 33 with
+`--release` in run `signoff-lp-release`) with every own check passed, and takes 46.89 mW over the sustained workload against A1's 53.55 mW. Its power in the
 dwell window, 80.22 mW, misses the goal of 10% below A1 (79.44 mW) by 0.78 mW after three attempts,
 and `make signoff` of all four parts from a clean clone has not been run yet; both stand in
 `signoff/pending`.
@@ -198,9 +198,8 @@ Every other value moves by at most 17 ps.
 ### Open items
 
 The low-power implementation's power in the dwell window (80.22 mW, run `lp-3`) misses its goal
-of 79.44 mW by 0.78 mW, and `make signoff` of all four parts from a clean clone and `signoff run
---release` of `btf-lp` have not been run; both stand in `signoff/pending` (`lp-power-window`,
-`lp-release`). Its work-tree database was built at 6 threads in `build/lp3`, while `make signoff`
+of 79.44 mW by 0.78 mW, and `make signoff` of all four parts from a clean clone has not been run; both stand in
+`signoff/pending` (`lp-power-window`, `lp-release`). Its work-tree database was built at 6 threads in `build/lp3`, while `make signoff`
 builds it at 8 threads in `build/lp`.
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
@@ -334,7 +333,7 @@ committed in c5f0791; function figures from the same sign-off run):
 | Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | lp-3, 376f621 |
 | Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | lp-3, 376f621 |
 | DRC, LVS | clean | clean | lp-3, 376f621 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) from the work tree; clean rebuild and `--release` not run | lp-3, 376f621 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) from the work tree, and with `--release` (33 passed); clean rebuild not run | lp-3, signoff-lp-release |
 
 ## Hand-off views
 
