@@ -27,10 +27,10 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 Release 1.4, the low-power implementation `btf-lp` of revision A1 (below), is in progress. Its
 routed database from the work tree (run `lp-3`) ends in **SIGNOFF PASS** (32 passed, and 33 with
-`--release` in run `signoff-lp-release`) with every own check passed, and takes 46.89 mW over the sustained workload against A1's 53.55 mW. Its power in the
-dwell window, 80.22 mW, misses the goal of 10% below A1 (79.44 mW) by 0.78 mW after three attempts,
-and `make signoff` of all four parts from a clean clone has not been run yet; both stand in
-`signoff/pending`.
+`--release` in run `signoff-lp-release`) with every own check passed, and takes 46.89 mW over the
+sustained workload against A1's 53.55 mW. Its power in the dwell window, 80.22 mW, misses the goal
+of 10% below A1 (79.44 mW) by 0.78 mW after three attempts, and `make signoff` of all four parts
+from a clean clone has not been run yet; both stand in `signoff/pending`.
 
 Release 1.3 is commit e60f5a1. It adds the four-lane derivative `btf_4l` beside revisions A0 and
 A1, whose inputs stay byte for byte release 1.2's (`make check-released`). `make signoff` from a
