@@ -662,3 +662,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 731,566
      - signoff-lp
+   * - repro-lp
+     - 4f2a911
+     - btf-lp's ECO stage run again from run lp-3's routed database with the committed lp-eco: ECO database byte for byte the signed-off one, views equal views/lp
+     - +0.151
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 731,566
+     - signoff-lp

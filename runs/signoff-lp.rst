@@ -131,3 +131,12 @@ Release bars
     SIGNOFF PASS btf-lp: 33 passed; not applicable: levels
 
 The kit's extra DRC rules passed in run ``lp-3``.
+
+Rebuild of the ECO stage
+------------------------
+
+Run ``lp-3``'s bus clock step was first run by hand on the ECO's database. With the step in
+``lp-eco`` as committed (4f2a911), ``make -f lp/lp.mk lp-views LP_BUILD=build/lp3 LP_CORES=6`` ran the
+ECO stage again from the routed database (run ``repro-lp``): the ECO database came out byte for byte the
+signed-off one, and the LEF, the six Liberty models and the manifest equal ``views/lp/``. Stages before
+the ECO were not rebuilt.
