@@ -133,7 +133,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
 SIGNOFF_LOCK = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOGS)/signoff.lock)
 D4L_CORES ?= 8
-LP_CORES ?= 8
+LP_CORES ?= 6
 signoff:
 	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory -f $(BTF_ROOT)/4l/4l.mk 4l-signoff D4L_CORES=$(D4L_CORES) \

@@ -4,7 +4,7 @@
 
 LP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-LP_CORES ?= 8
+LP_CORES ?= 6
 LP_BUILD ?= $(LP_ROOT)/build/lp
 LP_RTL = $(LP_BUILD)/rtl
 LP_VARIANT = lp

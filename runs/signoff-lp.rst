@@ -116,8 +116,8 @@ bus clock's skew rose to 0.435 ns because its gated and free registers now sit 0
 0.6 ns limit.
 
 Not run here: the clean rebuild of ``make signoff`` with all four parts.
-The database was built at 6 threads in ``build/lp3``; ``make signoff`` builds the implementation at 8 in
-``build/lp``.
+The database was built at 6 threads in ``build/lp3``; ``make signoff`` builds the implementation at the
+same 6 threads (``LP_CORES``) in ``build/lp``, so that the release run repeats this database.
 
 Release bars
 ------------

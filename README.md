@@ -199,8 +199,8 @@ Every other value moves by at most 17 ps.
 
 The low-power implementation's power in the dwell window (80.22 mW, run `lp-3`) misses its goal
 of 79.44 mW by 0.78 mW, and `make signoff` of all four parts from a clean clone has not been run; both stand in
-`signoff/pending` (`lp-power-window`, `lp-release`). Its work-tree database was built at 6 threads in `build/lp3`, while `make signoff`
-builds it at 8 threads in `build/lp`.
+`signoff/pending` (`lp-power-window`, `lp-release`). Its work-tree database was built at 6 threads in `build/lp3`, and `make signoff`
+builds it at the same 6 threads in `build/lp`.
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
 kit's extra rules out for a block of this size (they passed in `release-1.3` for all three parts);
