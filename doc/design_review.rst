@@ -472,7 +472,7 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        and fast corners on sign-off's parasitics (A1's means in ``lp/clock_arrival_a1.tsv``). The
        integration guide lists each Liberty figure that moves by more than 50 ps, and says that
        the scan patterns are generated again, since the chains are stitched anew.
-     - the own clock tree check of ``btf-lp`` (run ``lp-3``: ``clk`` +0.082 and +0.027 ns,
+     - the own clock tree check of ``btf-lp`` (runs ``lp-3`` and ``release-1.4``: ``clk`` +0.082 and +0.027 ns,
        ``axi_aclk`` -0.048 and -0.013 ns at slow and fast, after ``lp/flow/eco_arrival.tcl`` moved the
        bus clock from +0.183 ns); ``bad_inputs.sh`` (a mean 0.20 ns from the reference must fail)
    * - LP-WINDOW
@@ -483,8 +483,8 @@ block, its configurations, the locked testbench and the kit's SRAM models.
      - A second figure over the two dwell turns of step 1 (26,300 to 33,700 ns,
        ``signoff/btf_a1_dwell.toml`` and ``signoff/btf_lp_dwell.toml``) must fall at least 10%
        below A1's 88.26 mW in the same window.
-     - ``make lp-power-dwell`` in ``make signoff`` (run ``lp-3``: 80.22 mW, 9.1% below A1, so the
-       goal is missed and pending); ``make lp-power-window-bad`` in CI (9.2% below A1 must fail)
+     - ``make lp-power-dwell`` in ``make signoff`` (runs ``lp-3`` and ``release-1.4``: 80.22 mW, 9.1%
+       below A1, so the goal is missed, the check fails and the item is pending); ``make lp-power-window-bad`` in CI (9.2% below A1 must fail)
    * - LP-FROZEN
      - The make and CI files name every part, so adding the implementation changes them, while
        the released-inputs list of release 1.2 held nothing of the derivative, the benches, the
@@ -496,7 +496,9 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        part, the own checks and their bad inputs, and the implementation's own cases are left
        out. The release run holds the released parts to their rebuilt databases, views and
        manifests.
-     - ``make check-released`` and ``make check-released-bad`` in CI
+     - ``make check-released`` and ``make check-released-bad`` in CI; run ``release-1.4`` (A0's,
+       A1's and the derivative's databases equal release 1.3's byte for byte, and their views
+       their manifests)
    * - LP-EQUIV
      - Equivalence compares the implementation's netlist with its own RTL only, and the twelve
        bench runs seldom reach a gated register after a core reset in mid-turn or an abort with

@@ -672,3 +672,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 731,566
      - signoff-lp
+   * - release-1.4
+     - d980d46
+     - make signoff from a clean clone beside the locked limits: SIGNOFF PASS for btf, btf-a1, btf-4l and btf-lp with the lock compared in each, every database equal to its earlier run's byte for byte, views equal to their manifests; every own check passed but btf-lp's dwell window (80.218 mW, pending)
+     - +0.129 (A0, A1), +0.130 (4L), +0.151 (LP)
+     - 0
+     - +0.064 (A0), +0.043 (A1), +0.051 (4L), +0.050 (LP)
+     - 0
+     - 0
+     - 750,205 (A0), 934,596 (4L), 731,566 (LP)
+     - release-1.4
+   * - signoff-1.4
+     - d980d46
+     - signoff run --release on the release databases: SIGNOFF PASS for btf (31 passed), btf-a1 (33), btf-4l (31) and btf-lp (33), lock and record compared
+     - +0.129 (A0, A1), +0.130 (4L), +0.151 (LP)
+     - 0
+     - +0.064 (A0), +0.043 (A1), +0.051 (4L), +0.050 (LP)
+     - 0
+     - 0
+     - 750,205 (A0), 934,596 (4L), 731,566 (LP)
+     - release-1.4

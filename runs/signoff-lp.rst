@@ -115,7 +115,8 @@ clock pin slew at typical rose from 73 to 123 ps with the ``buf_4`` trees, insid
 bus clock's skew rose to 0.435 ns because its gated and free registers now sit 0.4 ns apart, inside the
 0.6 ns limit.
 
-Not run here: the clean rebuild of ``make signoff`` with all four parts.
+The clean rebuild of ``make signoff`` with all four parts is run ``release-1.4``
+(``runs/release-1.4.rst``): it rebuilt this database byte for byte at 6 threads in ``build/lp``.
 The database was built at 6 threads in ``build/lp3``; ``make signoff`` builds the implementation at the
 same 6 threads (``LP_CORES``) in ``build/lp``, so that the release run repeats this database.
 

@@ -11,7 +11,7 @@ It exists in two revisions on the same base layers. Revision A0 is release 1.1. 
 release 1.2, adds an aborted flag and a revision register, made on metal alone with the spare
 cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l` (release 1.3),
 carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s, on an
-outline of its own. The low-power implementation `btf-lp` (release 1.4, in progress) is a second
+outline of its own. The low-power implementation `btf-lp` (release 1.4) is a second
 layout of revision A1's function for A1's site, with the same pins and clock arrival and 12% less
 power over the sustained workload.
 
@@ -25,12 +25,19 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
-Release 1.4, the low-power implementation `btf-lp` of revision A1 (below), is in progress. Its
-routed database from the work tree (run `lp-3`) ends in **SIGNOFF PASS** (32 passed, and 33 with
-`--release` in run `signoff-lp-release`) with every own check passed, and takes 46.89 mW over the
-sustained workload against A1's 53.55 mW. Its power in the dwell window, 80.22 mW, misses the goal
-of 10% below A1 (79.44 mW) by 0.78 mW after three attempts, and `make signoff` of all four parts
-from a clean clone has not been run yet; both stand in `signoff/pending`.
+Release 1.4 is commit d980d46. It adds the low-power implementation `btf-lp` of revision A1
+(below) beside A0, A1 and the derivative, whose inputs stay byte for byte release 1.3's (`make
+check-released`). `make signoff` from a clean clone of d980d46 beside the locked limits (run
+`release-1.4`, @MINUTES@ minutes) rebuilt all four parts and ended the sign-off runs of `btf`, `btf-a1`,
+`btf-4l` and `btf-lp` in **SIGNOFF PASS**, each with the lock compared in its first run. Each final
+database equals the one signed off before it byte for byte (A0's and A1's those of `release-1.3`,
+the derivative's that of `signoff-4l`, `btf-lp`'s that of `lp-3`), and the rebuilt views of each
+part equal its committed views and manifest. Every own check passed on all four parts but one:
+`btf-lp`'s power in the dwell window, 80.22 mW, misses the goal of 10% below A1 (79.44 mW) by
+0.78 mW after three attempts, so that check fails and `make signoff` ends by naming it; it stands in
+`signoff/pending` (`lp-power-window`). `btf-lp` takes 46.89 mW over the sustained workload against
+A1's 53.55 mW, inside its goal of 48.0 mW. `signoff run ... --release` on those databases (run
+`signoff-1.4`) passed for all four with the lock and the record compared (`runs/release-1.4.rst`).
 
 Release 1.3 is commit e60f5a1. It adds the four-lane derivative `btf_4l` beside revisions A0 and
 A1, whose inputs stay byte for byte release 1.2's (`make check-released`). `make signoff` from a
@@ -85,7 +92,7 @@ The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `sig
 SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
 front end on the left, and its nine spare clusters framed in magenta.
 
-### Low-power implementation (release 1.4, in progress)
+### Low-power implementation (release 1.4)
 
 `btf-lp` is a second layout of revision A1's function that takes less power, as a drop-in for the
 chip: the same function at the ports in every cycle, A0's outline, pins and pin order, and the same
@@ -197,13 +204,17 @@ Every other value moves by at most 17 ps.
 
 ### Open items
 
-The low-power implementation's power in the dwell window (80.22 mW, run `lp-3`) misses its goal
-of 79.44 mW by 0.78 mW, and `make signoff` of all four parts from a clean clone has not been run; both stand in
-`signoff/pending` (`lp-power-window`, `lp-release`). Its work-tree database was built at 6 threads in `build/lp3`, and `make signoff`
-builds it at the same 6 threads in `build/lp`.
+The low-power implementation's power in the dwell window (80.22 mW, runs `lp-3` and `release-1.4`)
+misses its goal of 79.44 mW by 0.78 mW after three attempts; it stands in `signoff/pending`
+(`lp-power-window`), and the window check fails in `make signoff`. What limits it: 36.19 mW of the
+window is the SRAMs', which stay as A1's (LP-SRAM); of what is left, the tap trees' remaining
+`buf_8` would give about 0.7 mW only by moving the `clk` mean arrival 0.10 ns later, where it
+already sits 0.082 ns after A1's at slow, and the hold delay cells on the SRAMs' inputs, the clock
+gate copies and about 400 ungated flip-flops each give less (`runs/power-lp.rst`, "What is left for
+the dwell window").
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in `release-1.3` for all three parts);
+kit's extra rules out for a block of this size (they passed in `release-1.4` for all four parts);
 the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
@@ -222,8 +233,8 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Revision A0 (release 1.1's databases, rebuilt in runs `release-1.2` and `release-1.3` equal to
-those of run `release-1.1`, with the same figures):
+Revision A0 (release 1.1's databases, rebuilt in runs `release-1.2`, `release-1.3` and `release-1.4`
+equal to those of run `release-1.1`, with the same figures):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -247,9 +258,10 @@ those of run `release-1.1`, with the same figures):
 | Power, sustained workload | | 53.5 mW (typical corner) | release-1.2, 620ec94 |
 | DRC, LVS | clean | clean | release-1.2, 620ec94 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1; release-1.2, 620ec94 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.4, signoff-1.4; release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
 
-Revision A1 (run `release-1.2` unless named; rebuilt in run `release-1.3` with the same figures):
+Revision A1 (run `release-1.2` unless named; rebuilt in runs `release-1.3` and `release-1.4` with the
+same figures):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -271,14 +283,14 @@ Revision A1 (run `release-1.2` unless named; rebuilt in run `release-1.3` with t
 | DRC, LVS | clean | clean | release-1.2, 620ec94 |
 | Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | release-1.2, 620ec94 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1; release-1.2, 620ec94 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.4, signoff-1.4; release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
 
 The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.2's are in
 `runs/release-1.2.rst`, and the metal-only route's development in `runs/a1-route.rst`.
 
 The four-lane derivative `btf-4l` (placement in the work tree, run `place-4l` at 294da51; every
 routed figure from the clean checkout's run `release-1.3` at e60f5a1, equal to those of the work
-tree's runs `signoff-4l` and `signoff-4l-record`):
+tree's runs `signoff-4l` and `signoff-4l-record` and of run `release-1.4`, whose database is equal):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -304,11 +316,12 @@ tree's runs `signoff-4l` and `signoff-4l-record`):
 | Power, sustained workload | | 68.6 mW (typical corner) | release-1.3, e60f5a1 |
 | DRC, LVS | clean | clean | release-1.3, e60f5a1 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | release-1.3, signoff-1.3 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | release-1.4, signoff-1.4; release-1.3, signoff-1.3 |
 | Views rebuilt from a clean clone equal to the committed ones | equal | LEF, six Liberty models and manifest equal byte for byte | repro-4l, 10531ac |
 
 The low-power implementation `btf-lp` (run `lp-3` from the work tree at commit 376f621, its views
-committed in c5f0791; function figures from the same sign-off run):
+committed in c5f0791; function figures from the same sign-off run; rebuilt from a clean clone in run
+`release-1.4` at d980d46 to the same database byte for byte, with the same figures):
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -333,7 +346,7 @@ committed in c5f0791; function figures from the same sign-off run):
 | Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | lp-3, 376f621 |
 | Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | lp-3, 376f621 |
 | DRC, LVS | clean | clean | lp-3, 376f621 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) from the work tree, and with `--release` (33 passed); clean rebuild not run | lp-3, signoff-lp-release |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed), and with `--release` (33 passed) | release-1.4, signoff-1.4; lp-3, signoff-lp-release |
 
 ## Hand-off views
 
