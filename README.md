@@ -28,7 +28,7 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 Release 1.4 is commit d980d46. It adds the low-power implementation `btf-lp` of revision A1
 (below) beside A0, A1 and the derivative, whose inputs stay byte for byte release 1.3's (`make
 check-released`). `make signoff` from a clean clone of d980d46 beside the locked limits (run
-`release-1.4`, @MINUTES@ minutes) rebuilt all four parts and ended the sign-off runs of `btf`, `btf-a1`,
+`release-1.4`, 210 minutes) rebuilt all four parts and ended the sign-off runs of `btf`, `btf-a1`,
 `btf-4l` and `btf-lp` in **SIGNOFF PASS**, each with the lock compared in its first run. Each final
 database equals the one signed off before it byte for byte (A0's and A1's those of `release-1.3`,
 the derivative's that of `signoff-4l`, `btf-lp`'s that of `lp-3`), and the rebuilt views of each
