@@ -30,6 +30,18 @@ module btf_accum (
   logic        read_request;
   logic        read_pending;
   logic [31:0] addend;
+  logic [31:0] latest;
+  logic        clk_written;
+  logic        clk_older;
+  logic        written_valid;
+  logic [8:0]  written_slot;
+  logic [31:0] written_data;
+  logic        older_valid;
+  logic [8:0]  older_slot;
+  logic [31:0] older_data;
+  logic        hit_writing;
+  logic        hit_written;
+  logic        hit_older;
 
   // Drop a beat read that meets a write of its own address
   assign clash = beat_read & write_valid & (beat_slot == write_slot);
@@ -38,6 +50,8 @@ module btf_accum (
   btf_clock_gate u_gate_read    (.clk, .en(drain_rd_en | beat_read), .scan_en, .gclk(clk_read));
   btf_clock_gate u_gate_capture (.clk, .en(read_pending), .scan_en, .gclk(clk_capture));
   btf_clock_gate u_gate_write   (.clk, .en(write_valid), .scan_en, .gclk(clk_write));
+  btf_clock_gate u_gate_written (.clk, .en(sram_wr_en), .scan_en, .gclk(clk_written));
+  btf_clock_gate u_gate_older   (.clk, .en(written_valid), .scan_en, .gclk(clk_older));
 
   // Track the port A read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,8 +84,58 @@ module btf_accum (
     end
   end
 
+  // Keep the two sums written before the one on port B
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+      older_valid <= 1'b0;
+    end else begin
+      written_valid <= sram_wr_en;
+      older_valid <= written_valid;
+    end
+  end
+
+  always_ff @(posedge clk_written or negedge rst_n) begin
+    if (!rst_n) begin
+      written_slot <= '0;
+      written_data <= '0;
+    end else begin
+      written_slot <= sram_wr_addr;
+      written_data <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk_older or negedge rst_n) begin
+    if (!rst_n) begin
+      older_slot <= '0;
+      older_data <= '0;
+    end else begin
+      older_slot <= written_slot;
+      older_data <= written_data;
+    end
+  end
+
+  // Forward a sum that the SRAM does not hold yet. A slot that recurs 1, 2 or 3 cycles
+  // later was read before its last write landed (3: the read was dropped as a clash), so
+  // take the newest of the three sums that are still on their way to or through port B.
+  assign hit_writing = sram_wr_en & (sram_wr_addr == write_slot);
+  assign hit_written = written_valid & (written_slot == write_slot);
+  assign hit_older = older_valid & (older_slot == write_slot);
+
+  always_comb begin
+    if (hit_writing) begin
+      latest = wr_data;
+    end else if (hit_written) begin
+      latest = written_data;
+    end else if (hit_older) begin
+      latest = older_data;
+    end else begin
+      latest = rd_data;
+    end
+  end
+
   // Add the product or pass it alone
-  assign addend = write_add ? rd_data : 32'd0;
+  assign addend = write_add ? latest : 32'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

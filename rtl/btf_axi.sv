@@ -80,6 +80,8 @@ module btf_axi #(
   logic        write_enable;
   logic        start_request;
   logic        abort_request;
+  logic        write_handshake;
+  logic        read_handshake;
 
   logic [5:0]  read_index;
   logic [31:0] read_value;
@@ -170,6 +172,10 @@ module btf_axi #(
     endcase
   end
 
+  // A master in reset drops its valids while ready is up, and that is no transfer
+  assign write_handshake = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign read_handshake = s_axi_arready & s_axi_arvalid;
+
   // Take a write and answer it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,8 +189,8 @@ module btf_axi #(
     end else if (s_axi_awready) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
-      s_axi_bvalid <= 1'b1;
-      s_axi_bresp <= write_error ? SLVERR : OKAY;
+      s_axi_bvalid <= write_handshake;
+      s_axi_bresp <= write_handshake && write_error ? SLVERR : OKAY;
     end else if (s_axi_bvalid) begin
       if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
@@ -213,7 +219,7 @@ module btf_axi #(
       coef_b2 <= 16'h0004;
       coef_a1 <= 16'h83f8;
       coef_a2 <= 16'h3c19;
-    end else if (s_axi_awready && write_enable) begin
+    end else if (write_handshake && write_enable) begin
       case (write_index)
         REG_START_INC: start_inc <= merged;
         REG_STEP_INC: step_inc <= merged;
@@ -238,9 +244,9 @@ module btf_axi #(
       abort_level <= 1'b0;
       start_pending <= 1'b0;
     end else begin
-      start_level <= s_axi_awready & start_request;
-      abort_level <= s_axi_awready & abort_request;
-      if (s_axi_awready && start_request) begin
+      start_level <= write_handshake & start_request;
+      abort_level <= write_handshake & abort_request;
+      if (write_handshake && start_request) begin
         start_pending <= 1'b1;
       end else if (core_in_reset || seen_state != 3'd0) begin
         start_pending <= 1'b0;
@@ -285,9 +291,9 @@ module btf_axi #(
       read_index <= 6'd0;
     end else if (s_axi_arready) begin
       s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b1;
-      s_axi_rdata <= read_value;
-      s_axi_rresp <= read_error ? SLVERR : OKAY;
+      s_axi_rvalid <= read_handshake;
+      s_axi_rdata <= read_handshake ? read_value : 32'd0;
+      s_axi_rresp <= read_handshake && read_error ? SLVERR : OKAY;
     end else if (s_axi_rvalid) begin
       if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;

@@ -29,14 +29,16 @@ seq	inv	seq_aborted_next	A=g:seq_aborted_next_n
 seq	dff	seq_aborted	D=g:seq_aborted_next
 #
 # Bus slave: two view stages of the flag with no reset, the ERRORS bit 3 and REVISION decodes, and the three joins
-#   revision = arready & read_index == 0x10
-#   errors3  = arready & read_index == 0x0D & ~core_in_reset & aborted_seen
+#   revision = arready & arvalid & read_index == 0x10
+#   errors3  = arready & arvalid & read_index == 0x0D & ~core_in_reset & aborted_seen
+#   arready & arvalid is read as arready & the D net of rvalid, which is arvalid while arready is high.
 #   The flag enters the bus domain through a spare buffer, for hold at the fast corner.
 bus	buf	bus_aborted_delay	A=g:seq_aborted
 bus	dff	bus_aborted_first	D=g:bus_aborted_delay	RESET_B=tie1
 bus	dff	bus_aborted_seen	D=g:bus_aborted_first	RESET_B=tie1
+bus	nand2	bus_no_read_handshake	A=q:u_axi.s_axi_arready	B=d:u_axi.s_axi_rvalid
 bus	or2	bus_index_5_or_1	A=q:u_axi.read_index[5]	B=q:u_axi.read_index[1]
-bus	nor2	bus_read_5_1_low	A=g:bus_index_5_or_1	B=qn:u_axi.s_axi_arready
+bus	nor2	bus_read_5_1_low	A=g:bus_index_5_or_1	B=g:bus_no_read_handshake
 bus	buf	bus_index_2	A=q:u_axi.read_index[2]
 bus	nor2	bus_index_3_2_low	A=q:u_axi.read_index[3]	B=g:bus_index_2
 bus	inv	bus_not_index_4	A=q:u_axi.read_index[4]

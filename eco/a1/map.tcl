@@ -67,10 +67,17 @@ proc a1_source {source gates registers old_d tie_high} {
       return [dict get $gates $name]
     }
     d {
-      if {![dict exists $old_d $name]} {
-        error "a1 map: '$name' has no join, so its old D net is unknown"
+      if {[dict exists $old_d $name]} {
+        return [dict get $old_d $name]
       }
-      return [dict get $old_d $name]
+      if {![dict exists $registers $name]} {
+        error "a1 map: register '$name' is not in the block"
+      }
+      set net [[[dict get $registers $name] findITerm D] getNet]
+      if {$net eq "NULL"} {
+        error "a1 map: register '$name' has no D net"
+      }
+      return $net
     }
     tie1 {
       return $tie_high

@@ -47,7 +47,7 @@ diff -ru a/btf_axi.sv b/btf_axi.sv
  
    logic [5:0]  write_index;
    logic [31:0] write_data;
-@@ -93,6 +96,8 @@
+@@ -95,6 +98,8 @@
    logic [2:0]  seen_state;
    logic [2:0]  seen_errors;
    logic [11:0] seen_step;
@@ -56,7 +56,7 @@ diff -ru a/btf_axi.sv b/btf_axi.sv
  
    // Delay the core status by the two stages of the in-reset synchronizer, so
    // that a core reset never reads as idle before it reads as in reset. Like the
-@@ -102,6 +107,12 @@
+@@ -104,6 +109,12 @@
      status_seen <= status_first;
    end
  
@@ -69,7 +69,7 @@ diff -ru a/btf_axi.sv b/btf_axi.sv
    assign seen_state = status_seen[17:15];
    assign seen_errors = status_seen[14:12];
    assign seen_step = status_seen[11:0];
-@@ -265,9 +276,10 @@
+@@ -271,9 +282,10 @@
        REG_B2: read_value = 32'(coef_b2);
        REG_A1: read_value = 32'(coef_a1);
        REG_A2: read_value = 32'(coef_a2);
