@@ -148,8 +148,11 @@ The slave accepts one write and one read at a time, independently. A write is ta
 ``awvalid`` and ``wvalid`` are high: ``awready`` and ``wready`` rise together in the next bus cycle,
 for one cycle, and ``bvalid`` rises in the cycle after that handshake. A read is taken likewise:
 ``arready`` rises for one cycle in the bus cycle after ``arvalid``, and ``rvalid`` rises in the
-cycle after that handshake. A new write is taken only after the previous response has been
-accepted, and so is a new read. Responses are OKAY (``00``) or SLVERR (``10``). The address is a
+cycle after that handshake. A transfer takes place only at an edge with its valids and readies
+high. Valids that fall while the readies are high, as a master's do in reset, make no transfer,
+and the readies fall again at that edge. A new write is taken only after the previous response has been
+accepted, and so is a new read. When its valids are already up, its handshake is on the second
+bus edge after the edge that accepts that response. Responses are OKAY (``00``) or SLVERR (``10``). The address is a
 byte address; bits 1:0 are ignored. Write strobes are honoured: a byte whose ``wstrb`` bit is low
 keeps its old value, and the range checks apply to the merged value.
 
@@ -256,8 +259,13 @@ Other registers ignore bits outside their fields. ``STATUS``, ``ERRORS`` and
 ``STEP`` show the core's state. ``STATUS`` state codes are 0 ``IDLE``, 1 ``ARMED``, 2 ``SETTLE``, 3
 ``DWELL`` and 4 ``DRAIN``. Busy is high from an accepted start until the sweep's last drain is done,
 so a read after the start's response already shows busy. ``STEP`` and ``ERRORS`` keep the last
-sweep's values until the next start. The core's view on the bus lags the core by two bus cycles,
-the same as its in-reset state, so a core reset reads as in reset no later than as idle. After a
+sweep's values until the core takes the next start, and then read 0. The core's view on the bus
+lags the core by two bus cycles, the same as its in-reset state, so a core reset reads as in reset
+no later than as idle. A read whose handshake edge is 6 or more cycles after the edge that
+captures a marker or beat shows the state, ``STEP`` and flags 0, 1 and 3 that it set, or later
+ones, and the drift-saturation flag from 11 cycles after it. A start and an abort in ``ARMED``
+count likewise from their handshake edge, and the return to ``IDLE`` from 7 cycles after the edge
+that accepts the final ``drn_last``. An earlier read shows the values from before. After a
 bus reset alone, busy shows the core's own state, so a drain that is still running reads as
 busy. While the core is in reset, ``STATUS`` reads
 busy 0, core in reset 1 and state 0, and ``ERRORS`` and ``STEP`` read 0.
@@ -319,10 +327,12 @@ When requests meet
    * - Start while busy
      - SLVERR, the sweep in progress goes on.
    * - Abort in ``ARMED``
-     - The sweep never begins, no packet, busy clears. On revision A1 the aborted flag is set.
+     - The sweep never begins, no packet, busy clears. On revision A1 the aborted flag is set. An
+       abort whose handshake is on or before the edge that captures the marker that would begin
+       the sweep is an abort in ``ARMED``.
    * - Abort in ``SETTLE`` or ``DWELL``
-     - Takes effect at the first marker beat at least 8 cycles after the bus edge that takes it (a
-       marker inside those 8 cycles may or may not be the one). The step in dwell is discarded. An
+     - Takes effect at the first marker beat in a cycle that starts at least 8 cycles after the bus
+       edge that takes it (a marker in the 8 cycles after that edge may or may not be the one). The step in dwell is discarded. An
        outstanding or running drain is completed through ``drn_last``. Busy clears after it. On
        revision A1 the aborted flag is set at that marker.
    * - Abort in ``DRAIN`` or ``IDLE``
@@ -367,7 +377,8 @@ clock after the port goes low, and it ends likewise. The synchronized reset clea
 of its domain asynchronously, so every output of the domain is low from the edge at which the
 reset takes effect. Let edge ``k`` be the first edge of the clock at
 which the port is sampled high. The first beat taken by the core is the one in the cycle that ends
-at edge ``k + 2``. The first bus transfer can be taken at bus edge ``k + 2``.
+at edge ``k + 2``. The slave first samples the valids at bus edge ``k + 2``, so the first
+handshake is at bus edge ``k + 3``.
 
 What a reset of one domain alone does:
 
@@ -383,13 +394,16 @@ What a reset of one domain alone does:
        sees the core in reset. The register file keeps its values.
    * - ``axi_aresetn`` alone
      - The register file returns to its reset values. The core sees the bus in reset and treats it
-       as an abort, with the abort's outcome, which on revision A1 includes the aborted flag. No
-       start can reach the core from a bus in reset.
+       as an abort, with the abort's outcome, which on revision A1 includes the aborted flag. The
+       core takes it as an abort whose handshake is on the bus edge after the one at which the bus
+       reset takes effect. No start can reach the core from a bus in reset. A start taken before
+       the bus reset takes effect reaches the core, and the bus reset then aborts it.
    * - both
      - Everything returns to its reset state.
 
-A start taken by the bus within 4 bus cycles before the core's reset begins may be lost; busy then
-clears once the bus sees the core in reset.
+A start taken by the bus within 4 bus cycles before the core's reset begins may be lost, and one
+taken after the reset begins, before the bus sees it, is lost. Busy then clears once the bus sees
+the core in reset.
 
 Scan
 ----

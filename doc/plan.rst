@@ -174,7 +174,8 @@ Phase generator
 
 A 32-bit base phase ``B`` and the step's increment ``f`` per bucket, both modulo 2^32. Lane ``l``
 of a beat uses phase ``B + l * f``. After the beat, ``B`` advances by ``f`` for every bucket that
-the beat carries: ``LANES * f``, except ``2 * f`` on slot 426 at 3 lanes. A well-formed turn
+the beat carries: ``LANES * f``, except ``2 * f`` on slot 426 at 3 lanes. A beat past slot
+``SLOTS - 1`` advances ``B`` by ``LANES * f``. A well-formed turn
 therefore advances the phase by exactly ``1280 * f`` at both sizes, and bunch ``b`` of turn ``t`` of
 a step sees ``B0 + (1280 * t + b) * f``.
 
@@ -449,9 +450,13 @@ The read-add-write around each SRAM pair is:
 3. the product is added (or passed in write mode) into the write register;
 4. the word is written on port B.
 
-A slot comes back only one turn later, so there is no read-after-write hazard inside a step. Only a
-turn shorter than the pipeline could bring the read and the write of one slot into one cycle, and
-the read is then dropped (that step's data is already undefined by the short-turn rule).
+A slot normally comes back one turn later. In back-to-back turns of 1 to 3 beats it comes back 1
+to 3 cycles later, before its last sum has landed in the SRAM. At 1 and 2 cycles the read returns
+the older word, and at 3 cycles the read and the write of that word would fall in one cycle, so the
+read is dropped to keep port A and port B off one word. The accumulator therefore keeps the sum on
+port B and the two sums written before it, with their slots, and step 3 adds to the newest of them
+whose slot matches, or to ``rd_data`` when none does. Every slot that arrives is summed exactly,
+whatever the length of its turn.
 
 The drain shares port A with the accumulator read. The two never overlap because a dwell turn
 never runs while a drain is outstanding.
