@@ -646,6 +646,26 @@ def run_malformed(revision=0, lanes=LANES):
     sc.read(m.ERRORS, at=base + 400)
     sc.turns(2, data)
     sc.read(m.ERRORS, at=sc.line - 100)
+
+    # dwell in back-to-back turns of 1, 2 and 3 beats, hop on a well-formed turn
+    for beats in (1, 2, 3):
+        sc.program(at=sc.line + 10, **sweep_fields(0x00610000 * beats, 0, num_steps=1, dwell=12, settle=0,
+                                                    amplitude=-21000))
+        sc.start()
+        sc.turn(data)
+        sc.turns(12, data, beats=beats, full=True)
+        sc.turns(2, data)
+
+    # one very short dwell turn between well-formed ones, all beats back to back
+    for beats in (1, 2, 3):
+        sc.program(at=sc.line + 10, **sweep_fields(0x00530000 * beats, 0, num_steps=1, dwell=3, settle=0,
+                                                    amplitude=17000))
+        sc.start()
+        sc.turn(data)
+        sc.turn(data, full=True)
+        sc.turn(data, beats=beats, full=True)
+        sc.turn(data, full=True)
+        sc.turns(2, data)
     return sc
 
 
@@ -988,7 +1008,48 @@ def run_reset_bus(revision=0, lanes=LANES):
     sc.start()
     sc.turns(6, data)
     sc.read(m.STATUS, at=sc.line - 100)
+
+    # set the short-turn flag
+    sc.program(at=sc.line + 10, **sweep_fields(0x02400000, 0, num_steps=1, dwell=1, settle=0, amplitude=10000))
+    sc.start()
+    sc.turn(data)
+    sc.turn(data, beats=200)
+    sc.turn(data)
+    flags_read(sc, sc.line - 60, "after a sweep with a short turn")
+
+    # Assert the bus reset in the ready cycle of a start. The master then drops its valids before
+    # the handshake edge, so nothing may reach the core and ERRORS keeps the flags.
+    for offset in (1, 2):
+        op = sc.start(at=sc.line + 10)
+        line = op.take + offset
+        sc.idle(line + 80 - sc.line)
+        bus_reset_at(sc, line, 20)
+        release = line + 20 + (line & 1)
+        sc.bus_reset_done(release)
+        flags_read(sc, release + 4, "after a start lost to a bus reset")
+        sc.read(m.STATUS, at=sc.read_free)
+        sc.idle(sc.read_free + 6 - sc.line)
+
+    # the same with a marker in each of the cycles after, none of which may begin a sweep
+    for offset in range(1, 13):
+        sc.program(at=sc.line + 10, start_inc=0x01230000 + offset * 0x00010000, amplitude=20000)
+        op = sc.start()
+        line = op.take + 2
+        sc.idle(op.take + offset - sc.line)
+        sc.turn(data)
+        bus_reset_at(sc, line, 20)
+        release = line + 20
+        sc.bus_reset_done(release)
+        flags_read(sc, release + 4, "after a start lost to a bus reset before a marker")
+    sc.turn(data)
     return sc
+
+
+def flags_read(sc, at, note):
+    """Read ERRORS where the model must know it exactly."""
+    op = sc.read(m.ERRORS, at=at, note="flags " + note)
+    op.optional = False
+    return op
 
 
 def run_reset_both(revision=0, lanes=LANES):

@@ -227,6 +227,7 @@ class BusOp:
         self.take = None
         self.done = None
         self.cut = False
+        self.taken = True
         self.tolerant = False
         self.response = OKAY
         self.alternate = None
@@ -514,6 +515,16 @@ class Block:
         if self.drain is None:
             self.finish(line, line + 10)
 
+    def begin_dwell(self):
+        self.state = DWELL
+        self.dwell_done = 0
+        self.mode = MODE_WRITE
+
+        # Slots missing from a short first dwell turn keep stale SRAM words, so every word
+        # stays unknown until the step writes it.
+        self.memory_i = [[None] * self.slots for _ in range(self.lanes)]
+        self.memory_q = [[None] * self.slots for _ in range(self.lanes)]
+
     def marker(self, line):
         self.markers.append(line)
         self.close_turn(line)
@@ -530,9 +541,7 @@ class Block:
             self.excite = True
             self.mode = MODE_NONE
             if config.settle == 0 and self.drain_done_for(line):
-                self.state = DWELL
-                self.dwell_done = 0
-                self.mode = MODE_WRITE
+                self.begin_dwell()
         elif self.state in (SETTLE, DWELL) and self.abort_pending:
             self.abort_pending = False
             self.note_abort()
@@ -540,9 +549,7 @@ class Block:
         elif self.state == SETTLE:
             self.turns += 1
             if self.turns >= self.config.settle and self.drain_done_for(line):
-                self.state = DWELL
-                self.dwell_done = 0
-                self.mode = MODE_WRITE
+                self.begin_dwell()
         elif self.state == DWELL:
             self.dwell_done += 1
             self.mode = MODE_ADD
@@ -704,7 +711,7 @@ class Block:
     def run(self):
         stim = self.stim
         self.schedule_bus()
-        writes = {op.take: op for op in stim.writes if not (op.cut and op.take >= op.done)}
+        writes = {op.take: op for op in stim.writes if op.taken}
         reset_low = {low: high for low, high in self.core_resets}
         bus_low = {low: high for low, high in self.bus_resets}
         for line in range(stim.lines):
@@ -773,10 +780,8 @@ class Block:
             self.bus_unchecked[line] = 1
         if self.state != IDLE or self.pending_start:
             self.forbid(low - 2, low + 24, "bus reset abort")
-        # A start in flight may be lost; the abort then finds the core idle either way.
-        for line in range(low - 12, low + 3):
-            if line in self.commands:
-                self.commands[line] = [item for item in self.commands[line] if item[0] != "start"]
+        # Every start taken before the reset has reached the core by now, since a write whose
+        # handshake edge falls in the reset is never taken (schedule_bus).
         self.pending_start = False
         self.commands.setdefault(low + 2, []).append(("abort", None))
         if self.state != IDLE:
@@ -790,10 +795,15 @@ class Block:
                 if previous is not None:
                     start = max(start, previous + 2)
                 schedule_op(op, start)
+                op.taken = True
                 for low, high in self.bus_resets:
                     if op.start <= low <= op.done:
                         op.cut = True
                         op.done = low
+
+                        # The master drops its valids in the bus cycle in which it sees its reset, so a
+                        # reset seen in the ready cycle leaves the handshake edge with no transfer.
+                        op.taken = low > op.take + 2
                     elif low < op.start < high + 4:
                         raise Ambiguous("bus transfer at line %d inside the bus reset" % op.start)
                 previous = op.done

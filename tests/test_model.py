@@ -451,3 +451,137 @@ def test_four_lane_bus_case_reads_busy_right_after_a_start():
     for op in busy:
         assert any(op.take == start.take + 4 for start in starts)
         assert (op.read_mask, op.response, op.read_data, op.alternate) == (1, m.OKAY, 1, None)
+
+
+# Very short turns in dwell: every slot that arrives is summed exactly
+def lane_words(beat, lane):
+    word = beat >> (64 * lane)
+    return m.signed(word & m.MASK32, 32), m.signed(word >> 32 & m.MASK32, 32)
+
+
+def expected_sums(scenario, first, last, slot):
+    """I and Q of one slot summed from the stimulus between two marker lines."""
+    block = scenario.block
+    lanes = scenario.lanes
+    sums = [[0, 0] for _ in range(lanes)]
+    for line, beat_slot, _, phases in block.phase_log:
+        if not first <= line < last or beat_slot != slot:
+            continue
+        y = [value for update, value, _ in block.drift_log if update <= line][-1]
+        for lane in range(lanes):
+            compensated = m.sat16(scenario.stim.data[line][lane] - y)
+            sums[lane][0] += m.product(compensated, m.cosine(phases[lane]))
+            sums[lane][1] += m.product(compensated, m.sine(phases[lane]))
+    return sums
+
+
+@pytest.mark.parametrize("lanes, revision", [(3, 0), (3, 1), (4, 1)])
+def test_back_to_back_very_short_dwell_turns(lanes, revision):
+    scenario = cases.build("malformed", revision=revision, lanes=lanes)
+    block = scenario.block
+    packets = [packet for packet in block.packets if packet.beats[0] >> 48 & 0xFFFF == 12]
+    assert len(packets) == 3
+    for beats, packet in zip((1, 2, 3), packets):
+        first = [line for line in block.markers if line < packet.hop][-12]
+        assert all(block.markers[block.markers.index(first) + turn] == first + turn * beats
+                   for turn in range(13))
+        assert packet.defined[1:beats + 1] == [True] * beats
+        assert not any(packet.defined[beats + 1:])
+        for slot in range(beats):
+            sums = expected_sums(scenario, first, packet.hop, slot)
+            for lane in range(lanes):
+                assert lane_words(packet.beats[1 + slot], lane) == tuple(sums[lane])
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_very_short_turn_between_well_formed_dwell_turns(lanes):
+    scenario = cases.build("malformed", revision=1, lanes=lanes)
+    block = scenario.block
+    packets = [packet for packet in block.packets if packet.beats[0] >> 48 & 0xFFFF == 3][-3:]
+    assert len(packets) == 3
+    for beats, packet in zip((1, 2, 3), packets):
+        markers = [line for line in block.markers if line < packet.hop][-3:]
+        assert markers[2] - markers[1] == beats
+        assert packet.hop - markers[2] == scenario.slots
+        assert all(packet.defined)
+        for slot in range(3):
+            sums = expected_sums(scenario, markers[0], packet.hop, slot)
+            for lane in range(lanes):
+                assert lane_words(packet.beats[1 + slot], lane) == tuple(sums[lane])
+
+
+def test_missing_slots_of_a_short_first_dwell_turn_are_undefined():
+    data = cases.Samples(5)
+    scenario = cases.Scenario("first", 3)
+    scenario.power_up()
+    scenario.turn(data)
+    for beats in (None, 200, None):
+        scenario.program(at=scenario.line + 10, **cases.sweep_fields(0x01000000, 0, dwell=2, amplitude=100))
+        scenario.start()
+        scenario.turn(data)
+        scenario.turn(data, beats=beats)
+        scenario.turns(3, data)
+    block = scenario.simulate()
+    assert len(block.packets) == 3
+    full, short, again = block.packets
+    assert all(full.defined) and all(again.defined)
+    assert short.defined[:201] == [True] * 201
+    assert not any(short.defined[201:])
+
+
+# A start whose valids fall before its handshake edge
+def lost_start(offset):
+    data = cases.Samples(6)
+    scenario = cases.Scenario("lost", 4)
+    scenario.power_up()
+    scenario.turn(data)
+    scenario.program(at=scenario.line + 10, **cases.sweep_fields(0x01000000, 0, amplitude=100))
+    scenario.start()
+    scenario.turn(data)
+    scenario.turn(data, beats=300)
+    scenario.turn(data)
+    start = scenario.start(at=scenario.line + 10)
+    line = start.take + offset
+    scenario.idle(line + 60 - scenario.line)
+    cases.bus_reset_at(scenario, line, 20)
+    scenario.bus_reset_done(line + 20 + (line & 1))
+    flags = cases.flags_read(scenario, line + 26, "after the bus reset")
+    scenario.turn(data)
+    return scenario, start, flags
+
+
+@pytest.mark.parametrize("offset", [-1, 0, 1, 2])
+def test_reset_before_the_handshake_edge_takes_no_start(offset):
+    scenario, start, flags = lost_start(offset)
+    block = scenario.simulate()
+    assert start.cut and not start.taken
+    assert len(block.start_lines) == 1
+    assert (flags.response, flags.read_data, flags.alternate) == (m.OKAY, m.FLAG_SHORT, None)
+    assert all(values is None for values in block.exc_data[start.take:])
+
+
+@pytest.mark.parametrize("offset", [3, 4, 10])
+def test_start_handshake_before_a_bus_reset_is_taken_and_aborted(offset):
+    scenario, start, flags = lost_start(offset)
+    block = scenario.simulate()
+    assert start.taken
+    assert block.start_lines[-1] == start.take
+    assert (flags.response, flags.read_data, flags.alternate) == (m.OKAY, 0, None)
+
+
+@pytest.mark.parametrize("lanes, revision", [(3, 0), (3, 1), (4, 1)])
+def test_reset_bus_case_loses_every_start_it_cuts_short(lanes, revision):
+    scenario = cases.build("reset_bus", revision=revision, lanes=lanes)
+    block = scenario.block
+    reads = [op for op in scenario.stim.reads if op.note.startswith("flags")]
+    assert len(reads) == 15
+    for op in reads:
+        assert (op.response, op.read_data, op.alternate) == (m.OKAY, m.FLAG_SHORT, None), op.note
+    first = reads[0].take
+    lost = [op for op in scenario.stim.writes if op.note == "start" and not op.taken and op.take > first]
+    assert len(lost) == 14
+    assert not [line for line in block.start_lines if line > first]
+    assert all(values is None for values in block.exc_data[first:])
+    markers = [line for line in block.markers if line > first]
+    offsets = sorted({min(line - op.take for op in lost if line >= op.take) for line in markers})
+    assert offsets[:12] == list(range(1, 13))
