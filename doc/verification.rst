@@ -150,9 +150,11 @@ the eleven runs take about 2 s together after a build of about 8 s.
      - Coefficient sets switched at ``M0`` from starts early and late in a turn, with a flat and a
        moving mean, and an integrator set driven to the positive and then the negative limit.
    * - ``malformed``
-     - 10,918
+     - 22,396
      - Short, very short and long turns and a missing marker, outside a sweep, in settle and in
-       dwell. The error flags in the headers and in ``ERRORS``.
+       dwell. The error flags in the headers and in ``ERRORS``. Dwell in 12 back-to-back turns of
+       1, 2 and 3 beats, and one such turn between two well-formed dwell turns, with every beat
+       back to back, so that a slot is read again before its sum has been written.
    * - ``bus``
      - 5,647
      - Reset values, field masks and range checks of every register, write strobes, read-only and
@@ -163,9 +165,11 @@ the eleven runs take about 2 s together after a build of about 8 s.
      - A core reset mid-packet, a marker in the first cycle after the reset, a core reset in each
        cycle around a start write and a ``STATUS`` read, and resets in random states.
    * - ``reset_bus``
-     - 20,369
+     - 28,780
      - A bus reset while a drain is held, in each cycle around a start write and a ``STATUS`` read,
-       and in random states.
+       and in random states. A bus reset in the ready cycle of a start, so that the master drops
+       its valids before the handshake edge, alone and with a marker in each of the 12 cycles
+       after. No sweep may begin, and ``ERRORS`` must keep the short-turn flag of the sweep before.
    * - ``reset_both``
      - 14,756
      - Both resets together and 6 cycles apart in either order, each followed by a clean sweep.
@@ -200,6 +204,14 @@ Model tests
      - The mean stays exact across a switch at ``M0``, and a mixed set would show.
    * - Sequencing
      - Settle 0 waits for the drain, and the header fields.
+   * - Very short dwell turns
+     - Each drained word of the ``malformed`` run's turns of 1 to 3 beats equals the sum of its
+       products computed again from the samples, phases and drift, at both sizes. Only the slots
+       missing from a short first dwell turn are undefined.
+   * - Start cut by a bus reset
+     - A start whose ready cycle meets the bus reset, or whose reset comes earlier, is not taken
+       and ``ERRORS`` keeps its flags. A start whose handshake edge comes first is taken and then
+       aborted. Every ``ERRORS`` read that ``reset_bus`` adds expects the short-turn flag alone.
    * - Reset
      - The core outputs are checked from the second cycle after ``rst_n`` is sampled low, the bus
        outputs from the second bus edge.
@@ -490,13 +502,13 @@ vectors stay as they are:
    * - ``coeff``
      - 16,229
    * - ``malformed``
-     - 10,918
+     - 21,754
    * - ``bus``
      - 5,785
    * - ``reset_core``
      - 22,051
    * - ``reset_bus``
-     - 20,369
+     - 28,780
    * - ``reset_both``
      - 14,756
    * - ``abort_flag``
