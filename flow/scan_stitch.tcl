@@ -1,7 +1,7 @@
 # Scan chain stitching by placement
 
 # Share the block and the domains with the procs below, since the flow sources this file inside a proc
-global block domain_of
+global block domain_of held
 source $::env(BTF_FLOW)/port_buffers.tcl
 
 set block [ord::get_db_block]
@@ -173,7 +173,19 @@ proc port_logic_net {bterm} {
 
 # Wire one chain from its scan-in port through its flops to its scan-out port
 proc stitch {chain insts} {
-  global block
+  global block held
+
+  # Keep the chain's end off a register that feeds a hold delay cell
+  # Its scan output's buffer would join a net that is held for the SRAM's hold, and hold repair could then buffer
+  # neither. Such registers at the end move to the chain's start, a few sites from where they were.
+  set moved 0
+  while {$moved < [llength $insts] && [[[lindex $insts end] findITerm Q] getNet] in $held} {
+    set insts [linsert [lrange $insts 0 end-1] 0 [lindex $insts end]]
+    incr moved
+  }
+  if {$moved > 0} {
+    puts "scan: chain $chain starts with $moved registers that would have ended it on a held net"
+  }
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {

@@ -28,7 +28,7 @@ LP_SYNTH_INPUTS = $(LP_SETTINGS) $(addprefix $(LP_ROOT)/,constraints/btf_flow.sd
   flow/synth.tcl scripts/flow/unit_report.py)
 LP_FLOORPLAN_INPUTS = $(LP_FLOW)/outline.tcl $(addprefix $(LP_RELEASED)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl \
   pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
-LP_GPL_INPUTS = $(LP_FLOW)/scan_stitch.tcl $(addprefix $(LP_ROOT)/,flow/slices.tcl flow/port_buffers.tcl scripts/flow/slices.py \
+LP_GPL_INPUTS = $(addprefix $(LP_ROOT)/,flow/scan_stitch.tcl flow/slices.tcl flow/port_buffers.tcl scripts/flow/slices.py \
   flow/spares.tcl flow/spares.tsv)
 LP_PLACE_INPUTS = $(addprefix $(LP_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py)
 LP_CTS_INPUTS = $(addprefix $(LP_FLOW)/,clock_trunk.tcl cts_repair.tcl) $(addprefix $(LP_RELEASED)/,cts_repair.tcl clock_lift.tcl)
@@ -65,7 +65,7 @@ lp-gpl: lp-floorplan
 	$(LP_STAGE) gpl --after floorplan --inputs $(LP_GPL_INPUTS) \
 	  --outputs $(LP_RESULTS)/3_3_place_gp.odb $(LP_BUILD)/gpl/3_3_place_gp.odb \
 	  --command "rm -f $(LP_RESULTS)/3_*.odb && \
-	  $(LP_ORFS) POST_GLOBAL_PLACE_TCL=$(LP_FLOW)/scan_stitch.tcl do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(LP_ORFS) POST_GLOBAL_PLACE_TCL=$(LP_ROOT)/flow/scan_stitch.tcl do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	  $(LP_ORFS) vars && rm -rf $(LP_BUILD)/gpl && mkdir -p $(LP_BUILD)/gpl && \
 	  cp $(LP_RESULTS)/2_floorplan.odb $(LP_RESULTS)/3_3_place_gp.odb $(LP_OBJECTS)/vars.sh $(LP_BUILD)/gpl/"
 
