@@ -86,8 +86,9 @@ exactly ``SLOTS`` beats. Malformed turns are handled as follows.
    * - Input
      - Outcome
    * - Short turn (a marker after fewer than ``SLOTS`` beats)
-     - The turn ends at the marker. Slots that did not arrive are not written in that turn. In a
-       sweep the short-turn flag is set. In the first dwell turn of a step, the words of the missing
+     - The turn ends at the marker. Slots that did not arrive are not written in that turn, and
+       every slot that did is accumulated exactly, however short the turn. In a sweep the
+       short-turn flag is set. In the first dwell turn of a step, the words of the missing
        slots keep old contents, so that step's drained values for those slots are undefined.
    * - Very short turn (fewer than 16 beats)
      - As a short turn, and its sum is discarded: the drift recursion is not updated and the
@@ -450,13 +451,14 @@ The read-add-write around each SRAM pair is:
 3. the product is added (or passed in write mode) into the write register;
 4. the word is written on port B.
 
-A slot normally comes back one turn later. In back-to-back turns of 1 to 3 beats it comes back 1
-to 3 cycles later, before its last sum has landed in the SRAM. At 1 and 2 cycles the read returns
-the older word, and at 3 cycles the read and the write of that word would fall in one cycle, so the
-read is dropped to keep port A and port B off one word. The accumulator therefore keeps the sum on
-port B and the two sums written before it, with their slots, and step 3 adds to the newest of them
-whose slot matches, or to ``rd_data`` when none does. Every slot that arrives is summed exactly,
-whatever the length of its turn.
+A slot normally comes back one turn later. In turns of 1 to 3 beats it can come back 1 to 3
+cycles later, before its last sum has landed in the SRAM. A read 1 or 2 cycles after the earlier
+beat returns the older word. A beat's read is dropped whenever port B writes the same word in the
+cycle of that read (3 cycles after the earlier beat), so port A and port B never address one word
+in one cycle, whatever sum is then used. The accumulator therefore keeps the sum on port B and the
+two sums written before it, each with its slot and a written flag, and step 3 adds to the newest of
+them whose slot matches, or to ``rd_data`` when none does. The slot compares are made in that
+cycle against registers. Every slot that arrives is summed exactly, however close its beats.
 
 The drain shares port A with the accumulator read. The two never overlap because a dwell turn
 never runs while a drain is outstanding.

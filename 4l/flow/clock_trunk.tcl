@@ -95,8 +95,14 @@ foreach gate [$block getInsts] {
   foreach group [lrange $groups 1 end] {
     incr number
     set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_c$number"]
+    # An enable can be a net held for the SRAM wrapper's hold delay cells (the SRAM write enable), so its mark is
+    # lifted while the copy joins it
     foreach pin {GATE SCE CLK} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      set net [[$gate findITerm $pin] getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$copy findITerm $pin] connect $net
+      $net setDoNotTouch $held
     }
     set copy_net [odb::dbNet_create $block "[$gated getName]_c$number"]
     $copy_net setSigType CLOCK
