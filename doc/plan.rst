@@ -455,10 +455,12 @@ A slot normally comes back one turn later. In turns of 1 to 3 beats it can come 
 cycles later, before its last sum has landed in the SRAM. A read 1 or 2 cycles after the earlier
 beat returns the older word. A beat's read is dropped whenever port B writes the same word in the
 cycle of that read (3 cycles after the earlier beat), so port A and port B never address one word
-in one cycle, whatever sum is then used. The accumulator therefore keeps the sum on port B and the
-two sums written before it, each with its slot and a written flag, and step 3 adds to the newest of
-them whose slot matches, or to ``rd_data`` when none does. The slot compares are made in that
-cycle against registers. Every slot that arrives is summed exactly, however close its beats.
+in one cycle, whatever sum is then used. The accumulator therefore keeps the last three sums written, with their slots (the one on
+port B and the two before it, shifted on every write), and step 3 adds to the newest of them whose
+slot matches, or to ``rd_data`` when none does. A kept sum that has already landed equals its SRAM
+word, so the three need no valid flag. The slot compares are made in that cycle against registers,
+and the kept sums shift on the write stage's own clock gate, so the SRAM write enable, whose net is
+held for the wrapper's hold delay cells, gains no load. Every slot that arrives is summed exactly, however close its beats.
 
 The drain shares port A with the accumulator read. The two never overlap because a dwell turn
 never runs while a drain is outstanding.

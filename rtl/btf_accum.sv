@@ -31,12 +31,9 @@ module btf_accum (
   logic        read_pending;
   logic [31:0] addend;
   logic [31:0] latest;
-  logic        clk_written;
-  logic        clk_older;
-  logic        written_valid;
+  logic [31:0] sum;
   logic [8:0]  written_slot;
   logic [31:0] written_data;
-  logic        older_valid;
   logic [8:0]  older_slot;
   logic [31:0] older_data;
   logic        hit_writing;
@@ -50,8 +47,6 @@ module btf_accum (
   btf_clock_gate u_gate_read    (.clk, .en(drain_rd_en | beat_read), .scan_en, .gclk(clk_read));
   btf_clock_gate u_gate_capture (.clk, .en(read_pending), .scan_en, .gclk(clk_capture));
   btf_clock_gate u_gate_write   (.clk, .en(write_valid), .scan_en, .gclk(clk_write));
-  btf_clock_gate u_gate_written (.clk, .en(sram_wr_en), .scan_en, .gclk(clk_written));
-  btf_clock_gate u_gate_older   (.clk, .en(written_valid), .scan_en, .gclk(clk_older));
 
   // Track the port A read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,43 +79,13 @@ module btf_accum (
     end
   end
 
-  // Keep the two sums written before the one on port B
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written_valid <= 1'b0;
-      older_valid <= 1'b0;
-    end else begin
-      written_valid <= sram_wr_en;
-      older_valid <= written_valid;
-    end
-  end
-
-  always_ff @(posedge clk_written or negedge rst_n) begin
-    if (!rst_n) begin
-      written_slot <= '0;
-      written_data <= '0;
-    end else begin
-      written_slot <= sram_wr_addr;
-      written_data <= wr_data;
-    end
-  end
-
-  always_ff @(posedge clk_older or negedge rst_n) begin
-    if (!rst_n) begin
-      older_slot <= '0;
-      older_data <= '0;
-    end else begin
-      older_slot <= written_slot;
-      older_data <= written_data;
-    end
-  end
-
-  // Forward a sum that the SRAM does not hold yet. A slot that recurs 1, 2 or 3 cycles
-  // later was read before its last write landed (3: the read was dropped as a clash), so
-  // take the newest of the three sums that are still on their way to or through port B.
-  assign hit_writing = sram_wr_en & (sram_wr_addr == write_slot);
-  assign hit_written = written_valid & (written_slot == write_slot);
-  assign hit_older = older_valid & (older_slot == write_slot);
+  // Forward a sum that the SRAM does not hold yet
+  // A slot that recurs 1 or 2 cycles later was read before its last write landed, and one that recurs 3 cycles later
+  // had its read dropped as a clash, so its newest sum is among the last three writes: the one on port B and the two
+  // before it. An older write that matches has landed and equals its SRAM word, so these need no valid flag.
+  assign hit_writing = sram_wr_addr == write_slot;
+  assign hit_written = written_slot == write_slot;
+  assign hit_older = older_slot == write_slot;
 
   always_comb begin
     if (hit_writing) begin
@@ -145,13 +110,24 @@ module btf_accum (
     end
   end
 
+  assign sum = addend + 32'(product);
+
+  // Shift the last three writes on every write
   always_ff @(posedge clk_write or negedge rst_n) begin
     if (!rst_n) begin
       sram_wr_addr <= '0;
       wr_data <= '0;
+      written_slot <= '0;
+      written_data <= '0;
+      older_slot <= '0;
+      older_data <= '0;
     end else begin
       sram_wr_addr <= write_slot;
-      wr_data <= addend + 32'(product);
+      wr_data <= sum;
+      written_slot <= sram_wr_addr;
+      written_data <= wr_data;
+      older_slot <= written_slot;
+      older_data <= written_data;
     end
   end
 
