@@ -3,6 +3,8 @@
 export BTF_UTILIZATION = 0.54
 export BTF_ASPECT = 1.6
 export BTF_CORE_MARGIN = 10.08
+# Core fixed at RTL freeze (release 1.1), the chip's site of revisions A0 and A1
+export BTF_FROZEN_CORE = 2159.04 1349.46
 export PRE_FLOORPLAN_TCL = $(BTF_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(BTF_FLOW)/scan_replace.tcl
 export MAKE_TRACKS = $(BTF_FLOW)/tracks.tcl

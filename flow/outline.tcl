@@ -76,6 +76,16 @@ set width [expr {round($height * $::env(BTF_ASPECT) / $site) * $site}]
 set margin_x [expr {ceil($::env(BTF_CORE_MARGIN) / $site) * $site}]
 set margin_y [expr {ceil($::env(BTF_CORE_MARGIN) / $row) * $row}]
 
+# Keep the core frozen at RTL freeze, where one is given
+# The chip keeps a site of that size, so a later netlist goes into the same core at a slightly higher utilization.
+set derived_width $width
+set derived_height $height
+if {[info exists ::env(BTF_FROZEN_CORE)] && $::env(BTF_FROZEN_CORE) ne ""} {
+  lassign $::env(BTF_FROZEN_CORE) width height
+  puts [format "outline: frozen core %.2f x %.2f um in place of the derived %.2f x %.2f um" $width $height \
+    $derived_width $derived_height]
+}
+
 # Check that the SRAM rows and channels fit, one row of two SRAMs for each lane
 set sram [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
@@ -101,6 +111,8 @@ foreach {label value} [list \
     "macros (um2)" [format %.0f $macro_area] \
     "SRAM rows (lanes)" $lanes \
     "target utilization" $::env(BTF_UTILIZATION) \
+    "core derived at the target (um)" [format "%.2f x %.2f" $derived_width $derived_height] \
+    "utilization in the core" [format %.4f [expr {($cell_area + $macro_area) / ($width * $height)}]] \
     "core area (um2)" [format %.0f [expr {$width * $height}]] \
     "core width (um)" [format %.2f $width] \
     "core height (um)" [format %.2f $height] \

@@ -26,7 +26,7 @@ LP_UNIT_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 LP_SETTINGS = $(LP_FLOW)/config.mk $(addprefix $(LP_RELEASED)/,synth.mk floorplan.mk place.mk cts.mk route.mk)
 LP_SYNTH_INPUTS = $(LP_SETTINGS) $(addprefix $(LP_ROOT)/,constraints/btf_flow.sdc constraints/btf_func.sdc \
   flow/synth.tcl scripts/flow/unit_report.py)
-LP_FLOORPLAN_INPUTS = $(LP_FLOW)/outline.tcl $(addprefix $(LP_RELEASED)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl \
+LP_FLOORPLAN_INPUTS = $(addprefix $(LP_RELEASED)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl \
   pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 LP_GPL_INPUTS = $(addprefix $(LP_ROOT)/,flow/scan_stitch.tcl flow/slices.tcl flow/port_buffers.tcl scripts/flow/slices.py \
   flow/spares.tcl flow/spares.tsv)

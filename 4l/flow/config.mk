@@ -44,5 +44,8 @@ include $(BTF_RELEASED)/route.mk
 # Hooks of each stage
 include $(BTF_FLOW)/hooks.mk
 
+# Core fixed at the derivative's RTL freeze (release 1.3), die 2,475.84 x 1,557.36 um
+export BTF_FROZEN_CORE = 2455.68 1534.68
+
 # The block's own prefix: the derivative's top instantiates btf as u_btf, so every name inside starts with it
 export BTF_PREFIX = u_btf.

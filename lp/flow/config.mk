@@ -42,6 +42,3 @@ include $(BTF_FLOW)/route.mk
 
 # Clock trunk and the tree builder's cells
 export PRE_CTS_TCL = $(BTF_LP_FLOW)/clock_trunk.tcl
-
-# Revision A0's frozen outline
-export PRE_FLOORPLAN_TCL = $(BTF_LP_FLOW)/outline.tcl
