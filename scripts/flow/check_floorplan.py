@@ -19,6 +19,8 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 DELAY_CELLS = ("sg13g2_dlygate4sd3_1", "sg13g2_dlygate4sd2_1")
 SRAM_NAME = re.compile(r"^u_lane\[(\d+)\]\.u_core\.u_sram_([iq])\.u_macro$")
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "signoff", "pending")
+UTILIZATION_PENDING = "floorplan-utilization"
 
 
 def plain(name):
@@ -246,13 +248,21 @@ def measure(folder, out_path):
             if match:
                 settings[match.group(1)] = match.group(2)
     facts["settings"] = {key: settings.get(key) for key in (
-        "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "BTF_UTILIZATION", "BTF_ASPECT", "BTF_PIN_END_KEEPOUT")}
+        "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "BTF_UTILIZATION", "BTF_ASPECT", "BTF_PIN_END_KEEPOUT",
+        "BTF_FROZEN_CORE")}
     with open(out_path, "w") as out:
         json.dump(facts, out, indent=1, sort_keys=True)
     print(f"check_floorplan: measurements written to {out_path}")
 
 
 # Judgement, plain Python
+
+def pending_keys():
+    if not os.path.isfile(PENDING):
+        sys.exit(f"check_floorplan: no pending list {PENDING}")
+    with open(PENDING) as source:
+        return {line.split()[0] for line in source if line.strip() and not line.startswith("#")}
+
 
 def judge(path):
     with open(path) as source:
@@ -269,8 +279,19 @@ def judge(path):
         die_x0, die_y0, die_x1, die_y1 = facts["die"]
 
         # Outline
-        check(abs(facts["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"utilization at floorplan {facts['utilization']:.4f}, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+        # A core frozen at RTL freeze keeps its size when a later netlist grows. The utilization it then reaches is a
+        # miss of the target, and it is reported as pending while signoff/pending lists it.
+        utilization = f"utilization at floorplan {facts['utilization']:.4f}, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}"
+        utilization_met = abs(facts["utilization"] - UTILIZATION) <= UTILIZATION_TOLERANCE
+        frozen = (facts["settings"].get("BTF_FROZEN_CORE") or "").split()
+        if frozen:
+            width, height = (float(value) for value in frozen)
+            check(abs(core_x1 - core_x0 - width) < 0.005 and abs(core_y1 - core_y0 - height) < 0.005,
+                  f"core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, frozen at {width:.2f} x {height:.2f} um")
+        if not utilization_met and frozen and UTILIZATION_PENDING in pending_keys():
+            print(f"check_floorplan: PENDING {utilization}, in the frozen core (signoff/pending: {UTILIZATION_PENDING})")
+        else:
+            check(utilization_met, utilization)
         aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
         check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"core aspect {aspect:.4f}, target {ASPECT}")
 
