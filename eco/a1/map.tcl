@@ -25,8 +25,9 @@ proc a1_driver_master {net} {
   return ""
 }
 
-# Nets that carry a net's value through buffers (polarity 0) or inverters (polarity 1)
-proc a1_copies {net polarity depth} {
+# Nets that carry a net's value through buffers (polarity 0) or inverters (polarity 1), and through hold delay cells
+# where delays is 1
+proc a1_copies {net polarity depth {delays 0}} {
   set copies [list [list $net $polarity]]
   if {$depth == 0} {
     return $copies
@@ -40,7 +41,7 @@ proc a1_copies {net polarity depth} {
       continue
     }
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
+    if {[regexp {^sg13g2_buf_[0-9]+$} $master] || ($delays && [regexp {^sg13g2_dlygate4sd[123]_1$} $master])} {
       set output [[$inst findITerm X] getNet]
       set next $polarity
     } elseif {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
@@ -50,7 +51,7 @@ proc a1_copies {net polarity depth} {
       continue
     }
     if {$output ne "NULL"} {
-      lappend copies {*}[a1_copies $output $next [expr {$depth - 1}]]
+      lappend copies {*}[a1_copies $output $next [expr {$depth - 1}] $delays]
     }
   }
   return $copies
@@ -88,14 +89,20 @@ proc a1_source {source gates registers old_d tie_high} {
       }
       set q [[dict get $registers $name] findITerm Q]
       set want [expr {$kind eq "qn" ? 1 : 0}]
+      # A copy through a hold delay cell is taken only where every plain copy is full, since it arrives later
       set best ""
-      foreach copy [a1_copies [$q getNet] 0 3] {
-        lassign $copy net polarity
-        if {$polarity != $want || [$net getSigType] eq "CLOCK"} {
-          continue
+      foreach delays {0 1} {
+        foreach copy [a1_copies [$q getNet] 0 3 $delays] {
+          lassign $copy net polarity
+          if {$polarity != $want || [$net getSigType] eq "CLOCK"} {
+            continue
+          }
+          if {$best eq "" || [a1_loads $net] < [a1_loads $best]} {
+            set best $net
+          }
         }
-        if {$best eq "" || [a1_loads $net] < [a1_loads $best]} {
-          set best $net
+        if {$best ne "" && [a1_loads $best] < $::a1_max_fanout} {
+          break
         }
       }
       if {$best eq ""} {
