@@ -108,8 +108,10 @@ D4L_ECO_ANTENNA = $(D4L_BUILD)/eco_antenna
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
 D4L_ECO_INPUTS = $(addprefix $(D4L_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl) $(D4L_SHIMS)
 D4L_ECO_ORFS = $(D4L_ORFS) FLOW_VARIANT=4l_eco BTF_ECO_SOURCE=$(D4L_RESULTS) BTF_ECO_ANTENNA=$(D4L_ECO_ANTENNA)/items.tsv \
-  BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
+  BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) BTF_ECO_CAP_MARGIN=$(D4L_ECO_CAP_MARGIN) RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
 D4L_ECO_CLOCK_WINDOW = 0.40
+# Sign-off read three pins of the mended layout 3% over 300 fF where the ECO had left them inside its 5% margin
+D4L_ECO_CAP_MARGIN = 15
 4l-eco: 4l-eco-antenna
 	$(D4L_STAGE) eco --after eco-antenna --inputs $(D4L_ECO_INPUTS) --outputs $(D4L_ECO_RESULTS)/6_final.odb $(D4L_ECO_RESULTS)/6_final.gds \
 	  --command "rm -rf $(D4L_ECO_RESULTS) && mkdir -p $(D4L_ECO_RESULTS) && \

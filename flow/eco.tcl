@@ -101,8 +101,10 @@ source $::env(BTF_FLOW)/reroute.tcl
 set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 
 # Repair slew, capacitance, fanout, setup and hold at both corners
+# BTF_ECO_CAP_MARGIN widens the capacitance margin for a part whose sign-off extraction reads more than this one.
 proc repair_corners {round} {
-  repair_design -verbose -slew_margin 5 -cap_margin 5
+  set cap_margin [expr {[info exists ::env(BTF_ECO_CAP_MARGIN)] ? $::env(BTF_ECO_CAP_MARGIN) : 5}]
+  repair_design -verbose -slew_margin 5 -cap_margin $cap_margin
   repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
   report_corners "round $round, after repair"
 

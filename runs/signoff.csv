@@ -1,20 +1,20 @@
 name,figure,value
 btf,bench_exc_latency_cycles,8
 btf,bench_msps,343.9
-btf,cell_area_um2,750205
+btf,cell_area_um2,792931
 btf,core_area_um2,2.91354e+06
 btf,die_area_um2,2.99017e+06
 btf,exc_latency_spread_cycles,0
-btf,excepted_endpoints,6310
+btf,excepted_endpoints,7294
 btf,exceptions,10
-btf,hold_slack_ns,0.063793
+btf,hold_slack_ns,0.051632
 btf,max_delays_ns,66.085
 btf,period_ns,8.695
-btf,power_mw,53.5489
-btf,setup_slack_ns,0.128579
-btf,synth_cells,45678
-btf,timed_endpoints,25326
-btf,wire_length_um,2.09617e+06
+btf,power_mw,54.7823
+btf,setup_slack_ns,0.139326
+btf,synth_cells,46899
+btf,timed_endpoints,28296
+btf,wire_length_um,2.185e+06
 btf-4l,bench_exc_latency_cycles,8
 btf-4l,bench_msps,458.1
 btf-4l,cell_area_um2,934596

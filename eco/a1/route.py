@@ -78,6 +78,12 @@ def blocked_pins():
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND", "CLOCK") or iterm.getMTerm().getName() in ("SCD", "SCE", "CLK"):
                 continue
+
+            # The tie net's wires over an output pin count as well, since the router may keep them where they are
+            if iterm.isOutputSignal():
+                mine = {iterm.getNet().getId()} if iterm.getNet() is not None else set()
+            else:
+                mine = own
             free = False
             for layer, rect in iterm.getGeometries():
                 if layer.getName() != "Metal1":
@@ -85,7 +91,7 @@ def blocked_pins():
                 for x in tracks:
                     if x < rect.xMin() or x > rect.xMax():
                         continue
-                    if not any(net_id not in own and x0 < x + clearance and x1 > x - clearance and
+                    if not any(net_id not in mine and x0 < x + clearance and x1 > x - clearance and
                                y0 < rect.yMax() + 200 and y1 > rect.yMin() - 200
                                for net_id, x0, y0, x1, y1 in wires):
                         free = True
