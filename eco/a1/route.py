@@ -48,6 +48,8 @@ def blocked_pins():
     metal2 = block.getDataBase().getTech().findLayer("Metal2")
     tracks = block.findTrackGrid(metal2).getGridX()
     clearance = 335
+    # A via's landing reaches up to 0.3 um past the pin's end, beyond the 0.2 um that a wire's end needs
+    reach = 300
     spares = [inst for inst in block.getInsts() if inst.getName().startswith(("spare_seq_", "spare_bus_"))]
     window = odb.Rect(min(inst.getBBox().xMin() for inst in spares) - 5000,
                       min(inst.getBBox().yMin() for inst in spares) - 5000,
@@ -92,7 +94,7 @@ def blocked_pins():
                     if x < rect.xMin() or x > rect.xMax():
                         continue
                     if not any(net_id not in mine and x0 < x + clearance and x1 > x - clearance and
-                               y0 < rect.yMax() + 200 and y1 > rect.yMin() - 200
+                               y0 < rect.yMax() + reach and y1 > rect.yMin() - reach
                                for net_id, x0, y0, x1, y1 in wires):
                         free = True
                         break
