@@ -94,7 +94,8 @@ proc a1_source {source gates registers old_d tie_high} {
       foreach delays {0 1} {
         foreach copy [a1_copies [$q getNet] 0 3 $delays] {
           lassign $copy net polarity
-          if {$polarity != $want || [$net getSigType] eq "CLOCK"} {
+          # A port's net is left alone, so that the abstract and the port timing stay A0's
+          if {$polarity != $want || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
             continue
           }
           if {$best eq "" || [a1_loads $net] < [a1_loads $best]} {
