@@ -7,7 +7,7 @@
 # Sequencer: aborted flag, set when an abort takes effect and cleared at an accepted start
 #   set   = ARMED & abort_hit | (SETTLE | DWELL) & beat_marker & abort_pending
 #   clear = IDLE & start_level & ~start_level_q & ~bus_in_reset
-#   bus_in_reset is read from its inverter only, because bus_out_of_reset runs on Metal5.
+#   bus_in_reset is read from its inverter only, because bus_out_of_reset runs on Metal5, and so is core_in_reset below.
 #   abort_hit = abort_level & ~abort_level_q | bus_in_reset
 cluster	kind	name	pins
 seq	inv	seq_not_state2	A=q:u_seq.state[2]
@@ -48,7 +48,7 @@ bus	and2	bus_read_revision	A=g:bus_index_10_low	B=g:bus_read_5_1_low
 bus	nand2	bus_index_3_2_not_high	A=q:u_axi.read_index[3]	B=g:bus_index_2
 bus	nand2	bus_index_4_high_or_0_low	A=q:u_axi.read_index[0]	B=g:bus_not_index_4
 bus	nor2	bus_index_0d_low	A=g:bus_index_3_2_not_high	B=g:bus_index_4_high_or_0_low
-bus	mux2	bus_read_running	S=q:u_sync_core_reset.level_out	A1=g:bus_read_5_1_low
+bus	mux2	bus_read_running	S=qn:u_sync_core_reset.level_out	A0=g:bus_read_5_1_low
 bus	mux2	bus_read_errors	S=g:bus_index_0d_low	A1=g:bus_read_running
 bus	mux2	bus_errors3	S=g:bus_read_errors	A1=g:bus_aborted_seen
 bus	or2	bus_rdata0_next	A=d:u_axi.s_axi_rdata[0]	B=g:bus_read_revision

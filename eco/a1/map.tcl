@@ -57,6 +57,11 @@ proc a1_copies {net polarity depth {delays 0}} {
   return $copies
 }
 
+# Tell whether a net has wires or vias on Metal5, as route.py lists them in ::a1_metal5
+proc a1_on_metal5 {net} {
+  return [expr {[info exists ::a1_metal5] && [dict exists $::a1_metal5 [$net getName]]}]
+}
+
 # Net of a source, with its free load checked
 proc a1_source {source gates registers old_d tie_high} {
   lassign [split $source :] kind name
@@ -94,8 +99,9 @@ proc a1_source {source gates registers old_d tie_high} {
       foreach delays {0 1} {
         foreach copy [a1_copies [$q getNet] 0 3 $delays] {
           lassign $copy net polarity
-          # A port's net is left alone, so that the abstract and the port timing stay A0's
-          if {$polarity != $want || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+          # A port's net is left alone, so that the abstract and the port timing stay A0's, and so is a net with wires
+          # on Metal5, since a touched net is routed again below it and Metal5 keeps A0's mask
+          if {$polarity != $want || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 || [a1_on_metal5 $net]} {
             continue
           }
           if {$best eq "" || [a1_loads $net] < [a1_loads $best]} {

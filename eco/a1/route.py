@@ -105,8 +105,36 @@ def blocked_pins():
     return blocked
 
 
+# List the nets with wires on Metal5, which the map leaves alone
+def metal5_nets():
+    found = []
+    cursor = odb.dbWirePathItr()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        cursor.begin(wire)
+        on_metal5 = False
+        while not on_metal5 and cursor.getNextPath(path):
+            while cursor.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    on_metal5 = via.getTopLayer().getName() == "Metal5"
+                else:
+                    on_metal5 = box.getTechLayer().getName() == "Metal5"
+                if on_metal5:
+                    break
+        if on_metal5:
+            found.append(net.getName())
+    return found
+
+
 path = odb.dbWirePath()
 shape = odb.dbWirePathShape()
+metal5 = metal5_nets()
+tcl("set ::a1_metal5 [dict create " + " ".join(f"{{{name}}} 1" for name in metal5) + "]")
+say(f"{len(metal5)} nets with wires on Metal5")
 blocked = blocked_pins()
 tcl("set ::a1_blocked [dict create " + " ".join(f"{name} {{{' '.join(pins)}}}" for name, pins in sorted(blocked.items())) + "]")
 say(f"{sum(len(pins) for pins in blocked.values())} spare pins without a free Metal2 track")
