@@ -508,3 +508,136 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        every cycle after reset over long seeded runs (gapped beats, stalls across hops, aborts in
        every state, both resets in mid-turn, bus traffic). No register without a reset is gated.
      - ``make lp-equiv`` in CI, and ``make lp-equiv-bad`` (one enable inverted must fail)
+
+Release 1.5 review
+------------------
+
+Release 1.5 mends two faults of the RTL in every part: the accumulator lost the sums of turns of 1
+to 3 beats, and the bus slave completed a write or read whose valids fell before its handshake
+edge. The changed plan (the specification's Pipeline section, the table of malformed turns and
+the interface's bus and reset rules) was read against the requirements alone, with cases worked
+cycle by cycle, before the layouts were made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-ACC
+     - Dwell in twelve back-to-back turns of 3 beats from ``M0`` (``DWELL`` 12, ``SETTLE`` 0): a
+       slot comes back 3 cycles after its last beat, its read meets the port B write of the same
+       word and is dropped, and the adder takes a stale ``rd_data``. At 1 or 2 cycles the read
+       returns the word from before the last write. Every drained word of slots 0 to 2 is wrong
+       (slot 0, lane 0, I reads 0xffe45c31 for a sum of 0x003ea0d4).
+     - high
+     - The accumulator keeps the last three sums written with their slots, shifted on every
+       write, and adds to the newest that matches, or to ``rd_data``. The clash rule and the
+       capture of ``A_DOUT`` with no logic in front stay.
+     - ``malformed`` bench run (turns of 1, 2 and 3 beats back to back, and one such turn between
+       well-formed ones), on A0, A1, the derivative and ``btf-lp``; it fails on release 1.4's RTL
+   * - R15-AXI
+     - A start whose ``awready`` cycle meets a bus reset: the master in reset drops its valids
+       before the handshake edge, and the slave still completes the write. The core arms, clears
+       ``ERRORS`` and takes the bus reset as an abort, and a marker in between is excited.
+     - high
+     - A write completes, writes the register file and raises start or abort only at an edge
+       with ``awready``, ``awvalid`` and ``wvalid`` high, and a read only with ``arready`` and
+       ``arvalid`` high. Revision A1's logic table decodes ``REVISION`` and ``ERRORS`` bit 3 with
+       the read handshake, and the low-power patch's gated register file and read data follow it.
+     - ``reset_bus`` bench run (a bus reset in the ready cycle of a start, alone and with a
+       marker in each of the 12 cycles after it, ``ERRORS`` read after each), on every part; it
+       fails on release 1.4's RTL. Equivalence of A1's netlist with its RTL.
+   * - R15-HELD
+     - The forwarding registers first took their valid flags and their clock gate's enable from
+       the SRAM write enable, whose net is held (dont_touch) for the wrapper's hold delay cells.
+       The clock trunk's gate copies then stopped on ODB-0373, and at global route
+       ``repair_design`` split that net's loads and stopped on RSZ-3006 at a held delay cell.
+     - high
+     - The kept sums shift on the write stage's own gate with no valid flag, so the write enable
+       gains no load. The clock trunk scripts lift a held enable's mark while a gate copy joins
+       it.
+     - the flows of all four parts to their ECO databases
+   * - R15-SCAN
+     - The new registers moved the serpentine order, and a chain of the derivative ended on a
+       write data register whose Q net is held, so the scan port buffer stopped on ODB-0375.
+     - medium
+     - The released scan stitch moves registers on a held net from a chain's end to its start,
+       as the low-power copy did, and the low-power flow now uses the released file.
+     - the scan flush of every chain on each part's final netlist
+   * - R15-TIME
+     - Three 9-bit slot compares in the adder's cycle lengthen the read-add-write loop. An
+       estimate before layout at the slow corner gives 7.23 ns against 8.21 ns available, where a
+       one-hot select registered a stage early would give 5.91 ns.
+     - medium
+     - Kept in one cycle, since the compares read registers and the select's cone is short
+       beside the multiplier paths. The routed slack of the loop is read in each part's sign-off.
+     - setup slack of every part at the slow corner (sign-off runs of release 1.5)
+   * - R15-REV
+     - The mend changes the outcome of both faults on revisions A0 and A1 and on the two later
+       parts, while ``REVISION`` and ``ID`` read as before, so software can't tell a mended block
+       from a released one.
+     - medium
+     - None in this release, which adds no feature. The release notes name the parts that
+       carry the mend.
+     - open
+   * - R15-RST
+     - A start taken by the bus after a core reset has begun, but before the bus sees it,
+       answers OKAY and is lost, although no port should take a transfer while the logic behind
+       it is in reset.
+     - low
+     - None: the bus sees the core's reset through its two-flop synchronizer, and the interface
+       states the outcome (a start taken after the reset begins, before the bus sees it, is
+       lost).
+     - ``reset_core`` bench run (a core reset in each cycle around a start)
+   * - R15-SLICE
+     - The two kept sums of each accumulator are accumulator registers but are not in the bit
+       columns, so they sit where the placer puts them.
+     - low
+     - None: the data pins' pitch of 17.76 um holds one scan flop of 16.8 um per row, rows 1, 3
+       and 5 under each SRAM are already full of sliced registers, and two more full rows would
+       push the adders out of the channel. The placer puts them at a median 33 um (the newer)
+       and 48 um (the older) from their bit's ``wr_data``, at most 370 um (A0's placement).
+     - setup slack of the loop in sign-off
+   * - R15-UTIL
+     - The die areas are locked at RTL freeze, and the mended netlist adds about 36,000 um2 to
+       A0 (492 scan flops and their multiplexers), so A0's core at floorplan is 55.26% full
+       against the starting 54% +- 1 point.
+     - medium
+     - The outline keeps its frozen core (``BTF_FROZEN_CORE``). The floorplan check holds the core
+       to it and reports the utilization as pending.
+     - ``signoff/pending``: ``floorplan-utilization``
+   * - R15-PORT
+     - A1's map takes, for a ``q:`` source, the copy with the fewest loads, and for
+       ``u_axi.s_axi_arready`` that was the port's own net. A1's LEF then gave the pin antenna
+       gate area that A0's lacks, and the port drove a spare gate.
+     - medium
+     - The map passes over copies on a port's net.
+     - A1's rebuilt LEF equals A0's byte for byte (run ``signoff-1.5``)
+   * - R15-PIN
+     - On the mended A0 the only Metal2 tracks over some spare output pins carry a held wire or
+       end within 0.3 um of a tie net's via, and the router shorted at the pin in each of four
+       attempts.
+     - medium
+     - The blocked-pin test counts every other net's wire over an output pin and a via's reach of
+       0.3 um past the pin's end, so the map passes over 16 pins.
+     - A1's route: 84 nets with no violation in the first attempt
+   * - R15-CAP
+     - Three long ``lane_mode`` nets of the derivative read 300 to 310.6 fF against 300 fF at slow
+       in sign-off, while the ECO's ``repair_design`` counted them as repaired in both rounds (one
+       buffer for nine nets), with a margin of 5% and again of 15%.
+     - medium
+     - None yet: the nets stand in ``signoff/pending``.
+     - ``signoff/pending``: ``btf-4l:electrical:capacitance/*``
+   * - R15-PWR
+     - The two kept sums of every accumulator shift on each write, so every dwell beat clocks 82
+       more flops per accumulator: A1's power in the workload's dwell window rises from 88.26 to
+       92.55 mW, and A0's over the whole workload from 53.5 to 54.8 mW.
+     - low
+     - None in this release. The kept sums are read only in turns of 1 to 3 beats, whose
+       second marker arrives before the first beat's sum is written, so a gate that shifts them
+       only around such turns may save most of it (not tried).
+     - open

@@ -19,7 +19,8 @@ The outline is computed by ``flow/outline.tcl`` from the synthesized netlist bef
 is initialized. It sums the standard-cell area after the ABC buffers are removed, adds the growth
 that scan replacement and tie repair will bring, adds the SRAM area, and sizes the core for 54%
 utilization at an aspect of 1.6 (width over height). The height is rounded to whole rows and the
-width to whole sites. The derivation is written to ``reports/.../outline.txt``.
+width to whole sites. The derivation is written to ``reports/.../outline.txt``. The table gives the
+derivation at RTL freeze (release 1.1), which fixed the outline.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +44,11 @@ width to whole sites. The derivation is written to ``reports/.../outline.txt``.
 
 The synthesized netlist has 45,690 cells (43,329 without ABC buffers). The lane cores (15,083 cells
 for three lanes), the phase generators (9,968) and the drift compensator (6,743) make up most of it.
+
+The outline stays fixed once frozen (``BTF_FROZEN_CORE`` in ``flow/floorplan.mk``, and the
+derivative's own in ``4l/flow/config.mk``). The mended netlist of release 1.5 (46,911 cells, 705,442
+um2 of standard cells at the floorplan) would derive a core of 2,183.52 x 1,364.58 um at 54%, and
+fills the frozen core to 55.24% (run ``mend-1.5``).
 ``make synth`` writes the count for each unit to ``reports/.../synth_units.txt``.
 
 Regions
@@ -455,21 +461,13 @@ Low-power implementation
 ------------------------
 
 The low-power implementation ``btf-lp`` is laid out anew from its own netlist with the floorplan,
-scripts and settings of ``btf``. Six hooks of its own in ``lp/flow`` differ:
+scripts and settings of ``btf``, A0's frozen outline and the scan stitch among them. Its own hooks in ``lp/flow`` are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Hook
      - What differs, and why
-   * - ``outline.tcl``
-     - Runs the released outline script, then sets the die to revision A0's frozen outline (core
-       2,159.04 x 1,349.46 um). The netlist's own area would give a die about 6 um narrower, and the
-       chip places ``btf-lp`` in A1's site.
-   * - ``scan_stitch.tcl``
-     - Moves a register that would end a chain on a net held for an SRAM's hold delay cells to the
-       chain's start. Otherwise the scan output's buffer joins the held net, and hold repair can
-       buffer neither.
    * - ``clock_trunk.tcl``, ``cts_repair.tcl``
      - The tree's leaves are ``sg13g2_buf_4`` with no dummy loads, the trees below the clock gates are
        downsized to ``buf_4`` and the tap trees' buffers whose sinks end 0.45 ns or more before the

@@ -78,9 +78,11 @@ Views
      - ``btf_func.sdc``, ``btf_shift.sdc``
      - ``make views``
 
-The figures of this guide are those of release 1.1 (commit 9c5e3e4, run ``release-1.1``) where
-they name its runs; the views in ``views/`` are that release's. The figures of revision A1 come
-from its own sign-off run, and the README gives them.
+The views in ``views/``, ``views/a1/``, ``views/4l/`` and ``views/lp/`` are those of release 1.5,
+which lays out every part again with the mended RTL in the same outlines, pins and supply straps.
+A figure of this guide names the run that made it: the sign-off figures of release 1.5 are in the
+README and ``runs/release-1.5.rst``, and a figure of an earlier run describes the earlier layout
+and is a guide to the new one only.
 
 ``make views-a1`` writes the same files for revision A1 into ``build/views_a1``. Take every view
 from the folder of the revision that your chip carries:

@@ -692,3 +692,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 750,205 (A0), 934,596 (4L), 731,566 (LP)
      - release-1.4
+   * - mend-1.5
+     - 0afa638
+     - every part laid out again from the mended RTL in the work tree, in its frozen core: A0 and the derivative to their ECO databases, A1 by the metal-only map and route on A0's, btf-lp to its ECO database; the first layouts stopped on held nets (ODB-0373, RSZ-3006, ODB-0375) and A1's route on two spare pins, all mended in the scripts (``runs/release-1.5.rst``)
+     - +0.139 (A0), +0.077 (4L)
+     - 0
+     - +0.052 (A0), +0.051 (4L)
+     - 0
+     - 0
+     - 792,931 (A0), 998,611 (4L)
+     - release-1.5

@@ -7,60 +7,43 @@ each frequency step. Each finished step leaves as one packet on a 256-bit drain 
 compensator removes the slow orbit drift from the samples first, and an AXI4-Lite slave holds the
 sweep settings. The block is a hard macro on IHP SG13G2 at 115 MHz with six two-port 512x32 SRAMs.
 
-It exists in two revisions on the same base layers. Revision A0 is release 1.1. Revision A1,
-release 1.2, adds an aborted flag and a revision register, made on metal alone with the spare
-cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l` (release 1.3),
-carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s, on an
-outline of its own. The low-power implementation `btf-lp` (release 1.4) is a second
-layout of revision A1's function for A1's site, with the same pins and clock arrival and 12% less
-power over the sustained workload.
+It exists in two revisions on the same base layers. Revision A0 (first release 1.1) is the base
+block. Revision A1 (first release 1.2) adds an aborted flag and a revision register, made on metal
+alone with the spare cells that A0 placed. A second hard macro, the four-lane derivative `btf_4l`
+(release 1.3), carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s,
+on an outline of its own. The low-power implementation `btf-lp` (release 1.4) is a second layout of
+revision A1's function for A1's site, with the same pins and clock arrival and less power over the
+sustained workload. Release 1.5 mends two faults of the RTL in all four and lays each out again in
+its frozen outline, A1 again on metal alone over A0's new base layers.
 
-![Routed layout of Gislaved-BTF revision A1 (run release-1.2)](doc/layout_a1.png)
+![Routed layout of Gislaved-BTF revision A1 (run signoff-1.5)](doc/layout_a1.png)
 
-The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `release-1.2`): the front
+The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `signoff-1.5`): the front
 end on the left, the SRAM rows on the right with the channels between them, the drain registers at
 the right edge of each channel, the TopMetal1 supply straps across the block, the eight spare
-clusters framed in magenta, and the 37 spares that A1 uses filled in blue (the sequencer's cluster
-above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `release-1.1`).
+clusters framed in magenta, and the 38 spares that A1 uses filled in blue (the sequencer's cluster
+above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `signoff-1.5`).
 
 ## Status
 
-Release 1.4 is commit d980d46. It adds the low-power implementation `btf-lp` of revision A1
-(below) beside A0, A1 and the derivative, whose inputs stay byte for byte release 1.3's (`make
-check-released`). `make signoff` from a clean clone of d980d46 beside the locked limits (run
-`release-1.4`, 210 minutes) rebuilt all four parts and ended the sign-off runs of `btf`, `btf-a1`,
-`btf-4l` and `btf-lp` in **SIGNOFF PASS**, each with the lock compared in its first run. Each final
-database equals the one signed off before it byte for byte (A0's and A1's those of `release-1.3`,
-the derivative's that of `signoff-4l`, `btf-lp`'s that of `lp-3`), and the rebuilt views of each
-part equal its committed views and manifest. Every own check passed on all four parts but one:
-`btf-lp`'s power in the dwell window, 80.22 mW, misses the goal of 10% below A1 (79.44 mW) by
-0.78 mW after three attempts, so that check fails and `make signoff` ends by naming it; it stands in
-`signoff/pending` (`lp-power-window`). `btf-lp` takes 46.89 mW over the sustained workload against
-A1's 53.55 mW, inside its goal of 48.0 mW. `signoff run ... --release` on those databases (run
-`signoff-1.4`) passed for all four with the lock and the record compared (`runs/release-1.4.rst`).
+Release 1.5 mends two faults of the RTL in every part (Gislaved-BTF design review, section "Release
+1.5 review"). The lane accumulator lost the sums of turns of 1 to 3 beats: it now adds to the
+newest of the last three sums written where the slot matches. The bus slave completed a write or
+read whose valids fell before its handshake edge, as a master's do in reset: it now completes a
+transfer only at an edge with its valids high. The new bench cases fail on release 1.4's RTL and
+pass on the mended RTL of every part. Each part was laid out again from the mended RTL in the work
+tree, in the core frozen at its RTL freeze (run `mend-1.5`, `runs/release-1.5.rst`): revision A0
+from its RTL, revision A1 from A0's new database by the metal-only map and route, and the
+derivative and `btf-lp` from their RTL. Its sign-off runs (`signoff-1.5`, with `--record`):
 
-Release 1.3 is commit e60f5a1. It adds the four-lane derivative `btf_4l` beside revisions A0 and
-A1, whose inputs stay byte for byte release 1.2's (`make check-released`). `make signoff` from a
-clean checkout of e60f5a1 (run `release-1.3`, 147 minutes) rebuilt all three parts, A0 from the RTL
-to the ECO database, A1 from A0's final database, and the derivative from its RTL, and ended the
-sign-off runs of `btf`, `btf-a1` and `btf-4l` in **SIGNOFF PASS**; every own check passed on all
-three, and the rebuilt views of each part equal its committed views and manifest. In that run the
-lock was compared for `btf-a1` only, since the locked limits were not yet beside the clone when the
-other two started; the sign-off runs of `btf` and `btf-4l` made again with `--record` on the same
-databases beside the limits passed with the lock compared, and wrote the committed rows unchanged.
-`signoff run ... --release` on those databases (run `signoff-1.3`) passed for all three with the
-lock and the record compared. `runs/signoff.csv` holds the rows of `btf`, `btf-a1` and `btf-4l`
-(`runs/release-1.3.rst`).
+SIGNOFF_TABLE
 
-Release 1.2 is revision A1, commit 620ec94. Release 1.1 (commit 9c5e3e4) is revision A0, and its
-base layers stand as they are. `make signoff` from a clean checkout of 620ec94 (run `release-1.2`)
-rebuilt A0 from the RTL to the ECO database and its views, then A1 from A0's final database, and
-ended both sign-off runs in **SIGNOFF PASS**: `btf` (revision A0) and `btf-a1` (revision A1, with
-`frozen` passed and its four goals `cells_added`, `cells_removed`, `cells_moved` and
-`cells_resized` at 0). Every own check passed on both revisions. `signoff run ... --release` on the
-same databases (run `signoff-1.2`) passed for both. `runs/signoff.csv` holds the rows of `btf` and
-`btf-a1`. The RTL in `rtl/` is release 1.1's, frozen at commit 1ddd71f. Release 1.0 is f253314 and
-release 1.0.1 is 1895835; their figures are in `runs/`.
+What stays open stands in `signoff/pending`: OPEN_ITEMS. A clean-clone `make signoff` of release
+1.5 and its `signoff run --release` runs were not made.
+
+Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
+derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
+(f253314). Their RTL has both faults, and their layouts are superseded by release 1.5's.
 
 ### Four-lane derivative (release 1.3)
 
@@ -69,8 +52,8 @@ as `u_btf` with `LANES = 4` on revision A1's RTL (`rtl/` with `eco/a1/rtl.patch`
 4l-rtl` into `build/4l/rtl`), so `ID` reads 4 lanes and `REVISION` reads 1. It has eight SRAMs,
 64-bit `adc_data` and `exc_data`, every bit of `drn_data` live, and 458.1 M samples/s. Its RTL
 needed no four-lane patch and was frozen at commit bd6d7bb (run `place-4l`), with the outline of
-that netlist: die 2,475.84 x 1,557.36 um (3,855,774 um2), the `die_area_um2` goal of
-`signoff/btf_4l.toml`.
+that netlist: die 2,475.84 x 1,557.36 um (3,855,774 um2), the locked `die_area_um2` goal. The
+mended netlist of release 1.5 keeps that core (`BTF_FROZEN_CORE` in `4l/flow/config.mk`).
 
 The derivative builds in `build/4l` with flow variant `4l` (`make 4l-synth` to `make 4l-eco`,
 `4l/4l.mk`), from the released settings of every stage. Its own hooks are in `4l/flow`: SRAM and
@@ -78,17 +61,17 @@ pin placement, the clock trunk for four rows, nine spare clusters, and two route
 from the released ones (`runs/route-4l.rst`): the antenna stage splits on placement parasitics,
 where the released one stopped with EST-0104, and the route stage's fanout split leaves room for the
 router's diodes, where the released one stopped on a held load and then never converged. Its
-Python in `4l/scripts` loads the released scripts unchanged. Every file that A0's or A1's databases
-are made from stays byte for byte as in release 1.2, and `make check-released` fails when one
-differs (`signoff/released_inputs.sha256`, 70 files at release 1.3, 299 since release 1.4 added the
-derivative's, the benches' and the model's files). For that reason the derivative's six own
-hooks are edited copies of released ones and repeat most of their code. Its views are built by
+Python in `4l/scripts` loads the released scripts unchanged. The files that the released parts are
+made from are listed with their SHA-256 in `signoff/released_inputs.sha256`, and `make
+check-released` fails when one differs from the list of the latest release. The derivative's six
+own hooks are edited copies of released ones and repeat most of their code. Its ECO takes a
+capacitance margin of 15% (`D4L_ECO_CAP_MARGIN`) where the released parts take 5%. Its views are built by
 `make 4l-views` into `build/views_4l`, and the LEF, six Liberty models and manifest are committed
 in `views/4l/`.
 
-![Routed layout of the four-lane derivative btf_4l (run signoff-4l)](doc/layout_4l.png)
+![Routed layout of the four-lane derivative btf_4l (run signoff-1.5)](doc/layout_4l.png)
 
-The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `signoff-4l`): four
+The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `signoff-1.5`): four
 SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
 front end on the left, and its nine spare clusters framed in magenta.
 
@@ -100,8 +83,8 @@ clock arrival. The chip places either A1 or `btf-lp` in the same site. Its RTL i
 `lp/rtl.patch` (`make lp-rtl` writes it into `build/lp/rtl`), which puts seven more register groups of
 the sequencer and the bus interface behind clock gates (551 flip-flops that otherwise take every clock
 edge while they hold). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
-`lp-eco`), from A0's settings and hooks, with its own hooks in `lp/flow`: A0's frozen outline, a scan
-stitch that keeps a chain's end off a held net, a clock tree with `buf_4` leaves and no dummy loads,
+`lp-eco`), from A0's settings and hooks (A0's frozen outline and the scan stitch among them), with
+its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads,
 `buf_4` in the trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook that
 frees a delay cell which synthesis mapped into the logic.
 
@@ -154,7 +137,9 @@ model takes the revision, and the bench runs on each revision with its own vecto
 `eco/a1/map.tcl` maps the logic table `eco/a1/logic.tsv` by query onto free spares of the `seq`
 and `bus` clusters. It reads A0's nets where it needs them and drives A0's logic at three pins only,
 the D pins of the registers of `s_axi_rdata[0]`, `s_axi_rdata[3]` and `s_axi_rresp[1]`, each of
-which keeps its old D net on a spare input. It rewires nothing but the spares' pins, tie
+which keeps its old D net on a spare input. The decodes of `REVISION` and `ERRORS` bit 3 take the
+read handshake as `arready` and the D net of `rvalid`, and a source whose every plain copy already
+has 8 loads is taken through a hold delay cell (`u_seq.state[2]` on the mended A0). It rewires nothing but the spares' pins, tie
 connections and those three pins, prints each spare and join, and stops on a missing or used spare
 or a join pin that is not there (`make check-a1-map-bad` shows both stops). `aborted` is a spare
 flop of the `seq` cluster on the core's reset, and the two view flops of bit 3 are spare flops of
@@ -162,15 +147,16 @@ the `bus` cluster whose reset pins moved to a tie-high. Every used spare flop ke
 its place in its scan chain.
 
 `eco/a1/route.py` then routes on metal alone (`make a1`, flow variant `a1`): every untouched net,
-the clock trunks among them, is held as fixed wiring while the 83 touched nets are routed on
+the clock trunks among them, is held as fixed wiring while the 84 touched nets are routed on
 Metal2 to Metal4, and nothing is added, removed, moved or resized, antenna diodes included. The
-router left no violation and `check_antennas` found none. The hold time of the flag's crossing into
+map passes over a spare whose pin has no Metal2 track free of other nets' wires within a via's
+reach (16 pins on the mended A0). The router left no violation and `check_antennas` found none. The hold time of the flag's crossing into
 the bus domain is met by a spare buffer. ORFS's final report and GDS follow.
 
 | Cluster | Spares | Used by A1 | Free after A1 |
 | --- | --- | --- | --- |
 | `seq` (sweep sequencer) | 56 | 17 (16 gates, 1 flop) | 39 |
-| `bus` (AXI4-Lite slave) | 55 | 20 (18 gates, 2 flops) | 35 |
+| `bus` (AXI4-Lite slave) | 55 | 21 (19 gates, 2 flops) | 34 |
 | the six others | 364 | 0 | 364 |
 
 The floorplan document lists each spare as used or free per revision (generated by `make
@@ -178,14 +164,14 @@ spare-table`).
 
 ### Masks changed
 
-`make check-masks` compares A0's and A1's GDS layer by layer (run `release-1.2`):
+`make check-masks` compares A0's and A1's GDS layer by layer (run `signoff-1.5`):
 
 | Layer | Changed | XOR area (um2) |
 | --- | --- | --- |
-| Metal1, Via1 | yes | 0.38, 2.67 |
-| Metal2, Via2 | yes | 437.6, 17.3 |
-| Metal3, Via3 | yes | 696.4, 3.2 |
-| Metal4 | yes | 416.4 |
+| Metal1, Via1 | yes | 0.23, 3.19 |
+| Metal2, Via2 | yes | 512.8, 20.7 |
+| Metal3, Via3 | yes | 830.6, 3.5 |
+| Metal4 | yes | 476.2 |
 | Via4, Metal5 | no | 0 |
 | TopVia1, TopMetal1, TopVia2, TopMetal2 | no | 0 |
 | every base layer (Activ, GatPoly, Cont, implants, wells, markers) | no | 0 |
@@ -197,10 +183,13 @@ GDS with one cell moved (`make check-masks-bad` on A0's layout, and a small case
 
 `make views` builds A0's views into `build/views`, committed in `views/`; `make views-a1` builds
 A1's into `build/views_a1`, committed in `views/a1/` with their own manifest. A1's abstract LEF is
-byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's: the setup
-of `s_axi_rready` grows by 0.70 ns at slow (to 0.404 ns rising) and by 0.24 ns at fast, because
-`s_axi_rready` reaches the three join registers through their old D logic and then a spare gate.
-Every other value moves by at most 17 ps.
+byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's in four
+arcs by more than 17 ps (run `signoff-1.5`): the setup of `s_axi_arvalid` grows by 1.06 ns at slow
+and 0.37 ns at fast, since it reaches the join registers through the D logic of `rvalid` and the
+spare gates; the setup of `s_axi_rready` grows by 0.69 and 0.19 ns and its hold falls by 0.46 and
+0.14 ns, through the three join registers' old D logic and a spare gate; and `s_axi_arready` leaves
+0.27 and 0.09 ns later, since its register's Q net also drives a spare gate. Every other value
+moves by at most 14 ps.
 
 ### Open items
 
