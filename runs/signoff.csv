@@ -33,33 +33,33 @@ btf-4l,timed_endpoints,35108
 btf-4l,wire_length_um,2.83712e+06
 btf-a1,bench_exc_latency_cycles,8
 btf-a1,bench_msps,343.9
-btf-a1,cell_area_um2,750205
+btf-a1,cell_area_um2,792931
 btf-a1,core_area_um2,2.91354e+06
 btf-a1,die_area_um2,2.99017e+06
 btf-a1,exc_latency_spread_cycles,0
-btf-a1,excepted_endpoints,6306
+btf-a1,excepted_endpoints,7290
 btf-a1,exceptions,10
-btf-a1,hold_slack_ns,0.042509
+btf-a1,hold_slack_ns,0.036008
 btf-a1,max_delays_ns,66.085
 btf-a1,period_ns,8.695
-btf-a1,power_mw,53.552
-btf-a1,setup_slack_ns,0.128574
-btf-a1,synth_cells,45713
-btf-a1,timed_endpoints,25328
-btf-a1,wire_length_um,2.10119e+06
+btf-a1,power_mw,54.7845
+btf-a1,setup_slack_ns,0.139326
+btf-a1,synth_cells,46978
+btf-a1,timed_endpoints,28298
+btf-a1,wire_length_um,2.19034e+06
 btf-lp,bench_exc_latency_cycles,8
 btf-lp,bench_msps,343.9
-btf-lp,cell_area_um2,731566
+btf-lp,cell_area_um2,777254
 btf-lp,core_area_um2,2.91354e+06
 btf-lp,die_area_um2,2.99017e+06
 btf-lp,exc_latency_spread_cycles,0
-btf-lp,excepted_endpoints,6320
+btf-lp,excepted_endpoints,7296
 btf-lp,exceptions,10
-btf-lp,hold_slack_ns,0.050418
+btf-lp,hold_slack_ns,0.039098
 btf-lp,max_delays_ns,66.085
 btf-lp,period_ns,8.695
-btf-lp,power_mw,46.8947
-btf-lp,setup_slack_ns,0.150949
-btf-lp,synth_cells,44785
-btf-lp,timed_endpoints,25400
-btf-lp,wire_length_um,2.07899e+06
+btf-lp,power_mw,48.7085
+btf-lp,setup_slack_ns,0.233047
+btf-lp,synth_cells,46031
+btf-lp,timed_endpoints,28376
+btf-lp,wire_length_um,2.15868e+06

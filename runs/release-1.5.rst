@@ -1,0 +1,171 @@
+Release 1.5: the mended RTL laid out again (mend-1.5, signoff-1.5)
+===================================================================
+
+Release 1.5 mends two faults of the RTL in every part (Gislaved-BTF design review, section "Release
+1.5 review"): the lane accumulator lost the sums of turns of 1 to 3 beats (R15-ACC), and the bus
+slave completed a write or read whose valids fell before its handshake edge (R15-AXI). Each part
+built from the RTL was laid out again in the work tree: A0 from its RTL with A0's settings, A1 on
+A0's new database by the metal-only map and route, the derivative and ``btf-lp`` from their RTL.
+
+Function before the layouts
+---------------------------
+
+The new bench cases fail on release 1.4's RTL and pass on the mended RTL, on every part:
+
+.. code-block:: text
+
+   btf_tb: MISMATCH at line 11438 (99464.848 ns): packet 4 beat 1 expected 000000000000000000145ebd0078b61cffe6698bff87270d00047c9e0024bdb8 got 00000000000000000002c1220011cfbefffd263bfff35e2a000052c40002b6a9
+   btf_tb: MISMATCH at line 21882 (190285.872 ns): read 66 of 0x34: rresp 0 rdata 00000000, expected 0 00000001   (A0)
+   btf_tb: MISMATCH at line 21882 (190285.872 ns): read 66 of 0x34: rresp 0 rdata 00000008, expected 0 00000001   (A1, btf_4l)
+   btf_tb: MISMATCH at line 22580 (196355.680 ns): exc_data expected 000000000000 got 046a02350000
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Release 1.4's RTL
+     - Mended RTL
+   * - A0, 11 runs
+     - ``malformed`` and ``reset_bus`` fail
+     - 0 failed
+   * - A1, 12 runs
+     - ``malformed`` and ``reset_bus`` fail
+     - 0 failed
+   * - ``btf_4l``, 12 runs
+     - ``malformed`` and ``reset_bus`` fail
+     - 0 failed
+   * - ``btf-lp``, 12 runs
+     - ``malformed`` and ``reset_bus`` fail
+     - 0 failed
+
+Five more seeded runs with dwell turns of 1 to 5 beats and random gaps, made outside the committed
+vectors, passed on the mended RTL and failed on release 1.4's (11 to 15 mismatched beats each). The
+side-by-side check of A1's and ``btf-lp``'s RTL passed 6 of 6 seeds.
+
+Flow traps of the first layouts
+-------------------------------
+
+The first version of the accumulator took its valid flags and the gate of its forwarding registers
+from the SRAM write enable. That net is held (dont_touch) for the SRAM wrapper's hold delay cells,
+and three flows stopped on it:
+
+.. code-block:: text
+
+   clock_trunk: u_lane\[0\].u_core.u_accum_i.u_gate_write.u_cell cloned, 5 groups of 20/11/5/4/1 registers
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_lane\[0\].u_core.sram_wr_en_i
+   Error: cts.tcl, 6 ODB-0373
+
+After the clock trunk scripts were made to lift a held enable's mark while a gate copy joins it, the
+global route's ``repair_design`` split the net's loads, which now exceeded 8, and stopped at a
+held delay cell in A0, the derivative and ``btf-lp`` alike:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_lane\[2\].u_core.u_sram_i.u_delay_wr_en/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_lane\[2\].u_core.sram_wr_en_i
+   Error: global_route.tcl, 121 RSZ-3006
+
+The accumulator now keeps the last three writes shifted on the write stage's own clock gate, with
+no valid flag (a matching sum that has already landed equals its SRAM word), so the write enable
+gains no load. The new registers also moved the serpentine order, and a chain of the derivative
+ended on a write data register whose Q net is held:
+
+.. code-block:: text
+
+   spares: 477 spare gates made, 135 tie nets held
+   [ERROR ODB-0375] Attempt to disconnect bterm of dont_touch net u_btf.u_lane\[0\].u_core.u_accum_q.wr_data\[31\]$_DFF_PN0_.Q
+   Error: global_place.tcl, 78 ODB-0375
+
+The released scan stitch now moves such registers from a chain's end to its start, as the
+low-power copy did (``scan: chain 5 starts with 5 registers that would have ended it on a held
+net`` in ``btf-lp``), and the low-power flow uses the released file.
+
+The mended netlist derives a larger core at 54% utilization (A0: 2,183.52 x 1,364.58 um), while
+the locked die areas hold each part to its outline at RTL freeze. ``flow/outline.tcl`` now keeps a
+core given in ``BTF_FROZEN_CORE``:
+
+.. code-block:: text
+
+   outline: frozen core 2159.04 x 1349.46 um in place of the derived 2183.52 x 1364.58 um
+   outline: utilization in the core                      0.5524
+   check_floorplan: PENDING utilization at floorplan 0.5526, target 0.54 +- 0.01, in the frozen core (signoff/pending: floorplan-utilization)
+
+The floorplan check holds the core to the frozen size and reports the utilization as pending
+(``floorplan-utilization`` in ``signoff/pending``).
+
+Layouts
+-------
+
+Each part ran from its RTL to its views in the work tree, A0 and the derivative at 8 threads and
+``btf-lp`` at 6 (the pinned counts of ``make signoff``), then its sign-off run with ``--record`` at
+6 threads. A0's ECO stage ran a second time after ``flow/eco.tcl`` gained the derivative's margin
+variable, and its rebuilt views equal the committed views and manifest (``manifest: all 8 views
+agree``).
+
+.. code-block:: text
+
+   eco: round 2, after repair, slow setup WNS 0.140 ns, hold WNS 0.169 ns        (btf-4l)
+   eco_arrival: after the reroute, axi_aclk mean 2.101 ns at slow, -0.002 ns from A1's        (btf-lp)
+   a1 map: 38 spares used, 106 spare pins and 3 join pins rewired, 84 nets touched
+   a1 route: 84 nets routed in 1 attempts, 0 obstructions used and removed (84 s)
+   mask_xor: changed as a metal-only ECO may: Metal1.drawing 8/0, Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, Via3.drawing 49/0, Metal4.drawing 50/0
+   mask_xor: no base layer, TopVia1, TopMetal1, TopVia2 or TopMetal2 changed
+
+A1's map first used the port net of ``s_axi_arready`` (A1's LEF then differed from A0's in antenna
+data) and then ``core_out_of_reset``, which runs on Metal5 (the Metal5 and Via4 masks changed).
+The map now passes over both kinds of net, and the layout above is the third.
+
+Sign-off runs
+-------------
+
+.. code-block:: text
+
+   SIGNOFF PASS btf: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF FAIL btf-4l (not signed off): 29 passed; failed: electrical; not applicable: frozen, levels, faults, record
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout16119/X 310.6 fF (at most 300), u_btf.u_delay.lane_mode[6]/Q 310 fF (at most 300)
+   SIGNOFF FAIL btf-lp (not signed off): 30 passed; failed: drc, goals; not applicable: levels, record
+           fail rule/M2.b: 1 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (319.68, 435.37) in btf
+           fail power_mw: 48.709 (at most 48)
+
+The derivative's three pins were listed in ``signoff/pending`` after its run; a run of the
+electrical check alone then reads them as open. Its ECO found 11 and then 9 capacitance
+violations and reported them repaired with 4 and 1 buffers, with a margin of 5% and again with
+15%, while the three long ``lane_mode`` nets stayed over. ``btf-lp``'s notch lies within one net's
+own Metal2 (``_34755_``), and its workload power misses the goal of ``signoff/btf_lp.toml`` by
+0.71 mW; both stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``btf`` (A0)
+     - ``btf-4l``
+     - ``btf-lp``
+   * - setup WNS, slow (ns)
+     - +0.139
+     - +0.077
+     - +0.233
+   * - hold WNS, fast (ns)
+     - +0.052
+     - +0.051
+     - +0.039
+   * - power, sustained workload (mW)
+     - 54.78
+     - 71.74
+     - 48.71
+   * - synthesized cells
+     - 46,899
+     - 58,513
+     - 46,031
+   * - cell area (um2)
+     - 792,931
+     - 998,611
+     - 777,250
+   * - release 1.4's power (mW)
+     - 53.5
+     - 68.6
+     - 46.9
+
+In the dwell window of the workload (26,300 to 33,700 ns) A1 takes 92.554 mW (run
+``a1-dwell-1.5``, against 88.264 mW before the mend) and ``btf-lp`` 84.871 mW, 8.3% below A1 where
+the goal is 10% (``lp-power-window`` in ``signoff/pending``).
