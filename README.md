@@ -36,10 +36,17 @@ tree, in the core frozen at its RTL freeze (run `mend-1.5`, `runs/release-1.5.rs
 from its RTL, revision A1 from A0's new database by the metal-only map and route, and the
 derivative and `btf-lp` from their RTL. Its sign-off runs (`signoff-1.5`, with `--record`):
 
-SIGNOFF_TABLE
+| Part | Verdict | Setup, hold WNS (ns) | Power, sustained workload | What stays open |
+| --- | --- | --- | --- | --- |
+| `btf` (A0) | **SIGNOFF PASS**, 30 passed | +0.139, +0.052 | 54.78 mW | utilization in the frozen core |
+| `btf-a1` | **SIGNOFF PASS**, 32 passed (frozen against A0's new database) | +0.139, +0.036 | 54.79 mW | as A0 |
+| `btf-4l` | SIGNOFF OPEN, 29 passed | +0.077, +0.051 | 71.74 mW | capacitance of three pins, utilization |
+| `btf-lp` | SIGNOFF FAIL, 30 passed | +0.233, +0.039 | 48.71 mW | a Metal2 notch, the power goal, the dwell window, `clk` arrival, two antenna gates, utilization |
 
-What stays open stands in `signoff/pending`: OPEN_ITEMS. A clean-clone `make signoff` of release
-1.5 and its `signoff run --release` runs were not made.
+So revisions A0 and A1 are signed off at release 1.5, and the derivative and `btf-lp` are not. Every
+miss stands in `signoff/pending` with its figure and cause, and the open items below describe them.
+A clean-clone `make signoff` of release 1.5 and its `signoff run --release` runs were not made;
+`make signoff` would end by naming `btf-4l` and `btf-lp`.
 
 Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
 derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
@@ -193,17 +200,38 @@ moves by at most 14 ps.
 
 ### Open items
 
-The low-power implementation's power in the dwell window (80.22 mW, runs `lp-3` and `release-1.4`)
-misses its goal of 79.44 mW by 0.78 mW after three attempts; it stands in `signoff/pending`
-(`lp-power-window`), and the window check fails in `make signoff`. What limits it: 36.19 mW of the
-window is the SRAMs', which stay as A1's (LP-SRAM); of what is left, the tap trees' remaining
-`buf_8` would give about 0.7 mW only by moving the `clk` mean arrival 0.10 ns later, where it
-already sits 0.082 ns after A1's at slow, and the hold delay cells on the SRAMs' inputs, the clock
-gate copies and about 400 ungated flip-flops each give less (`runs/power-lp.rst`, "What is left for
-the dwell window").
+Each of these stands in `signoff/pending` with its figure (run `signoff-1.5`):
+
+- `floorplan-utilization`: the die areas are locked at RTL freeze, and the forwarding registers of
+  release 1.5 fill the frozen cores at floorplan to 55.26% (A0, A1), 55.41% (`btf-4l`) and 55.00%
+  (`btf-lp`) against the starting 54% +- 1 point. The floorplan check reports the item as pending.
+- `btf-4l:electrical:capacitance/*`: three long `lane_mode` nets read 300 to 310.6 fF against 300
+  fF at slow, although the ECO's `repair_design` reported them repaired in both rounds, with a 5%
+  and with a 15% margin.
+- `btf-lp:drc:rule/M2.b`: one 0.21 um notch within the Metal2 of net `_34755_`, left by the
+  detailed router; a reroute of that net is the fix.
+- `btf-lp:goals:power_mw`, `lp-power-window`: `btf-lp` takes 48.71 mW over the workload (goal
+  48.0 mW) and 84.87 mW in the dwell window, 8.3% below A1's 92.55 mW where the goal is 10%. The
+  forwarding registers shift on every write, which costs A1 4.3 mW in the window (design review,
+  R15-PWR), and release 1.4's figures were 46.89 and 80.22 mW against A1's 88.26 mW
+  (`runs/power-lp.rst`).
+- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.125 ns after A1's, outside the
+  0.10 ns window, since the ECO's arrival step sets only `axi_aclk`'s root stage. A chip that
+  balances its tree to A1's loses that much setup on `btf-lp`'s `clk` inputs.
+- `lp-antenna-strict`: two gates of `btf-lp` reach a ratio of 201.4 with no credit for distant
+  drivers, since the ECO's diodes follow the list taken before its arrival step rerouted them.
+
+Mutants that survive (sign-off's own list, named by their RTL line): in A0 and A1 `wr_data` and
+`sram_wr_en` of an accumulator without reset, `add_in` stuck at 1 in a read gate's enable, an SRAM
+wrapper's `wr_en` stuck at 1 at its request delay cell, and the drift's `mean_hop` stuck at 1; in
+the derivative also `abort_level_q` inverted in the abort edge, `beat_marker` without reset,
+`hop` stuck at 1 for the header's dwell count, the register file's write condition stuck at 1 for
+`STEP_INC`, and `header_issued` stuck at 1. The reset of `wr_data` and `sram_wr_en` can't be seen
+at the ports: with the mend, a sum or word left from reset is read only for slot 0, which every
+step writes at its first marker before any add. The others have no better test yet.
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in `release-1.4` for all four parts);
+kit's extra rules out for a block of this size (release 1.5 had no `--release` run);
 the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
@@ -211,7 +239,7 @@ check measures the floorplan and global placement databases, which revision A1 t
 it runs on A0's for both (A1's frozen check shows the same cells, places, pins and outline). The
 requirements' estimate of about 31,000 cells was for four lanes; the three-lane synthesis (run
 `synth-3l`, 41,453 cells) is the corrected planned size, since this kit has no full-adder cell, and
-the frozen RTL counts 45,678 (sign-off's `synth_cells`; 45,713 for A1), inside the locked ceiling
+the mended RTL counts 46,899 (sign-off's `synth_cells`; 46,978 for A1), inside the locked ceiling
 of 62,000. The block has six SRAMs at three lanes, where the requirements name eight SRAMs at four
 lanes; the four-lane derivative `btf_4l` has the eight.
 
@@ -222,120 +250,117 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Revision A0 (release 1.1's databases, rebuilt in runs `release-1.2`, `release-1.3` and `release-1.4`
-equal to those of run `release-1.1`, with the same figures):
+Every figure below is from release 1.5's layouts (runs `mend-1.5` and `signoff-1.5`, whose
+databases are built by the files of commit 0afa638; `runs/release-1.5.rst`). Earlier releases'
+figures are in their run records.
+
+Revision A0:
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.036 ns after placement, ideal clocks | place-3l, 119b969 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 620ec94 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 620ec94 |
-| Utilization at the floorplan | 54% | 53.96% | place-3l, 119b969 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | release-1.2, 620ec94 |
-| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | release-1.2, 620ec94 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.5 um | release-1.2, 620ec94 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 620ec94 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.95% branches | release-1.2, 620ec94 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 620ec94 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.851 ns, 0.067 ns | release-1.2, 620ec94 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 620ec94 |
-| Hold, routed, every mode and corner | 0 ns | +0.064 ns | release-1.2, 620ec94 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.509 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 620ec94 |
-| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 620ec94 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7%, TopVia1 2.0% | release-1.2, 620ec94 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.2, 620ec94 |
-| Power, sustained workload | | 53.5 mW (typical corner) | release-1.2, 620ec94 |
-| DRC, LVS | clean | clean | release-1.2, 620ec94 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1; release-1.2, 620ec94 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.4, signoff-1.4; release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.431 ns after placement, ideal clocks | mend-1.5, 0afa638 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5, 0afa638 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
+| Utilization at the floorplan | 54% | 55.26% in the core frozen at RTL freeze (pending) | mend-1.5, 0afa638 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | signoff-1.5, 0afa638 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 46,899 | signoff-1.5, 0afa638 |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | signoff-1.5, 0afa638 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5, 0afa638 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5, 0afa638 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5, 0afa638 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.101 ns, 0.434 ns; fast 0.921 ns, 0.190 ns | signoff-1.5, 0afa638 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.140 ns, 0.173 ns; fast 0.862 ns, 0.069 ns | signoff-1.5, 0afa638 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 109.3 ps | signoff-1.5, 0afa638 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.139 ns | signoff-1.5, 0afa638 |
+| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-1.5, 0afa638 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 15.194 ns, `scan_mode` 5.346 ns (slow, from the port) | signoff-1.5, 0afa638 |
+| Static IR drop per rail | 3% | VDD 0.073%, VSS 0.078% | signoff-1.5, 0afa638 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.6% | signoff-1.5, 0afa638 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
+| Power, sustained workload | | 54.78 mW (typical corner) | signoff-1.5, 0afa638 |
+| DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal (also after the ECO stage ran again) | signoff-1.5, 0afa638 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed) | signoff-1.5, 0afa638 |
 
-Revision A1 (run `release-1.2` unless named; rebuilt in runs `release-1.3` and `release-1.4` with the
-same figures):
-
-| Target (specification) | Limit | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | release-1.2, 620ec94 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.2, 620ec94 |
-| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.2, 620ec94 |
-| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | release-1.2, 620ec94 |
-| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 83 nets rerouted | release-1.2, 620ec94 |
-| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | release-1.2, 620ec94 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.164 ns, 0.429 ns; fast 0.925 ns, 0.155 ns | release-1.2, 620ec94 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.102 ns, 0.171 ns; fast 0.852 ns, 0.068 ns | release-1.2, 620ec94 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.129 ns | release-1.2, 620ec94 |
-| Hold, routed, every mode and corner | 0 ns | +0.043 ns (the flag's crossing into the bus domain, fast) | release-1.2, 620ec94 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 11.512 ns, `scan_mode` 5.288 ns (slow, from the port) | release-1.2, 620ec94 |
-| Static IR drop per rail | 3% | VDD 0.081%, VSS 0.069% | release-1.2, 620ec94 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.1% of a limit (Metal1); straps 2.7% | release-1.2, 620ec94 |
-| Antenna, sign-off and no credit for distant drivers (own check) | ratio 200 | 0 violations, 0 gates over | release-1.2, 620ec94 |
-| Power, sustained workload | | 53.6 mW (typical corner) | release-1.2, 620ec94 |
-| DRC, LVS | clean | clean | release-1.2, 620ec94 |
-| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | release-1.2, 620ec94 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1; release-1.2, 620ec94 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | release-1.4, signoff-1.4; release-1.3, signoff-1.3; release-1.2, signoff-1.2 |
-
-The figures of each run are in `runs/` (`runs/runs.rst` lists them); release 1.2's are in
-`runs/release-1.2.rst`, and the metal-only route's development in `runs/a1-route.rst`.
-
-The four-lane derivative `btf-4l` (placement in the work tree, run `place-4l` at 294da51; every
-routed figure from the clean checkout's run `release-1.3` at e60f5a1, equal to those of the work
-tree's runs `signoff-4l` and `signoff-4l-record` and of run `release-1.4`, whose database is equal):
+Revision A1:
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.256 ns after placement, ideal clocks | place-4l, 294da51 |
-| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | release-1.3, e60f5a1 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | release-1.3, e60f5a1 |
-| Utilization at the floorplan | 54% | 53.94% | place-4l, 294da51 |
-| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | release-1.3, e60f5a1 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 56,592 | release-1.3, e60f5a1 |
-| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | release-1.3, e60f5a1 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | release-1.3, e60f5a1 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release-1.3, e60f5a1 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | release-1.3, e60f5a1 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.283 ns, 0.351 ns; fast 0.979 ns, 0.136 ns | release-1.3, e60f5a1 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.458 ns, 0.210 ns; fast 1.001 ns, 0.082 ns | release-1.3, e60f5a1 |
-| Clock pin slew at the typical corner | at most 150 ps | 71.3 ps | release-1.3, e60f5a1 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.130 ns (func, slow) | release-1.3, e60f5a1 |
-| Hold, routed, every mode and corner | 0 ns | +0.051 ns (shift, fast) | release-1.3, e60f5a1 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.874 ns, `scan_mode` 5.641 ns (slow, from the port) | release-1.3, e60f5a1 |
-| Static IR drop per rail | 3% | 0.077% at most | release-1.3, e60f5a1 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.1% of a limit (Metal1); straps 2.0%, TopVia1 beside them 2.1% (VDD at the fast corner) | release-1.3, e60f5a1 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | release-1.3, e60f5a1 |
-| Power, sustained workload | | 68.6 mW (typical corner) | release-1.3, e60f5a1 |
-| DRC, LVS | clean | clean | release-1.3, e60f5a1 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | release-1.3, e60f5a1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | release-1.4, signoff-1.4; release-1.3, signoff-1.3 |
-| Views rebuilt from a clean clone equal to the committed ones | equal | LEF, six Liberty models and manifest equal byte for byte | repro-4l, 10531ac |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5, 0afa638 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
+| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5, 0afa638 |
+| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5, 0afa638 |
+| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 84 nets rerouted | signoff-1.5, 0afa638 |
+| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | signoff-1.5, 0afa638 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.101 ns, 0.434 ns; fast 0.921 ns, 0.190 ns | signoff-1.5, 0afa638 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.141 ns, 0.174 ns; fast 0.862 ns, 0.070 ns | signoff-1.5, 0afa638 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.139 ns | signoff-1.5, 0afa638 |
+| Hold, routed, every mode and corner | 0 ns | +0.036 ns | signoff-1.5, 0afa638 |
+| Static IR drop per rail | 3% | VDD 0.073%, VSS 0.078% | signoff-1.5, 0afa638 |
+| Power, sustained workload | | 54.79 mW (typical corner) | signoff-1.5, 0afa638 |
+| DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
+| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | signoff-1.5, 0afa638 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF (equal to A0's) and six Liberty models equal, manifest equal | signoff-1.5, 0afa638 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) | signoff-1.5, 0afa638 |
 
-The low-power implementation `btf-lp` (run `lp-3` from the work tree at commit 376f621, its views
-committed in c5f0791; function figures from the same sign-off run; rebuilt from a clean clone in run
-`release-1.4` at d980d46 to the same database byte for byte, with the same figures):
+A1_OWN_ROWS
+
+The four-lane derivative `btf-4l`:
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 46.89 mW (A1 53.55 mW) | lp-3, 376f621 |
-| Power in the dwell window (own check) | at most 79.44 mW, 10% below A1's 88.26 mW | 80.22 mW, 0.78 mW over (pending) | lp-3, 376f621 |
-| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.20 mW) | lp-3, 376f621 |
-| Outputs equal to A1's in every cycle (own side-by-side check) | equal | 6 seeds of 5 million cycles equal; one inverted enable caught | lp-3, 376f621 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | lp-3, 376f621 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | lp-3, 376f621 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | lp-3, 376f621 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | lp-3, 376f621 |
-| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | lp-3, 376f621 |
-| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.082 ns slow, +0.027 ns fast; `axi_aclk` -0.048 ns slow, -0.013 ns fast | lp-3, 376f621 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.273 ns, 0.429 ns; fast 0.971 ns, 0.174 ns | lp-3, 376f621 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.136 ns, 0.435 ns; fast 0.869 ns, 0.176 ns | lp-3, 376f621 |
-| Clock pin slew at the typical corner | at most 150 ps | 123.1 ps | lp-3, 376f621 |
-| Setup WNS, routed, every mode and corner | 0 ns | +0.151 ns | lp-3, 376f621 |
-| Hold, routed, every mode and corner | 0 ns | +0.050 ns | lp-3, 376f621 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.688 ns, `scan_mode` 5.700 ns (slow, from the port) | lp-3, 376f621 |
-| Static IR drop per rail | 3% | 0.079% at most | lp-3, 376f621 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 10.9% of a limit (Metal1); straps 2.4% | lp-3, 376f621 |
-| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | lp-3, 376f621 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | lp-3, 376f621 |
-| DRC, LVS | clean | clean | lp-3, 376f621 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed), and with `--release` (33 passed) | release-1.4, signoff-1.4; lp-3, signoff-lp-release |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | -0.281 ns after placement, ideal clocks (+0.077 ns routed) | mend-1.5, 0afa638 |
+| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-1.5, 0afa638 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
+| Utilization at the floorplan | 54% | 55.41% in the core frozen at RTL freeze (pending) | mend-1.5, 0afa638 |
+| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-1.5, 0afa638 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | signoff-1.5, 0afa638 |
+| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-1.5, 0afa638 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5, 0afa638 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-1.5, 0afa638 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-1.5, 0afa638 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.327 ns, 0.413 ns; fast 0.999 ns, 0.153 ns | signoff-1.5, 0afa638 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.478 ns, 0.208 ns; fast 1.014 ns, 0.089 ns | signoff-1.5, 0afa638 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 91.9 ps | signoff-1.5, 0afa638 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.077 ns | signoff-1.5, 0afa638 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5, 0afa638 |
+| Capacitance, every pin at slow | Liberty limit | three pins at 300 to 310.6 fF against 300 fF (pending) | signoff-1.5, 0afa638 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.854 ns, `scan_mode` 5.458 ns (slow, from the port) | signoff-1.5, 0afa638 |
+| Static IR drop per rail | 3% | VDD 0.078%, VSS 0.072% | signoff-1.5, 0afa638 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.2% | signoff-1.5, 0afa638 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
+| Power, sustained workload | | 71.74 mW (typical corner) | signoff-1.5, 0afa638 |
+| DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5, 0afa638 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (29 passed, electrical open) | signoff-1.5, 0afa638 |
+
+The low-power implementation `btf-lp`:
+
+| Target (specification) | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 48.71 mW (A1 54.79 mW), pending | signoff-1.5, 0afa638 |
+| Power in the dwell window (own check) | at most 83.30 mW, 10% below A1's 92.55 mW | 84.87 mW, 1.57 mW over (pending) | signoff-1.5, 0afa638 |
+| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.19 mW) | signoff-1.5, 0afa638 |
+| Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal; one inverted enable caught | signoff-1.5, 0afa638 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5, 0afa638 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5, 0afa638 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5, 0afa638 |
+| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5, 0afa638 |
+| Utilization at the floorplan | 54% | 55.00% in A0's frozen core (pending) | mend-1.5, 0afa638 |
+| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.125 ns slow (pending), +0.045 ns fast; `axi_aclk` -0.002 ns slow, +0.005 ns fast | signoff-1.5, 0afa638 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.319 ns, 0.430 ns; fast 0.979 ns, 0.176 ns | signoff-1.5, 0afa638 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.171 ns, 0.193 ns; fast 0.881 ns, 0.072 ns | signoff-1.5, 0afa638 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 82.8 ps | signoff-1.5, 0afa638 |
+| Setup WNS, routed, every mode and corner | 0 ns | +0.233 ns | signoff-1.5, 0afa638 |
+| Hold, routed, every mode and corner | 0 ns | +0.039 ns | signoff-1.5, 0afa638 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.307 ns, `scan_mode` 5.563 ns (slow, from the port) | signoff-1.5, 0afa638 |
+| Static IR drop per rail | 3% | VDD 0.062%, VSS 0.060% | signoff-1.5, 0afa638 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 9.5% of a limit (Metal1); straps 2.4% | signoff-1.5, 0afa638 |
+| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5, 0afa638 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 2 gates at 201.4 (pending) | signoff-1.5, 0afa638 |
+| DRC, LVS | clean | one Metal2 notch (M2.b, pending); LVS clean | signoff-1.5, 0afa638 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (30 passed; drc and goals failed, both now pending) | signoff-1.5, 0afa638 |
 
 ## Hand-off views
 
