@@ -251,6 +251,11 @@ reach 99.9% of the RTL lines and 98.9% of its branches. The one line missed is t
 the register write decoder, and the branches missed are the scan bypass of the reset synchronizers
 and the phase advances of 1 and 4 buckets, which only another ``LANES`` uses.
 
+On the mended RTL of release 1.5 (run ``signoff-1.5``) the draw catches 27 of 30 and 18 of 20 on
+A0 and A1, 28 of 30 and 17 of 20 on the derivative, and 27 of 30 and 18 of 20 on ``btf-lp``. The
+survivors of A0 are the read-gate enable, the write enable at its delay cell, ``sram_wr_en`` without
+reset and the drift's hop flag of the table below, and ``wr_data`` of an accumulator without reset.
+
 Two mutants of the draw were proved to change no output. One of them is bit 1 of the sign-corrected
 cosine product stuck at 0. The bit is 0 already at the rounding tie of a negative value, which is
 the only product where it could reach the rounded cosine.
@@ -274,6 +279,9 @@ Mutants that no test can catch
    * - ``sram_wr_en`` of a lane's I accumulator never reset
      - At most the write in flight at the reset edge completes, and the reset discards that step,
        so the first dwell turn of the next sweep overwrites the word before it is read.
+   * - ``wr_data`` of a lane's Q accumulator never reset
+     - A sum left from reset is forwarded only for the slot that the write address holds from reset,
+       slot 0, and every step writes slot 0 at its first marker before any add can read a kept sum.
    * - Hop flag of the drift compensator stuck at 1
      - Its snapshot is taken again only after the packet header has left, so no header or register
        read ever shows the extra value.

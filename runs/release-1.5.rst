@@ -169,3 +169,36 @@ own Metal2 (``_34755_``), and its workload power misses the goal of ``signoff/bt
 In the dwell window of the workload (26,300 to 33,700 ns) A1 takes 92.554 mW (run
 ``a1-dwell-1.5``, against 88.264 mW before the mend) and ``btf-lp`` 84.871 mW, 8.3% below A1 where
 the goal is 10% (``lp-power-window`` in ``signoff/pending``).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - ``btf`` (A0)
+     - every own check passed (scan flush, four-state, clock tree, current density, scan enable,
+       TopMetal2, strict antenna, manifest, view agreement, slices, floorplan with the utilization
+       pending); the manifest and view agreement checks were run again once the ECO stage had
+       rebuilt the database
+   * - ``btf-a1``
+     - every own check passed, on A0's floorplan and placement for the floorplan check; the layer
+       XOR against A0, the XOR on a GDS with a moved cell (failed on base layers, as it must), the
+       map's two bad inputs (both stopped) and the route stage's fanout guard on its bad block (A0)
+       passed as well
+   * - ``btf-4l``
+     - every own check passed, the floorplan check with the utilization pending
+   * - ``btf-lp``
+     - clock tree (``clk`` +0.125 ns from A1's mean at slow) and strict antenna (two gates at
+       201.4) failed, the dwell window (84.871 mW against 83.299 mW) failed; every other own check
+       passed
+
+What was not run
+----------------
+
+``make signoff`` from a clean clone, so release 1.5's databases are not shown to rebuild from the
+committed files, except A0's ECO stage, which ran twice with the same views; ``signoff run
+--release`` on any part; the equivalence of ``btf-lp``'s netlist against A1's beyond its own RTL
+check and the side-by-side check of the two RTL versions.

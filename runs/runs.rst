@@ -702,3 +702,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 792,931 (A0), 998,611 (4L)
      - release-1.5
+   * - signoff-1.5
+     - 0afa638
+     - signoff run --record of each part on its mended database: btf SIGNOFF PASS (30 passed), btf-a1 SIGNOFF PASS (32 passed, frozen and its goals), btf-4l SIGNOFF FAIL and, with its pending row, SIGNOFF OPEN (29 passed, electrical open), btf-lp SIGNOFF FAIL (30 passed; drc and goals failed)
+     - +0.139 (A0, A1), +0.077 (4L), +0.233 (LP)
+     - 0
+     - +0.052 (A0), +0.036 (A1), +0.051 (4L), +0.039 (LP)
+     - 0
+     - 0 (A0, A1, 4L), 1 (LP)
+     - 792,931 (A0, A1), 998,611 (4L), 777,250 (LP)
+     - release-1.5

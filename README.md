@@ -95,29 +95,33 @@ its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads,
 `buf_4` in the trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook that
 frees a delay cell which synthesis mapped into the logic.
 
-Where A1's power goes (run `power-a1`, `runs/power-a1.rst`), in mW at the typical corner:
+Where the power goes in release 1.5's layouts (run `signoff-1.5`), in mW at the typical corner:
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.84 | 15.02 | 8.49 | 9.82 |
-| Sequential | 18.16 | 21.90 | 15.96 | 19.35 |
-| Combinational | 12.52 | 15.15 | 12.41 | 14.85 |
-| SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.04 | 36.19 |
-| Total (`power_mw`) | 53.55 | 88.26 | 46.89 | 80.22 |
+| Clock network | 12.71 | 15.65 | 8.95 | 10.79 |
+| Sequential | 19.67 | 25.40 | 17.45 | 22.84 |
+| Combinational | 12.37 | 15.31 | 12.27 | 15.04 |
+| SRAM macros (`macro_power_mw`) | 10.04 | 36.19 | 10.04 | 36.19 |
+| Total (`power_mw`) | 54.78 | 92.55 | 48.71 | 84.87 |
 
-Every figure is sign-off's power check at the typical corner: A1's from runs `release-1.3` and
-`a1-dwell`, `btf-lp`'s from run `lp-3` (`runs/signoff-lp.rst`). The dwell window is the two dwell
-turns of the workload's step 1 (26,300 to 33,700 ns), where every beat is accumulated as in a real
-sweep. The whole run meets its goal of 48.0 mW (a goal of `signoff/btf_lp.toml`); the window misses
-its 79.44 mW (`make lp-power-dwell`) by 0.78 mW, and `runs/power-lp.rst` gives the three attempts and
-what is left. The SRAMs' clock, enable and address pins are driven as in A1, so their figure stays.
-Each clock's mean arrival lies within 0.10 ns of A1's at slow and fast on sign-off's parasitics (own
-clock tree check), and the integration guide lists every timing figure that moved by more than 50 ps.
+Every figure is sign-off's power check at the typical corner, the dwell window's from the
+configurations `signoff/btf_a1_dwell.toml` (run `a1-dwell-1.5`) and `signoff/btf_lp_dwell.toml`
+(`make lp-power-dwell`). The dwell window is the two dwell turns of the workload's step 1 (26,300 to
+33,700 ns), where every beat is accumulated as in a real sweep. In release 1.5 both figures of
+`btf-lp` miss their goals: 48.71 mW against 48.0 mW over the whole run, and 84.87 mW against 83.30
+mW (10% below A1) in the window. Release 1.4's layout met the first (46.89 mW against A1's 53.55
+mW) and missed the second by 0.78 mW (`runs/power-lp.rst`); the accumulators' forwarding registers
+of release 1.5 shift on every write and cost both parts in every dwell beat. The SRAMs' clock,
+enable and address pins are driven as in A1, so their figure stays. The own clock tree check holds
+each clock's mean arrival within 0.10 ns of A1's at slow and fast on sign-off's parasitics; in
+release 1.5 `clk` lies 0.125 ns after A1's at slow (pending), and the integration guide lists every
+timing figure that moved by more than 50 ps.
 
-![Routed layout of the low-power implementation btf-lp (run lp-3)](doc/layout_lp.png)
+![Routed layout of the low-power implementation btf-lp (run signoff-1.5)](doc/layout_lp.png)
 
-The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `lp-3`), laid out anew
-on A0's floorplan, with A0's eight spare clusters framed in magenta.
+The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `signoff-1.5`),
+laid out on A0's floorplan, with A0's eight spare clusters framed in magenta.
 
 ### Change request of revision A1
 
@@ -301,9 +305,11 @@ Revision A1:
 | DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
 | Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | signoff-1.5, 0afa638 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF (equal to A0's) and six Liberty models equal, manifest equal | signoff-1.5, 0afa638 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 15.195 ns, `scan_mode` 5.346 ns (slow, from the port) | signoff-1.5, 0afa638 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.6% | signoff-1.5, 0afa638 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
+| Sliced registers from their sites, `A_DOUT` capture (A0's placement) | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5, 0afa638 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) | signoff-1.5, 0afa638 |
-
-A1_OWN_ROWS
 
 The four-lane derivative `btf-4l`:
 
