@@ -34,7 +34,9 @@ transfer only at an edge with its valids high. The new bench cases fail on relea
 pass on the mended RTL of every part. Each part was laid out again from the mended RTL in the work
 tree, in the core frozen at its RTL freeze (run `mend-1.5`, `runs/release-1.5.rst`): revision A0
 from its RTL, revision A1 from A0's new database by the metal-only map and route, and the
-derivative and `btf-lp` from their RTL. Its sign-off runs (`signoff-1.5`, with `--record`):
+derivative and `btf-lp` from their RTL. The files of commit 0afa638 build every one of these
+databases (later commits are records and documents). Its sign-off runs (`signoff-1.5`, with
+`--record`):
 
 | Part | Verdict | Setup, hold WNS (ns) | Power, sustained workload | What stays open |
 | --- | --- | --- | --- | --- |
@@ -91,9 +93,9 @@ clock arrival. The chip places either A1 or `btf-lp` in the same site. Its RTL i
 the sequencer and the bus interface behind clock gates (551 flip-flops that otherwise take every clock
 edge while they hold). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
 `lp-eco`), from A0's settings and hooks (A0's frozen outline and the scan stitch among them), with
-its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads,
-`buf_4` in the trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook that
-frees a delay cell which synthesis mapped into the logic.
+its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads, `buf_4` in the
+trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook
+that frees a delay cell which synthesis mapped into the logic.
 
 Where the power goes in release 1.5's layouts (run `signoff-1.5`), in mW at the typical corner:
 
@@ -149,11 +151,12 @@ model takes the revision, and the bench runs on each revision with its own vecto
 and `bus` clusters. It reads A0's nets where it needs them and drives A0's logic at three pins only,
 the D pins of the registers of `s_axi_rdata[0]`, `s_axi_rdata[3]` and `s_axi_rresp[1]`, each of
 which keeps its old D net on a spare input. The decodes of `REVISION` and `ERRORS` bit 3 take the
-read handshake as `arready` and the D net of `rvalid`, and a source whose every plain copy already
-has 8 loads is taken through a hold delay cell (`u_seq.state[2]` on the mended A0). It rewires nothing but the spares' pins, tie
-connections and those three pins, prints each spare and join, and stops on a missing or used spare
-or a join pin that is not there (`make check-a1-map-bad` shows both stops). `aborted` is a spare
-flop of the `seq` cluster on the core's reset, and the two view flops of bit 3 are spare flops of
+read handshake as `arready` and the D net of `rvalid`. A source is never read from a port's net or
+from a net with wires on Metal5, and one whose every plain copy already has 8 loads is taken
+through a hold delay cell (`u_seq.state[2]` on the mended A0). The map rewires nothing but the
+spares' pins, tie connections and those three pins, prints each spare and join, and stops on a
+missing or used spare or a join pin that is not there (`make check-a1-map-bad` shows both stops).
+`aborted` is a spare flop of the `seq` cluster on the core's reset, and the two view flops of bit 3 are spare flops of
 the `bus` cluster whose reset pins moved to a tie-high. Every used spare flop keeps its clock and
 its place in its scan chain.
 
@@ -161,8 +164,9 @@ its place in its scan chain.
 the clock trunks among them, is held as fixed wiring while the 84 touched nets are routed on
 Metal2 to Metal4, and nothing is added, removed, moved or resized, antenna diodes included. The
 map passes over a spare whose pin has no Metal2 track free of other nets' wires within a via's
-reach (16 pins on the mended A0). The router left no violation and `check_antennas` found none. The hold time of the flag's crossing into
-the bus domain is met by a spare buffer. ORFS's final report and GDS follow.
+reach (16 pins on the mended A0). The router left no violation and `check_antennas` found none.
+The hold time of the flag's crossing into the bus domain is met by a spare buffer. ORFS's final
+report and GDS follow.
 
 | Cluster | Spares | Used by A1 | Free after A1 |
 | --- | --- | --- | --- |
