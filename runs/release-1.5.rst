@@ -195,10 +195,23 @@ Own checks
        201.4) failed, the dwell window (84.871 mW against 83.299 mW) failed; every other own check
        passed
 
+Release runs
+------------
+
+Run ``signoff-1.5-release`` is ``signoff run CONFIG --release -j 6`` for ``signoff/btf.toml`` and
+``signoff/btf_a1.toml`` on the same databases, side by side, each into its own folder. Both
+compared the lock and the record (the rows that ``signoff-1.5`` wrote) and left the kit's extra DRC
+rules out, as for every release of over 10,000 cells; those rules passed in ``signoff-1.5``.
+
+.. code-block:: text
+
+   SIGNOFF PASS btf: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS btf-a1: 33 passed; not applicable: levels
+
 What was not run
 ----------------
 
 ``make signoff`` from a clean clone, so release 1.5's databases are not shown to rebuild from the
 committed files, except A0's ECO stage, which ran twice with the same views; ``signoff run
---release`` on any part; the equivalence of ``btf-lp``'s netlist against A1's beyond its own RTL
+--release`` on ``btf-4l`` and ``btf-lp``, which have open items; the equivalence of ``btf-lp``'s netlist against A1's beyond its own RTL
 check and the side-by-side check of the two RTL versions.

@@ -712,3 +712,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0 (A0, A1, 4L), 1 (LP)
      - 792,931 (A0, A1), 998,611 (4L), 777,250 (LP)
      - release-1.5
+   * - signoff-1.5-release
+     - 0afa638
+     - signoff run --release on the databases of signoff-1.5: SIGNOFF PASS for btf (31 passed) and btf-a1 (33 passed), lock and record compared; not run for btf-4l and btf-lp, which have open items
+     - +0.139 (A0, A1)
+     - 0
+     - +0.052 (A0), +0.036 (A1)
+     - 0
+     - 0
+     - 792,931 (A0, A1)
+     - release-1.5

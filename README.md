@@ -45,10 +45,12 @@ databases (later commits are records and documents). Its sign-off runs (`signoff
 | `btf-4l` | SIGNOFF OPEN, 29 passed | +0.077, +0.051 | 71.74 mW | capacitance of three pins, utilization |
 | `btf-lp` | SIGNOFF FAIL, 30 passed | +0.233, +0.039 | 48.71 mW | a Metal2 notch, the power goal, the dwell window, `clk` arrival, two antenna gates, utilization |
 
-So revisions A0 and A1 are signed off at release 1.5, and the derivative and `btf-lp` are not. Every
-miss stands in `signoff/pending` with its figure and cause, and the open items below describe them.
-A clean-clone `make signoff` of release 1.5 and its `signoff run --release` runs were not made;
-`make signoff` would end by naming `btf-4l` and `btf-lp`.
+So revisions A0 and A1 are signed off at release 1.5, and the derivative and `btf-lp` are not.
+`signoff run ... --release` on the same databases (run `signoff-1.5-release`) passed for `btf` (31
+passed) and `btf-a1` (33 passed) with the lock and the record compared; it was not run for the other
+two, which have open items. Every miss stands in `signoff/pending` with its figure and cause, and
+the open items below describe them. A clean-clone `make signoff` of release 1.5 was not made, and it
+would end by naming `btf-4l` and `btf-lp`.
 
 Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
 derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
@@ -239,7 +241,7 @@ at the ports: with the mend, a sum or word left from reset is read only for slot
 step writes at its first marker before any add. The others have no better test yet.
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (release 1.5 had no `--release` run);
+kit's extra rules out for a block of this size (they passed in `signoff-1.5` for A0 and A1);
 the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
@@ -288,7 +290,7 @@ Revision A0:
 | Power, sustained workload | | 54.78 mW (typical corner) | signoff-1.5, 0afa638 |
 | DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
 | Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal (also after the ECO stage ran again) | signoff-1.5, 0afa638 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed) | signoff-1.5, 0afa638 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | signoff-1.5, signoff-1.5-release, 0afa638 |
 
 Revision A1:
 
@@ -313,7 +315,7 @@ Revision A1:
 | DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.6% | signoff-1.5, 0afa638 |
 | Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
 | Sliced registers from their sites, `A_DOUT` capture (A0's placement) | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5, 0afa638 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed) | signoff-1.5, 0afa638 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed), and with `--release` (33 passed) | signoff-1.5, signoff-1.5-release, 0afa638 |
 
 The four-lane derivative `btf-4l`:
 
