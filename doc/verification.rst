@@ -788,8 +788,9 @@ source changes. Each seed runs as one process of one thread, and its log is
      - build folder
 
 A seed can also be run by hand, for example
-``build/lp_equiv/good/obj/Vlp_equiv_tb +seed=7 +cycles=1000000 +malformed=0``. ``+malformed`` sets
-the malformed turns per 1,000 turns (20 by default).
+``build/lp_equiv/good/obj/Vlp_equiv_tb +seed=7 +cycles=1000000``. ``+malformed`` sets the malformed
+turns per 1,000 turns (20 by default). With ``+malformed=0`` the dwell runs of short turns are left
+out as well, so that run fails on the kept sums it never reaches.
 
 Stimulus
 ~~~~~~~~
@@ -799,6 +800,12 @@ cycles), with random gaps, and a few sparse ones, plus 2% malformed turns (short
 or without a marker). ``adc_data`` follows a per-bunch pattern with a slow offset, noise and
 full-scale samples, and one turn in ten is fully random. Between beats ``adc_turn`` and
 ``adc_data`` carry junk.
+
+One dwell period in three runs on short turns. The testbench tells from revision A1's sequencer
+state whether the next marker will be taken in ``DWELL``, and every turn of such a period then has
+1 to 4 beats, three in four of them back to back and the rest with 1 to 3 empty cycles. Turns of 1
+to 3 beats bring a slot back within three writes, so the accumulators add to each of their kept
+sums, and a turn of 4 beats is the first that does not.
 
 The bus master on ``axi_aclk`` holds one write and one read at a time, with random delays on every
 channel. A plan programs short sweeps (1 to 4 steps, settle 0 to 3 and dwell 1 to 3 turns, random
@@ -818,13 +825,16 @@ and ``scan_in`` is random.
 
 A run ends with a coverage summary and fails unless it saw an abort in each of the five states, a
 hop, a hop with ``drn_ready`` low, a packet, a core reset alone, a bus reset alone, both resets, a
-reset of the minimum length, a refused write and a read of every register word.
+reset of the minimum length, a refused write, a read of every register word, and accumulating
+writes that add to each of the three kept sums (``hit_writing``, ``hit_written`` and ``hit_older``
+taking effect in revision A1's accumulators, counted over all lanes and both channels).
 
 Limits
 ~~~~~~
 
 The comparison sees the ports alone, so a difference that stays inside the block during a run is
-not found. The check runs the RTL at zero delay, with the kit's clock-gate model, and it says nothing
-about glitches or timing of the gated clocks. Scan shift and ``scan_mode`` are never used. The
+not found. A kept sum that is taken in place of an equal SRAM word is one such difference. The
+check runs the RTL at zero delay, with the kit's clock-gate model, and it says nothing about
+glitches or timing of the gated clocks. Scan shift and ``scan_mode`` are never used. The
 accumulators stay far from their bound, step indices stay below 40, and inputs change only at the
 falling edge of ``clk``.

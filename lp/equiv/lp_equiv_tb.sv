@@ -195,6 +195,25 @@ module lp_equiv_tb;
     .scan_out      (lp_scan_out)
   );
 
+  // Accumulating writes of A1 by the kept sum they add to, bit 2 * lane for I and the next bit for Q
+  logic [2*LANES-1:0] add_writing;
+  logic [2*LANES-1:0] add_written;
+  logic [2*LANES-1:0] add_older;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_kept
+    wire add_i = dut_a1.u_lane[lane].u_core.u_accum_i.write_valid & dut_a1.u_lane[lane].u_core.u_accum_i.write_add;
+    wire add_q = dut_a1.u_lane[lane].u_core.u_accum_q.write_valid & dut_a1.u_lane[lane].u_core.u_accum_q.write_add;
+    wire [2:0] hit_i = {dut_a1.u_lane[lane].u_core.u_accum_i.hit_older, dut_a1.u_lane[lane].u_core.u_accum_i.hit_written,
+                        dut_a1.u_lane[lane].u_core.u_accum_i.hit_writing};
+    wire [2:0] hit_q = {dut_a1.u_lane[lane].u_core.u_accum_q.hit_older, dut_a1.u_lane[lane].u_core.u_accum_q.hit_written,
+                        dut_a1.u_lane[lane].u_core.u_accum_q.hit_writing};
+
+    // Take the first match, as the accumulator's mux does
+    assign add_writing[2*lane +: 2] = {add_q & hit_q[0], add_i & hit_i[0]};
+    assign add_written[2*lane +: 2] = {add_q & (hit_q[1:0] == 2'b10), add_i & (hit_i[1:0] == 2'b10)};
+    assign add_older[2*lane +: 2] = {add_q & (hit_q == 3'b100), add_i & (hit_i == 3'b100)};
+  end
+
   // Run settings
   int seed;
   int cycle_budget;
@@ -217,6 +236,8 @@ module lp_equiv_tb;
   bit turn_random_data;
   int turn_slot;
   int drift_offset;
+  bit dwell_drawn;
+  bit dwell_short;
   logic signed [15:0] pattern [BUCKETS];
 
   // drn_ready
@@ -261,6 +282,7 @@ module lp_equiv_tb;
   int turns_gapped;
   int turns_sparse;
   int turns_malformed;
+  int turns_short;
   int sweeps;
   int markers_m0;
   int steps_most;
@@ -288,6 +310,9 @@ module lp_equiv_tb;
   int reads_abandoned;
   int reads_of [REGISTERS + 1];
   int waits_expired;
+  int adds_writing;
+  int adds_written;
+  int adds_older;
 
   // xorshift64*, so that a seed gives the same run on any build
   function automatic longint unsigned draw(input int stream);
@@ -401,6 +426,9 @@ module lp_equiv_tb;
       bus_reset_aborts++;
     end
     bus_in_reset_seen = dut_a1.u_seq.bus_in_reset;
+    adds_writing += $countones(add_writing);
+    adds_written += $countones(add_written);
+    adds_older += $countones(add_older);
     if (dut_a1.u_seq.abort_taken) aborts_taken++;
     if (a1_drn_valid && drn_ready && a1_drn_last) packets++;
     if (a1_drn_valid && !drn_ready) begin
@@ -417,6 +445,18 @@ module lp_equiv_tb;
     end
   endtask
 
+  // Whether the marker of the next turn finds A1's sequencer dwelling
+  // After a turn of one beat the sequencer has not yet seen its marker, so the guess can be one turn late.
+  function automatic bit dwell_ahead();
+    if (!dut_a1.core_rst_n || dut_a1.u_seq.abort_pending) return 1'b0;
+    case (int'(dut_a1.u_seq.state))
+      ARMED: return dut_a1.u_seq.settle == 8'd0;
+      SETTLE: return dut_a1.u_seq.settle_left <= 8'd1 && !dut_a1.u_seq.drain_pending;
+      DWELL: return dut_a1.u_seq.dwell_left != 9'd1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // One turn: its beat count, its length in cycles and its marker
   task automatic begin_turn();
     int kind;
@@ -424,8 +464,24 @@ module lp_equiv_tb;
     int lines;
     count = SLOTS;
     turn_marked = 1'b1;
+
+    // Draw once a dwell period whether it runs on short turns
+    if (!dwell_ahead()) begin
+      dwell_drawn = 1'b0;
+      dwell_short = 1'b0;
+    end else if (!dwell_drawn) begin
+      dwell_drawn = 1'b1;
+      dwell_short = malformed_rate > 0 && chance(S_BEATS, 1, 3);
+    end
+
     kind = below(S_BEATS, 100);
-    if (malformed_rate > 0 && below(S_BEATS, 1000) < malformed_rate) begin
+    if (dwell_short) begin
+      // Turns of 1 to 3 beats bring a slot back within the last three writes, and one of 4 beats just misses.
+      // Most are back to back, so that the slot comes back before its sum has landed in the SRAM.
+      count = between(S_BEATS, 1, 4);
+      lines = count + (chance(S_BEATS, 1, 4) ? between(S_BEATS, 1, 3) : 0);
+      turns_short++;
+    end else if (malformed_rate > 0 && below(S_BEATS, 1000) < malformed_rate) begin
       case (below(S_BEATS, 4))
         0: count = between(S_BEATS, 16, SLOTS - 1);
         1: count = between(S_BEATS, 1, 15);
@@ -944,8 +1000,8 @@ module lp_equiv_tb;
   end
 
   task automatic report();
-    $display("lp_equiv: %0d cycles compared, %0d beats in %0d turns (%0d back to back, %0d at the ring rate, %0d gapped, %0d sparse, %0d malformed)",
-             compared, beats, turns, turns_back_to_back, turns_ring, turns_gapped, turns_sparse, turns_malformed);
+    $display("lp_equiv: %0d cycles compared, %0d beats in %0d turns (%0d back to back, %0d at the ring rate, %0d gapped, %0d sparse, %0d malformed, %0d short in a dwell run)",
+             compared, beats, turns, turns_back_to_back, turns_ring, turns_gapped, turns_sparse, turns_malformed, turns_short);
     $display("lp_equiv: %0d sweeps started, %0d M0 markers, %0d hops (%0d with drn_ready low), %0d packets, longest drn_ready stall %0d cycles",
              sweeps, markers_m0, hops, hops_stalled, packets, ready_low_longest);
     $display("lp_equiv: sweeps of up to %0d steps, dwell %0d turns and settle %0d turns", steps_most, dwell_most, settle_most);
@@ -959,6 +1015,8 @@ module lp_equiv_tb;
     $display("lp_equiv: reads of STATUS %0d, ERRORS %0d, STEP %0d, ID %0d, REVISION %0d, unmapped %0d; %0d SRAM collisions, %0d waits expired",
              reads_of[1], reads_of[13], reads_of[14], reads_of[15], reads_of[16], reads_of[REGISTERS],
              btf_sram_check::collisions, waits_expired);
+    $display("lp_equiv: accumulating writes of A1 that add to a kept sum, all lanes and both channels: %0d on port B, %0d written, %0d older",
+             adds_writing, adds_written, adds_older);
   endtask
 
   // Every case that the run must reach, else it proves little
@@ -976,6 +1034,9 @@ module lp_equiv_tb;
     if (resets_both == 0) missing = {missing, " both resets,"};
     if (resets_minimum == 0) missing = {missing, " reset of the minimum length,"};
     if (writes_error == 0) missing = {missing, " refused write,"};
+    if (adds_writing == 0) missing = {missing, " add to the sum on port B,"};
+    if (adds_written == 0) missing = {missing, " add to the written sum,"};
+    if (adds_older == 0) missing = {missing, " add to the older sum,"};
     for (int index = 0; index <= REGISTERS; index++) begin
       if (reads_of[index] == 0) missing = {missing, $sformatf(" read of word %0d,", index)};
     end
