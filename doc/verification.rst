@@ -753,14 +753,18 @@ From the repository root you run::
 
    make -f lp/equiv/equiv.mk lp-equiv
    make -f lp/equiv/equiv.mk lp-equiv-bad
+   make -f lp/equiv/equiv.mk lp-equiv-short
 
 The same targets work where ``lp/lp.mk`` includes the file. ``lp-equiv`` runs every seed and ends
 with ``LP-EQUIV PASS`` when all of them pass. ``lp-equiv-bad`` builds the LP RTL from a copy of
 ``lp/rtl.patch`` edited by ``tests/cases/lp/enable_inverted.sed``, which inverts the enable of the
 sequencer's new header gate, and passes only when every seed ends on a
-mismatch (``LP-EQUIV BAD INPUT CAUGHT``). The simulator is built again only when the content of a
-source changes. Each seed runs as one process of one thread, and its log is
-``build/lp_equiv/<good or bad>/logs/seed_<n>.log``.
+mismatch (``LP-EQUIV BAD INPUT CAUGHT``). ``lp-equiv-short`` does the same with
+``tests/cases/lp/kept_two_slots.sed``, which keeps the older sums of slots 0 and 1 only. That copy
+fails only where slot 2 comes back 3 cycles after its last write, so the target shows that the
+stimulus reaches the kept sums. It takes about 12 seconds with its build and is not run in CI. The
+simulator is built again only when the content of a source changes. Each seed runs as one process
+of one thread, and its log is ``build/lp_equiv/<good, bad or short>/logs/seed_<n>.log``.
 
 .. list-table::
    :header-rows: 1
@@ -774,6 +778,9 @@ source changes. Each seed runs as one process of one thread, and its log is
    * - ``LP_EQUIV_BAD_SEEDS``
      - 1 2
      - seeds of ``lp-equiv-bad``
+   * - ``LP_EQUIV_SHORT_SEEDS``
+     - 1 2
+     - seeds of ``lp-equiv-short``
    * - ``LP_EQUIV_THREADS``
      - 4
      - Verilator build jobs, and seeds run at a time
@@ -833,7 +840,10 @@ Limits
 ~~~~~~
 
 The comparison sees the ports alone, so a difference that stays inside the block during a run is
-not found. A kept sum that is taken in place of an equal SRAM word is one such difference. The
+not found. A kept sum that is taken in place of an equal SRAM word is one such difference, so the
+LP copy edited by ``tests/cases/lp/older_gate_flag.sed`` (the older sum's gate enabled by the flag
+of the write on port B) passes. Its older sum goes stale only after slots 2 and 3 of one turn, and
+the only slot that can then match it is slot 1, whose SRAM word by then holds the same sum. The
 check runs the RTL at zero delay, with the kit's clock-gate model, and it says nothing about
 glitches or timing of the gated clocks. Scan shift and ``scan_mode`` are never used. The
 accumulators stay far from their bound, step indices stay below 40, and inputs change only at the

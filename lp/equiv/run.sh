@@ -4,6 +4,7 @@ set -euo pipefail
 jobs=4
 cycles=0
 expect=pass
+name=lp-equiv-bad
 logs=""
 limit=600
 while [ $# -gt 0 ]; do
@@ -11,6 +12,7 @@ while [ $# -gt 0 ]; do
     --jobs) jobs="$2"; shift 2 ;;
     --cycles) cycles="$2"; shift 2 ;;
     --expect-mismatch) expect=mismatch; shift ;;
+    --name) name="$2"; shift 2 ;;
     --logs) logs="$2"; shift 2 ;;
     *) break ;;
   esac
@@ -72,9 +74,9 @@ for seed in "${seeds[@]}"; do
   else
     first="$(grep -m 1 "MISMATCH" "$log" || true)"
     if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && [[ "$last" == "LP-EQUIV FAIL"* ]] && [ -n "$first" ]; then
-      echo "lp-equiv-bad: seed $seed failed as it must, in $seconds s: ${first#lp_equiv: }"
+      echo "$name: seed $seed failed as it must, in $seconds s: ${first#lp_equiv: }"
     else
-      echo "lp-equiv-bad: seed $seed did not end on a mismatch (exit $status, $seconds s): ${last:-no result line}"
+      echo "$name: seed $seed did not end on a mismatch (exit $status, $seconds s): ${last:-no result line}"
       failed=$((failed + 1))
     fi
   fi
@@ -85,7 +87,7 @@ if [ "$expect" = pass ]; then
   echo "lp-equiv: $((${#seeds[@]} - failed)) of ${#seeds[@]} seeds passed"
   [ "$failed" -eq 0 ] && echo "LP-EQUIV PASS" || echo "LP-EQUIV FAIL"
 else
-  echo "lp-equiv-bad: $((${#seeds[@]} - failed)) of ${#seeds[@]} seeds caught the bad input"
+  echo "$name: $((${#seeds[@]} - failed)) of ${#seeds[@]} seeds caught the bad input"
   if [ "$failed" -eq 0 ]; then
     echo "LP-EQUIV BAD INPUT CAUGHT"
   else

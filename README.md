@@ -437,7 +437,8 @@ for the derivative `make 4l-rtl`, `make 4l-synth` to `make 4l-eco` stage by stag
 `make 4l-views-commit`, `make 4l-own-checks`, `make 4l-check-slices`, `make 4l-check-floorplan`,
 `make 4l-spare-table`, `make 4l-layout-image`, `make 4l-integration-pins` and `make 4l-signoff`, and for
 the low-power implementation `make lp-rtl`, `make lp-bench` (the twelve runs of A1 on its RTL), `make
-lp-equiv` and `make lp-equiv-bad`, `make -f lp/lp.mk lp-synth` to `lp-eco` stage by stage,
+lp-equiv`, `make lp-equiv-bad`, `make lp-equiv-short` (a mutant only the short dwell turns reach),
+`make -f lp/lp.mk lp-synth` to `lp-eco` stage by stage,
 `make lp-power-estimate LP_ESTIMATE_STAGE=4_cts` (a stage's power against A1's),
 `make lp-power-breakdown-a1`, `make lp-power-dwell`, `make lp-views`, `make lp-own-checks` and
 `make lp-signoff`.
