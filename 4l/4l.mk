@@ -108,10 +108,14 @@ D4L_ECO_ANTENNA = $(D4L_BUILD)/eco_antenna
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
 D4L_ECO_INPUTS = $(addprefix $(D4L_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl) $(D4L_SHIMS)
 D4L_ECO_ORFS = $(D4L_ORFS) FLOW_VARIANT=4l_eco BTF_ECO_SOURCE=$(D4L_RESULTS) BTF_ECO_ANTENNA=$(D4L_ECO_ANTENNA)/items.tsv \
-  BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) BTF_ECO_CAP_MARGIN=$(D4L_ECO_CAP_MARGIN) RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
+  BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) BTF_ECO_CAP_MARGIN=$(D4L_ECO_CAP_MARGIN) \
+  BTF_ECO_CAP_UPSIZE=$(D4L_ECO_CAP_UPSIZE) RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
 D4L_ECO_CLOCK_WINDOW = 0.40
 # Sign-off read three pins of the mended layout 3% over 300 fF where the ECO had left them inside its 5% margin
 D4L_ECO_CAP_MARGIN = 15
+# The margin did not clear them, since repair_design has no wire estimate after routing; the ECO's own step upsizes or
+# buffers each driver over 90% of its limit on the annotated load (flow/eco.tcl)
+D4L_ECO_CAP_UPSIZE = 10
 4l-eco: 4l-eco-antenna
 	$(D4L_STAGE) eco --after eco-antenna --inputs $(D4L_ECO_INPUTS) --outputs $(D4L_ECO_RESULTS)/6_final.odb $(D4L_ECO_RESULTS)/6_final.gds \
 	  --command "rm -rf $(D4L_ECO_RESULTS) && mkdir -p $(D4L_ECO_RESULTS) && \
@@ -165,7 +169,7 @@ D4L_SIGNOFF_LOCK ?=
 	  -j $(D4L_SIGNOFF_CORES) --out $(D4L_SIGNOFF_OUT) $(D4L_SIGNOFF_ARGS) > $(D4L_BUILD)/signoff.log 2>&1; \
 	  tail -n 3 $(D4L_BUILD)/signoff.log; tail -n 1 $(D4L_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \
 	name=checks; run "own checks of the derivative, slices and floorplan included" \
-	  $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-own-checks; \
+	  $(MAKE) --no-print-directory -f $(D4L_ROOT)/4l/4l.mk 4l-own-checks D4L_OWN_SIGNOFF=$(D4L_ROOT)/$(D4L_SIGNOFF_OUT); \
 	if [ -n "$$failed" ]; then echo "4l-signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "4l-signoff: every check passed"
 

@@ -100,11 +100,87 @@ proc report_corners {stage} {
 source $::env(BTF_FLOW)/reroute.tcl
 set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 
+# Upsize or buffer the drivers whose annotated load sits near the capacitance limit
+# repair_design sizes a net on its own wire estimate, and there is none after routing (EST-0027), so it counted the
+# derivative's long lane_mode and lane_slot nets as repaired while they stayed at 300-311 fF against Liberty's 300 fF
+# of an x1 buffer or register (run signoff-1.5). This step reads the load at slow from the annotated parasitics,
+# which are scaled as sign-off's are, and gives each driver over (100 - BTF_ECO_CAP_UPSIZE)% of its limit the next
+# drive of its family that mapping may use, or, where there is none (the registers' larger sizes are kept out of
+# mapping), a buffer beside its output that takes all its loads. One pass a round: a new net has no parasitics until
+# the next extraction. Without BTF_ECO_CAP_UPSIZE the step does nothing.
+proc eco_capacitance_step {round} {
+  if {![info exists ::env(BTF_ECO_CAP_UPSIZE)]} {
+    return
+  }
+  set margin $::env(BTF_ECO_CAP_UPSIZE)
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 1000000 -digits 5 -scenes slow
+  set report [sta::redirect_string_end]
+  set over {}
+  set rows 0
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$} $line -> name limit cap slack verdict]} {
+      incr rows
+      if {$cap > $limit * (100.0 - $margin) / 100.0} {
+        lappend over [list $name $limit $cap]
+      }
+    } elseif {$line ni {"" "max capacitance"} && ![regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] && ![regexp {^-+$} $line]} {
+      error "eco: unexpected line in the capacitance report: $line"
+    }
+  }
+  if {$rows == 0} {
+    error "eco: the capacitance report lists no pin"
+  }
+  puts "eco: round $round, [llength $over] of $rows pins over [expr {100 - $margin}]% of their capacitance limit at slow"
+  set buffered 0
+  foreach item $over {
+    lassign $item name limit cap
+    set load "[format %.1f [expr {$cap * 1000}]] fF of [format %.0f [expr {$limit * 1000}]]"
+    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    if {[llength $pin] != 1} {
+      puts "eco: $name left at $load, not a cell's pin"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} {
+      puts "eco: $name left at $load, a macro or a held cell"
+      continue
+    }
+    set bigger ""
+    if {[regexp {^(.+)_(\d+)$} [$master getName] -> family size]} {
+      foreach next {2 4 8 16} {
+        set candidate [$db findMaster ${family}_$next]
+        if {$next > $size && $candidate ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) ${family}_$next] < 0} {
+          set bigger $candidate
+          break
+        }
+      }
+    }
+    if {$bigger ne ""} {
+      $inst swapMaster $bigger
+      puts "eco: $name at $load, [$master getName] to [$bigger getName]"
+      continue
+    }
+    incr buffered
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_cap_${round}_$buffered -net_name eco_cap_net_${round}_$buffered
+    puts "eco: $name at $load, a buffer takes its loads"
+  }
+}
+
 # Repair slew, capacitance, fanout, setup and hold at both corners
 # BTF_ECO_CAP_MARGIN widens the capacitance margin for a part whose sign-off extraction reads more than this one.
 proc repair_corners {round} {
   set cap_margin [expr {[info exists ::env(BTF_ECO_CAP_MARGIN)] ? $::env(BTF_ECO_CAP_MARGIN) : 5}]
   repair_design -verbose -slew_margin 5 -cap_margin $cap_margin
+  eco_capacitance_step $round
   repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
   report_corners "round $round, after repair"
 

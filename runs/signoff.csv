@@ -17,7 +17,7 @@ btf,timed_endpoints,28296
 btf,wire_length_um,2.185e+06
 btf-4l,bench_exc_latency_cycles,8
 btf-4l,bench_msps,458.1
-btf-4l,cell_area_um2,998611
+btf-4l,cell_area_um2,998673
 btf-4l,core_area_um2,3.76868e+06
 btf-4l,die_area_um2,3.85577e+06
 btf-4l,exc_latency_spread_cycles,0
@@ -26,11 +26,11 @@ btf-4l,exceptions,10
 btf-4l,hold_slack_ns,0.050916
 btf-4l,max_delays_ns,66.085
 btf-4l,period_ns,8.695
-btf-4l,power_mw,71.7386
-btf-4l,setup_slack_ns,0.077153
+btf-4l,power_mw,71.7373
+btf-4l,setup_slack_ns,0.064139
 btf-4l,synth_cells,58513
 btf-4l,timed_endpoints,35108
-btf-4l,wire_length_um,2.83712e+06
+btf-4l,wire_length_um,2.83656e+06
 btf-a1,bench_exc_latency_cycles,8
 btf-a1,bench_msps,343.9
 btf-a1,cell_area_um2,792931
