@@ -34,7 +34,7 @@ LP_PLACE_INPUTS = $(addprefix $(LP_ROOT)/,flow/place_report.tcl scripts/flow/che
 LP_CTS_INPUTS = $(addprefix $(LP_FLOW)/,clock_trunk.tcl cts_repair.tcl) $(addprefix $(LP_RELEASED)/,cts_repair.tcl clock_lift.tcl)
 LP_GRT_INPUTS = $(LP_FLOW)/route_layers.tcl $(LP_ROOT)/4l/flow/antennas.tcl $(addprefix $(LP_RELEASED)/,route_layers.tcl \
   sram_diodes.tcl clock_balance.tcl clock_lift.tcl)
-LP_ROUTE_INPUTS = $(addprefix $(LP_RELEASED)/,route_fanout.tcl reroute.tcl)
+LP_ROUTE_INPUTS = $(LP_ROOT)/4l/flow/route_fanout.tcl $(LP_RELEASED)/reroute.tcl
 
 .PHONY: lp-rtl lp-synth lp-synth-stage lp-floorplan lp-gpl lp-place lp-cts lp-grt lp-route lp-final
 
@@ -90,10 +90,13 @@ lp-grt: lp-cts
 	  POST_GLOBAL_ROUTE_TCL=$(LP_ROOT)/4l/flow/antennas.tcl do-5_1_grt"
 
 # Detailed route and fill
+# The fanout split after the router's diodes is the four-lane derivative's, used as it is. The released one splits with
+# repair_design, which stopped on the SRAM wrapper's held read-enable delay cell once the router had put diodes on that
+# net (RSZ-3006 in the first layout of the accumulators' gated sums).
 lp-route: lp-grt
 	$(LP_STAGE) route --after grt --inputs $(LP_ROUTE_INPUTS) --outputs $(LP_RESULTS)/5_route.odb \
 	  --command "rm -f $(LP_RESULTS)/5_2_*.odb $(LP_RESULTS)/5_3_*.odb $(LP_RESULTS)/5_route.* && \
-	  $(LP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	  $(LP_ORFS) POST_DETAIL_ROUTE_TCL=$(LP_ROOT)/4l/flow/route_fanout.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # Final database, netlist, parasitics and GDS
 lp-final: lp-route
@@ -167,8 +170,10 @@ LP_SIGNOFF_LOCK ?=
 # The build folder as sign-off's configuration names it, from the project's root
 LP_SIGNOFF_BUILD = -D build=$(patsubst $(LP_ROOT)/%,%,$(LP_BUILD))
 # Sign-off builds each planted fault with make in a copy of the project, so this make's variables are kept from it
-# (a build folder given here would otherwise send the copy's build into this one).
-LP_SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL
+# (a build folder given here would otherwise send the copy's build into this one). A variable given on the command
+# line also reaches the environment, so LP_BUILD is dropped as well: with LP_BUILD=build/lp6 the copy's planted RTL was
+# written into build/lp6/rtl.
+LP_SIGNOFF_ENV = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u LP_BUILD
 .PHONY: lp-signoff lp-power-dwell
 lp-signoff:
 	@failed=""; \
@@ -182,7 +187,7 @@ lp-signoff:
 	name=dwell; run "power in the dwell window against revision A1's" $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk \
 	  lp-power-dwell; \
 	name=checks; run "own checks of the implementation, slices and floorplan included" \
-	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-own-checks; \
+	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-own-checks LP_OWN_SIGNOFF=$(LP_ROOT)/$(LP_SIGNOFF_OUT); \
 	if [ -n "$$failed" ]; then echo "lp-signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "lp-signoff: every check passed"
 

@@ -72,6 +72,12 @@ set stage [lindex $stages 0]
 set db_stage [sta::sta_to_db_inst $stage]
 set before [cell_states]
 set connections_before [net_signatures]
+
+# Start the incremental route before any cell changes
+# The global router guides only the nets that changed after it started. The root buffer's new net was left without a
+# route in the first layout of the accumulators' gated sums, where the buffer stood on a legal site and so never moved.
+remove_fillers
+global_route -start_incremental
 set best [get_property $stage ref_name]
 set best_error [expr {abs([axi_mean] - $reference)}]
 puts [format "eco_arrival: %s, axi_aclk mean %.3f ns at slow, A1 %.3f ns" $best [axi_mean] $reference]
@@ -105,9 +111,19 @@ if {$best_error > 0.05} {
 }
 
 # Reroute the stage's nets, and fill and connect again
-remove_fillers
-global_route -start_incremental
 reroute $before $connections_before 3 eco_arrival [list -output_drc $::env(REPORTS_DIR)/6_eco_arrival_drc.rpt -verbose 1]
+
+# Stop on a net left without a route
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+    [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "eco_arrival: [llength $unrouted] nets have no route, for example [lrange $unrouted 0 4]"
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 foreach inst [$block getInsts] {
