@@ -624,8 +624,9 @@ Low-power implementation
 a drop-in for A1: the cell is ``btf``, its outline, pins, pin order, supply straps and register map
 are A1's, ``REVISION`` reads 1, and every output is the same as A1's in every cycle. You place A1 or
 ``btf-lp`` in the same site. What differs is inside: seven more register groups of the sequencer and
-the bus interface take the clock only when they load, the drain's inputs stay still during dwell, and
-the clock tree is built with smaller buffers. Gislaved-BTF plan, section Low-power implementation,
+the bus interface take the clock only when they load, the accumulators keep their two older sums
+only for slots 0 to 2, the drain's inputs stay still during dwell, and the clock tree is built with
+smaller buffers. Gislaved-BTF plan, section Low-power implementation,
 describes it.
 
 Views of the low-power implementation
@@ -649,9 +650,10 @@ are the implementation's own, so the chip's LVS and flat timing must read them.
 Timing of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The chip's clock tree can stay as it was balanced for A1, because the mean clock arrival of
-``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast corners, on sign-off's
-parasitics (run ``lp-3``, own clock tree check):
+The mean clock arrival of ``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast
+corners, on sign-off's parasitics, except ``clk`` at slow, which arrives 0.134 ns later (run ``lp-6``,
+own clock tree check, an open item of this release). A chip tree balanced for A1 loses that much
+setup at slow on the paths between the chip's ``clk`` registers and ``btf-lp``'s ``clk`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -662,31 +664,31 @@ parasitics (run ``lp-3``, own clock tree check):
      - Insertion (latest), ``btf-lp``
      - Skew, ``btf-lp``
    * - ``clk``, slow
-     - 1.991 ns
-     - 1.909 ns
-     - 2.273 ns
-     - 0.429 ns
+     - 2.045 ns
+     - 1.911 ns
+     - 2.296 ns
+     - 0.427 ns
    * - ``clk``, fast
-     - 0.857 ns
+     - 0.882 ns
      - 0.829 ns
-     - 0.971 ns
-     - 0.174 ns
+     - 0.985 ns
+     - 0.180 ns
    * - ``axi_aclk``, slow
-     - 2.031 ns
-     - 2.079 ns
-     - 2.136 ns
-     - 0.435 ns
+     - 2.117 ns
+     - 2.103 ns
+     - 2.211 ns
+     - 0.235 ns
    * - ``axi_aclk``, fast
-     - 0.830 ns
-     - 0.843 ns
-     - 0.869 ns
-     - 0.176 ns
+     - 0.859 ns
+     - 0.850 ns
+     - 0.892 ns
+     - 0.083 ns
 
 The arrival at each port register is not A1's, though, and the input paths carry other buffers, so
-many port figures of the timing models move. The largest moves at slow are on ``adc_data`` (setup
-and hold each up to 0.91 ns either way), the bus inputs (the setup of ``s_axi_rready``,
-``s_axi_wvalid`` and ``s_axi_awvalid`` falls by 1.0 to 1.1 ns, the hold of ``s_axi_awaddr`` by up to
-0.64 ns) and ``scan_in`` (up to 0.76 ns). You must time a chip with ``btf-lp`` with its own models.
+many port figures of the timing models move. The largest moves at slow are on the bus valids and
+``s_axi_rready`` (setup falls by 1.2 to 1.4 ns), ``adc_data`` (setup and hold each up to 0.97 ns
+either way), the bus data and addresses (up to 0.62 ns), and the drain outputs, which leave up to
+0.59 ns later. You must time a chip with ``btf-lp`` with its own models.
 The table below lists every timing arc whose figure differs from A1's by more than 50 ps in any of the
 six models, with the worst change of each model. It is written by ``make lp-liberty-diff`` from the
 committed views.
@@ -696,10 +698,10 @@ committed views.
 Power of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supply straps are A1's. On the sustained workload ``btf-lp`` takes 46.89 mW at the typical
-corner (A1 53.55 mW), and 80.22 mW over the dwell turns alone (A1 88.26 mW), of which the SRAMs take
-36.19 mW (run ``lp-3``). Its static IR drop is 0.079%, and the largest current of a TopMetal1 strap
-with joins at most 200 um apart is 0.78 mA, 2.4% of its limit, so the join spacing of section Supply
+The supply straps are A1's. On the sustained workload ``btf-lp`` takes 47.20 mW at the typical
+corner (A1 54.79 mW), and 81.10 mW over the dwell turns alone (A1 92.55 mW), of which the SRAMs take
+36.19 mW (run ``lp-6``). Its static IR drop is 0.068%, and the largest current of a TopMetal1 strap
+with joins at most 200 um apart is 0.76 mA, 2.3% of its limit, so the join spacing of section Supply
 connection and current holds. Budget the chip's supply for a sweep with the dwell figure.
 
 Scan of the low-power implementation

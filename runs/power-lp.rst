@@ -322,3 +322,70 @@ estimates of the attempts:
 
 None of these reaches 0.78 mW alone without giving up arrival margin, so the implementation stands at
 attempt 3.
+
+Release 1.5: the kept sums behind their own gates (run lp-6)
+-------------------------------------------------------------
+
+The mended accumulator of release 1.5 shifts its two older sums on every write, 82 more flops an
+accumulator that take every dwell beat, and ``btf-lp``'s first layout of the mend (run
+``signoff-1.5``) missed both goals: 48.71 mW over the whole run and 84.87 mW in the window. A write
+can meet one of the two older sums only in a turn of 1 to 3 beats, and then only for slots 0 to 2,
+since the slot counts up from 0 at each marker and the mode changes only at a marker. The
+implementation's RTL patch therefore keeps those two sums for slots 0 to 2 only, each behind a clock
+gate of its own, with a flag shifted on every write that says whether the entry holds such a slot
+(design review, row R15-PWR). A dwell beat now clocks 3 more flops an accumulator in place of 82.
+The side-by-side check of A1's and the implementation's RTL, whose stimulus now runs one dwell
+period in three on turns of 1 to 4 beats, passes 6 of 6 seeds, and a copy that keeps slots 0 and 1
+only fails it.
+
+The layout was made again from synthesis in ``build/lp6`` and signed off (run ``lp-6``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Whole run, signoff-1.5
+     - Whole run, lp-6
+     - Dwell window, signoff-1.5
+     - Dwell window, lp-6
+   * - Clock network
+     - 8.95
+     - 8.83
+     - 10.79
+     - 10.11
+   * - Sequential
+     - 17.45
+     - 16.16
+     - 22.84
+     - 19.95
+   * - Combinational
+     - 12.27
+     - 12.17
+     - 15.04
+     - 14.85
+   * - SRAM macros
+     - 10.04
+     - 10.04
+     - 36.19
+     - 36.19
+   * - Total
+     - **48.71**
+     - **47.20**
+     - **84.87**
+     - **81.10**
+
+Both goals are met: 47.20 mW against 48.0 mW over the whole run, and 81.10 mW in the window, 12.4%
+below A1's 92.55 mW where 10% is asked:
+
+.. code-block:: text
+
+   power_window: revision A1: 92.554 mW, SRAM macros 36.195 mW, over 7400 ns
+   power_window: this part:   81.104 mW, SRAM macros 36.194 mW
+   power_window: -12.4% against A1, within the 83.299 mW allowed (10% below A1)
+   power_window: PASS
+
+The ``clk`` mean arrival stays 0.134 ns after A1's at slow (LP-ARRIVAL, pending). The trees below the
+clock gates are ``buf_4``, and the clock balance lifts 1,466 early sinks to 0.38 ns below the latest
+one. On this database, with the ECO's extraction, ``buf_8`` at the 250 buffers that the gates drive
+would move the mean 0.019 ns earlier, and taking out every lift stage 0.042 ns, so neither closes
+the window alone, and both would give back part of the saving.

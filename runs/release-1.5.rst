@@ -208,10 +208,73 @@ rules out, as for every release of over 10,000 cells; those rules passed in ``si
    SIGNOFF PASS btf: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS btf-a1: 33 passed; not applicable: levels
 
+Closing the derivative and btf-lp (runs cap-4l and lp-6)
+--------------------------------------------------------
+
+``repair_design`` in the ECO sizes a net on its own wire estimate, and after routing there is none
+(``EST-0027 no estimated parasitics``), so it counted the derivative's long ``lane_mode`` and
+``lane_slot`` nets as repaired. ``flow/eco.tcl`` now reads each driver's load at slow from the
+annotated parasitics, scaled as sign-off's are, and gives each driver past 90% of its Liberty limit
+the next drive of its family that mapping may use, or a ``buf_4`` beside it where the registers'
+larger sizes are kept out of mapping. Only the derivative sets the step (``BTF_ECO_CAP_UPSIZE`` in
+``4l/4l.mk``). Run ``cap-4l`` reran its ECO stage:
+
+.. code-block:: text
+
+   eco: round 1, 9 of 64756 pins over 90% of their capacitance limit at slow
+   eco: fanout16119/X at 340.9 fF of 300, sg13g2_buf_1 to sg13g2_buf_2
+   eco: u_btf.u_delay.lane_mode[6]/Q at 310.0 fF of 300, a buffer takes its loads
+   eco: u_btf.u_delay.lane_slot[4]/Q at 300.9 fF of 300, a buffer takes its loads
+   eco: round 2, 1 of 64798 pins over 90% of their capacitance limit at slow
+   eco: round 2, after repair, slow setup WNS 0.137 ns, hold WNS 0.169 ns
+   SIGNOFF PASS btf-4l: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS btf-4l: 31 passed; not applicable: frozen, levels, faults        (--release)
+
+Sign-off's largest load is now 264.9 fF (``place14683/X``), every own check passed, the views were
+committed again (the LEF is unchanged), and the capacitance rows left ``signoff/pending``. The first
+run of this sign-off went into a folder of its own while the own checks still read the default one,
+so its scan enable check read the old parasitics (``1 of 1131 drivers ... have no parasitics``); the
+``4l-signoff`` and ``lp-signoff`` targets now pass their sign-off folder to the own checks. A0's ECO
+stage ran again with the new ``flow/eco.tcl`` and wrote A0's database byte for byte (SHA-256
+``d73865d8...``), with views equal to the committed ones.
+
+``btf-lp``'s RTL patch keeps the two older sums of each accumulator for slots 0 to 2 only
+(``runs/power-lp.rst``, design review rows R15-PWR and R15-LPFLOW), and the layout was made again
+from synthesis in ``build/lp6`` (run ``lp-6``). Its first route stopped in the released fanout
+split on the SRAM wrapper's held read-enable delay cell (``RSZ-3006`` on ``sram_rd_en_i``, 14 loads
+with 8 diodes), so the route stage takes the derivative's split. Its first ECO left the bus clock's
+new root buffer net without a route, and the arrival step read the mean 0.276 ns early:
+
+.. code-block:: text
+
+   eco_arrival: after the reroute, axi_aclk mean 1.827 ns at slow, -0.276 ns from A1's
+   0 open:                                   (the unrouted-net test on signoff-1.5's database)
+   1 open: axi_aclk_root_drive_net13683      (the same test on this database)
+   eco_arrival: after the reroute, axi_aclk mean 2.117 ns at slow, +0.014 ns from A1's   (second ECO)
+
+The step now starts the incremental route before it changes a cell and stops on a net with no
+route. Sign-off of ``lp-6``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL btf-lp (not signed off): 31 passed; failed: mutants; not applicable: levels, record
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   power_window: -12.4% against A1, within the 83.299 mW allowed (10% below A1)
+   clock_tree: slow: clk      mean arrival 2.045 ns, reference 1.911 ns, difference +0.134 ns (window 0.10), OUTSIDE THE WINDOW
+
+The goals (47.20 mW), DRC (no notch), strict antenna (no gate over) and the dwell window now pass,
+and those rows left ``signoff/pending``. The mutant score and the ``clk`` arrival are pending (open
+items in the README). The first sign-off of ``lp-6`` was made with ``LP_BUILD=build/lp6`` given to
+make: it judged the bench, mutants, coverage and RTL equivalence on the RTL in ``build/lp/rtl``,
+which still held the earlier patch (600 registers differed), and its planted fault's copy wrote into
+``build/lp6/rtl``. ``build/lp/rtl`` was written again from the new patch, ``lp-signoff`` now drops
+``LP_BUILD`` from the sign-off run's environment, and the run above is the second.
+
 What was not run
 ----------------
 
 ``make signoff`` from a clean clone, so release 1.5's databases are not shown to rebuild from the
-committed files, except A0's ECO stage, which ran twice with the same views; ``signoff run
---release`` on ``btf-4l`` and ``btf-lp``, which have open items; the equivalence of ``btf-lp``'s netlist against A1's beyond its own RTL
-check and the side-by-side check of the two RTL versions.
+committed files, except A0's ECO stage, which ran three times with the same views; ``signoff run
+--release`` on ``btf-lp``, which has open items; the equivalence of ``btf-lp``'s netlist against A1's
+beyond its own RTL check and the side-by-side check of the two RTL versions; revision A1's stages
+after A0's ECO stage ran again (their inputs are byte for byte those of ``signoff-1.5``).

@@ -722,3 +722,33 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 792,931 (A0, A1)
      - release-1.5
+   * - cap-4l
+     - f723630
+     - the derivative's ECO again with the capacitance step (nine drivers upsized or buffered in round 1, one in round 2), its views, and signoff run --record: SIGNOFF PASS (30 passed), every own check passed; A0's ECO stage ran again with the same flow/eco.tcl and gave A0's database byte for byte, with views equal to the committed ones
+     - +0.064 (4L)
+     - 0
+     - +0.051 (4L)
+     - 0
+     - 0
+     - 998,673 (4L)
+     - release-1.5
+   * - cap-4l-release
+     - f723630
+     - signoff run --release on the database of cap-4l: SIGNOFF PASS for btf-4l (31 passed), lock and record compared
+     - +0.064 (4L)
+     - 0
+     - +0.051 (4L)
+     - 0
+     - 0
+     - 998,673 (4L)
+     - release-1.5
+   * - lp-6
+     - 7d408fb
+     - btf-lp laid out again from synthesis in build/lp6 with the older sums kept for slots 0 to 2 only, its views, and signoff run --record: SIGNOFF FAIL (31 passed; mutants 25 of 30, now pending, so OPEN); dwell window 81.10 mW (passed); own checks passed but the clock tree check (clk +0.134 ns from A1's mean at slow)
+     - +0.149 (LP)
+     - 0
+     - +0.058 (LP)
+     - 0
+     - 0
+     - 773,958 (LP)
+     - release-1.5

@@ -49,17 +49,17 @@ btf-a1,timed_endpoints,28298
 btf-a1,wire_length_um,2.19034e+06
 btf-lp,bench_exc_latency_cycles,8
 btf-lp,bench_msps,343.9
-btf-lp,cell_area_um2,777254
+btf-lp,cell_area_um2,773958
 btf-lp,core_area_um2,2.91354e+06
 btf-lp,die_area_um2,2.99017e+06
 btf-lp,exc_latency_spread_cycles,0
-btf-lp,excepted_endpoints,7296
+btf-lp,excepted_endpoints,7164
 btf-lp,exceptions,10
-btf-lp,hold_slack_ns,0.039098
+btf-lp,hold_slack_ns,0.058233
 btf-lp,max_delays_ns,66.085
 btf-lp,period_ns,8.695
-btf-lp,power_mw,48.7085
-btf-lp,setup_slack_ns,0.233047
-btf-lp,synth_cells,46031
-btf-lp,timed_endpoints,28376
-btf-lp,wire_length_um,2.15868e+06
+btf-lp,power_mw,47.1985
+btf-lp,setup_slack_ns,0.148558
+btf-lp,synth_cells,45908
+btf-lp,timed_endpoints,28046
+btf-lp,wire_length_um,2.17764e+06

@@ -34,23 +34,29 @@ transfer only at an edge with its valids high. The new bench cases fail on relea
 pass on the mended RTL of every part. Each part was laid out again from the mended RTL in the work
 tree, in the core frozen at its RTL freeze (run `mend-1.5`, `runs/release-1.5.rst`): revision A0
 from its RTL, revision A1 from A0's new database by the metal-only map and route, and the
-derivative and `btf-lp` from their RTL. The files of commit 0afa638 build every one of these
-databases (later commits are records and documents). Its sign-off runs (`signoff-1.5`, with
-`--record`):
+derivative and `btf-lp` from their RTL. After their first sign-off (run `signoff-1.5`), the
+derivative's ECO gained a step that upsizes or buffers each driver near its capacitance limit (run
+`cap-4l`), and `btf-lp` keeps the accumulators' older sums only for the slots that can use them,
+laid out again from synthesis (run `lp-6`). The sign-off runs, each with `--record`:
 
-| Part | Verdict | Setup, hold WNS (ns) | Power, sustained workload | What stays open |
-| --- | --- | --- | --- | --- |
-| `btf` (A0) | **SIGNOFF PASS**, 30 passed | +0.139, +0.052 | 54.78 mW | utilization in the frozen core |
-| `btf-a1` | **SIGNOFF PASS**, 32 passed (frozen against A0's new database) | +0.139, +0.036 | 54.79 mW | as A0 |
-| `btf-4l` | SIGNOFF OPEN, 29 passed | +0.077, +0.051 | 71.74 mW | capacitance of three pins, utilization |
-| `btf-lp` | SIGNOFF FAIL, 30 passed | +0.233, +0.039 | 48.71 mW | a Metal2 notch, the power goal, the dwell window, `clk` arrival, two antenna gates, utilization |
+| Part | Verdict | Setup, hold WNS (ns) | Power, sustained workload | What stays open | Run, commit |
+| --- | --- | --- | --- | --- | --- |
+| `btf` (A0) | **SIGNOFF PASS**, 30 passed | +0.139, +0.052 | 54.78 mW | utilization in the frozen core | signoff-1.5, 0afa638 |
+| `btf-a1` | **SIGNOFF PASS**, 32 passed (frozen against A0's new database) | +0.139, +0.036 | 54.79 mW | as A0 | signoff-1.5, 0afa638 |
+| `btf-4l` | **SIGNOFF PASS**, 30 passed | +0.064, +0.051 | 71.74 mW | utilization in the frozen core | cap-4l, f723630 |
+| `btf-lp` | SIGNOFF FAIL, 31 passed (mutants 25 of 30, now pending) | +0.149, +0.058 | 47.20 mW | mutants, `clk` arrival | lp-6, 7d408fb |
 
-So revisions A0 and A1 are signed off at release 1.5, and the derivative and `btf-lp` are not.
-`signoff run ... --release` on the same databases (run `signoff-1.5-release`) passed for `btf` (31
-passed) and `btf-a1` (33 passed) with the lock and the record compared; it was not run for the other
-two, which have open items. Every miss stands in `signoff/pending` with its figure and cause, and
-the open items below describe them. A clean-clone `make signoff` of release 1.5 was not made, and it
-would end by naming `btf-4l` and `btf-lp`.
+So revisions A0 and A1 and the derivative are signed off at release 1.5, and `btf-lp` is not: its
+mutant score falls one short of the locked 85%, because the locked bench cannot see the new clock
+gates' test enable or the kept sums' reset, and its `clk` mean arrival lies 0.134 ns after A1's at
+slow, outside the own check's 0.10 ns. `signoff run ... --release` passed for `btf` (31 passed) and
+`btf-a1` (33 passed) on the databases of `signoff-1.5` (run `signoff-1.5-release`), and for
+`btf-4l` (31 passed) on the database of `cap-4l`, with the lock and the record compared; it was not
+run for `btf-lp`. A0's ECO stage ran again after `flow/eco.tcl` gained the capacitance step, which
+the derivative alone sets, and gave A0's database byte for byte, with views equal to the committed
+ones. Every miss stands in `signoff/pending` with its figure and cause, and the open items below
+describe them. A clean-clone `make signoff` of release 1.5 was not made, and it would end by naming
+`btf-lp`.
 
 Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
 derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
@@ -76,13 +82,15 @@ Python in `4l/scripts` loads the released scripts unchanged. The files that the 
 made from are listed with their SHA-256 in `signoff/released_inputs.sha256`, and `make
 check-released` fails when one differs from the list of the latest release. The derivative's six
 own hooks are edited copies of released ones and repeat most of their code. Its ECO takes a
-capacitance margin of 15% (`D4L_ECO_CAP_MARGIN`) where the released parts take 5%. Its views are built by
+capacitance margin of 15% (`D4L_ECO_CAP_MARGIN`) where the released parts take 5%, and it upsizes or
+buffers each driver whose annotated load at slow passes 90% of its limit (`D4L_ECO_CAP_UPSIZE`,
+run `cap-4l`), since `repair_design` has no wire estimate after routing. Its views are built by
 `make 4l-views` into `build/views_4l`, and the LEF, six Liberty models and manifest are committed
 in `views/4l/`.
 
-![Routed layout of the four-lane derivative btf_4l (run signoff-1.5)](doc/layout_4l.png)
+![Routed layout of the four-lane derivative btf_4l (run cap-4l)](doc/layout_4l.png)
 
-The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `signoff-1.5`): four
+The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `cap-4l`): four
 SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
 front end on the left, and its nine spare clusters framed in magenta.
 
@@ -93,38 +101,40 @@ chip: the same function at the ports in every cycle, A0's outline, pins and pin 
 clock arrival. The chip places either A1 or `btf-lp` in the same site. Its RTL is A1's with
 `lp/rtl.patch` (`make lp-rtl` writes it into `build/lp/rtl`), which puts seven more register groups of
 the sequencer and the bus interface behind clock gates (551 flip-flops that otherwise take every clock
-edge while they hold). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
+edge while they hold), and keeps each accumulator's two older sums only for slots 0 to 2, behind gates
+of their own (release 1.5). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
 `lp-eco`), from A0's settings and hooks (A0's frozen outline and the scan stitch among them), with
 its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads, `buf_4` in the
 trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook
 that frees a delay cell which synthesis mapped into the logic.
 
-Where the power goes in release 1.5's layouts (run `signoff-1.5`), in mW at the typical corner:
+Where the power goes in release 1.5's layouts (runs `signoff-1.5` for A1 and `lp-6` for `btf-lp`), in mW
+at the typical corner:
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.71 | 15.65 | 8.95 | 10.79 |
-| Sequential | 19.67 | 25.40 | 17.45 | 22.84 |
-| Combinational | 12.37 | 15.31 | 12.27 | 15.04 |
+| Clock network | 12.71 | 15.65 | 8.83 | 10.11 |
+| Sequential | 19.67 | 25.40 | 16.16 | 19.95 |
+| Combinational | 12.37 | 15.31 | 12.17 | 14.85 |
 | SRAM macros (`macro_power_mw`) | 10.04 | 36.19 | 10.04 | 36.19 |
-| Total (`power_mw`) | 54.78 | 92.55 | 48.71 | 84.87 |
+| Total (`power_mw`) | 54.78 | 92.55 | 47.20 | 81.10 |
 
 Every figure is sign-off's power check at the typical corner, the dwell window's from the
 configurations `signoff/btf_a1_dwell.toml` (run `a1-dwell-1.5`) and `signoff/btf_lp_dwell.toml`
 (`make lp-power-dwell`). The dwell window is the two dwell turns of the workload's step 1 (26,300 to
-33,700 ns), where every beat is accumulated as in a real sweep. In release 1.5 both figures of
-`btf-lp` miss their goals: 48.71 mW against 48.0 mW over the whole run, and 84.87 mW against 83.30
-mW (10% below A1) in the window. Release 1.4's layout met the first (46.89 mW against A1's 53.55
-mW) and missed the second by 0.78 mW (`runs/power-lp.rst`); the accumulators' forwarding registers
-of release 1.5 shift on every write and cost both parts in every dwell beat. The SRAMs' clock,
+33,700 ns), where every beat is accumulated as in a real sweep. Both goals are met in release 1.5:
+47.20 mW against 48.0 mW over the whole run, and 81.10 mW in the window, 12.4% below A1 where 10% is
+asked. The mend's forwarding registers shift on every write; `btf-lp`'s first layout of the mend kept
+them as A1 does and missed both goals (48.71 and 84.87 mW, run `signoff-1.5`), and keeping the two
+older sums for slots 0 to 2 only took 1.51 mW and 3.77 mW off (`runs/power-lp.rst`). The SRAMs' clock,
 enable and address pins are driven as in A1, so their figure stays. The own clock tree check holds
 each clock's mean arrival within 0.10 ns of A1's at slow and fast on sign-off's parasitics; in
-release 1.5 `clk` lies 0.125 ns after A1's at slow (pending), and the integration guide lists every
+release 1.5 `clk` lies 0.134 ns after A1's at slow (pending), and the integration guide lists every
 timing figure that moved by more than 50 ps.
 
-![Routed layout of the low-power implementation btf-lp (run signoff-1.5)](doc/layout_lp.png)
+![Routed layout of the low-power implementation btf-lp (run lp-6)](doc/layout_lp.png)
 
-The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `signoff-1.5`),
+The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `lp-6`),
 laid out on A0's floorplan, with A0's eight spare clusters framed in magenta.
 
 ### Change request of revision A1
@@ -210,38 +220,37 @@ moves by at most 14 ps.
 
 ### Open items
 
-Each of these stands in `signoff/pending` with its figure (run `signoff-1.5`):
+Each of these stands in `signoff/pending` with its figure and run:
 
 - `floorplan-utilization`: the die areas are locked at RTL freeze, and the forwarding registers of
-  release 1.5 fill the frozen cores at floorplan to 55.26% (A0, A1), 55.41% (`btf-4l`) and 55.00%
-  (`btf-lp`) against the starting 54% +- 1 point. The floorplan check reports the item as pending.
-- `btf-4l:electrical:capacitance/*`: three long `lane_mode` nets read 300 to 310.6 fF against 300
-  fF at slow, although the ECO's `repair_design` reported them repaired in both rounds, with a 5%
-  and with a 15% margin.
-- `btf-lp:drc:rule/M2.b`: one 0.21 um notch within the Metal2 of net `_34755_`, left by the
-  detailed router; a reroute of that net is the fix.
-- `btf-lp:goals:power_mw`, `lp-power-window`: `btf-lp` takes 48.71 mW over the workload (goal
-  48.0 mW) and 84.87 mW in the dwell window, 8.3% below A1's 92.55 mW where the goal is 10%. The
-  forwarding registers shift on every write, which costs A1 4.3 mW in the window (design review,
-  R15-PWR), and release 1.4's figures were 46.89 and 80.22 mW against A1's 88.26 mW
-  (`runs/power-lp.rst`).
-- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.125 ns after A1's, outside the
-  0.10 ns window, since the ECO's arrival step sets only `axi_aclk`'s root stage. A chip that
-  balances its tree to A1's loses that much setup on `btf-lp`'s `clk` inputs.
-- `lp-antenna-strict`: two gates of `btf-lp` reach a ratio of 201.4 with no credit for distant
-  drivers, since the ECO's diodes follow the list taken before its arrival step rerouted them.
+  release 1.5 fill the frozen cores at floorplan to 55.26% (A0, A1) and 55.41% (`btf-4l`) against
+  the starting 54% +- 1 point (run `mend-1.5`). The floorplan check reports the item as pending.
+  `btf-lp`, which keeps fewer of them, fills A0's core to 54.83% (run `lp-6`).
+- `btf-lp:mutants:all`: `btf-lp`'s RTL catches 25 of 30 sampled mutants, where 85% is locked (run
+  `lp-6`; 27 before its kept sums were gated). The two new survivors are the written-sum clock
+  gate's `scan_en` inverted at its test enable, which in functional mode opens the gate on every
+  write and so changes only power, since the flags decide every match, and `older_data` without
+  reset, which a dwell's adds read only after the three writes of its first turn. The locked bench
+  can observe neither, and the other three survive in A1 too.
+- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.134 ns after A1's, outside the
+  0.10 ns window (run `lp-6`). The trees below its clock gates are `buf_4` for power, and the clock
+  balance lifts 1,466 early sinks to 0.38 ns below the latest one. On the ECO's extraction, `buf_8`
+  at the 250 buffers that the gates drive would move the mean 0.019 ns earlier and removing every
+  lift stage 0.042 ns, so neither closes it alone. A chip that balances its tree to A1's loses that
+  much setup on `btf-lp`'s `clk` inputs.
 
 Mutants that survive (sign-off's own list, named by their RTL line): in A0 and A1 `wr_data` and
 `sram_wr_en` of an accumulator without reset, `add_in` stuck at 1 in a read gate's enable, an SRAM
 wrapper's `wr_en` stuck at 1 at its request delay cell, and the drift's `mean_hop` stuck at 1; in
 the derivative also `abort_level_q` inverted in the abort edge, `beat_marker` without reset,
 `hop` stuck at 1 for the header's dwell count, the register file's write condition stuck at 1 for
-`STEP_INC`, and `header_issued` stuck at 1. The reset of `wr_data` and `sram_wr_en` can't be seen
+`STEP_INC`, and `header_issued` stuck at 1; in `btf-lp` also the written-sum gate's `scan_en`
+inverted and `older_data` without reset (above). The reset of `wr_data` and `sram_wr_en` can't be seen
 at the ports: with the mend, a sum or word left from reset is read only for slot 0, which every
 step writes at its first marker before any add. The others have no better test yet.
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in `signoff-1.5` for A0 and A1);
+kit's extra rules out for a block of this size (they passed in `signoff-1.5` for A0 and A1, in `cap-4l` for the derivative and in `lp-6` for `btf-lp`);
 the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
@@ -260,8 +269,9 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Every figure below is from release 1.5's layouts (runs `mend-1.5` and `signoff-1.5`, whose
-databases are built by the files of commit 0afa638; `runs/release-1.5.rst`). Earlier releases'
+Every figure below is from release 1.5's layouts (`runs/release-1.5.rst`): runs `mend-1.5` and
+`signoff-1.5` for A0 and A1, whose databases are built by the files of commit 0afa638, run `cap-4l`
+for the derivative (commit f723630) and run `lp-6` for `btf-lp` (commit 7d408fb). Earlier releases'
 figures are in their run records.
 
 Revision A0:
@@ -321,58 +331,58 @@ The four-lane derivative `btf-4l`:
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | -0.281 ns after placement, ideal clocks (+0.077 ns routed) | mend-1.5, 0afa638 |
-| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-1.5, 0afa638 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | -0.281 ns after placement, ideal clocks (+0.064 ns routed) | mend-1.5, 0afa638 |
+| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | cap-4l, f723630 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | cap-4l, f723630 |
 | Utilization at the floorplan | 54% | 55.41% in the core frozen at RTL freeze (pending) | mend-1.5, 0afa638 |
-| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-1.5, 0afa638 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | signoff-1.5, 0afa638 |
-| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-1.5, 0afa638 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5, 0afa638 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-1.5, 0afa638 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-1.5, 0afa638 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.327 ns, 0.413 ns; fast 0.999 ns, 0.153 ns | signoff-1.5, 0afa638 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.478 ns, 0.208 ns; fast 1.014 ns, 0.089 ns | signoff-1.5, 0afa638 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 91.9 ps | signoff-1.5, 0afa638 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.077 ns | signoff-1.5, 0afa638 |
-| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5, 0afa638 |
-| Capacitance, every pin at slow | Liberty limit | three pins at 300 to 310.6 fF against 300 fF (pending) | signoff-1.5, 0afa638 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.854 ns, `scan_mode` 5.458 ns (slow, from the port) | signoff-1.5, 0afa638 |
-| Static IR drop per rail | 3% | VDD 0.078%, VSS 0.072% | signoff-1.5, 0afa638 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.2% | signoff-1.5, 0afa638 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
-| Power, sustained workload | | 71.74 mW (typical corner) | signoff-1.5, 0afa638 |
-| DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5, 0afa638 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN (29 passed, electrical open) | signoff-1.5, 0afa638 |
+| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | cap-4l, f723630 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | cap-4l, f723630 |
+| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | cap-4l, f723630 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | cap-4l, f723630 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | cap-4l, f723630 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | cap-4l, f723630 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.327 ns, 0.413 ns; fast 0.999 ns, 0.153 ns | cap-4l, f723630 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.478 ns, 0.208 ns; fast 1.014 ns, 0.089 ns | cap-4l, f723630 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 91.9 ps | cap-4l, f723630 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.064 ns | cap-4l, f723630 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns | cap-4l, f723630 |
+| Capacitance, every pin at slow | Liberty limit | at most 264.9 fF against 300 fF (`place14683/X`) | cap-4l, f723630 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.701 ns, `scan_mode` 5.458 ns (slow, from the port) | cap-4l, f723630 |
+| Static IR drop per rail | 3% | VDD 0.078%, VSS 0.072% | cap-4l, f723630 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.2% | cap-4l, f723630 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | cap-4l, f723630 |
+| Power, sustained workload | | 71.74 mW (typical corner) | cap-4l, f723630 |
+| DRC, LVS | clean | clean | cap-4l, f723630 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | cap-4l, f723630 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | cap-4l, cap-4l-release, f723630 |
 
 The low-power implementation `btf-lp`:
 
 | Target (specification) | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 48.71 mW (A1 54.79 mW), pending | signoff-1.5, 0afa638 |
-| Power in the dwell window (own check) | at most 83.30 mW, 10% below A1's 92.55 mW | 84.87 mW, 1.57 mW over (pending) | signoff-1.5, 0afa638 |
-| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.19 mW) | signoff-1.5, 0afa638 |
-| Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal; one inverted enable caught | signoff-1.5, 0afa638 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5, 0afa638 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5, 0afa638 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5, 0afa638 |
-| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5, 0afa638 |
-| Utilization at the floorplan | 54% | 55.00% in A0's frozen core (pending) | mend-1.5, 0afa638 |
-| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.125 ns slow (pending), +0.045 ns fast; `axi_aclk` -0.002 ns slow, +0.005 ns fast | signoff-1.5, 0afa638 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.319 ns, 0.430 ns; fast 0.979 ns, 0.176 ns | signoff-1.5, 0afa638 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.171 ns, 0.193 ns; fast 0.881 ns, 0.072 ns | signoff-1.5, 0afa638 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 82.8 ps | signoff-1.5, 0afa638 |
-| Setup WNS, routed, every mode and corner | 0 ns | +0.233 ns | signoff-1.5, 0afa638 |
-| Hold, routed, every mode and corner | 0 ns | +0.039 ns | signoff-1.5, 0afa638 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.307 ns, `scan_mode` 5.563 ns (slow, from the port) | signoff-1.5, 0afa638 |
-| Static IR drop per rail | 3% | VDD 0.062%, VSS 0.060% | signoff-1.5, 0afa638 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 9.5% of a limit (Metal1); straps 2.4% | signoff-1.5, 0afa638 |
-| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5, 0afa638 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 2 gates at 201.4 (pending) | signoff-1.5, 0afa638 |
-| DRC, LVS | clean | one Metal2 notch (M2.b, pending); LVS clean | signoff-1.5, 0afa638 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (30 passed; drc and goals failed, both now pending) | signoff-1.5, 0afa638 |
+| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 47.20 mW (A1 54.79 mW) | lp-6, 7d408fb |
+| Power in the dwell window (own check) | at most 83.30 mW, 10% below A1's 92.55 mW | 81.10 mW, 12.4% below A1 | lp-6, 7d408fb |
+| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.19 mW) | lp-6, 7d408fb |
+| Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal, every kept sum reached; one inverted enable and a copy that keeps slots 0 and 1 only caught | lp-6, 7d408fb |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | lp-6, 7d408fb |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | lp-6, 7d408fb |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (pending), 17 of 20 | lp-6, 7d408fb |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | lp-6, 7d408fb |
+| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | lp-6, 7d408fb |
+| Utilization at the floorplan | 54% | 54.83% in A0's frozen core | lp-6, 7d408fb |
+| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.134 ns slow (pending), +0.053 ns fast; `axi_aclk` +0.014 ns slow, +0.010 ns fast | lp-6, 7d408fb |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.296 ns, 0.427 ns; fast 0.985 ns, 0.180 ns | lp-6, 7d408fb |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.211 ns, 0.235 ns; fast 0.892 ns, 0.083 ns | lp-6, 7d408fb |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 122.1 ps | lp-6, 7d408fb |
+| Setup WNS, routed, every mode and corner | 0 ns | +0.149 ns | lp-6, 7d408fb |
+| Hold, routed, every mode and corner | 0 ns | +0.058 ns | lp-6, 7d408fb |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 14.298 ns, `scan_mode` 5.559 ns (slow, from the port) | lp-6, 7d408fb |
+| Static IR drop per rail | 3% | VDD 0.066%, VSS 0.068% | lp-6, 7d408fb |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 8.6% of a limit (Metal1); straps 2.3% | lp-6, 7d408fb |
+| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | lp-6, 7d408fb |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | lp-6, 7d408fb |
+| DRC, LVS | clean | clean | lp-6, 7d408fb |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (31 passed; mutants failed, now pending) | lp-6, 7d408fb |
 
 ## Hand-off views
 
