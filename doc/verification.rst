@@ -255,6 +255,10 @@ On the mended RTL of release 1.5 (run ``signoff-1.5``) the draw catches 27 of 30
 A0 and A1, 28 of 30 and 17 of 20 on the derivative, and 27 of 30 and 18 of 20 on ``btf-lp``. The
 survivors of A0 are the read-gate enable, the write enable at its delay cell, ``sram_wr_en`` without
 reset and the drift's hop flag of the table below, and ``wr_data`` of an accumulator without reset.
+Once ``btf-lp`` kept its older sums for slots 0 to 2 only (run ``lp-6``), its draw caught 25 of 30
+and 17 of 20, under the bar of 26. Its two new survivors are the written-sum clock gate's
+``scan_en`` inverted at the test enable and ``older_data`` without reset (table below), and the
+other three are A1's.
 
 Two mutants of the draw were proved to change no output. One of them is bit 1 of the sign-corrected
 cosine product stuck at 0. The bit is 0 already at the rounding tie of a negative value, which is
@@ -285,6 +289,13 @@ Mutants that no test can catch
    * - Hop flag of the drift compensator stuck at 1
      - Its snapshot is taken again only after the packet header has left, so no header or register
        read ever shows the extra value.
+   * - ``scan_en`` inverted at the test enable of a ``btf-lp`` written-sum clock gate
+     - In functional mode the gate then opens on every write, so the entry also takes sums of
+       slots 3 and above. Its flag still says that it holds none, so no add reads it, and only the
+       power changes.
+   * - ``older_data`` of a ``btf-lp`` accumulator never reset
+     - An add reads the older sum only for a slot of 0 to 2 written two or three writes before it,
+       and a dwell's adds begin after the writes of its first turn, which pass the product alone.
 
 Four mutants that a port can show needed stimulus that random traffic rarely gives, and each has
 its own test. The ``bus`` run reads a register one bus edge after writing it, which catches a write
