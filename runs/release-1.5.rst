@@ -236,7 +236,8 @@ run of this sign-off went into a folder of its own while the own checks still re
 so its scan enable check read the old parasitics (``1 of 1131 drivers ... have no parasitics``); the
 ``4l-signoff`` and ``lp-signoff`` targets now pass their sign-off folder to the own checks. A0's ECO
 stage ran again with the new ``flow/eco.tcl`` and wrote A0's database byte for byte (SHA-256
-``d73865d8...``), with views equal to the committed ones.
+``d73865d8...``), with views equal to the committed ones. Revision A1's map and route then ran again
+on it and wrote A1's database byte for byte (``9669c398...``), with views equal to ``views/a1``.
 
 ``btf-lp``'s RTL patch keeps the two older sums of each accumulator for slots 0 to 2 only
 (``runs/power-lp.rst``, design review rows R15-PWR and R15-LPFLOW), and the layout was made again
@@ -276,5 +277,6 @@ What was not run
 ``make signoff`` from a clean clone, so release 1.5's databases are not shown to rebuild from the
 committed files, except A0's ECO stage, which ran three times with the same views; ``signoff run
 --release`` on ``btf-lp``, which has open items; the equivalence of ``btf-lp``'s netlist against A1's
-beyond its own RTL check and the side-by-side check of the two RTL versions; revision A1's stages
-after A0's ECO stage ran again (their inputs are byte for byte those of ``signoff-1.5``).
+beyond its own RTL check and the side-by-side check of the two RTL versions; a sign-off run of A0
+and A1 after their stages ran again, since their databases and views came out byte for byte those
+of ``signoff-1.5``.

@@ -724,7 +724,7 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - release-1.5
    * - cap-4l
      - f723630
-     - the derivative's ECO again with the capacitance step (nine drivers upsized or buffered in round 1, one in round 2), its views, and signoff run --record: SIGNOFF PASS (30 passed), every own check passed; A0's ECO stage ran again with the same flow/eco.tcl and gave A0's database byte for byte, with views equal to the committed ones
+     - the derivative's ECO again with the capacitance step (nine drivers upsized or buffered in round 1, one in round 2), its views, and signoff run --record: SIGNOFF PASS (30 passed), every own check passed; A0's ECO stage ran again with the new flow/eco.tcl and gave A0's database byte for byte, and A1's map and route on it A1's, each with views equal to the committed ones
      - +0.064 (4L)
      - 0
      - +0.051 (4L)

@@ -53,8 +53,8 @@ slow, outside the own check's 0.10 ns. `signoff run ... --release` passed for `b
 `btf-a1` (33 passed) on the databases of `signoff-1.5` (run `signoff-1.5-release`), and for
 `btf-4l` (31 passed) on the database of `cap-4l`, with the lock and the record compared; it was not
 run for `btf-lp`. A0's ECO stage ran again after `flow/eco.tcl` gained the capacitance step, which
-the derivative alone sets, and gave A0's database byte for byte, with views equal to the committed
-ones. Every miss stands in `signoff/pending` with its figure and cause, and the open items below
+the derivative alone sets, and gave A0's database byte for byte, and A1's map and route on it gave
+A1's, each with views equal to the committed ones. Every miss stands in `signoff/pending` with its figure and cause, and the open items below
 describe them. A clean-clone `make signoff` of release 1.5 was not made, and it would end by naming
 `btf-lp`.
 
