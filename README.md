@@ -50,13 +50,13 @@ So revisions A0 and A1 and the derivative are signed off at release 1.5, and `bt
 mutant score falls one short of the locked 85%, because the locked bench cannot see the new clock
 gates' test enable or the kept sums' reset, and its `clk` mean arrival lies 0.134 ns after A1's at
 slow, outside the own check's 0.10 ns. `signoff run ... --release` passed for `btf` (31 passed) and
-`btf-a1` (33 passed) on the databases of `signoff-1.5` (run `signoff-1.5-release`), and for
-`btf-4l` (31 passed) on the database of `cap-4l`, with the lock and the record compared; it was not
-run for `btf-lp`. A0's ECO stage ran again after `flow/eco.tcl` gained the capacitance step, which
-the derivative alone sets, and gave A0's database byte for byte, and A1's map and route on it gave
-A1's, each with views equal to the committed ones. Every miss stands in `signoff/pending` with its figure and cause, and the open items below
-describe them. A clean-clone `make signoff` of release 1.5 was not made, and it would end by naming
-`btf-lp`.
+`btf-a1` (33 passed) on the databases of `signoff-1.5` (run `signoff-1.5-release`), and for `btf-4l`
+(31 passed) on the database of `cap-4l`, with the lock and the record compared; it was not run for
+`btf-lp`. A0's ECO stage ran again after `flow/eco.tcl` gained the capacitance step, which the
+derivative alone sets, and gave A0's database byte for byte, and A1's map and route on it gave A1's,
+each with views equal to the committed ones. Every miss stands in `signoff/pending` with its figure
+and cause, and the open items below describe them. A clean-clone `make signoff` of release 1.5 was
+not made, and it would end by naming `btf-lp`.
 
 Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
 derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
