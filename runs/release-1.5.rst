@@ -271,11 +271,22 @@ which still held the earlier patch (600 registers differed), and its planted fau
 ``build/lp6/rtl``. ``build/lp/rtl`` was written again from the new patch, ``lp-signoff`` now drops
 ``LP_BUILD`` from the sign-off run's environment, and the run above is the second.
 
+Rebuild from a clean clone (run rebuild-1.5)
+--------------------------------------------
+
+A clean clone of commit fe189f1, with an empty build folder, ran ``make -f 4l/4l.mk 4l-views
+D4L_CORES=8`` and ``make -f lp/lp.mk lp-views LP_CORES=6`` side by side (about 70 minutes). Both
+ECO databases equal those of ``cap-4l`` and ``lp-6`` byte for byte (SHA-256 ``ee457d62...`` and
+``7f2e8f43...``), and every committed view and manifest of ``views/4l`` and ``views/lp`` equals the
+rebuilt one. As in release 1.4, the global-route databases differ from the first builds' while every
+later database is equal; this was not chased.
+
 What was not run
 ----------------
 
-``make signoff`` from a clean clone, so release 1.5's databases are not shown to rebuild from the
-committed files, except A0's ECO stage, which ran three times with the same views; ``signoff run
+``make signoff`` of all four parts from a clean clone: A0's and A1's databases are shown to rebuild
+only from their ECO and A1 stages in the work tree (A0's ECO ran three times with the same views),
+and the derivative's and ``btf-lp``'s from a clean clone without their sign-off runs; ``signoff run
 --release`` on ``btf-lp``, which has open items; the equivalence of ``btf-lp``'s netlist against A1's
 beyond its own RTL check and the side-by-side check of the two RTL versions; a sign-off run of A0
 and A1 after their stages ran again, since their databases and views came out byte for byte those

@@ -752,3 +752,13 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 773,958 (LP)
      - release-1.5
+   * - rebuild-1.5
+     - fe189f1
+     - a clean clone built btf-4l and btf-lp from their RTL to their views side by side (8 and 6 threads): both ECO databases equal those of cap-4l and lp-6 byte for byte, views and manifests equal to the committed ones
+     - +0.064 (4L), +0.149 (LP)
+     - 0
+     - +0.051 (4L), +0.058 (LP)
+     - 0
+     - 0
+     - 998,673 (4L), 773,958 (LP)
+     - release-1.5

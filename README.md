@@ -55,8 +55,10 @@ slow, outside the own check's 0.10 ns. `signoff run ... --release` passed for `b
 `btf-lp`. A0's ECO stage ran again after `flow/eco.tcl` gained the capacitance step, which the
 derivative alone sets, and gave A0's database byte for byte, and A1's map and route on it gave A1's,
 each with views equal to the committed ones. Every miss stands in `signoff/pending` with its figure
-and cause, and the open items below describe them. A clean-clone `make signoff` of release 1.5 was
-not made, and it would end by naming `btf-lp`.
+and cause, and the open items below describe them. A clean clone of commit fe189f1 (run
+`rebuild-1.5`) built the derivative and `btf-lp` from their RTL to their views, and their ECO
+databases equal those of `cap-4l` and `lp-6` byte for byte, with views equal to the committed ones.
+A clean-clone `make signoff` of all four parts was not made, and it would end by naming `btf-lp`.
 
 Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
 derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
