@@ -154,7 +154,10 @@ the eleven runs take about 2 s together after a build of about 8 s.
      - Short, very short and long turns and a missing marker, outside a sweep, in settle and in
        dwell. The error flags in the headers and in ``ERRORS``. Dwell in 12 back-to-back turns of
        1, 2 and 3 beats, and one such turn between two well-formed dwell turns, with every beat
-       back to back, so that a slot is read again before its sum has been written.
+       back to back, so that a slot is read again before its sum has been written. Dwell in 12
+       turns of 2 beats over 3 lines, 3 over 4 and 2 over 4, the beats after the marker placed at
+       random, so that a slot comes back 3 or 4 cycles later and an idle cycle often falls between
+       the last write of one turn and the first of the next.
    * - ``bus``
      - 5,647
      - Reset values, field masks and range checks of every register, write strobes, read-only and
@@ -289,16 +292,18 @@ Mutants that no test can catch
    * - Hop flag of the drift compensator stuck at 1
      - Its snapshot is taken again only after the packet header has left, so no header or register
        read ever shows the extra value.
-   * - ``scan_en`` inverted at the test enable of a ``btf-lp`` written-sum clock gate
-     - In functional mode the gate then opens on every write, so the entry also takes sums of
-       slots 3 and above. Its flag still says that it holds none, so no add reads it, and only the
-       power changes.
    * - ``older_data`` of a ``btf-lp`` accumulator never reset
-     - An add reads the older sum only for a slot of 0 to 2 written two or three writes before it,
-       and a dwell's adds begin after the writes of its first turn, which pass the product alone.
+     - The entry's flag and slot reset to "slot 0 kept", but the first write after a reset finds
+       slot 0 on port B first, whose address also resets to 0, and that write shifts the reset
+       ``written_data`` into the entry. So the value held across a reset is overwritten before any
+       add can read it.
 
-Four mutants that a port can show needed stimulus that random traffic rarely gives, and each has
-its own test. The ``bus`` run reads a register one bus edge after writing it, which catches a write
+Five mutants that a port can show needed stimulus that random traffic rarely gives, and each has
+its own test. The ``malformed`` run's short dwell turns with gaps catch ``btf-lp``'s written-sum
+clock gate with its test enable inverted: the gate then opens in every cycle, so after an idle
+cycle the entry holds the write on port B instead of the write before it, and a slot that comes
+back 3 cycles later, whose SRAM read was dropped as a clash, misses its sum (packet 7 of the run
+differs). The same run without those turns passes with the mutant in. The ``bus`` run reads a register one bus edge after writing it, which catches a write
 condition of ``AMPLITUDE`` that is inverted. The ``drain`` run uses dwell 11, so bit 3 of ``DWELL`` is set. The reset checks include
 the cycle in which the reset takes effect, which catches an ``exc_valid`` register that misses its
 reset. The ``drain`` run stalls ``drn_ready`` after ready stretches of 20 cycles, so an extra port A

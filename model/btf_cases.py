@@ -656,6 +656,16 @@ def run_malformed(revision=0, lanes=LANES):
         sc.turns(12, data, beats=beats, full=True)
         sc.turns(2, data)
 
+    # dwell in short turns whose beats leave gaps, so that a slot comes back 3 or 4 cycles later with an idle
+    # cycle between the last write of one turn and the first of the next, hop on a well-formed turn
+    for beats, lines in ((2, 3), (3, 4), (2, 4)):
+        sc.program(at=sc.line + 10, **sweep_fields(0x00470000 * lines + beats, 0, num_steps=1, dwell=12, settle=0,
+                                                    amplitude=19000))
+        sc.start()
+        sc.turn(data)
+        sc.turns(12, data, beats=beats, lines=lines)
+        sc.turns(2, data)
+
     # one very short dwell turn between well-formed ones, all beats back to back
     for beats in (1, 2, 3):
         sc.program(at=sc.line + 10, **sweep_fields(0x00530000 * beats, 0, num_steps=1, dwell=3, settle=0,

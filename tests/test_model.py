@@ -480,8 +480,8 @@ def test_back_to_back_very_short_dwell_turns(lanes, revision):
     scenario = cases.build("malformed", revision=revision, lanes=lanes)
     block = scenario.block
     packets = [packet for packet in block.packets if packet.beats[0] >> 48 & 0xFFFF == 12]
-    assert len(packets) == 3
-    for beats, packet in zip((1, 2, 3), packets):
+    assert len(packets) == 6
+    for beats, packet in zip((1, 2, 3), packets[:3]):
         first = [line for line in block.markers if line < packet.hop][-12]
         assert all(block.markers[block.markers.index(first) + turn] == first + turn * beats
                    for turn in range(13))
@@ -491,6 +491,31 @@ def test_back_to_back_very_short_dwell_turns(lanes, revision):
             sums = expected_sums(scenario, first, packet.hop, slot)
             for lane in range(lanes):
                 assert lane_words(packet.beats[1 + slot], lane) == tuple(sums[lane])
+
+
+@pytest.mark.parametrize("lanes, revision", [(3, 0), (3, 1), (4, 1)])
+def test_short_dwell_turns_with_gaps(lanes, revision):
+    scenario = cases.build("malformed", revision=revision, lanes=lanes)
+    block = scenario.block
+    packets = [packet for packet in block.packets if packet.beats[0] >> 48 & 0xFFFF == 12][3:]
+    assert len(packets) == 3
+    gapped = 0
+    for (beats, lines), packet in zip(((2, 3), (3, 4), (2, 4)), packets):
+        first = [line for line in block.markers if line < packet.hop][-12]
+        assert all(block.markers[block.markers.index(first) + turn] == first + turn * lines
+                   for turn in range(13))
+        valid = [line for line, beat_slot, _, _ in block.phase_log if first <= line < packet.hop]
+        assert len(valid) == 12 * beats
+        # a turn whose last beat leaves an idle line before the next marker
+        gapped += sum(1 for turn in range(12) if first + turn * lines + beats - 1 in valid
+                      and first + turn * lines + beats not in valid)
+        assert packet.defined[1:beats + 1] == [True] * beats
+        assert not any(packet.defined[beats + 1:])
+        for slot in range(beats):
+            sums = expected_sums(scenario, first, packet.hop, slot)
+            for lane in range(lanes):
+                assert lane_words(packet.beats[1 + slot], lane) == tuple(sums[lane])
+    assert gapped >= 6
 
 
 @pytest.mark.parametrize("lanes", [3, 4])
