@@ -4,7 +4,7 @@
 
 D4L_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-D4L_CORES ?= 8
+D4L_CORES ?= 5
 D4L_BUILD ?= $(D4L_ROOT)/build/4l
 D4L_RTL = $(D4L_BUILD)/rtl
 D4L_VARIANT = 4l
@@ -30,7 +30,7 @@ D4L_SHIMS = $(addprefix $(D4L_FLOW)/,port_buffers.tcl clock_lift.tcl clock_balan
 D4L_SYNTH_INPUTS = $(D4L_SETTINGS) $(addprefix $(D4L_ROOT)/,constraints/btf_flow.sdc constraints/btf_func.sdc \
   flow/synth.tcl 4l/scripts/unit_report.py scripts/flow/unit_report.py)
 D4L_FLOORPLAN_INPUTS = $(addprefix $(D4L_RELEASED)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl tapcell.tcl \
-  pdn.tcl pdn_check.tcl) $(addprefix $(D4L_FLOW)/,macros.tcl pins.tcl)
+  pdn.tcl pdn_check.tcl ties.tcl) $(addprefix $(D4L_FLOW)/,macros.tcl pins.tcl)
 D4L_GPL_INPUTS = $(addprefix $(D4L_RELEASED)/,slices.tcl scan_stitch.tcl port_buffers.tcl) $(D4L_SHIMS) \
   $(addprefix $(D4L_FLOW)/,spares.tcl spares.tsv) $(D4L_SCRIPTS)/slices.py
 D4L_PLACE_INPUTS = $(D4L_RELEASED)/place_report.tcl $(D4L_SCRIPTS)/check_slices.py
@@ -155,7 +155,7 @@ D4L_SLICE_REPORT ?= $(D4L_REPORTS)/slice_check.tsv
 # The sign-off run's parasitics and IR folders feed the own checks, so they run after it. Every check runs, and the
 # target fails if any of them failed.
 D4L_SIGNOFF_OUT ?= build/signoff/btf-4l
-D4L_SIGNOFF_CORES ?= 8
+D4L_SIGNOFF_CORES ?= 6
 D4L_SIGNOFF_ARGS ?=
 D4L_SIGNOFF_LOCK ?=
 .PHONY: 4l-signoff

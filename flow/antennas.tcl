@@ -36,7 +36,10 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$over == 0} {
     break
   }
-  estimate_parasitics -global_routing
+  # The split reads placement parasitics. After the diodes of repair_antennas, global_route -start_incremental on
+  # global-route parasitics stops with EST-0104 (inconsistent parasitics state), while a fanout split needs no wire RC
+  # (seen first on the four-lane derivative, and on revision A0 once its ties were shared).
+  estimate_parasitics -placement
   global_route -start_incremental
   repair_design -verbose
   detailed_placement

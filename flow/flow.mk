@@ -1,7 +1,7 @@
 # Gislaved-BTF flow targets
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 BTF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(BTF_ROOT)/build/flow
 FLOW_RTL ?= $(BTF_ROOT)/rtl
@@ -23,7 +23,7 @@ SYNTH_INPUTS = $(sort $(wildcard $(FLOW_RTL)/*.sv)) \
   $(addprefix $(BTF_ROOT)/,constraints/btf_flow.sdc constraints/btf_func.sdc flow/config.mk flow/synth.mk flow/synth.tcl \
   scripts/flow/unit_report.py)
 FLOORPLAN_INPUTS = $(addprefix $(BTF_ROOT)/flow/,floorplan.mk outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl \
-  macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+  macros.tcl pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl ties.tcl)
 GPL_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place.mk flow/slices.tcl flow/scan_stitch.tcl flow/port_buffers.tcl scripts/flow/slices.py \
   flow/spares.tcl flow/spares.tsv)
 PLACE_INPUTS = $(addprefix $(BTF_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py \
@@ -32,7 +32,8 @@ CTS_INPUTS = $(addprefix $(BTF_ROOT)/flow/,cts.mk clock_trunk.tcl cts_repair.tcl
 GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes.tcl antennas.tcl clock_balance.tcl \
   clock_lift.tcl cts.mk)
 ROUTE_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route_fanout.tcl reroute.tcl)
-ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/port_buffers.tcl flow/eco_clock.tcl flow/clock_lift.tcl flow/reroute.tcl)
+ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/eco_source.py flow/port_buffers.tcl flow/eco_clock.tcl flow/clock_lift.tcl \
+  flow/reroute.tcl)
 # Window of the ECO's clock balance on extracted parasitics, below the latest clk sink at slow
 # The specification's skew limit is 0.6 ns. A lift ends within 0.03 ns of its floor, and sign-off's extraction reads
 # the sinks within about 0.05 ns of the flow's, so 0.40 ns leaves the aim of 0.50 ns at sign-off with margin.
@@ -101,13 +102,16 @@ eco-antenna: final
 	  --top btf --build $(ECO_ANTENNA) --table $(ECO_ANTENNA)/items.tsv"
 
 # Metal and placement ECO on the routed database, in a variant of its own
-# The ECO puts diodes at the gates that the strict antenna deck reports.
+# The ECO puts diodes at the gates that the strict antenna deck reports. It starts from a copy of the routed database
+# in which the SRAM wrappers' delay cells are free (flow/eco_source.py).
+ECO_SOURCE = $(FLOW_BUILD)/eco_source
 eco: eco-antenna
 	$(STAGE) eco --after eco-antenna --inputs $(ECO_INPUTS) --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds \
-	  --command "rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=1 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
+	  --command "rm -rf $(ECO_RESULTS) $(ECO_SOURCE) && mkdir -p $(ECO_RESULTS) && \
+	  $(OPENROAD_PYTHON) $(BTF_ROOT)/flow/eco_source.py $(FLOW_RESULTS) $(ECO_SOURCE) && \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(ECO_SOURCE) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=1 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_1 run && \
-	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(FLOW_RESULTS) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=2 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
+	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(ECO_SOURCE) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=2 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"
 
@@ -123,19 +127,22 @@ views: eco
 
 # Whole sign-off run and the project's own checks, from a clean checkout
 # Revision A0 (the ECO database) is built first, then revision A1 from it. Each sign-off run goes in the background
-# beside the next build or check, and writes its log to the build folder. The four-lane derivative builds and signs
-# off beside them from the start, at its own thread count. The low-power implementation starts once A0's ECO database
-# exists, since its frozen check reads A0's outline and pins there. With --record the sign-off runs take a lock in
+# beside the next build or check, and writes its log to the build folder. The four-lane derivative and the low-power
+# implementation build beside them from the start, each at its own thread count (6, 5 and 4 threads fill the 15 cores
+# of the build machine). The low-power implementation's sign-off waits for A0's flow to end, since its frozen check
+# reads A0's outline and pins in A0's ECO database. With --record the sign-off runs take a lock in
 # turn, so that only one writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them
 # failed.
 SIGNOFF_A1_OUT ?= build/signoff/btf-a1
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
 SIGNOFF_LOCK = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOGS)/signoff.lock)
-D4L_CORES ?= 8
-LP_CORES ?= 6
+D4L_CORES ?= 5
+LP_CORES ?= 4
+# Revision A0's flow marks its end here, for the low-power implementation's sign-off
+SIGNOFF_A0_DONE = $(SIGNOFF_LOGS)/a0-flow.done
 signoff:
-	@failed=""; mkdir -p $(SIGNOFF_LOGS); \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_A0_DONE); \
 	$(MAKE) --no-print-directory -f $(BTF_ROOT)/4l/4l.mk 4l-signoff D4L_CORES=$(D4L_CORES) \
 	  D4L_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" D4L_SIGNOFF_LOCK="$(SIGNOFF_LOCK)" > $(SIGNOFF_LOGS)/btf-4l-all.log 2>&1 & d4l=$$!; \
 	echo "signoff: started the four-lane derivative's flow, sign-off and own checks in the background"; \
@@ -144,11 +151,12 @@ signoff:
 	collect() { wait $$2; status=$$?; tail -n 3 $$3; \
 	  if [ $$status -eq 0 ] && tail -n 1 $$3 | grep -q "SIGNOFF PASS"; then echo "signoff: $$1 passed"; \
 	  else failed="$$failed $$1"; echo "signoff: $$1 FAILED (exit $$status, log $$3)"; fi; }; \
-	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
-	  NUM_CORES=$(NUM_CORES); \
-	$(MAKE) --no-print-directory -f $(BTF_ROOT)/lp/lp.mk lp-signoff LP_CORES=$(LP_CORES) \
+	$(MAKE) --no-print-directory -f $(BTF_ROOT)/lp/lp.mk lp-signoff LP_CORES=$(LP_CORES) LP_WAIT_FOR=$(SIGNOFF_A0_DONE) \
 	  LP_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LP_SIGNOFF_LOCK="$(SIGNOFF_LOCK)" > $(SIGNOFF_LOGS)/btf-lp-all.log 2>&1 & lp=$$!; \
 	echo "signoff: started the low-power implementation's flow, sign-off and own checks in the background"; \
+	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
+	  NUM_CORES=$(NUM_CORES); \
+	touch $(SIGNOFF_A0_DONE); \
 	(cd $(BTF_ROOT) && $(SIGNOFF_LOCK) signoff run signoff/btf.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)) \
 	  > $(SIGNOFF_LOGS)/btf.log 2>&1 & a0=$$!; started "signoff run of revision A0"; \
 	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \

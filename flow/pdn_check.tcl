@@ -17,3 +17,6 @@ foreach net [$block getNets] {
   }
 }
 puts "pdn: grid checked, nothing on TopMetal2"
+
+# The floorplan's last step: constant inputs share their tie cells
+source [file join [file dirname [info script]] ties.tcl]

@@ -4,7 +4,7 @@
 
 LP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-LP_CORES ?= 6
+LP_CORES ?= 4
 LP_BUILD ?= $(LP_ROOT)/build/lp
 LP_RTL = $(LP_BUILD)/rtl
 LP_VARIANT = lp
@@ -27,7 +27,7 @@ LP_SETTINGS = $(LP_FLOW)/config.mk $(addprefix $(LP_RELEASED)/,synth.mk floorpla
 LP_SYNTH_INPUTS = $(LP_SETTINGS) $(addprefix $(LP_ROOT)/,constraints/btf_flow.sdc constraints/btf_func.sdc \
   flow/synth.tcl scripts/flow/unit_report.py)
 LP_FLOORPLAN_INPUTS = $(addprefix $(LP_RELEASED)/,outline.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl \
-  pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+  pins.tcl tapcell.tcl pdn.tcl pdn_check.tcl ties.tcl)
 LP_GPL_INPUTS = $(addprefix $(LP_ROOT)/,flow/scan_stitch.tcl flow/slices.tcl flow/port_buffers.tcl scripts/flow/slices.py \
   flow/spares.tcl flow/spares.tsv)
 LP_PLACE_INPUTS = $(addprefix $(LP_ROOT)/,flow/place_report.tcl scripts/flow/check_slices.py)
@@ -113,11 +113,12 @@ lp-eco-antenna: lp-final
 	  --top btf --build $(LP_ECO_ANTENNA) --table $(LP_ECO_ANTENNA)/items.tsv"
 
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
-LP_ECO_INPUTS = $(LP_FLOW)/eco_source.py $(LP_FLOW)/eco_arrival.tcl $(LP_ROOT)/lp/clock_arrival_a1.tsv $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl \
+LP_ECO_INPUTS = $(LP_RELEASED)/eco_source.py $(LP_FLOW)/eco_arrival.tcl $(LP_ROOT)/lp/clock_arrival_a1.tsv $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl \
   reroute.tcl)
-# The ECO starts from a copy of the routed database in which the SRAM wrappers' delay cells are free (lp/flow/eco_source.py)
+# The ECO starts from a copy of the routed database in which the SRAM wrappers' delay cells are free (flow/eco_source.py)
 LP_ECO_SOURCE = $(LP_BUILD)/eco_source
-LP_ECO_CLOCK_WINDOW = 0.40
+# As the balance after global routing (lp/flow/config.mk), wider than the released 0.40 ns for the mean arrival
+LP_ECO_CLOCK_WINDOW = 0.48
 # The bus clock's root stage chosen again on extracted parasitics after the ECO, against revision A1's mean arrival
 LP_ARRIVAL_ORFS = $(LP_ORFS) FLOW_VARIANT=lp_eco BTF_LP_ARRIVAL_REFERENCE=$(LP_ROOT)/lp/clock_arrival_a1.tsv \
   RUN_SCRIPT=$(LP_FLOW)/eco_arrival.tcl RUN_LOG_NAME_STEM=6_0_eco_arrival run
@@ -126,7 +127,7 @@ LP_ECO_ORFS = $(LP_ORFS) FLOW_VARIANT=lp_eco BTF_ECO_SOURCE=$(LP_ECO_SOURCE) BTF
 lp-eco: lp-eco-antenna
 	$(LP_STAGE) eco --after eco-antenna --inputs $(LP_ECO_INPUTS) --outputs $(LP_ECO_RESULTS)/6_final.odb $(LP_ECO_RESULTS)/6_final.gds \
 	  --command "rm -rf $(LP_ECO_RESULTS) $(LP_ECO_SOURCE) && mkdir -p $(LP_ECO_RESULTS) && \
-	  $(LP_PYTHON) $(LP_FLOW)/eco_source.py $(LP_RESULTS) $(LP_ECO_SOURCE) && \
+	  $(LP_PYTHON) $(LP_RELEASED)/eco_source.py $(LP_RESULTS) $(LP_ECO_SOURCE) && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(LP_ARRIVAL_ORFS) && \
@@ -159,14 +160,16 @@ lp-signoff-function: lp-rtl
 	  --out build/signoff_function_lp
 
 # Whole sign-off run of the implementation, its power in the dwell window and its own checks
-# The frozen outline, pins and pin order are read from revision A0's ECO database, which make signoff builds first.
+# The frozen outline, pins and pin order are read from revision A0's ECO database, which make signoff builds beside this
+# one: given LP_WAIT_FOR, the sign-off run waits until that file exists, which make signoff writes when A0's flow ends.
 # The sign-off run's parasitics and IR folders feed the own checks, so they run after it. Every check runs, and the
 # target fails if any of them failed.
 LP_SIGNOFF_OUT ?= build/signoff/btf-lp
 LP_SIGNOFF_DWELL_OUT ?= build/signoff/btf-lp-dwell
-LP_SIGNOFF_CORES ?= 8
+LP_SIGNOFF_CORES ?= 6
 LP_SIGNOFF_ARGS ?=
 LP_SIGNOFF_LOCK ?=
+LP_WAIT_FOR ?=
 # The build folder as sign-off's configuration names it, from the project's root
 LP_SIGNOFF_BUILD = -D build=$(patsubst $(LP_ROOT)/%,%,$(LP_BUILD))
 # Sign-off builds each planted fault with make in a copy of the project, so this make's variables are kept from it
@@ -181,6 +184,8 @@ lp-signoff:
 	  else failed="$$failed $$name"; echo "lp-signoff: FAILED"; fi; }; \
 	name=flow; run "the implementation's flow to the ECO database and its views" \
 	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-views LP_CORES=$(LP_CORES); \
+	if [ -n "$(LP_WAIT_FOR)" ]; then echo "lp-signoff: waiting for $(LP_WAIT_FOR)"; \
+	  while [ ! -e "$(LP_WAIT_FOR)" ]; do sleep 30; done; fi; \
 	name=signoff; run "signoff run of btf-lp" bash -c "cd $(LP_ROOT) && $(LP_SIGNOFF_LOCK) $(LP_SIGNOFF_ENV) signoff run signoff/btf_lp.toml \
 	  $(LP_SIGNOFF_BUILD) -j $(LP_SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS) > $(LP_BUILD)/signoff.log 2>&1; \
 	  tail -n 3 $(LP_BUILD)/signoff.log; tail -n 1 $(LP_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \

@@ -42,3 +42,10 @@ include $(BTF_FLOW)/route.mk
 
 # Clock trunk and the tree builder's cells
 export PRE_CTS_TCL = $(BTF_LP_FLOW)/clock_trunk.tcl
+
+# Window of the balance after global routing, below the latest clk sink at slow
+# Wider than the released 0.38 ns: with buf_4 leaves every sink the balance lifts is lifted to a floor that follows the
+# latest sink, and those lifts put the mean arrival about 0.04 ns later at sign-off (run lp-6), where the chip allows
+# 0.10 ns against revision A1. The skew at sign-off was 0.03 ns over the ECO's window, so 0.48 ns keeps it near 0.51 ns
+# against the specification's 0.6 ns.
+export BTF_CLOCK_WINDOW = 0.48
