@@ -1,36 +1,36 @@
 name,figure,value
 btf,bench_exc_latency_cycles,8
 btf,bench_msps,343.9
-btf,cell_area_um2,792931
+btf,cell_area_um2,776953
 btf,core_area_um2,2.91354e+06
 btf,die_area_um2,2.99017e+06
 btf,exc_latency_spread_cycles,0
-btf,excepted_endpoints,7294
+btf,excepted_endpoints,7298
 btf,exceptions,10
-btf,hold_slack_ns,0.051632
+btf,hold_slack_ns,0.051731
 btf,max_delays_ns,66.085
 btf,period_ns,8.695
-btf,power_mw,54.7823
-btf,setup_slack_ns,0.139326
+btf,power_mw,54.7218
+btf,setup_slack_ns,0.215651
 btf,synth_cells,46899
-btf,timed_endpoints,28296
-btf,wire_length_um,2.185e+06
+btf,timed_endpoints,28294
+btf,wire_length_um,2.14595e+06
 btf-4l,bench_exc_latency_cycles,8
 btf-4l,bench_msps,458.1
-btf-4l,cell_area_um2,998673
+btf-4l,cell_area_um2,974618
 btf-4l,core_area_um2,3.76868e+06
 btf-4l,die_area_um2,3.85577e+06
 btf-4l,exc_latency_spread_cycles,0
 btf-4l,excepted_endpoints,8914
 btf-4l,exceptions,10
-btf-4l,hold_slack_ns,0.050916
+btf-4l,hold_slack_ns,0.05109
 btf-4l,max_delays_ns,66.085
 btf-4l,period_ns,8.695
-btf-4l,power_mw,71.7373
-btf-4l,setup_slack_ns,0.064139
+btf-4l,power_mw,71.0891
+btf-4l,setup_slack_ns,0.11436
 btf-4l,synth_cells,58513
-btf-4l,timed_endpoints,35108
-btf-4l,wire_length_um,2.83656e+06
+btf-4l,timed_endpoints,35120
+btf-4l,wire_length_um,2.78722e+06
 btf-a1,bench_exc_latency_cycles,8
 btf-a1,bench_msps,343.9
 btf-a1,cell_area_um2,792931
