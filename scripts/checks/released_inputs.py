@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-RELEASE = "7d408fb"
+RELEASE = "a03fc0b"
 LIST = ROOT / "signoff" / "released_inputs.sha256"
 FOLDERS = ["rtl", "constraints", "flow", "eco/a1", "4l", "scripts/flow", "scripts/views", "tb", "model", "tests/cases"]
 FILES = ["design.json", "scripts/checks/antenna_strict.py"]
@@ -132,7 +132,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     write_parser = commands.add_parser("write")
     write_parser.add_argument("--commit", default=RELEASE)
-    write_parser.add_argument("--release", default="release 1.5")
+    write_parser.add_argument("--release", default="release 1.5.1")
     write_parser.add_argument("--list", type=Path, default=LIST)
     check_parser = commands.add_parser("check")
     check_parser.add_argument("--list", type=Path, default=LIST)
