@@ -296,6 +296,20 @@ proc a1_map {table} {
         puts "a1 map: $candidate passed over for $name, no free Metal2 track over pin [join $blocked {, }]"
         continue
       }
+      # A pin that the map moves leaves its net, whose route is then made again below Metal5. A spare whose pin in use
+      # sits on a net with wires on Metal5 (a spare tie net can run there) is passed over, so that Metal5 and Via4 keep
+      # A0's masks (spare_bus_tie_6_lo on A0's layout of release 1.5.1).
+      set high {}
+      foreach pin [lrange $pins 0 end-1] {
+        set iterm [[$block findInst $candidate] findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [a1_on_metal5 [$iterm getNet]]} {
+          lappend high "$pin on [[$iterm getNet] getName]"
+        }
+      }
+      if {[llength $high] > 0} {
+        puts "a1 map: $candidate passed over for $name, [join $high {, }] runs on Metal5"
+        continue
+      }
       break
     }
     lappend taken $candidate
