@@ -215,7 +215,7 @@ lp-power-window-bad:
 	@python3 $(LP_ROOT)/lp/scripts/power_window.py $(LP_ROOT)/tests/cases/lp/power_window_high.json \
 	  $(LP_ROOT)/lp/power_window_a1.txt > $(LP_BUILD)/power_window_bad.log 2>&1; \
 	status=$$?; cat $(LP_BUILD)/power_window_bad.log; \
-	if [ $$status -ne 0 ] && grep -q "more than the 83.299 mW allowed" $(LP_BUILD)/power_window_bad.log; then \
+	if [ $$status -ne 0 ] && grep -q "more than the 83.218 mW allowed" $(LP_BUILD)/power_window_bad.log; then \
 	  echo "lp-power-window-bad: the figure failed, as it must"; \
 	else echo "lp-power-window-bad: the figure did not fail as expected"; exit 1; fi
 
