@@ -48,7 +48,14 @@ for three lanes), the phase generators (9,968) and the drift compensator (6,743)
 The outline stays fixed once frozen (``BTF_FROZEN_CORE`` in ``flow/floorplan.mk``, and the
 derivative's own in ``4l/flow/config.mk``). The mended netlist of release 1.5 (46,911 cells, 705,442
 um2 of standard cells at the floorplan) would derive a core of 2,183.52 x 1,364.58 um at 54%, and
-fills the frozen core to 55.24% (run ``mend-1.5``).
+filled the frozen core to 55.24% by the outline's estimate (55.26% at the floorplan, run
+``mend-1.5``). The estimate counts a tie cell for each constant input, as the flow's tie repair
+makes them. Since release 1.5.1 the floorplan's last step (``flow/ties.tcl``, sourced by
+``flow/pdn_check.tcl``) lets the ties of one register's bits, and of neighbouring SRAM pins of one
+macro and one value, share a cell, at most 8 loads to a cell as the spare clusters' ties, and an
+SRAM group at most 30 um across. In A0 2,339 of 2,852 tie cells go (16,980 um2), and the core at
+the floorplan is 54.67% full (run ``layout-1.5.1``); the derivative's is 54.82%. Ports keep a tie
+cell each, beside their pins, and a tie drives no timing arc.
 ``make synth`` writes the count for each unit to ``reports/.../synth_units.txt``.
 
 Regions
@@ -471,15 +478,15 @@ scripts and settings of ``btf``, A0's frozen outline and the scan stitch among t
    * - ``clock_trunk.tcl``, ``cts_repair.tcl``
      - The tree's leaves are ``sg13g2_buf_4`` with no dummy loads, the trees below the clock gates are
        downsized to ``buf_4`` and the tap trees' buffers whose sinks end 0.45 ns or more before the
-       latest one as well, each put back where its output slew at slow would pass 0.15 ns. The
-       trunk is the released one.
+       latest one as well, each put back where its output slew at slow would pass 0.15 ns. A
+       downsized buffer below a gate whose sinks then end within 0.05 ns of the latest sink before
+       the downsizing goes back to ``buf_8`` (release 1.5.1). The trunk is the released one.
+   * - ``config.mk``, ``lp.mk``
+     - The balance after global routing and the ECO's balance lift the early sinks to 0.48 ns below
+       the latest one, where the released parts take 0.38 and 0.40 ns (release 1.5.1).
    * - ``route_layers.tcl``
      - Frees from its hold the one delay cell that synthesis mapped into this netlist's logic, which
        the floorplan held with the SRAM wrappers' delay cells.
-   * - ``eco_source.py``
-     - Gives the released ECO a copy of the routed database in which the SRAM wrappers' delay cells
-       are free. The ECO's clock balance left an SRAM input a few ps short of hold, and hold repair
-       stopped (RSZ-3009) on its driver, whose only loads were held delay cells.
    * - ``eco_arrival.tcl``
      - Chooses the ``axi_aclk`` root stage again after the ECO, on extracted parasitics, so that the
        bus clock's mean arrival at slow comes nearest revision A1's. The tree stage had matched it to
@@ -487,7 +494,10 @@ scripts and settings of ``btf``, A0's frozen outline and the scan stitch among t
        left it 0.18 ns after A1's. Where no single cell comes within 0.05 ns, an ``sg13g2_buf_2``
        beside the delay cell drives the wire to the tree's root.
 
-The antenna hook of global routing is the four-lane derivative's, used as it is. The spare cells
+The antenna hook of global routing is the four-lane derivative's, used as it is. The ECO starts from a
+copy of the routed database in which the SRAM wrappers' delay cells are free (``flow/eco_source.py``,
+first written for this implementation, where hold repair stopped with RSZ-3009 on a driver whose only
+loads were held delay cells, and released in 1.5.1 for A0 too). The spare cells
 are A0's eight clusters with the same kinds and counts. ``make lp-check-floorplan`` holds the
 implementation's global placement to the released floorplan rules, and ``make lp-check-slices``
 checks its 912 sliced registers.
