@@ -17,7 +17,8 @@ FILES = ["design.json", "scripts/checks/antenna_strict.py"]
 # The make files that name every part may gain targets, so they are left out of the list. So are the own checks' bad
 # inputs, which may gain parameters like the checks, and the later parts' own test inputs.
 LEFT_OUT = {"flow/flow.mk", "eco/a1/a1.mk", "4l/4l.mk"}
-LEFT_OUT_FOLDERS = ["tests/cases/checks", "tests/cases/lp"]
+# Release 1.5's logic table of A1, kept for its layout and read by no build, is left out too.
+LEFT_OUT_FOLDERS = ["tests/cases/checks", "tests/cases/lp", "eco/a1/release-1.5"]
 
 ENTRY = re.compile(r"([0-9a-f]{64})  (\S+)")
 
