@@ -476,7 +476,8 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        ``axi_aclk`` -0.048 and -0.013 ns at slow and fast, after ``lp/flow/eco_arrival.tcl`` moved the
        bus clock from +0.183 ns); ``bad_inputs.sh`` (a mean 0.20 ns from the reference must fail).
        Release 1.5 (run ``lp-6``): ``clk`` +0.134 and +0.053 ns, ``axi_aclk`` +0.014 and +0.010 ns,
-       so ``clk`` at slow is outside the window and pending
+       so ``clk`` at slow is outside the window and pending; release 1.5.1 (run ``layout-1.5.1``):
+       ``clk`` +0.112 and +0.038 ns, ``axi_aclk`` +0.053 and +0.021 ns, still pending (R151-ARR)
    * - LP-WINDOW
      - The workload is 19 turns, of which 8 accumulate. A saving made in settle, drain and idle
        beats weighs about 58% in the whole-run figure but 1 to 5% in a real sweep of 64 to 256
@@ -611,8 +612,9 @@ cycle by cycle, before the layouts were made again.
        against the starting 54% +- 1 point.
      - medium
      - The outline keeps its frozen core (``BTF_FROZEN_CORE``). The floorplan check holds the core
-       to it and reports the utilization as pending.
-     - ``signoff/pending``: ``floorplan-utilization``
+       to it. Release 1.5.1 shares the tie cells (R151-TIE).
+     - the floorplan check (release 1.5.1: 54.67% for A0 and A1, 54.82% for the derivative,
+       54.24% for ``btf-lp``)
    * - R15-PORT
      - A1's map takes, for a ``q:`` source, the copy with the fewest loads, and for
        ``u_axi.s_axi_arready`` that was the port's own net. A1's LEF then gave the pin antenna
@@ -667,3 +669,71 @@ cycle by cycle, before the layouts were made again.
        earlier order wrote, names exactly that net). ``lp-signoff`` drops ``LP_BUILD`` from the environment of
        the sign-off run.
      - run ``lp-6`` (0 nets over 8 loads after the split, ``axi_aclk`` +0.014 ns at slow)
+
+Release 1.5.1 review
+--------------------
+
+Release 1.5.1 answers the three items that release 1.5 left open, each at its cause, with no change
+of the RTL, and lays every part out again (``runs/release-1.5.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R151-TIE
+     - The flow's tie repair gives every constant input a tie cell of its own: 2,852 cells of
+       7.26 um2 in A0, for the reset pins of registers without a reset (1,242) and the SRAMs' test
+       and mask pins (1,536). With the forwarding registers of release 1.5 the frozen cores were
+       55.26% (A0) and 55.41% (derivative) full at floorplan.
+     - medium
+     - ``flow/ties.tcl``, the floorplan's last step, lets a register's bits and neighbouring SRAM
+       pins of one macro and one value share a cell, at most 8 loads and 30 um across, as the spare
+       clusters' ties already do. A tie drives no timing arc. Ports keep a cell each.
+     - the floorplan check: 54.67% (A0, A1), 54.82% (derivative), 54.24% (``btf-lp``)
+   * - R151-MUT
+     - ``btf-lp``'s written-sum clock gate with its test enable inverted survived, with an argument
+       that only power changed. In an idle cycle the gate then loads the write on port B instead of
+       keeping the write before it, and a slot that comes back 3 cycles later, its read dropped as
+       a clash, adds to a stale word. No bench run had a short dwell turn with a gap.
+     - medium
+     - The ``malformed`` run gains dwell in 12 turns of 2 beats over 3 lines, 3 over 4 and 2 over
+       4, beats placed at random after the marker.
+     - the mutant fails the run (packet 7) and passes it without the new turns; sign-off's draw
+       of ``btf-lp`` catches 26 of 30; a model test sums every drained word of those turns again
+   * - R151-ANT
+     - On A0's new placement the released antenna hook's split after the router's diodes, on
+       global-route parasitics, stopped with EST-0104; and A0's ECO stopped with RSZ-3006 where
+       ``repair_design`` would buffer lane 2's SRAM read enable, whose other load is a held delay
+       cell.
+     - medium
+     - The released hook splits on placement parasitics, as the derivative's does. A0's ECO starts
+       from a copy of the routed database with the SRAM wrappers' delay cells free, as
+       ``btf-lp``'s does (``flow/eco_source.py``).
+     - run ``layout-1.5.1`` (A0 to its ECO database and views)
+   * - R151-MAP
+     - On the new A0, 22 spare output pins have no free Metal2 track, and four gates of A1's logic
+       table found no free spare of their kind. A spare tie net of the bus cluster runs on Metal5,
+       so taking that cluster's ``or2_1`` rerouted the tie net below Metal5 and changed the Metal5
+       and Via4 masks.
+     - medium
+     - The logic table takes other kinds that free spares have (a nand2 and an inverter for an
+       and2, an a21oi with B1 on tie-low for a nand2, a direct source for a buffer, a mux2 on the
+       true reset level). The map passes over a spare whose pin in use sits on a net with wires on
+       Metal5.
+     - ``btf-a1``'s equivalence and frozen checks; ``make check-masks`` (Metal1 to Metal4 and Via1
+       to Via3 only)
+   * - R151-ARR
+     - ``btf-lp``'s ``clk`` mean arrival stays 0.112 ns after A1's at slow. Its ``buf_4`` leaves and
+       ``buf_4`` trees below the gates, taken for power, put every sink about 0.1 ns later.
+     - high
+     - ``buf_8`` where the gated trees set the latest sink and a balance window of 0.48 ns (laid
+       out: the mean moved by less than 0.001 ns). ``buf_8`` below the gates or ``buf_8`` leaves
+       meet the window at the tree stage but take about 1.0 and 1.8 mW of the power goal's 0.8 mW
+       margin. Left open.
+     - ``signoff/pending``: ``lp-clock-arrival``
+

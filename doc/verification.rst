@@ -259,9 +259,12 @@ A0 and A1, 28 of 30 and 17 of 20 on the derivative, and 27 of 30 and 18 of 20 on
 survivors of A0 are the read-gate enable, the write enable at its delay cell, ``sram_wr_en`` without
 reset and the drift's hop flag of the table below, and ``wr_data`` of an accumulator without reset.
 Once ``btf-lp`` kept its older sums for slots 0 to 2 only (run ``lp-6``), its draw caught 25 of 30
-and 17 of 20, under the bar of 26. Its two new survivors are the written-sum clock gate's
-``scan_en`` inverted at the test enable and ``older_data`` without reset (table below), and the
-other three are A1's.
+and 17 of 20, under the bar of 26. Its two new survivors were the written-sum clock gate's
+``scan_en`` inverted at the test enable and ``older_data`` without reset. The ``malformed`` run's
+short dwell turns with gaps (release 1.5.1) catch the first (below), and the draw of ``btf-lp``
+catches 26 of 30 and 17 of 20 (``make -f lp/lp.mk lp-signoff-function``); ``older_data`` without
+reset changes no output (table below), and the other three survivors are A1's. On the same vectors
+A0 keeps 27 of 30 and 18 of 20 and the derivative 28 of 30 and 17 of 20 (run ``layout-1.5.1``).
 
 Two mutants of the draw were proved to change no output. One of them is bit 1 of the sign-corrected
 cosine product stuck at 0. The bit is 0 already at the rounding tie of a negative value, which is
