@@ -737,3 +737,12 @@ of the RTL, and lays every part out again (``runs/release-1.5.1.rst``).
        margin. Left open.
      - ``signoff/pending``: ``lp-clock-arrival``
 
+   * - R151-LPANT
+     - In ``btf-lp`` the strict antenna check, with no credit for distant drivers, finds the hold
+       delay cell on port ``s_axi_awaddr[3]`` at ratio 201.3 against 200. The ECO's diodes follow a
+       list made on the routed layout before the ECO, and the ECO's last round routed that wire
+       again.
+     - low
+     - None yet: a further ECO round that lists the strict check's gates after the reroute and puts
+       a diode at each is not made.
+     - ``signoff/pending``: ``lp-antenna-strict`` (run ``signoff-1.5.1``)

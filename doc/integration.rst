@@ -78,11 +78,11 @@ Views
      - ``btf_func.sdc``, ``btf_shift.sdc``
      - ``make views``
 
-The views in ``views/``, ``views/a1/``, ``views/4l/`` and ``views/lp/`` are those of release 1.5,
-which lays out every part again with the mended RTL in the same outlines, pins and supply straps.
-A figure of this guide names the run that made it: the sign-off figures of release 1.5 are in the
-README and ``runs/release-1.5.rst``, and a figure of an earlier run describes the earlier layout
-and is a guide to the new one only.
+The views in ``views/``, ``views/a1/``, ``views/4l/`` and ``views/lp/`` are those of release 1.5.1,
+which lays out every part again, with the mended RTL of release 1.5 and shared tie cells, in the
+same outlines, pins and supply straps. A figure of this guide names the run that made it: the
+sign-off figures of release 1.5.1 are in the README and ``runs/release-1.5.1.rst``, and a figure of
+an earlier run describes an earlier layout and is a guide to the new one only.
 
 ``make views-a1`` writes the same files for revision A1 into ``build/views_a1``. Take every view
 from the folder of the revision that your chip carries:
@@ -651,9 +651,10 @@ Timing of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival of ``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast
-corners, on sign-off's parasitics, except ``clk`` at slow, which arrives 0.134 ns later (run ``lp-6``,
-own clock tree check, an open item of this release). A chip tree balanced for A1 loses that much
-setup at slow on the paths between the chip's ``clk`` registers and ``btf-lp``'s ``clk`` ports.
+corners, on sign-off's parasitics, except ``clk`` at slow, which arrives 0.112 ns later (run
+``signoff-1.5.1``, own clock tree check, an open item of this release). A chip tree balanced for A1
+loses that much setup at slow on the paths between the chip's ``clk`` registers and ``btf-lp``'s
+``clk`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -665,30 +666,30 @@ setup at slow on the paths between the chip's ``clk`` registers and ``btf-lp``'s
      - Skew, ``btf-lp``
    * - ``clk``, slow
      - 2.045 ns
-     - 1.911 ns
-     - 2.296 ns
-     - 0.427 ns
+     - 1.933 ns
+     - 2.301 ns
+     - 0.498 ns
    * - ``clk``, fast
-     - 0.882 ns
-     - 0.829 ns
-     - 0.985 ns
-     - 0.180 ns
+     - 0.878 ns
+     - 0.840 ns
+     - 0.977 ns
+     - 0.199 ns
    * - ``axi_aclk``, slow
-     - 2.117 ns
-     - 2.103 ns
-     - 2.211 ns
-     - 0.235 ns
+     - 2.091 ns
+     - 2.039 ns
+     - 2.139 ns
+     - 0.129 ns
    * - ``axi_aclk``, fast
-     - 0.859 ns
-     - 0.850 ns
-     - 0.892 ns
-     - 0.083 ns
+     - 0.851 ns
+     - 0.830 ns
+     - 0.870 ns
+     - 0.051 ns
 
 The arrival at each port register is not A1's, though, and the input paths carry other buffers, so
 many port figures of the timing models move. The largest moves at slow are on the bus valids and
-``s_axi_rready`` (setup falls by 1.2 to 1.4 ns), ``adc_data`` (setup and hold each up to 0.97 ns
-either way), the bus data and addresses (up to 0.62 ns), and the drain outputs, which leave up to
-0.59 ns later. You must time a chip with ``btf-lp`` with its own models.
+``s_axi_rready`` (setup falls by 1.06 to 1.49 ns), ``adc_data`` (setup and hold each up to 0.88 ns
+either way), ``exc_data`` (up to 0.84 ns earlier), the drain outputs, which leave up to 0.59 ns
+later, ``drn_ready`` (0.54 ns) and the bus data and addresses (up to 0.55 ns). You must time a chip with ``btf-lp`` with its own models.
 The table below lists every timing arc whose figure differs from A1's by more than 50 ps in any of the
 six models, with the worst change of each model. It is written by ``make lp-liberty-diff`` from the
 committed views.
@@ -698,10 +699,10 @@ committed views.
 Power of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supply straps are A1's. On the sustained workload ``btf-lp`` takes 47.20 mW at the typical
-corner (A1 54.79 mW), and 81.10 mW over the dwell turns alone (A1 92.55 mW), of which the SRAMs take
-36.19 mW (run ``lp-6``). Its static IR drop is 0.068%, and the largest current of a TopMetal1 strap
-with joins at most 200 um apart is 0.76 mA, 2.3% of its limit, so the join spacing of section Supply
+The supply straps are A1's. On the sustained workload ``btf-lp`` takes 47.32 mW at the typical
+corner (A1 54.72 mW), and 81.54 mW over the dwell turns alone (A1 92.46 mW), of which the SRAMs take
+36.19 mW (run ``signoff-1.5.1``). Its static IR drop is 0.068%, and the largest current of a TopMetal1 strap
+with joins at most 200 um apart is 2.2% of its limit, so the join spacing of section Supply
 connection and current holds. Budget the chip's supply for a sweep with the dwell figure.
 
 Scan of the low-power implementation

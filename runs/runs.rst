@@ -762,3 +762,33 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 998,673 (4L), 773,958 (LP)
      - release-1.5
+   * - layout-1.5.1
+     - 7aab011 to b49c695
+     - every part laid out again in the work tree with shared ties at 6, 5 and 4 threads: A0 from its floorplan (SIGNOFF PASS, 30 passed, with --record), A1 mapped and routed on it (82 nets, equivalence and frozen checks passed), btf-4l from its floorplan (SIGNOFF PASS, 30 passed, with --record, own checks passed), btf-lp from its floorplan (mutants 26 of 30; clk mean +0.112 ns against A1's, outside the window)
+     - +0.216 (A0), +0.114 (4L)
+     - 0
+     - +0.052 (A0), +0.051 (4L)
+     - 0
+     - 0
+     - 776,953 (A0), 974,618 (4L)
+     - release-1.5.1
+   * - a1-dwell-1.5.1
+     - b49c695
+     - signoff run signoff/btf_a1_dwell.toml --only power on A1's database of layout-1.5.1: 92.464 mW over the dwell window
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.5.1
+   * - signoff-1.5.1
+     - 673d37f
+     - make signoff SIGNOFF_ARGS=--record on a clean clone with an empty HOME: btf SIGNOFF PASS (30 passed), btf-a1 SIGNOFF PASS (32 passed), btf-4l SIGNOFF PASS (30 passed), btf-lp SIGNOFF PASS (32 passed); own checks of A0, A1 and btf-4l passed, btf-lp own checks failed on clk arrival (+0.112 ns) and one strict-antenna gate (201.3), so make signoff ended with FAILED: btf-lp; every database equals the work tree's
+     - +0.216 (A0, A1), +0.114 (4L), +0.172 (LP)
+     - 0
+     - +0.052 (A0, A1), +0.051 (4L, LP)
+     - 0
+     - 0
+     - 776,953 (A0, A1), 974,618 (4L), 757,410 (LP)
+     - release-1.5.1

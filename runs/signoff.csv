@@ -33,33 +33,33 @@ btf-4l,timed_endpoints,35120
 btf-4l,wire_length_um,2.78722e+06
 btf-a1,bench_exc_latency_cycles,8
 btf-a1,bench_msps,343.9
-btf-a1,cell_area_um2,792931
+btf-a1,cell_area_um2,776953
 btf-a1,core_area_um2,2.91354e+06
 btf-a1,die_area_um2,2.99017e+06
 btf-a1,exc_latency_spread_cycles,0
-btf-a1,excepted_endpoints,7290
+btf-a1,excepted_endpoints,7294
 btf-a1,exceptions,10
-btf-a1,hold_slack_ns,0.036008
+btf-a1,hold_slack_ns,0.051731
 btf-a1,max_delays_ns,66.085
 btf-a1,period_ns,8.695
-btf-a1,power_mw,54.7845
-btf-a1,setup_slack_ns,0.139326
+btf-a1,power_mw,54.7245
+btf-a1,setup_slack_ns,0.215647
 btf-a1,synth_cells,46978
-btf-a1,timed_endpoints,28298
-btf-a1,wire_length_um,2.19034e+06
+btf-a1,timed_endpoints,28296
+btf-a1,wire_length_um,2.1506e+06
 btf-lp,bench_exc_latency_cycles,8
 btf-lp,bench_msps,343.9
-btf-lp,cell_area_um2,773958
+btf-lp,cell_area_um2,757410
 btf-lp,core_area_um2,2.91354e+06
 btf-lp,die_area_um2,2.99017e+06
 btf-lp,exc_latency_spread_cycles,0
 btf-lp,excepted_endpoints,7164
 btf-lp,exceptions,10
-btf-lp,hold_slack_ns,0.058233
+btf-lp,hold_slack_ns,0.050868
 btf-lp,max_delays_ns,66.085
 btf-lp,period_ns,8.695
-btf-lp,power_mw,47.1985
-btf-lp,setup_slack_ns,0.148558
+btf-lp,power_mw,47.316
+btf-lp,setup_slack_ns,0.171936
 btf-lp,synth_cells,45908
-btf-lp,timed_endpoints,28046
-btf-lp,wire_length_um,2.17764e+06
+btf-lp,timed_endpoints,28060
+btf-lp,wire_length_um,2.15114e+06

@@ -13,56 +13,63 @@ alone with the spare cells that A0 placed. A second hard macro, the four-lane de
 (release 1.3), carries revision A1's function at four lanes with eight SRAMs and 458 M samples/s,
 on an outline of its own. The low-power implementation `btf-lp` (release 1.4) is a second layout of
 revision A1's function for A1's site, with the same pins and clock arrival and less power over the
-sustained workload. Release 1.5 mends two faults of the RTL in all four and lays each out again in
-its frozen outline, A1 again on metal alone over A0's new base layers.
+sustained workload. Release 1.5 mends two faults of the RTL in all four. Release 1.5.1 changes no
+RTL: it adds a bench case and lays every part out again in its frozen outline with shared tie
+cells, A1 again on metal alone over A0's new base layers.
 
-![Routed layout of Gislaved-BTF revision A1 (run signoff-1.5)](doc/layout_a1.png)
+![Routed layout of Gislaved-BTF revision A1 (run layout-1.5.1)](doc/layout_a1.png)
 
-The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `signoff-1.5`): the front
+The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `layout-1.5.1`): the front
 end on the left, the SRAM rows on the right with the channels between them, the drain registers at
 the right edge of each channel, the TopMetal1 supply straps across the block, the eight spare
 clusters framed in magenta, and the 38 spares that A1 uses filled in blue (the sequencer's cluster
-above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `signoff-1.5`).
+above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `layout-1.5.1`).
 
 ## Status
 
-Release 1.5 mends two faults of the RTL in every part (Gislaved-BTF design review, section "Release
-1.5 review"). The lane accumulator lost the sums of turns of 1 to 3 beats: it now adds to the
-newest of the last three sums written where the slot matches. The bus slave completed a write or
-read whose valids fell before its handshake edge, as a master's do in reset: it now completes a
-transfer only at an edge with its valids high. The new bench cases fail on release 1.4's RTL and
-pass on the mended RTL of every part. Each part was laid out again from the mended RTL in the work
-tree, in the core frozen at its RTL freeze (run `mend-1.5`, `runs/release-1.5.rst`): revision A0
-from its RTL, revision A1 from A0's new database by the metal-only map and route, and the
-derivative and `btf-lp` from their RTL. After their first sign-off (run `signoff-1.5`), the
-derivative's ECO gained a step that upsizes or buffers each driver near its capacitance limit (run
-`cap-4l`), and `btf-lp` keeps the accumulators' older sums only for the slots that can use them,
-laid out again from synthesis (run `lp-6`). The sign-off runs, each with `--record`:
+Release 1.5 mended two faults of the RTL in every part (Gislaved-BTF design review, section "Release
+1.5 review"), and its layouts left three items open: the cores frozen at RTL freeze were filled past
+the starting utilization, `btf-lp` caught 25 of 30 sampled mutants where 85% is locked, and
+`btf-lp`'s `clk` arrived 0.134 ns after A1's. Release 1.5.1 (section "Release 1.5.1 review" of the
+design review, `runs/release-1.5.1.rst`) answers them at their causes, with no change of the RTL:
+
+- The flow gave every constant input a tie cell of its own, 2,852 cells in A0. Neighbouring pins
+  of one value now share one, at most 8 loads to a cell as the spares do (`flow/ties.tcl`), and the
+  frozen cores fill to 54.67% (A0, A1), 54.82% (`btf-4l`) and 54.24% (`btf-lp`) at floorplan.
+- The surviving mutant of `btf-lp`'s written-sum clock gate shows at the ports once a short dwell
+  turn leaves an idle cycle before the next; the `malformed` run now has such turns, and the draw
+  catches 26 of 30.
+- `btf-lp`'s clock tree gives `buf_8` back where its downsized gated trees set the latest sink and
+  balances in a window of 0.48 ns. Its mean stayed where it was, and `clk` still arrives 0.112 ns
+  after A1's new mean at slow, outside the window (pending, with what each change costs).
+
+Every part was laid out again in the work tree (run `layout-1.5.1`): A0 from its floorplan, A1 by
+the metal-only map and route on A0's new database, the derivative and `btf-lp` from their
+floorplans. `make signoff SIGNOFF_ARGS=--record` then ran on a clean clone of commit 673d37f with an
+empty `HOME` (run `signoff-1.5.1`):
 
 | Part | Verdict | Setup, hold WNS (ns) | Power, sustained workload | What stays open | Run, commit |
 | --- | --- | --- | --- | --- | --- |
-| `btf` (A0) | **SIGNOFF PASS**, 30 passed | +0.139, +0.052 | 54.78 mW | utilization in the frozen core | signoff-1.5, 0afa638 |
-| `btf-a1` | **SIGNOFF PASS**, 32 passed (frozen against A0's new database) | +0.139, +0.036 | 54.79 mW | as A0 | signoff-1.5, 0afa638 |
-| `btf-4l` | **SIGNOFF PASS**, 30 passed | +0.064, +0.051 | 71.74 mW | utilization in the frozen core | cap-4l, f723630 |
-| `btf-lp` | SIGNOFF FAIL, 31 passed (mutants 25 of 30, now pending) | +0.149, +0.058 | 47.20 mW | mutants, `clk` arrival | lp-6, 7d408fb |
+| `btf` (A0) | **SIGNOFF PASS**, 30 passed; own checks passed | +0.216, +0.052 | 54.72 mW | nothing | signoff-1.5.1, 673d37f |
+| `btf-a1` | **SIGNOFF PASS**, 32 passed (frozen against A0's new database); own checks passed | +0.216, +0.052 | 54.72 mW | nothing | signoff-1.5.1, 673d37f |
+| `btf-4l` | **SIGNOFF PASS**, 30 passed; own checks passed | +0.114, +0.051 | 71.09 mW | nothing | signoff-1.5.1, 673d37f |
+| `btf-lp` | SIGNOFF PASS, 32 passed; own checks fail on `clk` arrival and one strict-antenna gate, so **not signed off** | +0.172, +0.051 | 47.32 mW | `clk` arrival (own check) | signoff-1.5.1, 673d37f |
 
-So revisions A0 and A1 and the derivative are signed off at release 1.5, and `btf-lp` is not: its
-mutant score falls one short of the locked 85%, because the locked bench cannot see the new clock
-gates' test enable or the kept sums' reset, and its `clk` mean arrival lies 0.134 ns after A1's at
-slow, outside the own check's 0.10 ns. `signoff run ... --release` passed for `btf` (31 passed) and
-`btf-a1` (33 passed) on the databases of `signoff-1.5` (run `signoff-1.5-release`), and for `btf-4l`
-(31 passed) on the database of `cap-4l`, with the lock and the record compared; it was not run for
-`btf-lp`. A0's ECO stage ran again after `flow/eco.tcl` gained the capacitance step, which the
-derivative alone sets, and gave A0's database byte for byte, and A1's map and route on it gave A1's,
-each with views equal to the committed ones. Every miss stands in `signoff/pending` with its figure
-and cause, and the open items below describe them. A clean clone of commit fe189f1 (run
-`rebuild-1.5`) built the derivative and `btf-lp` from their RTL to their views, and their ECO
-databases equal those of `cap-4l` and `lp-6` byte for byte, with views equal to the committed ones.
-A clean-clone `make signoff` of all four parts was not made, and it would end by naming `btf-lp`.
+So revisions A0 and A1 and the derivative are signed off at release 1.5.1: each gives SIGNOFF PASS
+in the clean clone's `make signoff`, and every own check of theirs passed. `btf-lp` is not: its
+sign-off run passes (mutants 26 of 30), but two of its own checks fail, so `make signoff` ends with
+`signoff: FAILED: btf-lp`. Its `clk` mean arrival at slow lies 0.112 ns after A1's (the 0.10 ns
+window of the low-power release is not met after three attempts), and the strict antenna check,
+which gives no credit for distant drivers, finds one gate at ratio 201.3 against 200: the hold
+delay cell of port `s_axi_awaddr[3]`, whose wire from the port the ECO's last round routed again
+after the ECO's antenna list was made. Both stand in `signoff/pending`. Every database of the clean
+clone equals the work tree's byte for byte, and every rebuilt view equals the committed one.
+`signoff run ... --release` was not run for release 1.5.1.
 
 Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
 derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
-(f253314). Their RTL has both faults, and their layouts are superseded by release 1.5's.
+(f253314), and 1.5 (14aeda2, the mended RTL) before them. Releases before 1.5 have both faults of
+the RTL, and every earlier layout is superseded by release 1.5.1's.
 
 ### Four-lane derivative (release 1.3)
 
@@ -76,10 +83,11 @@ mended netlist of release 1.5 keeps that core (`BTF_FROZEN_CORE` in `4l/flow/con
 
 The derivative builds in `build/4l` with flow variant `4l` (`make 4l-synth` to `make 4l-eco`,
 `4l/4l.mk`), from the released settings of every stage. Its own hooks are in `4l/flow`: SRAM and
-pin placement, the clock trunk for four rows, nine spare clusters, and two route hooks that differ
-from the released ones (`runs/route-4l.rst`): the antenna stage splits on placement parasitics,
-where the released one stopped with EST-0104, and the route stage's fanout split leaves room for the
-router's diodes, where the released one stopped on a held load and then never converged. Its
+pin placement, the clock trunk for four rows, nine spare clusters, and two route hooks written for
+it (`runs/route-4l.rst`): the antenna stage splits on placement parasitics, where the released one
+stopped with EST-0104 (the released one does the same since release 1.5.1, when A0 met the same
+stop), and the route stage's fanout split leaves room for the router's diodes, where the released
+one stopped on a held load and then never converged. Its
 Python in `4l/scripts` loads the released scripts unchanged. The files that the released parts are
 made from are listed with their SHA-256 in `signoff/released_inputs.sha256`, and `make
 check-released` fails when one differs from the list of the latest release. The derivative's six
@@ -90,9 +98,9 @@ run `cap-4l`), since `repair_design` has no wire estimate after routing. Its vie
 `make 4l-views` into `build/views_4l`, and the LEF, six Liberty models and manifest are committed
 in `views/4l/`.
 
-![Routed layout of the four-lane derivative btf_4l (run cap-4l)](doc/layout_4l.png)
+![Routed layout of the four-lane derivative btf_4l (run layout-1.5.1)](doc/layout_4l.png)
 
-The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `cap-4l`): four
+The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `layout-1.5.1`): four
 SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
 front end on the left, and its nine spare clusters framed in magenta.
 
@@ -107,36 +115,34 @@ edge while they hold), and keeps each accumulator's two older sums only for slot
 of their own (release 1.5). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
 `lp-eco`), from A0's settings and hooks (A0's frozen outline and the scan stitch among them), with
 its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads, `buf_4` in the
-trees below the clock gates, the derivative's antenna hook (used as it is), and a global-route hook
-that frees a delay cell which synthesis mapped into the logic.
+trees below the clock gates except where they would set the latest sink, a balance window of 0.48 ns
+below the latest sink, the derivative's antenna hook (used as it is), and a global-route hook that
+frees a delay cell which synthesis mapped into the logic.
 
-Where the power goes in release 1.5's layouts (runs `signoff-1.5` for A1 and `lp-6` for `btf-lp`), in mW
-at the typical corner:
+Where the power goes in release 1.5.1's layouts (run `signoff-1.5.1`, and `a1-dwell-1.5.1` for A1's
+dwell window), in mW at the typical corner:
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.71 | 15.65 | 8.83 | 10.11 |
-| Sequential | 19.67 | 25.40 | 16.16 | 19.95 |
-| Combinational | 12.37 | 15.31 | 12.17 | 14.85 |
+| Clock network | 12.69 | 15.62 | 8.89 | 10.47 |
+| Sequential | 19.66 | 25.39 | 16.13 | 19.91 |
+| Combinational | 12.33 | 15.26 | 12.26 | 14.97 |
 | SRAM macros (`macro_power_mw`) | 10.04 | 36.19 | 10.04 | 36.19 |
-| Total (`power_mw`) | 54.78 | 92.55 | 47.20 | 81.10 |
+| Total (`power_mw`) | 54.72 | 92.46 | 47.32 | 81.54 |
 
 Every figure is sign-off's power check at the typical corner, the dwell window's from the
-configurations `signoff/btf_a1_dwell.toml` (run `a1-dwell-1.5`) and `signoff/btf_lp_dwell.toml`
-(`make lp-power-dwell`). The dwell window is the two dwell turns of the workload's step 1 (26,300 to
-33,700 ns), where every beat is accumulated as in a real sweep. Both goals are met in release 1.5:
-47.20 mW against 48.0 mW over the whole run, and 81.10 mW in the window, 12.4% below A1 where 10% is
-asked. The mend's forwarding registers shift on every write; `btf-lp`'s first layout of the mend kept
-them as A1 does and missed both goals (48.71 and 84.87 mW, run `signoff-1.5`), and keeping the two
-older sums for slots 0 to 2 only took 1.51 mW and 3.77 mW off (`runs/power-lp.rst`). The SRAMs' clock,
-enable and address pins are driven as in A1, so their figure stays. The own clock tree check holds
-each clock's mean arrival within 0.10 ns of A1's at slow and fast on sign-off's parasitics; in
-release 1.5 `clk` lies 0.134 ns after A1's at slow (pending), and the integration guide lists every
-timing figure that moved by more than 50 ps.
+configurations `signoff/btf_a1_dwell.toml` and `signoff/btf_lp_dwell.toml` (`make lp-power-dwell`).
+The dwell window is the two dwell turns of the workload's step 1 (26,300 to 33,700 ns), where every
+beat is accumulated as in a real sweep. Both power goals are met: 47.32 mW against 48.0 mW over the whole run, and 81.54 mW in the window, 11.8% below A1 where 10% is asked. The mend's forwarding registers shift on
+every write; `btf-lp` keeps the two older sums for slots 0 to 2 only, which took 1.51 mW and 3.77 mW
+off in release 1.5 (`runs/power-lp.rst`). The SRAMs' clock, enable and address pins are driven as in
+A1, so their figure stays. The own clock tree check holds each clock's mean arrival within 0.10 ns
+of A1's at slow and fast on sign-off's parasitics; `clk` lies 0.112 ns after A1's at slow
+(pending), and the integration guide lists every timing figure that moved by more than 50 ps.
 
-![Routed layout of the low-power implementation btf-lp (run lp-6)](doc/layout_lp.png)
+![Routed layout of the low-power implementation btf-lp (run layout-1.5.1)](doc/layout_lp.png)
 
-The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `lp-6`),
+The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `layout-1.5.1`),
 laid out on A0's floorplan, with A0's eight spare clusters framed in magenta.
 
 ### Change request of revision A1
@@ -175,32 +181,38 @@ the `bus` cluster whose reset pins moved to a tie-high. Every used spare flop ke
 its place in its scan chain.
 
 `eco/a1/route.py` then routes on metal alone (`make a1`, flow variant `a1`): every untouched net,
-the clock trunks among them, is held as fixed wiring while the 84 touched nets are routed on
+the clock trunks among them, is held as fixed wiring while the 82 touched nets are routed on
 Metal2 to Metal4, and nothing is added, removed, moved or resized, antenna diodes included. The
 map passes over a spare whose pin has no Metal2 track free of other nets' wires within a via's
-reach (16 pins on the mended A0). The router left no violation and `check_antennas` found none.
+reach (22 pins on A0's layout of release 1.5.1, which left four gates of the logic table with no
+free spare of their kind: they now take other kinds that free spares have, such as a nand2 and an
+inverter for an and2), and over a spare whose pin in use sits on a net with wires on Metal5 (a
+spare tie net of the bus cluster), whose route would otherwise be made again below Metal5. The
+router left no violation and `check_antennas` found none.
 The hold time of the flag's crossing into the bus domain is met by a spare buffer. ORFS's final
 report and GDS follow.
 
 | Cluster | Spares | Used by A1 | Free after A1 |
 | --- | --- | --- | --- |
-| `seq` (sweep sequencer) | 56 | 17 (16 gates, 1 flop) | 39 |
-| `bus` (AXI4-Lite slave) | 55 | 21 (19 gates, 2 flops) | 34 |
+| `seq` (sweep sequencer) | 56 | 18 (17 gates, 1 flop) | 38 |
+| `bus` (AXI4-Lite slave) | 55 | 20 (18 gates, 2 flops) | 35 |
 | the six others | 364 | 0 | 364 |
 
 The floorplan document lists each spare as used or free per revision (generated by `make
-spare-table`).
+spare-table`). Release 1.5's logic table, which maps onto release 1.5's A0 only, stays in
+`eco/a1/release-1.5/logic.tsv`: no make target or CI step reads it, and it is the table of commit
+14aeda2, whose files map it (`make a1` there).
 
 ### Masks changed
 
-`make check-masks` compares A0's and A1's GDS layer by layer (run `signoff-1.5`):
+`make check-masks` compares A0's and A1's GDS layer by layer (run `layout-1.5.1`):
 
 | Layer | Changed | XOR area (um2) |
 | --- | --- | --- |
-| Metal1, Via1 | yes | 0.23, 3.19 |
-| Metal2, Via2 | yes | 512.8, 20.7 |
-| Metal3, Via3 | yes | 830.6, 3.5 |
-| Metal4 | yes | 476.2 |
+| Metal1, Via1 | yes | 0.15, 2.80 |
+| Metal2, Via2 | yes | 389.8, 17.4 |
+| Metal3, Via3 | yes | 568.1, 4.5 |
+| Metal4 | yes | 591.4 |
 | Via4, Metal5 | no | 0 |
 | TopVia1, TopMetal1, TopVia2, TopMetal2 | no | 0 |
 | every base layer (Activ, GatPoly, Cont, implants, wells, markers) | no | 0 |
@@ -212,47 +224,50 @@ GDS with one cell moved (`make check-masks-bad` on A0's layout, and a small case
 
 `make views` builds A0's views into `build/views`, committed in `views/`; `make views-a1` builds
 A1's into `build/views_a1`, committed in `views/a1/` with their own manifest. A1's abstract LEF is
-byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's in four
-arcs by more than 17 ps (run `signoff-1.5`): the setup of `s_axi_arvalid` grows by 1.06 ns at slow
-and 0.37 ns at fast, since it reaches the join registers through the D logic of `rvalid` and the
-spare gates; the setup of `s_axi_rready` grows by 0.69 and 0.19 ns and its hold falls by 0.46 and
-0.14 ns, through the three join registers' old D logic and a spare gate; and `s_axi_arready` leaves
-0.27 and 0.09 ns later, since its register's Q net also drives a spare gate. Every other value
-moves by at most 14 ps.
+byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's in eight
+arcs by more than 17 ps (run `layout-1.5.1`): the setup of `s_axi_arvalid` grows by 0.91 ns at slow
+and 0.30 ns at fast and its hold falls by 0.07 and 0.04 ns, since it reaches the join registers
+through the D logic of `rvalid` and the spare gates; the setup of `s_axi_rready` grows by 0.79 and
+0.27 ns and its hold falls by 0.30 and 0.09 ns, through the three join registers' old D logic and a
+spare gate; `s_axi_arready` leaves 0.14 and 0.05 ns later, since its register's Q net also drives a
+spare gate; and the setup and hold of `s_axi_araddr[4]` and the output delay of `s_axi_rdata[18]`
+move by 18 to 19 ps at slow. Every other value moves by at most 17 ps.
 
 ### Open items
 
 Each of these stands in `signoff/pending` with its figure and run:
 
-- `floorplan-utilization`: the die areas are locked at RTL freeze, and the forwarding registers of
-  release 1.5 fill the frozen cores at floorplan to 55.26% (A0, A1) and 55.41% (`btf-4l`) against
-  the starting 54% +- 1 point (run `mend-1.5`). The floorplan check reports the item as pending.
-  `btf-lp`, which keeps fewer of them, fills A0's core to 54.83% (run `lp-6`).
-- `btf-lp:mutants:all`: `btf-lp`'s RTL catches 25 of 30 sampled mutants, where 85% is locked (run
-  `lp-6`; 27 before its kept sums were gated). The two new survivors are the written-sum clock
-  gate's `scan_en` inverted at its test enable, which in functional mode opens the gate on every
-  write and so changes only power, since the flags decide every match, and `older_data` without
-  reset, which a dwell's adds read only after the three writes of its first turn. The locked bench
-  can observe neither, and the other three survive in A1 too.
-- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.134 ns after A1's, outside the
-  0.10 ns window (run `lp-6`). The trees below its clock gates are `buf_4` for power, and the clock
-  balance lifts 1,466 early sinks to 0.38 ns below the latest one. On the ECO's extraction, `buf_8`
-  at the 250 buffers that the gates drive would move the mean 0.019 ns earlier and removing every
-  lift stage 0.042 ns, so neither closes it alone. A chip that balances its tree to A1's loses that
-  much setup on `btf-lp`'s `clk` inputs.
+- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.112 ns after A1's, outside the
+  0.10 ns window (run `layout-1.5.1`; fast +0.038 ns, `axi_aclk` +0.053 and +0.021 ns). Its `buf_4`
+  leaves and the `buf_4` trees below its clock gates, taken for power, put every sink about 0.1 ns
+  later, and the balance lifts the early sinks to a floor below the latest one. Three changes were
+  tried (`runs/release-1.5.1.rst`): `buf_8` given back where the gated trees set the latest sink
+  with a wider balance window, laid out, moved the mean by less than 0.001 ns; `buf_8` below the
+  gates or `buf_8` leaves meet the window at the tree stage but would take about 1.0 and 1.8 mW,
+  where the power goal leaves 0.8 mW; and a split of the lane taps came out later. A chip that
+  balances its tree to A1's loses that much setup on `btf-lp`'s `clk` inputs, so `btf-lp` is not
+  signed off.
+- `lp-antenna-strict`: the own antenna check with no credit for distant drivers finds one gate of
+  `btf-lp` over ratio 200: the hold delay cell `hold13769` on port `s_axi_awaddr[3]`, at 201.3 on
+  two gate shapes (run `signoff-1.5.1`; sign-off's antenna check passes). The ECO puts a diode at
+  each gate that the strict check lists on the routed layout before it, and its last round routed
+  that port's wire again. A diode there, by a further ECO round, is not made yet.
 
 Mutants that survive (sign-off's own list, named by their RTL line): in A0 and A1 `wr_data` and
 `sram_wr_en` of an accumulator without reset, `add_in` stuck at 1 in a read gate's enable, an SRAM
 wrapper's `wr_en` stuck at 1 at its request delay cell, and the drift's `mean_hop` stuck at 1; in
 the derivative also `abort_level_q` inverted in the abort edge, `beat_marker` without reset,
 `hop` stuck at 1 for the header's dwell count, the register file's write condition stuck at 1 for
-`STEP_INC`, and `header_issued` stuck at 1; in `btf-lp` also the written-sum gate's `scan_en`
-inverted and `older_data` without reset (above). The reset of `wr_data` and `sram_wr_en` can't be seen
-at the ports: with the mend, a sum or word left from reset is read only for slot 0, which every
-step writes at its first marker before any add. The others have no better test yet.
+`STEP_INC`, and `header_issued` stuck at 1; in `btf-lp` also `older_data` without reset. The reset of
+`wr_data`, `sram_wr_en` and `older_data` can't be seen at the ports: with the mend, a sum or word left
+from reset is read only for slot 0, which every step writes at its first marker before any add, and
+the first write after a reset shifts the reset `written_data` into `older_data`. The others have no
+better test yet. The written-sum gate's `scan_en` inverted, which survived in run `lp-6`, is caught
+since the `malformed` run has short dwell turns with gaps (the gate then opens in idle cycles too,
+and a slot that comes back 3 cycles later misses its sum).
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in `signoff-1.5` for A0 and A1, in `cap-4l` for the derivative and in `lp-6` for `btf-lp`);
+kit's extra rules out for a block of this size (they passed in the sign-off runs of `signoff-1.5.1` for every part, and `--release` was not run for release 1.5.1);
 the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
@@ -271,120 +286,120 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Every figure below is from release 1.5's layouts (`runs/release-1.5.rst`): runs `mend-1.5` and
-`signoff-1.5` for A0 and A1, whose databases are built by the files of commit 0afa638, run `cap-4l`
-for the derivative (commit f723630) and run `lp-6` for `btf-lp` (commit 7d408fb). Earlier releases'
-figures are in their run records.
+Every figure below is from release 1.5.1's layouts (`runs/release-1.5.1.rst`): run `signoff-1.5.1`,
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 673d37f, whose files build every
+part's database, and run `layout-1.5.1`, the same builds in the work tree, for the figures after
+placement. Earlier releases' figures are in their run records.
 
 Revision A0:
 
-| Target (specification) | Limit | Measured | Run, commit |
+| Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.431 ns after placement, ideal clocks | mend-1.5, 0afa638 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5, 0afa638 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
-| Utilization at the floorplan | 54% | 55.26% in the core frozen at RTL freeze (pending) | mend-1.5, 0afa638 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | signoff-1.5, 0afa638 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 46,899 | signoff-1.5, 0afa638 |
-| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | signoff-1.5, 0afa638 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5, 0afa638 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5, 0afa638 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5, 0afa638 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.101 ns, 0.434 ns; fast 0.921 ns, 0.190 ns | signoff-1.5, 0afa638 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.140 ns, 0.173 ns; fast 0.862 ns, 0.069 ns | signoff-1.5, 0afa638 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 109.3 ps | signoff-1.5, 0afa638 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.139 ns | signoff-1.5, 0afa638 |
-| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-1.5, 0afa638 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 15.194 ns, `scan_mode` 5.346 ns (slow, from the port) | signoff-1.5, 0afa638 |
-| Static IR drop per rail | 3% | VDD 0.073%, VSS 0.078% | signoff-1.5, 0afa638 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.6% | signoff-1.5, 0afa638 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
-| Power, sustained workload | | 54.78 mW (typical corner) | signoff-1.5, 0afa638 |
-| DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal (also after the ECO stage ran again) | signoff-1.5, 0afa638 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | signoff-1.5, signoff-1.5-release, 0afa638 |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.325 ns after placement, ideal clocks | layout-1.5.1 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.1 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
+| Utilization at the floorplan | 54% +- 1 point | 54.67% in the core frozen at RTL freeze | signoff-1.5.1 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | signoff-1.5.1 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 46,899 | signoff-1.5.1 |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | signoff-1.5.1 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5.1 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5.1 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.1 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.141 ns, 0.427 ns; fast 0.922 ns, 0.166 ns | signoff-1.5.1 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.091 ns, 0.218 ns; fast 0.848 ns, 0.086 ns | signoff-1.5.1 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 84.4 ps | signoff-1.5.1 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.216 ns | signoff-1.5.1 |
+| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-1.5.1 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.012 ns, `scan_mode` 5.493 ns (slow, from the port) | signoff-1.5.1 |
+| Static IR drop per rail | 3% | VDD 0.084%, VSS 0.081% | signoff-1.5.1 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.9% of a limit (Metal1); straps 2.7% | signoff-1.5.1 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.1 |
+| Power, sustained workload | | 54.72 mW (typical corner) | signoff-1.5.1 |
+| DRC, LVS | clean | clean | signoff-1.5.1 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed); every own check passed | signoff-1.5.1 |
 
 Revision A1:
 
-| Target (specification) | Limit | Measured | Run, commit |
+| Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5, 0afa638 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5, 0afa638 |
-| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5, 0afa638 |
-| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5, 0afa638 |
-| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 84 nets rerouted | signoff-1.5, 0afa638 |
-| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | signoff-1.5, 0afa638 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.101 ns, 0.434 ns; fast 0.921 ns, 0.190 ns | signoff-1.5, 0afa638 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.141 ns, 0.174 ns; fast 0.862 ns, 0.070 ns | signoff-1.5, 0afa638 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.139 ns | signoff-1.5, 0afa638 |
-| Hold, routed, every mode and corner | 0 ns | +0.036 ns | signoff-1.5, 0afa638 |
-| Static IR drop per rail | 3% | VDD 0.073%, VSS 0.078% | signoff-1.5, 0afa638 |
-| Power, sustained workload | | 54.79 mW (typical corner) | signoff-1.5, 0afa638 |
-| DRC, LVS | clean | clean | signoff-1.5, 0afa638 |
-| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | signoff-1.5, 0afa638 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF (equal to A0's) and six Liberty models equal, manifest equal | signoff-1.5, 0afa638 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 15.195 ns, `scan_mode` 5.346 ns (slow, from the port) | signoff-1.5, 0afa638 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.6% | signoff-1.5, 0afa638 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5, 0afa638 |
-| Sliced registers from their sites, `A_DOUT` capture (A0's placement) | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5, 0afa638 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed), and with `--release` (33 passed) | signoff-1.5, signoff-1.5-release, 0afa638 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.1 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
+| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5.1 |
+| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.1 |
+| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 82 nets rerouted | signoff-1.5.1 |
+| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | signoff-1.5.1 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.141 ns, 0.427 ns; fast 0.922 ns, 0.166 ns | signoff-1.5.1 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.098 ns, 0.226 ns; fast 0.850 ns, 0.088 ns | signoff-1.5.1 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.216 ns | signoff-1.5.1 |
+| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-1.5.1 |
+| Static IR drop per rail | 3% | VDD 0.084%, VSS 0.081% | signoff-1.5.1 |
+| Power, sustained workload | | 54.72 mW (typical corner) | signoff-1.5.1 |
+| DRC, LVS | clean | clean | signoff-1.5.1 |
+| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | signoff-1.5.1 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF (equal to A0's) and six Liberty models equal, manifest equal | signoff-1.5.1 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.012 ns, `scan_mode` 5.493 ns (slow, from the port) | signoff-1.5.1 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.9% of a limit (Metal1); straps 2.7% | signoff-1.5.1 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.1 |
+| Sliced registers from their sites, `A_DOUT` capture (A0's placement) | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed); every own check passed, the layer XOR and the map's bad inputs too | signoff-1.5.1 |
 
 The four-lane derivative `btf-4l`:
 
-| Target (specification) | Limit | Measured | Run, commit |
+| Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | -0.281 ns after placement, ideal clocks (+0.064 ns routed) | mend-1.5, 0afa638 |
-| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | cap-4l, f723630 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | cap-4l, f723630 |
-| Utilization at the floorplan | 54% | 55.41% in the core frozen at RTL freeze (pending) | mend-1.5, 0afa638 |
-| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | cap-4l, f723630 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | cap-4l, f723630 |
-| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | cap-4l, f723630 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | cap-4l, f723630 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | cap-4l, f723630 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | cap-4l, f723630 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.327 ns, 0.413 ns; fast 0.999 ns, 0.153 ns | cap-4l, f723630 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.478 ns, 0.208 ns; fast 1.014 ns, 0.089 ns | cap-4l, f723630 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 91.9 ps | cap-4l, f723630 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.064 ns | cap-4l, f723630 |
-| Hold, routed, every mode and corner | 0 ns | +0.051 ns | cap-4l, f723630 |
-| Capacitance, every pin at slow | Liberty limit | at most 264.9 fF against 300 fF (`place14683/X`) | cap-4l, f723630 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.701 ns, `scan_mode` 5.458 ns (slow, from the port) | cap-4l, f723630 |
-| Static IR drop per rail | 3% | VDD 0.078%, VSS 0.072% | cap-4l, f723630 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.8% of a limit (Metal1); straps 2.2% | cap-4l, f723630 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | cap-4l, f723630 |
-| Power, sustained workload | | 71.74 mW (typical corner) | cap-4l, f723630 |
-| DRC, LVS | clean | clean | cap-4l, f723630 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | cap-4l, f723630 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed), and with `--release` (31 passed) | cap-4l, cap-4l-release, f723630 |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.167 ns after placement, ideal clocks | layout-1.5.1 |
+| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-1.5.1 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
+| Utilization at the floorplan | 54% +- 1 point | 54.82% in the core frozen at RTL freeze | signoff-1.5.1 |
+| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-1.5.1 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | signoff-1.5.1 |
+| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-1.5.1 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5.1 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-1.5.1 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-1.5.1 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.301 ns, 0.359 ns; fast 0.990 ns, 0.136 ns | signoff-1.5.1 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.544 ns, 0.196 ns; fast 1.040 ns, 0.084 ns | signoff-1.5.1 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 87.8 ps | signoff-1.5.1 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.114 ns | signoff-1.5.1 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5.1 |
+| Capacitance, every pin at slow | Liberty limit | at most 267.2 fF against 300 fF (`u_btf.u_drain.drain_rd_addr[2]/Q`) | signoff-1.5.1 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.896 ns, `scan_mode` 5.652 ns (slow, from the port) | signoff-1.5.1 |
+| Static IR drop per rail | 3% | VDD 0.078%, VSS 0.081% | signoff-1.5.1 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 12.3% of a limit (Metal1); straps 2.2% | signoff-1.5.1 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.1 |
+| Power, sustained workload | | 71.09 mW (typical corner) | signoff-1.5.1 |
+| DRC, LVS | clean | clean | signoff-1.5.1 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed); every own check passed | signoff-1.5.1 |
 
 The low-power implementation `btf-lp`:
 
-| Target (specification) | Limit | Measured | Run, commit |
+| Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 47.20 mW (A1 54.79 mW) | lp-6, 7d408fb |
-| Power in the dwell window (own check) | at most 83.30 mW, 10% below A1's 92.55 mW | 81.10 mW, 12.4% below A1 | lp-6, 7d408fb |
-| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.19 mW) | lp-6, 7d408fb |
-| Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal, every kept sum reached; one inverted enable and a copy that keeps slots 0 and 1 only caught | lp-6, 7d408fb |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | lp-6, 7d408fb |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | lp-6, 7d408fb |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30 (pending), 17 of 20 | lp-6, 7d408fb |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | lp-6, 7d408fb |
-| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | lp-6, 7d408fb |
-| Utilization at the floorplan | 54% | 54.83% in A0's frozen core | lp-6, 7d408fb |
-| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.134 ns slow (pending), +0.053 ns fast; `axi_aclk` +0.014 ns slow, +0.010 ns fast | lp-6, 7d408fb |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.296 ns, 0.427 ns; fast 0.985 ns, 0.180 ns | lp-6, 7d408fb |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.211 ns, 0.235 ns; fast 0.892 ns, 0.083 ns | lp-6, 7d408fb |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 122.1 ps | lp-6, 7d408fb |
-| Setup WNS, routed, every mode and corner | 0 ns | +0.149 ns | lp-6, 7d408fb |
-| Hold, routed, every mode and corner | 0 ns | +0.058 ns | lp-6, 7d408fb |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 14.298 ns, `scan_mode` 5.559 ns (slow, from the port) | lp-6, 7d408fb |
-| Static IR drop per rail | 3% | VDD 0.066%, VSS 0.068% | lp-6, 7d408fb |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 8.6% of a limit (Metal1); straps 2.3% | lp-6, 7d408fb |
-| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | lp-6, 7d408fb |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | lp-6, 7d408fb |
-| DRC, LVS | clean | clean | lp-6, 7d408fb |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (31 passed; mutants failed, now pending) | lp-6, 7d408fb |
+| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 47.32 mW (A1 54.72 mW) | signoff-1.5.1 |
+| Power in the dwell window (own check) | at most 83.22 mW, 10% below A1's 92.46 mW | 81.54 mW, 11.8% below A1 | signoff-1.5.1 |
+| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.19 mW) | signoff-1.5.1 |
+| Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal, every kept sum reached; one inverted enable and a copy that keeps slots 0 and 1 only caught | CI of 0e4917f |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.1 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff-1.5.1 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.1 |
+| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5.1 |
+| Utilization at the floorplan | 54% +- 1 point | 54.24% in A0's frozen core | signoff-1.5.1 |
+| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.112 ns slow (pending), +0.038 ns fast; `axi_aclk` +0.051 ns slow, +0.021 ns fast | signoff-1.5.1 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.301 ns, 0.498 ns; fast 0.977 ns, 0.199 ns | signoff-1.5.1 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.139 ns, 0.129 ns; fast 0.870 ns, 0.051 ns | signoff-1.5.1 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 82.7 ps | signoff-1.5.1 |
+| Setup WNS, routed, every mode and corner | 0 ns | +0.172 ns | signoff-1.5.1 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5.1 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 12.620 ns, `scan_mode` 5.550 ns (slow, from the port) | signoff-1.5.1 |
+| Static IR drop per rail | 3% | VDD 0.068%, VSS 0.066% | signoff-1.5.1 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 9.4% of a limit (Metal1); straps 2.2% | signoff-1.5.1 |
+| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.1 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 2 gate shapes of `hold13769` (the hold delay cell on port `s_axi_awaddr[3]`) at ratio 201.3, on 5 layer rules each (pending) | signoff-1.5.1 |
+| DRC, LVS | clean | clean | signoff-1.5.1 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed); the dwell window passed; the own clock tree check (`clk` arrival) and the strict antenna check fail (both pending), so not signed off | signoff-1.5.1 |
 
 ## Hand-off views
 
@@ -430,7 +445,7 @@ input; and a lane of short checks: the model's tests, the released-inputs check 
 every own check on a bad input (the manifest, view, floorplan, slice, layer XOR, arrival, power
 breakdown and dwell-window checks too, and the derivative's floorplan and view checks), and the layer
 XOR on two equal layouts. It counts every step in a fixed order and ends with a line `ci: N passed, N
-failed`. In a clean clone it took 7 minutes.
+failed`. In a clean clone of commit 0e4917f with an empty `HOME` it took 9 minutes (30 passed, 0 failed).
 
 Other targets: `make bench` (the eleven testbench runs of A0), `make bench-a1` (the twelve of A1),
 `make bench-4l` (the twelve of the derivative), `make cases` (vectors of every part from the model),
@@ -465,7 +480,7 @@ lp-equiv`, `make lp-equiv-bad`, `make lp-equiv-short` (a mutant only the short d
 | `tb/`, `tests/` | testbench (the derivative by the define `BTF_4L`), model tests, generated vectors (`tests/cases/`, the derivative's in `tests/cases/4l/`) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's SDC |
 | `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
-| `eco/a1/` | revision A1: the RTL patch, its design file, the logic table, the map onto spares and the metal-only route |
+| `eco/a1/` | revision A1: the RTL patch, its design file, the logic table, the map onto spares and the metal-only route, and release 1.5's logic table (`release-1.5/`, read by no build) |
 | `4l/` | the four-lane derivative: its top (`rtl/btf_4l.sv`), design file, make files, its own hooks and shims (`flow/`) and scripts (`scripts/`) |
 | `lp/` | the low-power implementation: its RTL patch, design file, make files, own hooks (`flow/`), power scripts (`scripts/`), the side-by-side check with A1's RTL (`equiv/`), and A1's reference figures |
 | `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers, layer XOR of two revisions, released inputs |
