@@ -140,14 +140,16 @@ D4L_SLICE_REPORT ?= $(D4L_REPORTS)/slice_check.tsv
 4l-check-floorplan:
 	python3 $(D4L_SCRIPTS)/check_floorplan.py $(D4L_BUILD)/gpl
 
-# Show that the floorplan check fails on measurements with six SRAMs and a chain 7 of the plan's old length
+# Show that the floorplan check fails on measurements with six SRAMs, a chain 7 of the plan's old length and lanes 1
+# and 2 whose SRAMs touch
 4l-check-floorplan-bad:
 	@mkdir -p $(D4L_BUILD)
 	@python3 $(D4L_SCRIPTS)/check_floorplan.py judge $(D4L_ROOT)/tests/cases/floorplan_check_bad_4l.json \
 	  > $(D4L_BUILD)/floorplan_check_bad.log 2>&1; \
 	status=$$?; grep -v ": ok " $(D4L_BUILD)/floorplan_check_bad.log; \
 	if [ $$status -ne 0 ] && grep -q "FAIL 6 SRAMs, 8 expected" $(D4L_BUILD)/floorplan_check_bad.log && \
-	  grep -q "FAIL chain 7 holds 750 flops" $(D4L_BUILD)/floorplan_check_bad.log; then \
+	  grep -q "FAIL chain 7 holds 750 flops" $(D4L_BUILD)/floorplan_check_bad.log && \
+	  grep -q "FAIL 2 pairs of SRAMs closer than" $(D4L_BUILD)/floorplan_check_bad.log; then \
 	  echo "4l-check-floorplan-bad: the bad measurements failed, as they must"; \
 	else echo "4l-check-floorplan-bad: the bad measurements did not fail as expected"; exit 1; fi
 

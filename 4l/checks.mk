@@ -63,6 +63,8 @@ D4L_OWN_BUILD ?= $(D4L_ROOT)/build/checks_4l
 	name=tm2; run "no TopMetal2" $$checks check-tm2 TM2_LAYOUT=$(D4L_OWN_RESULTS)/6_final.gds; \
 	name=antenna; run "antenna ratios with no credit for distant drivers" $$checks check-antenna \
 	  ANTENNA_LAYOUT=$(D4L_OWN_RESULTS)/6_final.gds; \
+	name=sram-edges; run "the kit's main and maximal DRC decks on the frame around every SRAM" $$checks check-sram-edges \
+	  SRAM_EDGES_LAYOUT=$(D4L_OWN_RESULTS)/6_final.gds SRAM_EDGES_COUNT=8; \
 	name=manifest; run "views against the committed manifest" $(D4L_VIEWS_MAKE) check-manifest \
 	  VIEWS_RESULTS=$(D4L_OWN_RESULTS); \
 	name=views-agree; run "agreement of the views" $(D4L_VIEWS_MAKE) check-views-agree VIEWS_RESULTS=$(D4L_OWN_RESULTS) \

@@ -62,7 +62,8 @@ Regions
 -------
 
 The core width is split into the left region, the SRAM block with its gaps, and a gap at the right
-edge. The core height holds one SRAM row for each lane and two channels of equal height.
+edge. The core height holds one SRAM row for each lane, a 4 um gap between lanes 1 and 2, and two
+channels of equal height.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +84,11 @@ edge. The core height holds one SRAM row for each lane and two channels of equal
    * - SRAM rows
      - 219.77 tall each
      - from the top: lane 0 (R0, on the top edge), lane 1 (MX), lane 2 (R0)
+   * - gap between lanes 1 and 2
+     - 4 tall
+     - nothing: the two SRAMs' halos, with no row
    * - channels A and B
-     - 345.07 tall each
+     - 343.07 tall each
      - sliced registers of the lanes on either side, their adders and delay cells, and the drain
        registers of the channel's data bits in its right 200 um
 
@@ -92,6 +96,15 @@ Lanes 1 and 2 stand back to back, so every SRAM faces its pins into a channel: l
 channel A, lane 2 into channel B, which reaches down to the core's bottom edge. The SRAMs are
 placed by ``flow/macros.tcl``, which finds them by instance name and computes their positions from
 the core box.
+
+The top edges of lanes 1 and 2 face each other across a gap of two SRAM halos, 4 um. The kit's SRAM
+draws its NWell up to its top edge and its Metal2 to within 0.03 um of it, so two top edges that
+touch break the kit's NWell space (NW.b, 0.62 um) and Metal2 space (M2.b, 0.21 um) all along the
+edge. Sign-off's DRC takes the kit's SRAMs as black boxes and does not see these rules between two
+SRAMs; the own check ``scripts/checks/sram_edges.py`` (``make check-sram-edges``) runs the kit's main
+and maximal decks on a strip along every SRAM edge of the final GDS instead, and the floorplan check
+holds every two SRAMs at least 3.99 um apart. ``flow/macros.tcl`` stops if two SRAMs stand closer
+than the gap.
 
 Rows are cut 2 um around each SRAM. Soft blockages 20 um wide cover the gaps beside each SRAM and
 reach 20 um into the channel at both ends of its pin edge, so that the placer keeps logic out of
@@ -429,11 +442,11 @@ synthesized netlist, and is fixed at its RTL freeze (run ``place-4l``):
      - 728.06 um wide
      - 1,024.70 um wide
    * - channels A and B
-     - 345.07 um tall
-     - 327.80 um tall
+     - 343.07 um tall
+     - 325.80 um tall
 
 The SRAM rows are, from the top: lane 0 (R0, on the top edge, pins down), channel A, lane 1 (MX,
-pins up), lane 2 (R0, pins down, back to back with lane 1), channel B, and lane 3 (MX, pins up, on
+pins up), lane 2 (R0, pins down, back to back with lane 1 across a 4 um gap), channel B, and lane 3 (MX, pins up, on
 the bottom edge). Channel B therefore lies between lanes 2 and 3 and holds both lanes' sliced
 registers, and the drain registers of ``drn_data[255:128]`` stand in its right 200 um. Lane 3's
 input registers, phase generator and excitation scaler sit in the left region's bottom band,

@@ -215,6 +215,8 @@ own-checks:
 	name=tm2; run "no TopMetal2" $$checks check-tm2 TM2_LAYOUT=$(OWN_RESULTS)/6_final.gds; \
 	name=antenna; run "antenna ratios with no credit for distant drivers" $$checks check-antenna \
 	  ANTENNA_LAYOUT=$(OWN_RESULTS)/6_final.gds; \
+	name=sram-edges; run "the kit's main and maximal DRC decks on the frame around every SRAM" $$checks check-sram-edges \
+	  SRAM_EDGES_LAYOUT=$(OWN_RESULTS)/6_final.gds SRAM_EDGES_COUNT=6; \
 	name=manifest; run "views against the committed manifest" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-manifest \
 	  VIEWS_RESULTS=$(OWN_RESULTS) VIEWS_BUILD=$(OWN_VIEWS) VIEWS_COMMITTED=$(OWN_VIEWS_COMMITTED); \
 	name=views-agree; run "agreement of the views" $(MAKE) -f $(BTF_ROOT)/scripts/views/views.mk check-views-agree \
@@ -295,7 +297,8 @@ check-floorplan-bad:
 	@python3 $(FLOW_SCRIPTS)/check_floorplan.py judge $(BTF_ROOT)/tests/cases/floorplan_check_bad.json > $(FLOW_BUILD)/floorplan_check_bad.log 2>&1; \
 	status=$$?; grep -v ": ok " $(FLOW_BUILD)/floorplan_check_bad.log; \
 	if [ $$status -ne 0 ] && grep -q "FAIL utilization" $(FLOW_BUILD)/floorplan_check_bad.log && \
-	  grep -q "FAIL .*chains, 8 expected" $(FLOW_BUILD)/floorplan_check_bad.log; then \
+	  grep -q "FAIL .*chains, 8 expected" $(FLOW_BUILD)/floorplan_check_bad.log && \
+	  grep -q "FAIL 1 pairs of SRAMs closer than" $(FLOW_BUILD)/floorplan_check_bad.log; then \
 	  echo "check-floorplan-bad: the bad measurements failed, as they must"; \
 	else echo "check-floorplan-bad: the bad measurements did not fail as expected"; exit 1; fi
 

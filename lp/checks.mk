@@ -64,6 +64,8 @@ lp-own-checks:
 	name=tm2; run "no TopMetal2" $$checks check-tm2 TM2_LAYOUT=$(LP_OWN_RESULTS)/6_final.gds; \
 	name=antenna; run "antenna ratios with no credit for distant drivers" $$checks check-antenna \
 	  ANTENNA_LAYOUT=$(LP_OWN_RESULTS)/6_final.gds; \
+	name=sram-edges; run "the kit's main and maximal DRC decks on the frame around every SRAM" $$checks check-sram-edges \
+	  SRAM_EDGES_LAYOUT=$(LP_OWN_RESULTS)/6_final.gds SRAM_EDGES_COUNT=6; \
 	name=manifest; run "views against the committed manifest" $(LP_VIEWS_MAKE) check-manifest \
 	  VIEWS_RESULTS=$(LP_OWN_RESULTS); \
 	name=views-agree; run "agreement of the views" $(LP_VIEWS_MAKE) check-views-agree VIEWS_RESULTS=$(LP_OWN_RESULTS) \

@@ -191,6 +191,7 @@ lane_short() {
   step slice-check-fails-on-bad-input make --no-print-directory check-slices-bad
   step floorplan-check-fails-on-bad-input make --no-print-directory check-floorplan-bad
   step masks-check-passes-on-equal-layouts make --no-print-directory -f scripts/checks/checks.mk check-masks-same
+  step sram-edge-check-passes-on-srams-apart make --no-print-directory -f scripts/checks/checks.mk check-sram-edges-apart
   step manifest-check-fails-on-bad-input make --no-print-directory check-views-bad
   step views-check-fails-on-bad-input make --no-print-directory check-views-agree-bad VIEWS_BUILD=views \
     VIEWS_AGREE_DB=build/no_routed_database.odb
@@ -204,7 +205,8 @@ lane_short() {
 steps=(tools model-tests function-checks a1-function-checks 4l-function-checks flow-to-global-placement early-signoff
   floorplan-check 4l-flow-to-global-placement 4l-early-signoff 4l-floorplan-check released-inputs-check
   released-inputs-check-fails-on-bad-input own-checks-fail-on-bad-input slice-check-fails-on-bad-input
-  floorplan-check-fails-on-bad-input masks-check-passes-on-equal-layouts manifest-check-fails-on-bad-input
+  floorplan-check-fails-on-bad-input masks-check-passes-on-equal-layouts sram-edge-check-passes-on-srams-apart
+  manifest-check-fails-on-bad-input
   views-check-fails-on-bad-input 4l-floorplan-check-fails-on-bad-input 4l-views-check-fails-on-bad-input
   lp-function-checks lp-side-by-side-with-a1 lp-side-by-side-fails-on-bad-input lp-flow-to-global-placement
   lp-early-signoff lp-floorplan-check lp-power-breakdown-fails-on-bad-input lp-power-window-fails-on-bad-input

@@ -36,12 +36,16 @@ set x_q [expr {$core_x0 + floor(($core_x1 - $gap - $sram_width - $core_x0) / $si
 set x_i [expr {$core_x0 + floor(($x_q - $gap - $sram_width - $core_x0) / $site) * $site}]
 
 # Rows from the top: lane 0 pins down, channel A, lane 1 pins up, lane 2 pins down, channel B, lane 3 pins up
-# Each channel takes the pins of the lane above it and of the lane below it, so lanes 1 and 2 stand back to back.
-set channel [expr {($core_y1 - $core_y0 - $lanes * $sram_height) / 2}]
+# Each channel takes the pins of the lane above it and of the lane below it, so lanes 1 and 2 stand back to back,
+# their top edges facing across a gap of two SRAM halos. Each SRAM's NWell reaches its top edge and its Metal2 comes
+# within 0.03 um of it, so two top edges that touch break the kit's NWell space (NW.b, 0.62 um) and Metal2 space
+# (M2.b, 0.21 um) all along the edge. The halos also keep the rows out of the gap.
+set stack_gap [expr {2 * $::env(BTF_SRAM_HALO)}]
+set channel [expr {($core_y1 - $core_y0 - $lanes * $sram_height - $stack_gap) / 2}]
 set rows [dict create \
   0 [list [expr {$core_y1 - $sram_height}] R0] \
   1 [list [expr {$core_y1 - 2 * $sram_height - $channel}] MX] \
-  2 [list [expr {$core_y1 - 3 * $sram_height - $channel}] R0] \
+  2 [list [expr {$core_y1 - 3 * $sram_height - $channel - $stack_gap}] R0] \
   3 [list $core_y0 MX]]
 
 dict for {lane sides} $srams {
@@ -55,7 +59,8 @@ dict for {lane sides} $srams {
   }
 }
 
-# Check that the SRAMs lie inside the core and apart
+# Check that the SRAMs lie inside the core and at least the stack gap apart (less 0.01 um for the grid rounding)
+set min_space [expr {round(($stack_gap - 0.01) * $dbu)}]
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -66,8 +71,11 @@ foreach inst [$block getInsts] {
     error "macros: [$inst getName] lies outside the core"
   }
   foreach other $boxes {
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-      error "macros: [$inst getName] overlaps another SRAM"
+    set space_x [expr {max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax])}]
+    set space_y [expr {max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax])}]
+    if {max($space_x, $space_y) < $min_space} {
+      error [format "macros: [$inst getName] lies %.3f um from another SRAM, %.3f um needed" \
+        [expr {max($space_x, $space_y) / double($dbu)}] $stack_gap]
     }
   }
   lappend boxes $box

@@ -52,6 +52,8 @@ moved="${BAD_INPUTS_MOVED_CELL:-$build/moved_cell}"
 rm -f "$build/topmetal2_box.gds" "$moved/cell_row.gds" "$moved/cell_row_moved.gds"
 "$python" "$cases/make_topmetal2_gds.py" "$build/topmetal2_box.gds" || echo "bad_inputs: could not write the TopMetal2 GDS"
 "$python" "$cases/make_moved_cell_gds.py" row "$moved" || echo "bad_inputs: could not write the moved-cell GDS"
+rm -f "$build/sram_pair_touching.gds"
+"$python" "$cases/make_sram_pair_gds.py" "$build/sram_pair_touching.gds" 0 || echo "bad_inputs: could not write the SRAM pair GDS"
 
 expect_failure four-state-unreset-output \
   env FOUR_STATE_BUILD="$build/four_state" bash "$here/four_state.sh" "$cases/four_state_x_top.sv"
@@ -70,6 +72,11 @@ expect_failure topmetal2-in-gds --needs "$build/topmetal2_box.gds" \
   "$python" "$here/no_topmetal2.py" "$build/topmetal2_box.gds"
 expect_failure antenna-over-limit \
   python3 "$here/antenna_strict.py" judge "$cases/antenna_over_limit.lyrdb"
+
+# Two SRAMs whose top edges touch, as lanes 1 and 2 stood until release 1.5.1: NWell and Metal2 space
+expect_failure sram-edges-touching --needs "$build/sram_pair_touching.gds" \
+  "$python" "$here/sram_edges.py" run "$build/sram_pair_touching.gds" --top btf --expect 2 --threads 2 \
+  --box -20 200 150 250 --build "$build/sram_edges_touching"
 
 # Collide port A and port B on one word of the bench's SRAM model
 expect_failure sram-collision \

@@ -31,13 +31,16 @@ SCAN_ENABLE_SPEF ?= $(CHECKS_ROOT)/build/signoff/btf/parasitics/slow_1p08V_125C.
 SCAN_ENABLE_TIMEOUT ?= 1800
 TM2_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
 ANTENNA_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
+SRAM_EDGES_LAYOUT ?= $(CHECKS_RESULTS)/6_final.gds
+SRAM_EDGES_COUNT ?= 6
 MASKS_A0 ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/btf/eco/6_final.gds
 MASKS_A1 ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/btf/a1/6_final.gds
 MASKS_TABLE ?= $(CHECKS_ROOT)/build/checks/masks/masks_changed.rst
 MASKS_BUILD ?= $(CHECKS_BUILD)/masks
 
 .PHONY: check-four-state check-scan check-clock-tree check-current check-tm2 check-antenna check-bad-inputs \
-  check-scan-enable check-masks check-masks-bad check-masks-same check-released check-released-bad
+  check-scan-enable check-masks check-masks-bad check-masks-same check-released check-released-bad check-sram-edges \
+  check-sram-edges-apart
 
 # Reset behaviour in four states, RTL then netlist
 check-four-state:
@@ -92,6 +95,19 @@ check-tm2:
 # Antenna ratios with no credit for a driver that only a higher metal joins
 check-antenna:
 	python3 $(CHECKS_SCRIPTS)/antenna_strict.py run $(ANTENNA_LAYOUT) --top $(CHECKS_TOP) --build $(CHECKS_BUILD)/antenna
+
+# The kit's main and maximal DRC decks on the frame around every SRAM, which sign-off's DRC takes as black boxes
+check-sram-edges:
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/sram_edges.py run $(SRAM_EDGES_LAYOUT) --top $(CHECKS_TOP) \
+	  --expect $(SRAM_EDGES_COUNT) --threads $(CHECKS_THREADS) --build $(CHECKS_BUILD)/sram_edges
+
+# Two SRAMs whose top edges face across the floorplan's 4 um gap must pass, on the part of the frame that the bad
+# input with touching edges fails on
+check-sram-edges-apart:
+	@mkdir -p $(CHECKS_BUILD)/sram_edges_apart
+	$(CHECKS_PYTHON) $(CHECKS_ROOT)/tests/cases/checks/make_sram_pair_gds.py $(CHECKS_BUILD)/sram_edges_apart/pair.gds 4
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/sram_edges.py run $(CHECKS_BUILD)/sram_edges_apart/pair.gds --top btf --expect 2 \
+	  --threads 2 --box -20 200 150 254 --build $(CHECKS_BUILD)/sram_edges_apart
 
 # Layer XOR of A0 and A1 and the table of masks changed
 check-masks:

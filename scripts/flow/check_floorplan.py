@@ -13,6 +13,9 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 KEEPOUT_UM = 20.0
 CORNER_UM = 50.0
+# Two SRAMs stand at least two halos (4 um) apart, less the 0.005 um grid rounding of each: an SRAM's NWell reaches
+# its outline, so edges that meet break the kit's NWell space (0.62 um) and Metal2 space (0.21 um)
+SRAM_SPACE_UM = 3.99
 LANE_ORIENT = {0: "R0", 1: "MX", 2: "R0", 3: "MX"}
 CHAIN_DOMAIN = {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "clk", 5: "clk", 6: "clk", 7: "axi_aclk"}
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
@@ -322,9 +325,10 @@ def judge(path):
             if lane > 0 and (lane, "i") in macros and (lane - 1, "i") in macros:
                 check(macros[(lane, "i")]["box"][3] <= macros[(lane - 1, "i")]["box"][1], f"lane {lane} lies below lane {lane - 1}")
         boxes = [macro["box"] for macro in facts["macros"]]
-        overlaps = sum(1 for i, a in enumerate(boxes) for b in boxes[i + 1:]
-                       if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3])
-        check(overlaps == 0, f"{overlaps} SRAM overlaps")
+        spaces = [max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3]) for i, a in enumerate(boxes) for b in boxes[i + 1:]]
+        close = sum(1 for space in spaces if space < SRAM_SPACE_UM)
+        nearest = min(spaces) if spaces else 0.0
+        check(close == 0, f"{close} pairs of SRAMs closer than {SRAM_SPACE_UM} um (nearest {nearest:.3f} um)")
         check(facts["rows_under_macros"] == 0, f"{facts['rows_under_macros']} rows run under an SRAM")
 
         # Keep-outs at both ends of every pin edge
