@@ -746,3 +746,35 @@ of the RTL, and lays every part out again (``runs/release-1.5.1.rst``).
      - None yet: a further ECO round that lists the strict check's gates after the reroute and puts
        a diode at each is not made.
      - ``signoff/pending``: ``lp-antenna-strict`` (run ``signoff-1.5.1``)
+
+Release 1.5.2 review
+--------------------
+
+Release 1.5.2 mends a fault of the floorplan that every part carried, found in the final GDS by the
+kit's decks run on the area where lanes 1 and 2 meet, and changes no RTL (``runs/release-1.5.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R152-EDGE
+     - Lanes 1 and 2 stood back to back with their top edges touching. The kit's SRAM draws its
+       NWell up to its top edge and its Metal2 to within 0.03 um of it, so every part's GDS broke
+       the NWell space NW.b (0.62 um) and the Metal2 space M2.b (0.21 um) along the whole edge of
+       both columns. Sign-off's DRC takes the kit's SRAMs as black boxes, checks only spacing and
+       shorts to their metal, and passed.
+     - high
+     - ``flow/macros.tcl`` and the derivative's copy leave two SRAM halos, 4 um, between lanes 1
+       and 2, taken equally from the two channels (343.07 um each in A0, 325.80 um in the
+       derivative), and stop if two SRAMs stand closer. A0 and the derivative are laid out again
+       from the floorplan, A1 by its metal-only route on A0's new database, and ``btf-lp`` from its
+       floorplan.
+     - the own check ``scripts/checks/sram_edges.py`` (the kit's main and maximal decks on a strip
+       along every SRAM edge of each part's final GDS; two SRAMs touching fail it, 4 um apart pass);
+       the floorplan check (every two SRAMs at least 3.99 um apart); ``signoff/pending``:
+       ``sram-frame-drc`` (``tool:``)

@@ -707,6 +707,13 @@ fails. Each one has a bad input that it must fail on, run by ``make check-bad-in
        than 0.16 um2 of diode area joined at or below the layer judged, on the final GDS; every item
        fails
      - a report with one gate at a cumulative ratio of 238.9
+   * - kit's decks on the SRAM frame (``scripts/checks/sram_edges.py``)
+     - the kit's main deck (``ihp-sg13g2.drc``) and maximal deck (``sg13g2_maximal.drc``), in flat
+       mode, on a strip 8 um to each side of every edge of every SRAM, cut out of the final GDS;
+       a marker fails unless it lies within 3 um of a cut line or an SRAM of the same orientation,
+       cut alone, gives it at the same place (the kit's own)
+     - two of the kit's SRAMs whose top edges touch, as lanes 1 and 2 stood until release 1.5.1
+       (NW.b and M2.b); the same pair 4 um apart must pass (``make check-sram-edges-apart``, in CI)
    * - bit slices (``scripts/flow/check_slices.py``)
      - sliced registers within 10 um of their sites, SRAM read capture within 30 um of ``A_DOUT``
      - a report with displaced registers
@@ -716,8 +723,8 @@ fails. Each one has a bad input that it must fail on, run by ``make check-bad-in
      - the routed block with one net loaded to 9 by unplaced diodes and no split round
        (``make check-route-fanout-bad``, in ``make signoff``, since it needs the routed block)
    * - floorplan (``scripts/flow/check_floorplan.py``)
-     - utilization, SRAM rows, orientations and supplies, pins, hold delay cells, the 8 scan chains
-       and the top routing layer of the placed database
+     - utilization, SRAM rows, orientations and supplies, every two SRAMs at least 3.99 um apart,
+       pins, hold delay cells, the 8 scan chains and the top routing layer of the placed database
      - measurements that break each of these rules
 
 The kit's own antenna deck, as sign-off runs it, counts any diffusion on a net, even a driver that
@@ -725,6 +732,15 @@ joins the gate only through a higher metal, and a small driver's drain as a diod
 database the stricter copy found one net: ``A_ADDR[8]`` of lane 1's in-phase SRAM, driven by the
 wrapper's delay cell from 280 um away on Metal3, at a cumulative ratio of 238.9 on Metal3 (the
 limit is 200). The ECO puts an ``sg13g2_antennanp`` beside that pin.
+
+Sign-off's DRC takes the kit's SRAMs as black boxes: it checks spacing and shorts to their metal,
+not the rules between one SRAM's drawn shapes and another's. Until release 1.5.1 the top edges of
+lanes 1 and 2 touched, and every part broke the kit's NWell space (NW.b, 0.62 um) and Metal2 space
+(M2.b, 0.21 um) along them while sign-off passed. The SRAM frame check stands in for sign-off there
+(a ``tool:`` row in ``signoff/pending``). It reads the SRAMs' places from the GDS and their outline
+from the kit's LEF. Markers within 3 um of a cut line come from the cut itself (a shape cut short);
+on the two-SRAM inputs every such marker lay at the cut lines, and none of the SRAM's own markers
+lay inside the margin. The whole die has not been run through the maximal deck.
 
 Released inputs
 ~~~~~~~~~~~~~~~

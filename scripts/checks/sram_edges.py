@@ -17,6 +17,7 @@ missing or can't be read, or the number of SRAMs is not the one expected.
 """
 
 import argparse
+import concurrent.futures
 import os
 import subprocess
 import sys
@@ -258,14 +259,24 @@ def main():
     origins = {code: trans.disp for code, (_, trans, _) in examples.items()}
 
     counted = []
+    # The four deck runs side by side, since a flat run uses about one core whatever its thread count
+    runs = [(deck_name, deck, label, gds) for deck_name, deck in DECKS
+            for label, gds in (("design", design_gds), ("alone", alone_gds))]
+    for deck_name, _, label, _ in runs:
+        report = os.path.join(args.build, f"{label}_{deck_name}.lyrdb")
+        if os.path.exists(report):
+            os.remove(report)
+    workers = max(1, min(args.threads, len(runs)))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        started = [pool.submit(run_deck, drc, deck, gds, os.path.join(args.build, f"{label}_{deck_name}.lyrdb"),
+                               os.path.join(args.build, f"{label}_{deck_name}.log"), max(1, args.threads // workers))
+                   for deck_name, deck, label, gds in runs]
+        for future in started:
+            future.result()
     for deck_name, deck in DECKS:
         results = {}
-        for label, gds in (("design", design_gds), ("alone", alone_gds)):
-            report = os.path.join(args.build, f"{label}_{deck_name}.lyrdb")
-            if os.path.exists(report):
-                os.remove(report)
-            run_deck(drc, deck, gds, report, os.path.join(args.build, f"{label}_{deck_name}.log"), args.threads)
-            results[label] = markers(report)
+        for label in ("design", "alone"):
+            results[label] = markers(os.path.join(args.build, f"{label}_{deck_name}.lyrdb"))
         # The kit's own markers, relative to the origin of the SRAM that gave them, by orientation
         kit_own = set()
         codes = list(examples)
