@@ -8,18 +8,18 @@
 #   set   = ARMED & abort_hit | (SETTLE | DWELL) & beat_marker & abort_pending
 #   clear = IDLE & start_level & ~start_level_q & ~bus_in_reset
 #   bus_in_reset is read from its inverter only, because bus_out_of_reset runs on Metal5. core_in_reset below is read
-#   as the true core_out_of_reset, since on A0's layout of release 1.5.1 its inverter's net runs on Metal5.
+#   as the true core_out_of_reset, since on A0's layout its inverter's net runs on Metal5.
 #   abort_hit = abort_level & ~abort_level_q | bus_in_reset
-# Where A0's routing leaves no free Metal2 track over a spare's output, the map passes over it, and on the layout of
-# release 1.5.1 too few free spares of a kind were left in a cluster for four gates. Each of them now takes another
-# kind that a free spare has: the marker term is a nand2 and an inverter (the cluster's and2 spares 4 and 5 are
-# blocked), read_index[2] feeds its two gates directly instead of through a buffer (the bus buffers 2 to 4 are
-# blocked), the index term of 0x0D is an a21oi with B1 on tie-low, which is a nand2 (the bus nand2 spares 3 and 4 are
-# blocked), and the running term is a mux2 on the true reset level.
+# Where A0's routing leaves no free Metal2 track over a spare's output, or a spare's inputs sit on a tie net with wires
+# on Metal5, the map passes over it, and some gates take another kind that a free spare has. On A0's layout of release
+# 1.5.2 four of the sequencer's five and2 spares and four of the bus slave's five are passed over, so the state
+# decodes are nor2 gates of the state bits (IDLE/ARMED: ~state[2] & ~state[1]; SETTLE/DWELL: ~state[2] & state[1]), the
+# marker term is a nand2 and an inverter, and the REVISION decode is a mux2 that passes the handshake term when the
+# index term is high. read_index[2] feeds its two gates directly instead of through a buffer, the index term of 0x0D
+# is an a21oi with B1 on tie-low, which is a nand2, and the running term is a mux2 on the true reset level.
 cluster	kind	name	pins
-seq	inv	seq_not_state2	A=q:u_seq.state[2]
-seq	and2	seq_low_states	A=g:seq_not_state2	B=qn:u_seq.state[1]
-seq	and2	seq_settle_dwell	A=g:seq_not_state2	B=q:u_seq.state[1]
+seq	nor2	seq_low_states	A=q:u_seq.state[2]	B=q:u_seq.state[1]
+seq	nor2	seq_settle_dwell	A=q:u_seq.state[2]	B=qn:u_seq.state[1]
 seq	nand2	seq_not_armed	A=g:seq_low_states	B=q:u_seq.state[0]
 seq	nand2	seq_not_idle	A=g:seq_low_states	B=qn:u_seq.state[0]
 seq	a21oi	seq_no_abort_hit	A1=q:u_axi.abort_level	A2=qn:u_seq.abort_level_q	B1=qn:u_sync_bus_reset.level_out
@@ -51,7 +51,7 @@ bus	nor2	bus_index_3_2_low	A=q:u_axi.read_index[3]	B=q:u_axi.read_index[2]
 bus	inv	bus_not_index_4	A=q:u_axi.read_index[4]
 bus	nor2	bus_index_4_high_0_low	A=q:u_axi.read_index[0]	B=g:bus_not_index_4
 bus	and2	bus_index_10_low	A=g:bus_index_3_2_low	B=g:bus_index_4_high_0_low
-bus	and2	bus_read_revision	A=g:bus_index_10_low	B=g:bus_read_5_1_low
+bus	mux2	bus_read_revision	S=g:bus_index_10_low	A1=g:bus_read_5_1_low
 bus	nand2	bus_index_3_2_not_high	A=q:u_axi.read_index[3]	B=q:u_axi.read_index[2]
 bus	a21oi	bus_index_4_high_or_0_low	A1=q:u_axi.read_index[0]	A2=g:bus_not_index_4
 bus	nor2	bus_index_0d_low	A=g:bus_index_3_2_not_high	B=g:bus_index_4_high_or_0_low
