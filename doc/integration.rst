@@ -686,7 +686,8 @@ loses that much setup at slow on the paths between the chip's ``clk`` registers 
      - 0.051 ns
 
 The arrival at each port register is not A1's, though, and the input paths carry other buffers, so
-many port figures of the timing models move. The largest moves at slow are on the bus valids and
+many port figures of the timing models move. On release 1.5.1's layouts (not measured again on
+release 1.5.2's, whose full list is the table below) the largest moves at slow were on the bus valids and
 ``s_axi_rready`` (setup falls by 1.06 to 1.49 ns), ``adc_data`` (setup and hold each up to 0.88 ns
 either way), ``exc_data`` (up to 0.84 ns earlier), the drain outputs, which leave up to 0.59 ns
 later, ``drn_ready`` (0.54 ns) and the bus data and addresses (up to 0.55 ns). You must time a chip with ``btf-lp`` with its own models.
