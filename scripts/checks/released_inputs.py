@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-RELEASE = "b49c695"
+RELEASE = "826b0f4"
 LIST = ROOT / "signoff" / "released_inputs.sha256"
 FOLDERS = ["rtl", "constraints", "flow", "eco/a1", "4l", "scripts/flow", "scripts/views", "tb", "model", "tests/cases"]
 FILES = ["design.json", "scripts/checks/antenna_strict.py"]
@@ -133,7 +133,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     write_parser = commands.add_parser("write")
     write_parser.add_argument("--commit", default=RELEASE)
-    write_parser.add_argument("--release", default="release 1.5.1")
+    write_parser.add_argument("--release", default="release 1.5.2")
     write_parser.add_argument("--list", type=Path, default=LIST)
     check_parser = commands.add_parser("check")
     check_parser.add_argument("--list", type=Path, default=LIST)
