@@ -63,7 +63,7 @@ check-a1-map-bad:
 	  RESULTS_DIR=$(A1_MAP_BAD)/join REPORTS_DIR=$(A1_MAP_BAD)/join \
 	  openroad -python -exit -threads 2 $(A1_ROOT)/eco/a1/route.py > $(A1_MAP_BAD)/join.log 2>&1; \
 	join=$$?; grep "^a1 " $(A1_MAP_BAD)/join.log | tail -n 2; \
-	if [ $$used -ne 0 ] && grep -q "spare spare_seq_inv_1 is already used" $(A1_MAP_BAD)/used.log && \
+	if [ $$used -ne 0 ] && grep -q "spare spare_seq_nor2_1 is already used" $(A1_MAP_BAD)/used.log && \
 	  [ ! -e $(A1_MAP_BAD)/used/6_final.odb ] && [ $$join -ne 0 ] && \
 	  grep -qF "join pin u_axi.s_axi_rdata[0]/DX is not there" $(A1_MAP_BAD)/join.log && [ ! -e $(A1_MAP_BAD)/join/6_final.odb ]; then \
 	  echo "check-a1-map-bad: both bad inputs stopped the map, as they must"; \
