@@ -109,18 +109,21 @@ D4L_ECO_ANTENNA = $(D4L_BUILD)/eco_antenna
 D4L_ECO_INPUTS = $(addprefix $(D4L_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl) $(D4L_SHIMS)
 D4L_ECO_ORFS = $(D4L_ORFS) FLOW_VARIANT=4l_eco BTF_ECO_SOURCE=$(D4L_RESULTS) BTF_ECO_ANTENNA=$(D4L_ECO_ANTENNA)/items.tsv \
   BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) BTF_ECO_CAP_MARGIN=$(D4L_ECO_CAP_MARGIN) \
-  BTF_ECO_CAP_UPSIZE=$(D4L_ECO_CAP_UPSIZE) RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
+  BTF_ECO_CAP_UPSIZE=$(D4L_ECO_CAP_UPSIZE) BTF_ECO_ROUNDS=3 RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
 D4L_ECO_CLOCK_WINDOW = 0.40
 # Sign-off read three pins of the mended layout 3% over 300 fF where the ECO had left them inside its 5% margin
 D4L_ECO_CAP_MARGIN = 15
 # The margin did not clear them, since repair_design has no wire estimate after routing; the ECO's own step upsizes or
 # buffers each driver over 90% of its limit on the annotated load (flow/eco.tcl)
 D4L_ECO_CAP_UPSIZE = 10
+# Three rounds, so that the nets that round 2 adds (repair_design buffers by its wire-load estimate after routing) are
+# judged by round 3 on extracted wires
 4l-eco: 4l-eco-antenna
 	$(D4L_STAGE) eco --after eco-antenna --inputs $(D4L_ECO_INPUTS) --outputs $(D4L_ECO_RESULTS)/6_final.odb $(D4L_ECO_RESULTS)/6_final.gds \
 	  --command "rm -rf $(D4L_ECO_RESULTS) && mkdir -p $(D4L_ECO_RESULTS) && \
 	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
+	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=3 RUN_LOG_NAME_STEM=6_0_eco_3 run && \
 	  $(D4L_ORFS) FLOW_VARIANT=4l_eco do-6_report && $(D4L_ORFS) FLOW_VARIANT=4l_eco do-gds"
 
 # Slice check on the placed database

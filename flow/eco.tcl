@@ -2,14 +2,20 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# Round 1 starts from the routed block, round 2 from round 1's database in a session of its own
+# Round 1 starts from the routed block, each later round from the round before's database in a session of its own
 # repair_timing crashed (signal 11) in the session that had run extract_parasitics, so each round reads its parasitics from a SPEF.
+# BTF_ECO_ROUNDS is the number of rounds, 2 unless a part sets more. A round's new nets have no parasitics until the next
+# round's extraction, so only a round after it can judge their load; the last round fills the block.
 set origin $::env(BTF_ECO_SOURCE)
 set round $::env(BTF_ECO_ROUND)
+set rounds [expr {[info exists ::env(BTF_ECO_ROUNDS)] ? $::env(BTF_ECO_ROUNDS) : 2}]
+if {$rounds < 2 || $round < 1 || $round > $rounds} {
+  error "eco: round $round of $rounds is not a round of this ECO"
+}
 if {$round == 1} {
   read_db $origin/6_final.odb
 } else {
-  read_db $::env(RESULTS_DIR)/eco_round1.odb
+  read_db $::env(RESULTS_DIR)/eco_round[expr {$round - 1}].odb
 }
 read_sdc $origin/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -308,16 +314,24 @@ if {$round == 1} {
   exit
 }
 
-# Round 2 on the parasitics extracted after round 1
-read_corner_parasitics $::env(RESULTS_DIR)/eco_round1.spef extracted
+# Each later round on the parasitics extracted after the round before
+read_corner_parasitics $::env(RESULTS_DIR)/eco_round[expr {$round - 1}].spef extracted
 require_parasitics extracted
-report_corners "round 2 start"
+report_corners "round $round start"
 set before [cell_states]
 set connections_before [net_signatures]
 global_route -start_incremental
-eco_balance_clock 2
-repair_corners 2
-reroute $before $connections_before 2 eco $eco_route_args
+eco_balance_clock $round
+repair_corners $round
+reroute $before $connections_before $round eco $eco_route_args
+if {$round < $rounds} {
+  # Extract the rerouted block for the next round, as after round 1
+  write_db $::env(RESULTS_DIR)/eco_round$round.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_round$round.spef
+  exit
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # Report what the classes that the ECO repairs still show
