@@ -747,14 +747,14 @@ Released inputs
 
 Revision A1's masks are made on revision A0's routed database, and the four-lane derivative and the
 low-power implementation are built beside them, so every file that A0's, A1's or the derivative's
-databases and views are made from must stay as it was at release 1.3 (commit e60f5a1). These are the
+databases and views are made from must stay as it was at the latest release, 1.5.2 (commit 05dfca2). These are the
 files in ``rtl/``, ``constraints/``, ``flow/``, ``eco/a1/``, ``4l/``, ``scripts/flow/`` and
 ``scripts/views/``, the design file ``design.json`` and the antenna list of the ECO
 (``scripts/checks/antenna_strict.py``), and, since the benches read them, ``tb/``, ``model/`` and
 ``tests/cases/``. The make files ``flow/flow.mk``, ``eco/a1/a1.mk`` and ``4l/4l.mk`` are left out,
 because targets can be added to them, and so are the own checks' bad inputs in ``tests/cases/checks``
 and the low-power implementation's own cases in ``tests/cases/lp``. ``signoff/released_inputs.sha256``
-holds the SHA-256 of each of the 299 files as that commit holds it, and it is written from the
+holds the SHA-256 of each of the 301 files as that commit holds it, and it is written from the
 commit, not from the work tree, by ``python3 scripts/checks/released_inputs.py write``.
 
 ``make check-released`` compares the work tree with that list. It fails on a file that differs, is

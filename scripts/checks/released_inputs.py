@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-RELEASE = "826b0f4"
+RELEASE = "05dfca2"
 LIST = ROOT / "signoff" / "released_inputs.sha256"
 FOLDERS = ["rtl", "constraints", "flow", "eco/a1", "4l", "scripts/flow", "scripts/views", "tb", "model", "tests/cases"]
 FILES = ["design.json", "scripts/checks/antenna_strict.py"]
