@@ -778,3 +778,37 @@ kit's decks run on the area where lanes 1 and 2 meet, and changes no RTL (``runs
        along every SRAM edge of each part's final GDS; two SRAMs touching fail it, 4 um apart pass);
        the floorplan check (every two SRAMs at least 3.99 um apart); ``signoff/pending``:
        ``sram-frame-drc`` (``tool:``)
+   * - R152-MAP
+     - On A0's new layout the metal-only map found too few free ``and2`` spares: four of the
+       sequencer's five and four of the bus slave's five had no free Metal2 track over their pins
+       or both inputs on a tie net with Metal5 wires, and the map stopped at ``seq_settle_dwell``.
+     - medium
+     - ``eco/a1/logic.tsv`` decodes the states with two ``nor2`` gates of the state bits and
+       ``REVISION`` with a ``mux2`` (37 spares, 84 nets).
+     - ``btf-a1``'s equivalence and frozen checks; ``make check-masks``; ``make check-a1-map-bad``
+       (now stopping at ``spare_seq_nor2_1``)
+   * - R152-CAP
+     - The derivative's first layout of release 1.5.2 failed sign-off's capacitance check at slow:
+       ``wire17965/X`` (``sg13g2_buf_1``) drove 305.1 fF against 300 fF. The ECO's second round had
+       added that buffer by ``repair_design``'s wire-load estimate, and no round after it read the
+       new net's extracted load.
+     - high
+     - ``flow/eco.tcl`` takes its number of rounds from ``BTF_ECO_ROUNDS`` (2 by default, A0 and
+       ``btf-lp`` unchanged); the derivative runs three, so the nets of round 2 are judged on
+       extracted wires in round 3.
+     - sign-off's electrical check of ``btf-4l`` (run ``signoff-1.5.2``); A0's and ``btf-lp``'s
+       ECO run again with the new script gave the same databases
+   * - R152-ARR
+     - ``btf-lp``'s ``clk`` mean arrival at slow lies 0.101 ns after this release's A1 (2.028 against
+       1.927 ns). The own check reads release 1.5.1's A1 means from ``lp/clock_arrival_a1.tsv``
+       (1.933 ns), which also steer ``btf-lp``'s ECO, and passes at +0.095 ns.
+     - high
+     - None in this release: the file was left as it was, since a new one changes ``btf-lp``'s
+       ECO; the causes and the changes tried are those of R151-ARR.
+     - ``signoff/pending``: ``lp-clock-arrival`` (the figure against this release's A1)
+   * - R152-LPANT
+     - R151-LPANT's hold delay cell on ``s_axi_awaddr[3]`` is gone: on release 1.5.2's layout of
+       ``btf-lp`` the strict antenna check finds no gate over ratio 200.
+     - low
+     - None needed; the ``lp-antenna-strict`` row is taken out of ``signoff/pending``.
+     - the own strict antenna check of ``btf-lp`` (run ``signoff-1.5.2``)

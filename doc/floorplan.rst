@@ -360,7 +360,11 @@ strict antenna list (``make eco-antenna``), lifts the early ``clk`` leaves to wi
 latest sink, repairs slew, capacitance, fanout, setup (0.1 ns margin) and hold (0.05 ns) at both
 corners, legalizes the changed cells and reroutes every net whose connections changed and every
 trunk net (the router tears up trunk wires beside new cells). Round 2 does the same on its own
-extraction of round 1's result, then fills, connects the supplies and streams the GDS again.
+extraction of round 1's result, then fills, connects the supplies and streams the GDS again. The
+number of rounds is ``BTF_ECO_ROUNDS`` (2 for A0 and ``btf-lp``, 3 for the four-lane derivative); each
+round but the last writes its database and extraction for the next, and only the last fills. A
+round's new nets have no extracted load until the next round, so a part whose last round still
+adds buffers by ``repair_design``'s wire-load estimate needs a round after it.
 
 Running the flow
 ----------------

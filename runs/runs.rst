@@ -792,3 +792,23 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      - 0
      - 776,953 (A0, A1), 974,618 (4L), 757,410 (LP)
      - release-1.5.1
+   * - signoff-1.5.2
+     - 089ec9e, 05dfca2 and fbd6fa8 (btf-4l)
+     - make signoff SIGNOFF_ARGS=--record on a clean clone with an empty HOME: btf SIGNOFF PASS (29 passed), btf-a1 SIGNOFF PASS (31 passed), btf-lp SIGNOFF PASS (31 passed), own checks of all three passed (SRAM frame included; btf-lp's clk mean +0.101 ns against this release's A1, pending); btf-4l failed capacitance (wire17965/X 305.1 fF), its ECO was run again with a third round at 05dfca2 and signed off at fbd6fa8: SIGNOFF PASS (29 passed), own checks passed (SRAM frame included); A0's and btf-lp's ECO run again with the new script gave the same databases
+     - +0.140 (A0, A1), +0.072 (4L), +0.163 (LP)
+     - 0
+     - +0.061 (A0), +0.019 (A1), +0.051 (4L), +0.032 (LP)
+     - 0
+     - 0
+     - 776,846 (A0, A1), 973,522 (4L), 755,447 (LP)
+     - release-1.5.2
+   * - a1-dwell-1.5.2
+     - 089ec9e
+     - signoff run signoff/btf_a1_dwell.toml --only power on A1's database of signoff-1.5.2: 92.358 mW over the dwell window
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.5.2

@@ -15,61 +15,67 @@ on an outline of its own. The low-power implementation `btf-lp` (release 1.4) is
 revision A1's function for A1's site, with the same pins and clock arrival and less power over the
 sustained workload. Release 1.5 mends two faults of the RTL in all four. Release 1.5.1 changes no
 RTL: it adds a bench case and lays every part out again in its frozen outline with shared tie
-cells, A1 again on metal alone over A0's new base layers.
+cells, A1 again on metal alone over A0's new base layers. Release 1.5.2 stands lanes 1 and 2 4 um
+apart, whose SRAMs' touching edges broke the kit's NWell and Metal2 space in every part, and lays
+every part out again.
 
-![Routed layout of Gislaved-BTF revision A1 (run layout-1.5.1)](doc/layout_a1.png)
+![Routed layout of Gislaved-BTF revision A1 (run signoff-1.5.2)](doc/layout_a1.png)
 
-The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `layout-1.5.1`): the front
+The picture shows revision A1's final layout on Metal2 to TopMetal1 (run `signoff-1.5.2`): the front
 end on the left, the SRAM rows on the right with the channels between them, the drain registers at
 the right edge of each channel, the TopMetal1 supply straps across the block, the eight spare
-clusters framed in magenta, and the 38 spares that A1 uses filled in blue (the sequencer's cluster
-above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `layout-1.5.1`).
+clusters framed in magenta, and the 37 spares that A1 uses filled in blue (the sequencer's cluster
+above, the bus interface's below). Revision A0's picture is `doc/layout.png` (run `signoff-1.5.2`).
 
 ## Status
 
-Release 1.5 mended two faults of the RTL in every part (Gislaved-BTF design review, section "Release
-1.5 review"), and its layouts left three items open: the cores frozen at RTL freeze were filled past
-the starting utilization, `btf-lp` caught 25 of 30 sampled mutants where 85% is locked, and
-`btf-lp`'s `clk` arrived 0.134 ns after A1's. Release 1.5.1 (section "Release 1.5.1 review" of the
-design review, `runs/release-1.5.1.rst`) answers them at their causes, with no change of the RTL:
+Release 1.5.2 (section "Release 1.5.2 review" of the design review, `runs/release-1.5.2.rst`)
+mends a fault of the floorplan that every part of release 1.5.1 carried. Lanes 1 and 2 stood back
+to back with their top edges touching, and the kit's SRAM draws its NWell up to its top edge and its
+Metal2 to within 0.03 um of it, so every part's GDS broke the kit's NWell space (NW.b, 0.62 um) and
+Metal2 space (M2.b, 0.21 um) along that edge. Sign-off passed them, because its DRC takes the kit's
+SRAMs as black boxes and checks only spacing and shorts to their metal.
 
-- The flow gave every constant input a tie cell of its own, 2,852 cells in A0. Neighbouring pins
-  of one value now share one, at most 8 loads to a cell as the spares do (`flow/ties.tcl`), and the
-  frozen cores fill to 54.67% (A0, A1), 54.82% (`btf-4l`) and 54.24% (`btf-lp`) at floorplan.
-- The surviving mutant of `btf-lp`'s written-sum clock gate shows at the ports once a short dwell
-  turn leaves an idle cycle before the next; the `malformed` run now has such turns, and the draw
-  catches 26 of 30.
-- `btf-lp`'s clock tree gives `buf_8` back where its downsized gated trees set the latest sink and
-  balances in a window of 0.48 ns. Its mean stayed where it was, and `clk` still arrives 0.112 ns
-  after A1's new mean at slow, outside the window (pending, with what each change costs).
+- `flow/macros.tcl` (and the derivative's copy) leaves two SRAM halos, 4 um, between lanes 1 and 2,
+  taken equally from the two channels, and stops if two SRAMs stand closer. The floorplan check
+  holds every two SRAMs at least 3.99 um apart.
+- A new own check, `scripts/checks/sram_edges.py` (`make check-sram-edges`), runs the kit's main
+  deck and maximal deck on a strip 8 um to each side of every SRAM edge of each part's final GDS,
+  and stands in for sign-off there (`sram-frame-drc`, a `tool:` row in `signoff/pending`). Two
+  SRAMs touching fail it with NW.b and M2.b where the fault was found; 4 um apart they pass.
+- Revision A1's map found too few free `and2` spares on A0's new layout; its logic table now
+  decodes the states with `nor2` gates and `REVISION` with a `mux2` (37 spares, 84 nets).
+- The derivative's first layout of this release failed sign-off's capacitance check at slow (one
+  buffer that the ECO's second round added drove 305.1 fF against 300 fF). `flow/eco.tcl` now takes
+  its number of rounds from `BTF_ECO_ROUNDS`, and the derivative runs three, so the nets that round
+  2 adds are judged on extracted wires. A0's and `btf-lp`'s ECO, run again with the new script at
+  two rounds, gave the same databases, netlists and DEF, and GDS equal but for their timestamps.
 
-Every part was laid out again in the work tree (run `layout-1.5.1`): A0 from its floorplan, A1 by
-the metal-only map and route on A0's new database, the derivative and `btf-lp` from their
-floorplans. `make signoff SIGNOFF_ARGS=--record` then ran on a clean clone of commit 673d37f with an
-empty `HOME` (run `signoff-1.5.1`):
+Every part was laid out again from its floorplan in a clean clone of commit 089ec9e with an empty
+`HOME` (run `signoff-1.5.2`, `make signoff SIGNOFF_ARGS=--record`): A0, then A1 by its metal-only
+map and route on A0's new database, `btf-lp` and the derivative. The views of A0, A1 and `btf-lp`
+that the clone built equal the committed ones, and their sign-off runs and own checks ran there.
+The derivative's ECO was then run again at commit 05dfca2, its views committed, and its sign-off
+run and own checks ran at commit fbd6fa8.
 
-| Part | Verdict | Setup, hold WNS (ns) | Power, sustained workload | What stays open | Run, commit |
+| Part | Sign-off run | Own checks | SRAM frame (own check) | Setup, hold WNS | Power (typical) |
 | --- | --- | --- | --- | --- | --- |
-| `btf` (A0) | **SIGNOFF PASS**, 30 passed; own checks passed | +0.216, +0.052 | 54.72 mW | nothing | signoff-1.5.1, 673d37f |
-| `btf-a1` | **SIGNOFF PASS**, 32 passed (frozen against A0's new database); own checks passed | +0.216, +0.052 | 54.72 mW | nothing | signoff-1.5.1, 673d37f |
-| `btf-4l` | **SIGNOFF PASS**, 30 passed; own checks passed | +0.114, +0.051 | 71.09 mW | nothing | signoff-1.5.1, 673d37f |
-| `btf-lp` | SIGNOFF PASS, 32 passed; own checks fail on `clk` arrival and one strict-antenna gate, so **not signed off** | +0.172, +0.051 | 47.32 mW | `clk` arrival (own check) | signoff-1.5.1, 673d37f |
+| `btf` (A0) | SIGNOFF PASS, 29 passed | all passed | no marker beyond the kit's own | +0.140, +0.061 ns | 54.59 mW |
+| `btf-a1` | SIGNOFF PASS, 31 passed | all passed, and the layer XOR and the map's bad inputs | no marker beyond the kit's own | +0.140, +0.019 ns | 54.59 mW |
+| `btf-4l` | SIGNOFF PASS, 29 passed | all passed | no marker beyond the kit's own | +0.072, +0.051 ns | 71.04 mW |
+| `btf-lp` | SIGNOFF PASS, 31 passed | all passed, the dwell window too; `clk` arrives 0.101 ns after this release's A1 (pending) | no marker beyond the kit's own | +0.163, +0.032 ns | 46.99 mW |
 
-So revisions A0 and A1 and the derivative are signed off at release 1.5.1: each gives SIGNOFF PASS
-in the clean clone's `make signoff`, and every own check of theirs passed. `btf-lp` is not: its
-sign-off run passes (mutants 26 of 30), but two of its own checks fail, so `make signoff` ends with
-`signoff: FAILED: btf-lp`. Its `clk` mean arrival at slow lies 0.112 ns after A1's (the 0.10 ns
-window of the low-power release is not met after three attempts), and the strict antenna check,
-which gives no credit for distant drivers, finds one gate at ratio 201.3 against 200: the hold
-delay cell of port `s_axi_awaddr[3]`, whose wire from the port the ECO's last round routed again
-after the ECO's antenna list was made. Both stand in `signoff/pending`. Every database of the clean
-clone equals the work tree's byte for byte, and every rebuilt view equals the committed one.
-`signoff run ... --release` was not run for release 1.5.1.
+Sign-off's lock check is not applicable in a clone (`signoff lock` passes in the work tree), and
+`--release` was not run for this release. A0, A1 and the derivative are signed off. `btf-lp` passes
+every check that sign-off and the project run, but its `clk` mean arrival misses the 0.10 ns window
+against A1's by 0.001 ns, so it is not signed off (`lp-clock-arrival`). The own SRAM frame check
+runs the kit's decks on the SRAMs' edges and their neighbours, not on the whole die.
 
-Earlier releases, whose records are in `runs/`: 1.4 (commit d980d46, `btf-lp`), 1.3 (e60f5a1, the
-derivative), 1.2 (620ec94, revision A1), 1.1 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0
-(f253314), and 1.5 (14aeda2, the mended RTL) before them. Releases before 1.5 have both faults of
-the RTL, and every earlier layout is superseded by release 1.5.1's.
+Earlier releases, whose records are in `runs/`: 1.5.1 (commit e6f8aaa), 1.5 (14aeda2, the mended
+RTL), 1.4 (d980d46, `btf-lp`), 1.3 (e60f5a1, the derivative), 1.2 (620ec94, revision A1), 1.1
+(9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0 (f253314). Releases before 1.5 have both faults of
+the RTL, releases before 1.5.2 the touching SRAM edges, and every earlier layout is superseded by
+release 1.5.2's.
 
 ### Four-lane derivative (release 1.3)
 
@@ -98,9 +104,9 @@ run `cap-4l`), since `repair_design` has no wire estimate after routing. Its vie
 `make 4l-views` into `build/views_4l`, and the LEF, six Liberty models and manifest are committed
 in `views/4l/`.
 
-![Routed layout of the four-lane derivative btf_4l (run layout-1.5.1)](doc/layout_4l.png)
+![Routed layout of the four-lane derivative btf_4l (run signoff-1.5.2)](doc/layout_4l.png)
 
-The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `layout-1.5.1`): four
+The picture shows the derivative's ECO database on Metal2 to TopMetal1 (run `signoff-1.5.2`): four
 SRAM rows on the right, channel A between lanes 0 and 1 and channel B between lanes 2 and 3, the
 front end on the left, and its nine spare clusters framed in magenta.
 
@@ -119,30 +125,33 @@ trees below the clock gates except where they would set the latest sink, a balan
 below the latest sink, the derivative's antenna hook (used as it is), and a global-route hook that
 frees a delay cell which synthesis mapped into the logic.
 
-Where the power goes in release 1.5.1's layouts (run `signoff-1.5.1`, and `a1-dwell-1.5.1` for A1's
+Where the power goes in release 1.5.2's layouts (run `signoff-1.5.2`, and `a1-dwell-1.5.2` for A1's
 dwell window), in mW at the typical corner:
 
 | Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
 | --- | --- | --- | --- | --- |
-| Clock network | 12.69 | 15.62 | 8.89 | 10.47 |
-| Sequential | 19.66 | 25.39 | 16.13 | 19.91 |
-| Combinational | 12.33 | 15.26 | 12.26 | 14.97 |
-| SRAM macros (`macro_power_mw`) | 10.04 | 36.19 | 10.04 | 36.19 |
-| Total (`power_mw`) | 54.72 | 92.46 | 47.32 | 81.54 |
+| Clock network | 12.56 | 15.51 | 8.61 | 10.06 |
+| Sequential | 19.65 | 25.38 | 16.15 | 19.93 |
+| Combinational | 12.34 | 15.28 | 12.20 | 14.88 |
+| SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.04 | 36.20 |
+| Total (`power_mw`) | 54.59 | 92.36 | 46.99 | 81.07 |
 
 Every figure is sign-off's power check at the typical corner, the dwell window's from the
 configurations `signoff/btf_a1_dwell.toml` and `signoff/btf_lp_dwell.toml` (`make lp-power-dwell`).
 The dwell window is the two dwell turns of the workload's step 1 (26,300 to 33,700 ns), where every
-beat is accumulated as in a real sweep. Both power goals are met: 47.32 mW against 48.0 mW over the whole run, and 81.54 mW in the window, 11.8% below A1 where 10% is asked. The mend's forwarding registers shift on
+beat is accumulated as in a real sweep. Both power goals are met: 46.99 mW against 48.0 mW over the
+whole run, and 81.07 mW in the window, 12.2% below A1's 92.36 mW where 10% is asked. The own window
+check (`make lp-power-dwell`) reads A1's figure from `lp/power_window_a1.txt`, which holds release
+1.5.1's A1 (92.46 mW), and passes at 12.3% below it. The mend's forwarding registers shift on
 every write; `btf-lp` keeps the two older sums for slots 0 to 2 only, which took 1.51 mW and 3.77 mW
 off in release 1.5 (`runs/power-lp.rst`). The SRAMs' clock, enable and address pins are driven as in
 A1, so their figure stays. The own clock tree check holds each clock's mean arrival within 0.10 ns
-of A1's at slow and fast on sign-off's parasitics; `clk` lies 0.112 ns after A1's at slow
-(pending), and the integration guide lists every timing figure that moved by more than 50 ps.
+of A1's at slow and fast on sign-off's parasitics; `clk` lies 0.101 ns after this release's A1 at
+slow (pending), and the integration guide lists every timing figure that moved by more than 50 ps.
 
-![Routed layout of the low-power implementation btf-lp (run layout-1.5.1)](doc/layout_lp.png)
+![Routed layout of the low-power implementation btf-lp (run signoff-1.5.2)](doc/layout_lp.png)
 
-The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `layout-1.5.1`),
+The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `signoff-1.5.2`),
 laid out on A0's floorplan, with A0's eight spare clusters framed in magenta.
 
 ### Change request of revision A1
@@ -181,20 +190,21 @@ the `bus` cluster whose reset pins moved to a tie-high. Every used spare flop ke
 its place in its scan chain.
 
 `eco/a1/route.py` then routes on metal alone (`make a1`, flow variant `a1`): every untouched net,
-the clock trunks among them, is held as fixed wiring while the 82 touched nets are routed on
+the clock trunks among them, is held as fixed wiring while the 84 touched nets are routed on
 Metal2 to Metal4, and nothing is added, removed, moved or resized, antenna diodes included. The
 map passes over a spare whose pin has no Metal2 track free of other nets' wires within a via's
-reach (22 pins on A0's layout of release 1.5.1, which left four gates of the logic table with no
-free spare of their kind: they now take other kinds that free spares have, such as a nand2 and an
-inverter for an and2), and over a spare whose pin in use sits on a net with wires on Metal5 (a
-spare tie net of the bus cluster), whose route would otherwise be made again below Metal5. The
+reach (27 spare pins on A0's layout of release 1.5.2, which left too few free and2 spares; some
+gates therefore take other kinds that free spares have, such as nor2 gates of the state bits and a
+mux2 for an and2), and over a spare whose pin in use sits on a net with wires on Metal5 (the
+sequencer's and2 spares 2 and 3, whose inputs share a tie net with Metal5 wires), whose route would
+otherwise be made again below Metal5. The
 router left no violation and `check_antennas` found none.
 The hold time of the flag's crossing into the bus domain is met by a spare buffer. ORFS's final
 report and GDS follow.
 
 | Cluster | Spares | Used by A1 | Free after A1 |
 | --- | --- | --- | --- |
-| `seq` (sweep sequencer) | 56 | 18 (17 gates, 1 flop) | 38 |
+| `seq` (sweep sequencer) | 56 | 17 (16 gates, 1 flop) | 39 |
 | `bus` (AXI4-Lite slave) | 55 | 20 (18 gates, 2 flops) | 35 |
 | the six others | 364 | 0 | 364 |
 
@@ -205,14 +215,14 @@ spare-table`). Release 1.5's logic table, which maps onto release 1.5's A0 only,
 
 ### Masks changed
 
-`make check-masks` compares A0's and A1's GDS layer by layer (run `layout-1.5.1`):
+`make check-masks` compares A0's and A1's GDS layer by layer (run `signoff-1.5.2`):
 
 | Layer | Changed | XOR area (um2) |
 | --- | --- | --- |
-| Metal1, Via1 | yes | 0.15, 2.80 |
-| Metal2, Via2 | yes | 389.8, 17.4 |
-| Metal3, Via3 | yes | 568.1, 4.5 |
-| Metal4 | yes | 591.4 |
+| Metal1, Via1 | yes | 0.24, 3.12 |
+| Metal2, Via2 | yes | 468.6, 18.4 |
+| Metal3, Via3 | yes | 694.0, 4.5 |
+| Metal4 | yes | 643.0 |
 | Via4, Metal5 | no | 0 |
 | TopVia1, TopMetal1, TopVia2, TopMetal2 | no | 0 |
 | every base layer (Activ, GatPoly, Cont, implants, wells, markers) | no | 0 |
@@ -224,51 +234,57 @@ GDS with one cell moved (`make check-masks-bad` on A0's layout, and a small case
 
 `make views` builds A0's views into `build/views`, committed in `views/`; `make views-a1` builds
 A1's into `build/views_a1`, committed in `views/a1/` with their own manifest. A1's abstract LEF is
-byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's in eight
-arcs by more than 17 ps (run `layout-1.5.1`): the setup of `s_axi_arvalid` grows by 0.91 ns at slow
-and 0.30 ns at fast and its hold falls by 0.07 and 0.04 ns, since it reaches the join registers
-through the D logic of `rvalid` and the spare gates; the setup of `s_axi_rready` grows by 0.79 and
-0.27 ns and its hold falls by 0.30 and 0.09 ns, through the three join registers' old D logic and a
-spare gate; `s_axi_arready` leaves 0.14 and 0.05 ns later, since its register's Q net also drives a
-spare gate; and the setup and hold of `s_axi_araddr[4]` and the output delay of `s_axi_rdata[18]`
-move by 18 to 19 ps at slow. Every other value moves by at most 17 ps.
+byte for byte A0's, because no port net is touched. A1's Liberty models differ from A0's in six
+arcs by more than 17 ps (run `signoff-1.5.2`, the committed views): the setup of `s_axi_arvalid`
+grows by 0.586 ns at slow and 0.182 ns at fast and its hold falls by 0.030 and 0.020 ns, since it
+reaches the join registers through the D logic of `rvalid` and the spare gates; the setup of
+`s_axi_rready` grows by 0.733 and 0.253 ns and its hold falls by 0.294 and 0.088 ns, through the
+three join registers' old D logic and a spare gate; `s_axi_arready` leaves 0.161 and 0.052 ns
+later, since its register's Q net also drives a spare gate; and `s_axi_rresp[1]` leaves 28 ps later
+at slow. Every other value moves by at most 17 ps.
 
 ### Open items
 
 Each of these stands in `signoff/pending` with its figure and run:
 
-- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.112 ns after A1's, outside the
-  0.10 ns window (run `layout-1.5.1`; fast +0.038 ns, `axi_aclk` +0.053 and +0.021 ns). Its `buf_4`
-  leaves and the `buf_4` trees below its clock gates, taken for power, put every sink about 0.1 ns
-  later, and the balance lifts the early sinks to a floor below the latest one. Three changes were
-  tried (`runs/release-1.5.1.rst`): `buf_8` given back where the gated trees set the latest sink
-  with a wider balance window, laid out, moved the mean by less than 0.001 ns; `buf_8` below the
-  gates or `buf_8` leaves meet the window at the tree stage but would take about 1.0 and 1.8 mW,
-  where the power goal leaves 0.8 mW; and a split of the lane taps came out later. A chip that
-  balances its tree to A1's loses that much setup on `btf-lp`'s `clk` inputs, so `btf-lp` is not
-  signed off.
-- `lp-antenna-strict`: the own antenna check with no credit for distant drivers finds one gate of
-  `btf-lp` over ratio 200: the hold delay cell `hold13769` on port `s_axi_awaddr[3]`, at 201.3 on
-  two gate shapes (run `signoff-1.5.1`; sign-off's antenna check passes). The ECO puts a diode at
-  each gate that the strict check lists on the routed layout before it, and its last round routed
-  that port's wire again. A diode there, by a further ECO round, is not made yet.
+- `sram-frame-drc` (`tool:`): sign-off's DRC takes the kit's SRAMs as black boxes and checks only
+  spacing and shorts to their metal, so a rule broken between two SRAMs' drawn shapes, or between an
+  SRAM's and a cell's, passes it (the touching edges of lanes 1 and 2 did until release 1.5.1). The
+  own check `make check-sram-edges` stands in: the kit's main and maximal decks on a strip 8 um to
+  each side of every SRAM edge of the final GDS, in every part's own checks. It needs the kit's
+  decks and KLayout, and a flat run of the maximal deck takes about 25 minutes for A0's frame.
+- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.101 ns after revision A1's of
+  the same run, outside the 0.10 ns window (run `signoff-1.5.2`: 2.028 ns against 1.927 ns; fast
+  +0.036 ns, `axi_aclk` -0.067 and -0.073 ns). The own clock tree check of `btf-lp` reads A1's means
+  from `lp/clock_arrival_a1.tsv`, which holds release 1.5.1's A1 (1.933 ns for `clk` at slow), and
+  passes at +0.095 ns; that file also steers `btf-lp`'s ECO, so it was left as it was, and the
+  figure against this release's A1 is the one that counts. Its `buf_4` leaves and the `buf_4` trees
+  below its clock gates, taken for power, put every sink about 0.1 ns later, and the balance lifts
+  the early sinks to a floor below the latest one. Three changes were tried
+  (`runs/release-1.5.1.rst`): `buf_8` given back where the gated trees set the latest sink with a
+  wider balance window, laid out, moved the mean by less than 0.001 ns; `buf_8` below the gates or
+  `buf_8` leaves meet the window at the tree stage but would take about 1.0 and 1.8 mW, where the
+  power goal leaves 1.0 mW; and a split of the lane taps came out later. A chip that balances its
+  tree to A1's loses that much setup on `btf-lp`'s `clk` inputs, so `btf-lp` is not signed off.
 
-Mutants that survive (sign-off's own list, named by their RTL line): in A0 and A1 `wr_data` and
-`sram_wr_en` of an accumulator without reset, `add_in` stuck at 1 in a read gate's enable, an SRAM
-wrapper's `wr_en` stuck at 1 at its request delay cell, and the drift's `mean_hop` stuck at 1; in
-the derivative also `abort_level_q` inverted in the abort edge, `beat_marker` without reset,
-`hop` stuck at 1 for the header's dwell count, the register file's write condition stuck at 1 for
-`STEP_INC`, and `header_issued` stuck at 1; in `btf-lp` also `older_data` without reset. The reset of
-`wr_data`, `sram_wr_en` and `older_data` can't be seen at the ports: with the mend, a sum or word left
-from reset is read only for slot 0, which every step writes at its first marker before any add, and
-the first write after a reset shifts the reset `written_data` into `older_data`. The others have no
+Mutants that survive (sign-off's own list in run `signoff-1.5.2`, named by their RTL line): in A0
+and A1 `wr_data` and `sram_wr_en` of an accumulator without reset, `add_in` stuck at 1 in a read
+gate's enable, an SRAM wrapper's `wr_en` stuck at 1 at its request delay cell, and the drift's
+`mean_hop` stuck at 1; in `btf-lp` the same and `older_data` and `written_small` without reset; in
+the derivative, whose draw is its own, `abort_level_q` inverted in the abort edge, `beat_marker`
+without reset, `hop` stuck at 1 for the header's dwell count, the register file's write condition
+stuck at 1 for `STEP_INC`, and `header_issued` stuck at 1. The reset of `wr_data`, `sram_wr_en` and
+`older_data` can't be seen at the ports: with the mend, a sum or word left from reset is read only
+for slot 0, which every step writes at its first marker before any add, and the first write after a
+reset shifts the reset `written_data` into `older_data`. The others have no
 better test yet. The written-sum gate's `scan_en` inverted, which survived in run `lp-6`, is caught
 since the `malformed` run has short dwell turns with gaps (the gate then opens in idle cycles too,
 and a slot that comes back 3 cycles later misses its sum).
 
 Open, and stated here: DRC leaves density out (its own note), and the `--release` run leaves the
-kit's extra rules out for a block of this size (they passed in the sign-off runs of `signoff-1.5.1` for every part, and `--release` was not run for release 1.5.1);
-the inside of the kit's SRAMs is a black box to DRC and LVS; static IR drop takes the TopMetal1
+kit's extra rules out for a block of this size (they passed in the sign-off runs of `signoff-1.5.2` for every part, and `--release` was not run for release 1.5.2);
+the inside of the kit's SRAMs is a black box to sign-off's DRC and LVS (the own SRAM frame check
+runs the kit's decks on the SRAMs' edges and their neighbours, not on the whole die); static IR drop takes the TopMetal1
 straps as ideal supplies (the own current-density check judges the straps at the chip's feed
 rule); glitch power is not counted; and the equivalence checks hold `scan_en` at 0. The floorplan
 check measures the floorplan and global placement databases, which revision A1 takes from A0, so
@@ -286,120 +302,121 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Every figure below is from release 1.5.1's layouts (`runs/release-1.5.1.rst`): run `signoff-1.5.1`,
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 673d37f, whose files build every
-part's database, and run `layout-1.5.1`, the same builds in the work tree, for the figures after
-placement. Earlier releases' figures are in their run records.
+Every figure below is from release 1.5.2's layouts (`runs/release-1.5.2.rst`): run `signoff-1.5.2`,
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 089ec9e, whose files build every
+part's database, with the derivative's ECO, sign-off and own checks run again at the commits named
+in section Status. Earlier releases' figures are in their run records.
 
 Revision A0:
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.325 ns after placement, ideal clocks | layout-1.5.1 |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.1 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
-| Utilization at the floorplan | 54% +- 1 point | 54.67% in the core frozen at RTL freeze | signoff-1.5.1 |
-| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | signoff-1.5.1 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 46,899 | signoff-1.5.1 |
-| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | signoff-1.5.1 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5.1 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5.1 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.1 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.141 ns, 0.427 ns; fast 0.922 ns, 0.166 ns | signoff-1.5.1 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.091 ns, 0.218 ns; fast 0.848 ns, 0.086 ns | signoff-1.5.1 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 84.4 ps | signoff-1.5.1 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.216 ns | signoff-1.5.1 |
-| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-1.5.1 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.012 ns, `scan_mode` 5.493 ns (slow, from the port) | signoff-1.5.1 |
-| Static IR drop per rail | 3% | VDD 0.084%, VSS 0.081% | signoff-1.5.1 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.9% of a limit (Metal1); straps 2.7% | signoff-1.5.1 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.1 |
-| Power, sustained workload | | 54.72 mW (typical corner) | signoff-1.5.1 |
-| DRC, LVS | clean | clean | signoff-1.5.1 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed); every own check passed | signoff-1.5.1 |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.42 ns after detailed placement, ideal clocks (worst slack of the flow's placement report) | signoff-1.5.2 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.2 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.2 |
+| Utilization at the floorplan | 54% +- 1 point | 54.67% in the core frozen at RTL freeze | signoff-1.5.2 |
+| Outline at RTL freeze (goal `die_area_um2`) | 2,990,100 to 2,990,200 um2 | die 2,179.20 x 1,372.14 um, 2,990,167 um2 | signoff-1.5.2 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 46,899 | signoff-1.5.2 |
+| Sliced registers from their sites | at most 10 um | 0 um (912 registers) | signoff-1.5.2 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5.2 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5.2 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.2 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.187 ns, 0.432 ns; fast 0.945 ns, 0.176 ns | signoff-1.5.2 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.122 ns, 0.055 ns; fast 0.858 ns, 0.019 ns | signoff-1.5.2 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 63.2 ps | signoff-1.5.2 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.140 ns | signoff-1.5.2 |
+| Hold, routed, every mode and corner | 0 ns | +0.061 ns | signoff-1.5.2 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 16.608 ns, `scan_mode` 5.370 ns (slow, from the port) | signoff-1.5.2 |
+| Static IR drop per rail | 3% | VDD 0.073%, VSS 0.092% | signoff-1.5.2 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 14.1% of a limit (Metal1); straps 2.8% | signoff-1.5.2 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.2 |
+| Power, sustained workload |  | 54.59 mW (typical corner) | signoff-1.5.2 |
+| DRC, LVS | clean | clean (sign-off); SRAM frame: no marker of the kit's main and maximal decks (own check) | signoff-1.5.2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed; lock not applicable in the clone, `signoff lock` passes in the work tree); every own check passed | signoff-1.5.2 |
 
 Revision A1:
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.1 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
-| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5.1 |
-| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.1 |
-| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 82 nets rerouted | signoff-1.5.1 |
-| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | signoff-1.5.1 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.141 ns, 0.427 ns; fast 0.922 ns, 0.166 ns | signoff-1.5.1 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.098 ns, 0.226 ns; fast 0.850 ns, 0.088 ns | signoff-1.5.1 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.216 ns | signoff-1.5.1 |
-| Hold, routed, every mode and corner | 0 ns | +0.052 ns | signoff-1.5.1 |
-| Static IR drop per rail | 3% | VDD 0.084%, VSS 0.081% | signoff-1.5.1 |
-| Power, sustained workload | | 54.72 mW (typical corner) | signoff-1.5.1 |
-| DRC, LVS | clean | clean | signoff-1.5.1 |
-| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | signoff-1.5.1 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF (equal to A0's) and six Liberty models equal, manifest equal | signoff-1.5.1 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.012 ns, `scan_mode` 5.493 ns (slow, from the port) | signoff-1.5.1 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.9% of a limit (Metal1); straps 2.7% | signoff-1.5.1 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.1 |
-| Sliced registers from their sites, `A_DOUT` capture (A0's placement) | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed); every own check passed, the layer XOR and the map's bad inputs too | signoff-1.5.1 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.2 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.2 |
+| Mutants caught (A1 RTL) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff-1.5.2 |
+| Coverage (A1 RTL) | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.2 |
+| Frozen against A0: base layers, pins, pin order, outline, TopMetal1, TopVia1 | 0 changes | 0 changes; 84 nets rerouted | signoff-1.5.2 |
+| Cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | signoff-1.5.2 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.187 ns, 0.432 ns; fast 0.945 ns, 0.176 ns | signoff-1.5.2 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.123 ns, 0.055 ns; fast 0.858 ns, 0.018 ns | signoff-1.5.2 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.140 ns | signoff-1.5.2 |
+| Hold, routed, every mode and corner | 0 ns | +0.019 ns | signoff-1.5.2 |
+| Static IR drop per rail | 3% | VDD 0.073%, VSS 0.092% | signoff-1.5.2 |
+| Power, sustained workload |  | 54.59 mW (typical corner) | signoff-1.5.2 |
+| DRC, LVS | clean | clean (sign-off); SRAM frame: no marker of the kit's main and maximal decks (own check) | signoff-1.5.2 |
+| Masks changed against A0 | no base layer, TopMetal1 or TopVia1; aim Metal1 to Metal4 and Via1 to Via3 only | Metal1 to Metal4, Via1 to Via3 | signoff-1.5.2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF (equal to A0's) and six Liberty models equal, manifest equal | signoff-1.5.2 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 16.634 ns, `scan_mode` 5.370 ns (slow, from the port) | signoff-1.5.2 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 14.1% of a limit (Metal1); straps 2.8% | signoff-1.5.2 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.2 |
+| Sliced registers from their sites, `A_DOUT` capture (A0's placement) | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (31 passed; lock not applicable in the clone); every own check passed, the layer XOR and the map's bad inputs too | signoff-1.5.2 |
 
 The four-lane derivative `btf-4l`:
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.167 ns after placement, ideal clocks | layout-1.5.1 |
-| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-1.5.1 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
-| Utilization at the floorplan | 54% +- 1 point | 54.82% in the core frozen at RTL freeze | signoff-1.5.1 |
-| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-1.5.1 |
-| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | signoff-1.5.1 |
-| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-1.5.1 |
-| SRAM read capture from `A_DOUT` | at most 30 um | 15.54 um | signoff-1.5.1 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-1.5.1 |
-| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-1.5.1 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.301 ns, 0.359 ns; fast 0.990 ns, 0.136 ns | signoff-1.5.1 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.544 ns, 0.196 ns; fast 1.040 ns, 0.084 ns | signoff-1.5.1 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 87.8 ps | signoff-1.5.1 |
-| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.114 ns | signoff-1.5.1 |
-| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5.1 |
-| Capacitance, every pin at slow | Liberty limit | at most 267.2 fF against 300 fF (`u_btf.u_drain.drain_rd_addr[2]/Q`) | signoff-1.5.1 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 13.896 ns, `scan_mode` 5.652 ns (slow, from the port) | signoff-1.5.1 |
-| Static IR drop per rail | 3% | VDD 0.078%, VSS 0.081% | signoff-1.5.1 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 12.3% of a limit (Metal1); straps 2.2% | signoff-1.5.1 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.1 |
-| Power, sustained workload | | 71.09 mW (typical corner) | signoff-1.5.1 |
-| DRC, LVS | clean | clean | signoff-1.5.1 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (30 passed); every own check passed | signoff-1.5.1 |
+| Core clock, slow corner, func setup WNS | 0 ns at 8.695 ns | +0.49 ns after detailed placement, ideal clocks (worst slack of the flow's placement report) | signoff-1.5.2 |
+| Sustained workload | at least 300 M samples/s | 458.1 M samples/s | signoff-1.5.2 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.2 |
+| Utilization at the floorplan | 54% +- 1 point | 54.82% in the core frozen at RTL freeze | signoff-1.5.2 |
+| Outline at RTL freeze (goal `die_area_um2`) | 3,855,700 to 3,855,800 um2 | die 2,475.84 x 1,557.36 um, 3,855,774 um2 | signoff-1.5.2 |
+| Cells, synthesized (`synth_cells`) | at most 62,000 | 58,513 | signoff-1.5.2 |
+| Sliced registers from their sites | at most 10 um | 0 um (1,216 registers) | signoff-1.5.2 |
+| SRAM read capture from `A_DOUT` | at most 30 um | 15.08 um | signoff-1.5.2 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff-1.5.2 |
+| Coverage | 90% lines and branches | 99.9% lines, 98.7% branches | signoff-1.5.2 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns (plan 2.45, 0.45) | slow 2.311 ns, 0.375 ns; fast 1.010 ns, 0.165 ns | signoff-1.5.2 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.527 ns, 0.197 ns; fast 1.035 ns, 0.079 ns | signoff-1.5.2 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 89.9 ps | signoff-1.5.2 |
+| Core clock, setup WNS, routed, every mode and corner | 0 ns | +0.072 ns | signoff-1.5.2 |
+| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5.2 |
+| Capacitance, every pin at slow | Liberty limit | at most 265.6 fF against 300 fF (`place15386/X`); the ECO's third round took `wire17965/X` from 305.1 fF to `sg13g2_buf_2` | signoff-1.5.2 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.473 ns, `scan_mode` 5.423 ns (slow, from the port) | signoff-1.5.2 |
+| Static IR drop per rail | 3% | VDD 0.086%, VSS 0.065% | signoff-1.5.2 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 11.6% of a limit (Metal1); straps 2.3% | signoff-1.5.2 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.2 |
+| Power, sustained workload |  | 71.04 mW (typical corner) | signoff-1.5.2 |
+| DRC, LVS | clean | clean (sign-off); SRAM frame: no marker of the kit's main and maximal decks (own check) | signoff-1.5.2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (29 passed; lock not applicable in the clone, at commit fbd6fa8); every own check passed | signoff-1.5.2 |
 
 The low-power implementation `btf-lp`:
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 47.32 mW (A1 54.72 mW) | signoff-1.5.1 |
-| Power in the dwell window (own check) | at most 83.22 mW, 10% below A1's 92.46 mW | 81.54 mW, 11.8% below A1 | signoff-1.5.1 |
-| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.19 mW (A1 10.04 and 36.19 mW) | signoff-1.5.1 |
+| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 46.99 mW (A1 54.59 mW) | signoff-1.5.2 |
+| Power in the dwell window (own check) | 10% below A1's: at most 83.12 mW against A1's 92.36 mW (run `a1-dwell-1.5.2`) | 81.07 mW, 12.2% below A1 (the own check, against release 1.5.1's A1 figure of 92.46 mW, 12.3%) | signoff-1.5.2 |
+| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.20 mW (A1 10.04 and 36.20 mW) | signoff-1.5.2 |
 | Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal, every kept sum reached; one inverted enable and a copy that keeps slots 0 and 1 only caught | CI of 0e4917f |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.1 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.1 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff-1.5.1 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.1 |
-| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5.1 |
-| Utilization at the floorplan | 54% +- 1 point | 54.24% in A0's frozen core | signoff-1.5.1 |
-| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.112 ns slow (pending), +0.038 ns fast; `axi_aclk` +0.051 ns slow, +0.021 ns fast | signoff-1.5.1 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.301 ns, 0.498 ns; fast 0.977 ns, 0.199 ns | signoff-1.5.1 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.139 ns, 0.129 ns; fast 0.870 ns, 0.051 ns | signoff-1.5.1 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 82.7 ps | signoff-1.5.1 |
-| Setup WNS, routed, every mode and corner | 0 ns | +0.172 ns | signoff-1.5.1 |
-| Hold, routed, every mode and corner | 0 ns | +0.051 ns | signoff-1.5.1 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 12.620 ns, `scan_mode` 5.550 ns (slow, from the port) | signoff-1.5.1 |
-| Static IR drop per rail | 3% | VDD 0.068%, VSS 0.066% | signoff-1.5.1 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 9.4% of a limit (Metal1); straps 2.2% | signoff-1.5.1 |
-| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.1 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 2 gate shapes of `hold13769` (the hold delay cell on port `s_axi_awaddr[3]`) at ratio 201.3, on 5 layer rules each (pending) | signoff-1.5.1 |
-| DRC, LVS | clean | clean | signoff-1.5.1 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (32 passed); the dwell window passed; the own clock tree check (`clk` arrival) and the strict antenna check fail (both pending), so not signed off | signoff-1.5.1 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.2 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.2 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff-1.5.2 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.2 |
+| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5.2 |
+| Utilization at the floorplan | 54% +- 1 point | 54.24% in A0's frozen core | signoff-1.5.2 |
+| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.101 ns slow (pending), +0.036 ns fast; `axi_aclk` -0.067 ns slow, -0.073 ns fast, against A1 of this run; the own check reads release 1.5.1's A1 (`lp/clock_arrival_a1.tsv`) and passes at +0.095 ns | signoff-1.5.2 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.277 ns, 0.492 ns; fast 0.974 ns, 0.205 ns | signoff-1.5.2 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.081 ns, 0.146 ns; fast 0.795 ns, 0.055 ns | signoff-1.5.2 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 86.4 ps | signoff-1.5.2 |
+| Setup WNS, routed, every mode and corner | 0 ns | +0.163 ns | signoff-1.5.2 |
+| Hold, routed, every mode and corner | 0 ns | +0.032 ns | signoff-1.5.2 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.659 ns, `scan_mode` 5.391 ns (slow, from the port) | signoff-1.5.2 |
+| Static IR drop per rail | 3% | VDD 0.067%, VSS 0.071% | signoff-1.5.2 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 9.0% of a limit (Metal1); straps 2.0% | signoff-1.5.2 |
+| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.2 |
+| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.2 |
+| DRC, LVS | clean | clean (sign-off); SRAM frame: no marker of the kit's main and maximal decks (own check) | signoff-1.5.2 |
+| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.2 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (31 passed; lock not applicable in the clone); the dwell window and every own check passed; `clk` arrives 0.101 ns after A1's (pending), so not signed off | signoff-1.5.2 |
 
 ## Hand-off views
 
@@ -429,7 +446,8 @@ in its own section.
 
 You need the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), the IHP
-SG13G2 kit in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, and Python 3 with pytest.
+SG13G2 kit in `$PDK_ROOT` (its KLayout decks too, for the own SRAM frame check), Verilator, Icarus
+Verilog, KLayout, and Python 3 with pytest.
 
 ## Test command
 
@@ -443,8 +461,9 @@ lp-check-floorplan`); the function checks (`--only lock,design,bench,mutants,cov
 lp-rtl`), the last followed by the side-by-side check of A1's and the implementation's RTL and its bad
 input; and a lane of short checks: the model's tests, the released-inputs check and its bad inputs,
 every own check on a bad input (the manifest, view, floorplan, slice, layer XOR, arrival, power
-breakdown and dwell-window checks too, and the derivative's floorplan and view checks), and the layer
-XOR on two equal layouts. It counts every step in a fixed order and ends with a line `ci: N passed, N
+breakdown and dwell-window checks too, the derivative's floorplan and view checks, and the SRAM frame
+check on two SRAMs whose edges touch), the layer XOR on two equal layouts, and the SRAM frame check
+on two SRAMs 4 um apart, which must pass. It counts every step in a fixed order and ends with a line `ci: N passed, N
 failed`. In a clean clone of commit 0e4917f with an empty `HOME` it took 9 minutes (30 passed, 0 failed).
 
 Other targets: `make bench` (the eleven testbench runs of A0), `make bench-a1` (the twelve of A1),
@@ -456,6 +475,7 @@ whole sign-off runs and own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff
 `make check-floorplan`, `make check-slices`, `make check-manifest`, `make check-views-agree`,
 `make check-released` (the released inputs against `signoff/released_inputs.sha256`),
 `make check-route-fanout-bad` (the route stage's fanout guard on a net loaded to 9; it needs the routed block),
+`make -f scripts/checks/checks.mk check-sram-edges` (the kit's decks on the frame around every SRAM),
 `make integration-pins`, `make own-checks` (every own check on one revision), the own checks of
 `scripts/checks/checks.mk` (`make check-masks` and `make check-masks-bad` among them), for
 revision A1 `make a1-rtl`, `make a1-synth`, `make a1`, `make views-a1`, `make views-commit-a1`,
