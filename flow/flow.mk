@@ -130,7 +130,8 @@ views: eco
 # beside the next build or check, and writes its log to the build folder. The four-lane derivative and the low-power
 # implementation build beside them from the start, each at its own thread count (6, 5 and 4 threads fill the 15 cores
 # of the build machine). The low-power implementation's sign-off waits for A0's flow to end, since its frozen check
-# reads A0's outline and pins in A0's ECO database. With --record the sign-off runs take a lock in
+# reads A0's outline and pins in A0's ECO database; its dwell-window check waits for A1's flow, and its own checks for
+# A1's own checks, since both judge it against this run's A1. With --record the sign-off runs take a lock in
 # turn, so that only one writes runs/signoff.csv at a time. Every check runs, and the target fails if any of them
 # failed.
 SIGNOFF_A1_OUT ?= build/signoff/btf-a1
@@ -139,10 +140,12 @@ SIGNOFF_LOGS = $(BTF_ROOT)/build/signoff_logs
 SIGNOFF_LOCK = $(if $(findstring --record,$(SIGNOFF_ARGS)),flock $(SIGNOFF_LOGS)/signoff.lock)
 D4L_CORES ?= 5
 LP_CORES ?= 4
-# Revision A0's flow marks its end here, for the low-power implementation's sign-off
+# Revision A0's flow, revision A1's flow and A1's own checks mark their ends here, for the low-power implementation
 SIGNOFF_A0_DONE = $(SIGNOFF_LOGS)/a0-flow.done
+SIGNOFF_A1_DONE = $(SIGNOFF_LOGS)/a1-flow.done
+SIGNOFF_A1_CHECKS_DONE = $(SIGNOFF_LOGS)/a1-checks.done
 signoff:
-	@failed=""; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_A0_DONE); \
+	@failed=""; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_A0_DONE) $(SIGNOFF_A1_DONE) $(SIGNOFF_A1_CHECKS_DONE); \
 	$(MAKE) --no-print-directory -f $(BTF_ROOT)/4l/4l.mk 4l-signoff D4L_CORES=$(D4L_CORES) \
 	  D4L_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" D4L_SIGNOFF_LOCK="$(SIGNOFF_LOCK)" > $(SIGNOFF_LOGS)/btf-4l-all.log 2>&1 & d4l=$$!; \
 	echo "signoff: started the four-lane derivative's flow, sign-off and own checks in the background"; \
@@ -152,6 +155,7 @@ signoff:
 	  if [ $$status -eq 0 ] && tail -n 1 $$3 | grep -q "SIGNOFF PASS"; then echo "signoff: $$1 passed"; \
 	  else failed="$$failed $$1"; echo "signoff: $$1 FAILED (exit $$status, log $$3)"; fi; }; \
 	$(MAKE) --no-print-directory -f $(BTF_ROOT)/lp/lp.mk lp-signoff LP_CORES=$(LP_CORES) LP_WAIT_FOR=$(SIGNOFF_A0_DONE) \
+	  LP_A1_FLOW_DONE=$(SIGNOFF_A1_DONE) LP_A1_CHECKS_DONE=$(SIGNOFF_A1_CHECKS_DONE) \
 	  LP_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" LP_SIGNOFF_LOCK="$(SIGNOFF_LOCK)" > $(SIGNOFF_LOGS)/btf-lp-all.log 2>&1 & lp=$$!; \
 	echo "signoff: started the low-power implementation's flow, sign-off and own checks in the background"; \
 	name=flow; run "the flow to the ECO database and the hand-off views" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk views \
@@ -161,6 +165,7 @@ signoff:
 	  > $(SIGNOFF_LOGS)/btf.log 2>&1 & a0=$$!; started "signoff run of revision A0"; \
 	name=flow-a1; run "revision A1: synthesis of the patched RTL, metal-only route and views" \
 	  $(MAKE) -f $(BTF_ROOT)/flow/flow.mk a1-synth views-a1 NUM_CORES=$(NUM_CORES); \
+	touch $(SIGNOFF_A1_DONE); \
 	collect signoff $$a0 $(SIGNOFF_LOGS)/btf.log; \
 	(cd $(BTF_ROOT) && $(SIGNOFF_LOCK) signoff run signoff/btf_a1.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_A1_OUT) $(SIGNOFF_ARGS)) \
 	  > $(SIGNOFF_LOGS)/btf-a1.log 2>&1 & a1=$$!; started "signoff run of revision A1"; \
@@ -176,6 +181,7 @@ signoff:
 	  OWN_SIGNOFF=$(SIGNOFF_A1_OUT) OWN_BUILD=$(BTF_ROOT)/build/checks_a1 OWN_DESIGN=eco/a1/design.json \
 	  OWN_VIEWS=$(VIEWS_A1_OUT) OWN_VIEWS_COMMITTED=$(BTF_ROOT)/views/a1 OWN_PLACED=$(A1_RESULTS)/6_final.odb \
 	  OWN_SLICE_REPORT=$(BTF_ROOT)/build/checks_a1/slice_check.tsv OWN_FLOORPLAN=check-floorplan-a1; \
+	touch $(SIGNOFF_A1_CHECKS_DONE); \
 	echo "signoff: waiting for the four-lane derivative"; wait $$d4l; status=$$?; \
 	grep "^4l-signoff:" $(SIGNOFF_LOGS)/btf-4l-all.log | tail -n 12; \
 	if [ $$status -eq 0 ]; then echo "signoff: btf-4l passed"; \
@@ -205,7 +211,7 @@ own-checks:
 	name=four-state; run "four-state reset on RTL and final netlist" $$checks check-four-state \
 	  FOUR_STATE_DESIGN=$(OWN_DESIGN) FOUR_STATE_NETLIST=$(OWN_RESULTS)/6_final.v; \
 	name=clock-tree; run "clock tree at slow and fast on sign-off's parasitics of each corner" $$checks check-clock-tree \
-	  CLOCK_TREE_DB=$(OWN_RESULTS)/6_final.odb CLOCK_TREE_SRAMS=6 \
+	  CLOCK_TREE_DB=$(OWN_RESULTS)/6_final.odb CLOCK_TREE_SRAMS=6 CLOCK_TREE_MEANS=$(OWN_BUILD)/clock_tree_means.tsv \
 	  CLOCK_TREE_SPEF_SLOW=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_TREE_SPEF_FAST=$(BTF_ROOT)/$(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; \
 	name=current; run "current density" $$checks check-current \

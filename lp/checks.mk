@@ -38,7 +38,9 @@ lp-integration-pins:
 	  VIEWS_PINS_TITLE="Gislaved-BTF low-power integration pins"
 
 # The project's own checks on the implementation's final database and views
-# The clock tree check also holds each clock's mean arrival within 0.10 ns of revision A1's at both corners.
+# The clock tree check also holds each clock's mean arrival within 0.10 ns of revision A1's at both corners, as A1's
+# own clock tree check measured them in the same make signoff (LP_A1_MEANS), and the reference check holds the means
+# that steered the ECO (lp/clock_arrival_a1.tsv) equal to them.
 LP_OWN_RESULTS ?= $(LP_ECO_RESULTS)
 LP_OWN_SIGNOFF ?= $(LP_ROOT)/build/signoff/btf-lp
 LP_OWN_BUILD ?= $(LP_ROOT)/build/checks_lp
@@ -54,9 +56,11 @@ lp-own-checks:
 	  FOUR_STATE_DESIGN=$(LP_DESIGN) FOUR_STATE_NETLIST=$(LP_OWN_RESULTS)/6_final.v; \
 	name=clock-tree; run "clock tree and mean arrival at slow and fast on sign-off's parasitics" $$checks check-clock-tree \
 	  CLOCK_TREE_DB=$(LP_OWN_RESULTS)/6_final.odb CLOCK_TREE_SRAMS=6 \
-	  CLOCK_TREE_ARRIVAL_REFERENCE=$(LP_ROOT)/lp/clock_arrival_a1.tsv \
+	  CLOCK_TREE_ARRIVAL_REFERENCE=$(LP_A1_MEANS) \
 	  CLOCK_TREE_SPEF_SLOW=$(LP_OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_TREE_SPEF_FAST=$(LP_OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef; \
+	name=arrival-reference; run "the ECO's arrival reference against revision A1's means of this run" \
+	  python3 $(LP_ROOT)/lp/scripts/arrival_reference.py compare $(LP_ROOT)/lp/clock_arrival_a1.tsv $(LP_A1_MEANS); \
 	name=current; run "current density" $$checks check-current \
 	  CURRENT_DB=$(LP_OWN_RESULTS)/6_final.odb CURRENT_DIR=$(LP_OWN_SIGNOFF)/ir; \
 	name=scan-enable; run "scan enable and scan mode arrival in shift" $$checks check-scan-enable \

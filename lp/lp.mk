@@ -162,14 +162,21 @@ lp-signoff-function: lp-rtl
 # Whole sign-off run of the implementation, its power in the dwell window and its own checks
 # The frozen outline, pins and pin order are read from revision A0's ECO database, which make signoff builds beside this
 # one: given LP_WAIT_FOR, the sign-off run waits until that file exists, which make signoff writes when A0's flow ends.
-# The sign-off run's parasitics and IR folders feed the own checks, so they run after it. Every check runs, and the
-# target fails if any of them failed.
+# The dwell-window check and the clock tree check judge against revision A1 of the same run: given LP_A1_FLOW_DONE, the
+# dwell-window check waits for A1's flow, and given LP_A1_CHECKS_DONE, the own checks wait for A1's own checks, whose
+# clock tree check writes A1's means (LP_A1_MEANS). The sign-off run's parasitics and IR folders feed the own checks,
+# so they run after it. Every check runs, and the target fails if any of them failed.
 LP_SIGNOFF_OUT ?= build/signoff/btf-lp
 LP_SIGNOFF_DWELL_OUT ?= build/signoff/btf-lp-dwell
+LP_SIGNOFF_A1_DWELL_OUT ?= build/signoff/btf-a1-dwell
 LP_SIGNOFF_CORES ?= 6
 LP_SIGNOFF_ARGS ?=
 LP_SIGNOFF_LOCK ?=
 LP_WAIT_FOR ?=
+LP_A1_FLOW_DONE ?=
+LP_A1_CHECKS_DONE ?=
+# Revision A1's mean clock arrivals, written by its own clock tree check (make own-checks for A1 in make signoff)
+LP_A1_MEANS ?= $(LP_ROOT)/build/checks_a1/clock_tree_means.tsv
 # The build folder as sign-off's configuration names it, from the project's root
 LP_SIGNOFF_BUILD = -D build=$(patsubst $(LP_ROOT)/%,%,$(LP_BUILD))
 # Sign-off builds each planted fault with make in a copy of the project, so this make's variables are kept from it
@@ -182,27 +189,33 @@ lp-signoff:
 	@failed=""; \
 	run() { echo "lp-signoff: running $$1"; shift; if "$$@"; then echo "lp-signoff: passed"; \
 	  else failed="$$failed $$name"; echo "lp-signoff: FAILED"; fi; }; \
+	wait_for() { if [ -n "$$1" ]; then echo "lp-signoff: waiting for $$1"; while [ ! -e "$$1" ]; do sleep 30; done; fi; }; \
 	name=flow; run "the implementation's flow to the ECO database and its views" \
 	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-views LP_CORES=$(LP_CORES); \
-	if [ -n "$(LP_WAIT_FOR)" ]; then echo "lp-signoff: waiting for $(LP_WAIT_FOR)"; \
-	  while [ ! -e "$(LP_WAIT_FOR)" ]; do sleep 30; done; fi; \
+	wait_for "$(LP_WAIT_FOR)"; \
 	name=signoff; run "signoff run of btf-lp" bash -c "cd $(LP_ROOT) && $(LP_SIGNOFF_LOCK) $(LP_SIGNOFF_ENV) signoff run signoff/btf_lp.toml \
 	  $(LP_SIGNOFF_BUILD) -j $(LP_SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS) > $(LP_BUILD)/signoff.log 2>&1; \
 	  tail -n 3 $(LP_BUILD)/signoff.log; tail -n 1 $(LP_BUILD)/signoff.log | grep -q 'SIGNOFF PASS'"; \
-	name=dwell; run "power in the dwell window against revision A1's" $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk \
+	wait_for "$(LP_A1_FLOW_DONE)"; \
+	name=dwell; run "power in the dwell window against revision A1's of this run" $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk \
 	  lp-power-dwell; \
+	wait_for "$(LP_A1_CHECKS_DONE)"; \
 	name=checks; run "own checks of the implementation, slices and floorplan included" \
 	  $(MAKE) --no-print-directory -f $(LP_ROOT)/lp/lp.mk lp-own-checks LP_OWN_SIGNOFF=$(LP_ROOT)/$(LP_SIGNOFF_OUT); \
 	if [ -n "$$failed" ]; then echo "lp-signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "lp-signoff: every check passed"
 
-# Sign-off's power check of the implementation over the dwell window, held 10% below revision A1's figure there
-# A1's figure is its own power check over the same window (run a1-dwell), given in lp/power_window_a1.txt.
+# Sign-off's power checks of revision A1 and of the implementation over the dwell window, the implementation held 10%
+# below A1's figure there
+# A1's check runs here on A1's database of the same build, so that the figure is always that of the A1 that ships.
 lp-power-dwell:
+	cd $(LP_ROOT) && $(LP_SIGNOFF_ENV) signoff run signoff/btf_a1_dwell.toml --only power -j 4 --out $(LP_SIGNOFF_A1_DWELL_OUT) \
+	  > $(LP_BUILD)/signoff_a1_dwell.log 2>&1; tail -n 4 $(LP_BUILD)/signoff_a1_dwell.log
 	cd $(LP_ROOT) && $(LP_SIGNOFF_ENV) signoff run signoff/btf_lp_dwell.toml $(LP_SIGNOFF_BUILD) --only power -j 4 --out $(LP_SIGNOFF_DWELL_OUT) \
 	  > $(LP_BUILD)/signoff_dwell.log 2>&1; tail -n 4 $(LP_BUILD)/signoff_dwell.log
 	python3 $(LP_ROOT)/lp/scripts/power_window.py $(LP_ROOT)/$(LP_SIGNOFF_DWELL_OUT)/report.json \
-	  $(LP_ROOT)/lp/power_window_a1.txt
+	  $(LP_ROOT)/$(LP_SIGNOFF_A1_DWELL_OUT)/report.json --config $(LP_ROOT)/signoff/btf_lp_dwell.toml \
+	  --a1-config $(LP_ROOT)/signoff/btf_a1_dwell.toml
 
 # Views, own checks, power breakdown and the side-by-side check of A1's and the implementation's RTL
 -include $(LP_ROOT)/lp/checks.mk
@@ -212,12 +225,34 @@ lp-power-dwell:
 # Show that the window check fails on a figure 9.2% below revision A1's, short of the 10% cut
 .PHONY: lp-power-window-bad
 lp-power-window-bad:
+	@mkdir -p $(LP_BUILD)
 	@python3 $(LP_ROOT)/lp/scripts/power_window.py $(LP_ROOT)/tests/cases/lp/power_window_high.json \
-	  $(LP_ROOT)/lp/power_window_a1.txt > $(LP_BUILD)/power_window_bad.log 2>&1; \
+	  $(LP_ROOT)/tests/cases/lp/power_window_a1.json --config $(LP_ROOT)/signoff/btf_lp_dwell.toml \
+	  --a1-config $(LP_ROOT)/signoff/btf_a1_dwell.toml > $(LP_BUILD)/power_window_bad.log 2>&1; \
 	status=$$?; cat $(LP_BUILD)/power_window_bad.log; \
 	if [ $$status -ne 0 ] && grep -q "more than the 83.218 mW allowed" $(LP_BUILD)/power_window_bad.log; then \
 	  echo "lp-power-window-bad: the figure failed, as it must"; \
 	else echo "lp-power-window-bad: the figure did not fail as expected"; exit 1; fi
+
+# Revision A1's means that steer the ECO's arrival step, written from A1's own clock tree check
+# LP_A1_RUN names the run that measured them, in the file.
+LP_A1_RUN ?=
+.PHONY: lp-arrival-reference lp-arrival-reference-bad
+lp-arrival-reference:
+	@test -n "$(LP_A1_RUN)" || { echo "lp-arrival-reference: give LP_A1_RUN, the run that measured $(LP_A1_MEANS)"; exit 1; }
+	python3 $(LP_ROOT)/lp/scripts/arrival_reference.py write $(LP_A1_MEANS) $(LP_ROOT)/lp/clock_arrival_a1.tsv \
+	  --source "revision A1 of run $(LP_A1_RUN)"
+
+# Show that the reference check fails on the reference of release 1.5.2, measured on release 1.5.1's A1, against
+# release 1.5.2's A1
+lp-arrival-reference-bad:
+	@mkdir -p $(LP_BUILD)
+	@python3 $(LP_ROOT)/lp/scripts/arrival_reference.py compare $(LP_ROOT)/tests/cases/lp/clock_arrival_a1_stale.tsv \
+	  $(LP_ROOT)/tests/cases/lp/clock_means_a1.tsv > $(LP_BUILD)/arrival_reference_bad.log 2>&1; \
+	status=$$?; cat $(LP_BUILD)/arrival_reference_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "was not measured on the revision A1 of this run" $(LP_BUILD)/arrival_reference_bad.log; then \
+	  echo "lp-arrival-reference-bad: the stale reference failed, as it must"; \
+	else echo "lp-arrival-reference-bad: the stale reference did not fail as expected"; exit 1; fi
 
 # Power estimate of a stage's database with the workload's activity, whole run and dwell window
 # Sign-off's power check needs a routed layout, so a stage before it is judged by lp/scripts/power_estimate.tcl: the

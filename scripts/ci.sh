@@ -199,6 +199,7 @@ lane_short() {
   step 4l-views-check-fails-on-bad-input make_4l 4l-check-views-agree-bad
   step lp-power-breakdown-fails-on-bad-input make_lp lp-power-breakdown-bad
   step lp-power-window-fails-on-bad-input make_lp lp-power-window-bad
+  step lp-arrival-reference-fails-on-bad-input make_lp lp-arrival-reference-bad
   step lp-liberty-diff-fails-on-bad-input make_lp lp-liberty-diff-bad
 }
 
@@ -210,7 +211,7 @@ steps=(tools model-tests function-checks a1-function-checks 4l-function-checks f
   views-check-fails-on-bad-input 4l-floorplan-check-fails-on-bad-input 4l-views-check-fails-on-bad-input
   lp-function-checks lp-side-by-side-with-a1 lp-side-by-side-fails-on-bad-input lp-flow-to-global-placement
   lp-early-signoff lp-floorplan-check lp-power-breakdown-fails-on-bad-input lp-power-window-fails-on-bad-input
-  lp-liberty-diff-fails-on-bad-input)
+  lp-arrival-reference-fails-on-bad-input lp-liberty-diff-fails-on-bad-input)
 
 # Write the derivative's and the low-power implementation's RTL before their lanes start
 # Each part's flow and function run both write its RTL, and two first writes into one folder at once would collide. Once
