@@ -106,7 +106,8 @@ D4L_ECO_ANTENNA = $(D4L_BUILD)/eco_antenna
 	  --top btf_4l --build $(D4L_ECO_ANTENNA) --table $(D4L_ECO_ANTENNA)/items.tsv"
 
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
-D4L_ECO_INPUTS = $(addprefix $(D4L_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl) $(D4L_SHIMS)
+D4L_ECO_INPUTS = $(addprefix $(D4L_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl reroute.tcl eco_electrical.tcl \
+  eco_verify.tcl) $(D4L_SHIMS)
 D4L_ECO_ORFS = $(D4L_ORFS) FLOW_VARIANT=4l_eco BTF_ECO_SOURCE=$(D4L_RESULTS) BTF_ECO_ANTENNA=$(D4L_ECO_ANTENNA)/items.tsv \
   BTF_ECO_CLOCK_WINDOW=$(D4L_ECO_CLOCK_WINDOW) BTF_ECO_CAP_MARGIN=$(D4L_ECO_CAP_MARGIN) \
   BTF_ECO_CAP_UPSIZE=$(D4L_ECO_CAP_UPSIZE) BTF_ECO_ROUNDS=3 RUN_SCRIPT=$(D4L_RELEASED)/eco.tcl
@@ -124,7 +125,9 @@ D4L_ECO_CAP_UPSIZE = 10
 	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(D4L_ECO_ORFS) BTF_ECO_ROUND=3 RUN_LOG_NAME_STEM=6_0_eco_3 run && \
-	  $(D4L_ORFS) FLOW_VARIANT=4l_eco do-6_report && $(D4L_ORFS) FLOW_VARIANT=4l_eco do-gds"
+	  $(D4L_ORFS) FLOW_VARIANT=4l_eco do-6_report && \
+	  $(D4L_ORFS) FLOW_VARIANT=4l_eco RUN_SCRIPT=$(D4L_RELEASED)/eco_verify.tcl RUN_LOG_NAME_STEM=6_2_eco_verify run && \
+	  $(D4L_ORFS) FLOW_VARIANT=4l_eco do-gds"
 
 # Slice check on the placed database
 D4L_SLICE_DB ?= $(D4L_RESULTS)/3_place.odb

@@ -26,73 +26,8 @@ set block [ord::get_db_block]
 source $::env(BTF_FLOW)/port_buffers.tcl
 source $::env(BTF_FLOW)/eco_clock.tcl
 
-# Read parasitics at each corner's RC
-# The flow extracts at nominal RC, while sign-off times the slow corner with 1.12 times the capacitance and the fast one with 0.88, so the ECO reads copies scaled the same way and repairs what sign-off will see.
-proc read_corner_parasitics {spef tag} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set source [open $spef]
-    set copy_path $::env(RESULTS_DIR)/eco_${tag}_$corner.spef
-    set copy [open $copy_path w]
-    set scaled 0
-    while {[gets $source line] >= 0} {
-      if {!$scaled && [string match {[*]C_UNIT *} $line]} {
-        if {$line ne "*C_UNIT 1 PF"} {
-          error "eco: unexpected capacitance unit '$line' in $spef"
-        }
-        set line "*C_UNIT $scale PF"
-        set scaled 1
-      }
-      puts $copy $line
-    }
-    close $source
-    close $copy
-    if {!$scaled} {
-      error "eco: no capacitance unit in $spef"
-    }
-    read_spef -corner $corner $copy_path
-  }
-}
-
-# Stop unless every net with a load has parasitics
-# A driver with no annotation at all is allowed only on a net with no load (the tree's dummy loads, unused SRAM outputs and
-# unused port bits). A partly annotated driver is a net the SPEF reader could not follow, as when a net shares its name
-# with an instance, and the ECO would repair it blind. Both corners read copies of one SPEF, so one report covers both.
-proc require_parasitics {tag} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  set section ""
-  set unannotated 0
-  set partial 0
-  set missing {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
-      set section unannotated
-      set unannotated $count
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
-      set section partial
-      set partial $count
-      if {$count > 0} {
-        lappend missing "$count partly annotated drivers"
-      }
-    } elseif {$section eq "unannotated" && [regexp {^ (\S.*)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-      if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-        lappend missing "[get_full_name $net] (driver $name)"
-      }
-    } elseif {$line ne "" && ![string match "  *" $line] && $section eq ""} {
-      error "eco: unexpected line in the annotation report: $line"
-    }
-  }
-  if {$section eq ""} {
-    error "eco: the annotation report has no count"
-  }
-  puts "eco: $tag parasitics, $unannotated drivers without any (nets with no load allowed), $partial partly"
-  if {[llength $missing] > 0} {
-    error "eco: $tag parasitics miss [llength $missing] nets, for example [lrange $missing 0 4]"
-  }
-}
+# Parasitics at sign-off's scaling, and the slew and capacitance that they give (shared with flow/eco_verify.tcl)
+source $::env(BTF_ROOT)/flow/eco_electrical.tcl
 
 proc report_corners {stage} {
   foreach corner {slow fast} {
@@ -106,56 +41,77 @@ proc report_corners {stage} {
 source $::env(BTF_FLOW)/reroute.tcl
 set eco_route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 
-# Upsize or buffer the drivers whose annotated load sits near the capacitance limit
-# repair_design sizes a net on its own wire estimate, and there is none after routing (EST-0027), so it counted the
+# Upsize or buffer the drivers of the pins over their slew or capacitance limit on the annotated parasitics
+# repair_design sizes a net on its own wire estimate, and there is none after routing (EST-0027): it counted the
 # derivative's long lane_mode and lane_slot nets as repaired while they stayed at 300-311 fF against Liberty's 300 fF
-# of an x1 buffer or register (run signoff-1.5). This step reads the load at slow from the annotated parasitics,
-# which are scaled as sign-off's are, and gives each driver over (100 - BTF_ECO_CAP_UPSIZE)% of its limit the next
-# drive of its family that mapping may use, or, where there is none (the registers' larger sizes are kept out of
-# mapping), a buffer beside its output that takes all its loads. One pass a round: a new net has no parasitics until
-# the next extraction. Without BTF_ECO_CAP_UPSIZE the step does nothing.
-proc eco_capacitance_step {round} {
-  if {![info exists ::env(BTF_ECO_CAP_UPSIZE)]} {
+# of an x1 buffer or register (run signoff-1.5), and in btf-lp's last round it reported a slew violation at an SRAM
+# address pin, driven by an x1 buffer that its first round had added, and changed nothing (0.616 ns against 0.5952 at
+# slow). This step reads slew and load from the annotated parasitics, which are scaled as sign-off's are. In the last
+# round, each driver of a pin over its slew limit at slow or fast, and each driver over (100 - BTF_ECO_CAP_UPSIZE)% of
+# its capacitance limit (the limit itself where a part does not set it), gets the next drive of its family that mapping
+# may use, or, where there is none (the registers' larger sizes are kept out of mapping), a buffer beside its output
+# that takes all its loads. In the rounds before, a round after them measures again on extracted wires, so the step
+# runs there only for a part that sets BTF_ECO_CAP_UPSIZE, on capacitance at slow. A port or macro driver can't be
+# changed here and is left to flow/eco_verify.tcl, which stops the ECO on it, as on any pin that the last round's
+# changes put over a limit: a new net has no parasitics until the extraction after the round.
+proc eco_electrical_step {round last} {
+  set margin [expr {[info exists ::env(BTF_ECO_CAP_UPSIZE)] ? $::env(BTF_ECO_CAP_UPSIZE) : 0}]
+  if {!$last && ![info exists ::env(BTF_ECO_CAP_UPSIZE)]} {
     return
   }
-  set margin $::env(BTF_ECO_CAP_UPSIZE)
   set db [ord::get_db]
   set block [ord::get_db_block]
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -max_count 1000000 -digits 5 -scenes slow
-  set report [sta::redirect_string_end]
-  set over {}
-  set rows 0
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$} $line -> name limit cap slack verdict]} {
-      incr rows
+  set drivers {}
+  foreach scene [expr {$last ? {slow fast} : {slow}}] {
+    set rows [electrical_rows capacitance $scene]
+    set over 0
+    foreach row $rows {
+      lassign $row name limit cap slack
       if {$cap > $limit * (100.0 - $margin) / 100.0} {
-        lappend over [list $name $limit $cap]
+        incr over
+        lappend drivers [list $name "[format %.1f [expr {$cap * 1000}]] fF of [format %.0f [expr {$limit * 1000}]] at $scene"]
       }
-    } elseif {$line ni {"" "max capacitance"} && ![regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line] && ![regexp {^-+$} $line]} {
-      error "eco: unexpected line in the capacitance report: $line"
     }
+    puts "eco: round $round, $over of [llength $rows] pins over [expr {100 - $margin}]% of their capacitance limit at $scene"
+    if {!$last} {
+      continue
+    }
+    set rows [electrical_rows slew $scene]
+    set over 0
+    foreach row $rows {
+      lassign $row name limit slew slack
+      if {$slew > $limit} {
+        incr over
+        lappend drivers [list $name "slew [format %.3f $slew] ns of [format %.4f $limit] at $scene"]
+      }
+    }
+    puts "eco: round $round, $over of [llength $rows] pins over their slew limit at $scene"
   }
-  if {$rows == 0} {
-    error "eco: the capacitance report lists no pin"
-  }
-  puts "eco: round $round, [llength $over] of $rows pins over [expr {100 - $margin}]% of their capacitance limit at slow"
   set buffered 0
-  foreach item $over {
-    lassign $item name limit cap
-    set load "[format %.1f [expr {$cap * 1000}]] fF of [format %.0f [expr {$limit * 1000}]]"
+  foreach item $drivers {
+    lassign $item name load
     set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
     if {[llength $pin] != 1} {
       puts "eco: $name left at $load, not a cell's pin"
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch]} {
-      puts "eco: $name left at $load, a macro or a held cell"
+    set iterm [driving_iterm $pin]
+    if {$iterm eq ""} {
+      puts "eco: $name left at $load, no cell drives it"
       continue
     }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set driver "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[info exists done($inst)]} {
+      puts "eco: $name at $load, its driver $driver changed already"
+      continue
+    }
+    if {[$master isBlock] || [$inst isDoNotTouch]} {
+      puts "eco: $name left at $load, driven by a macro or a held cell ($driver)"
+      continue
+    }
+    set done($inst) 1
     set bigger ""
     if {[regexp {^(.+)_(\d+)$} [$master getName] -> family size]} {
       foreach next {2 4 8 16} {
@@ -168,7 +124,7 @@ proc eco_capacitance_step {round} {
     }
     if {$bigger ne ""} {
       $inst swapMaster $bigger
-      puts "eco: $name at $load, [$master getName] to [$bigger getName]"
+      puts "eco: $name at $load, driver $driver [$master getName] to [$bigger getName]"
       continue
     }
     incr buffered
@@ -177,7 +133,7 @@ proc eco_capacitance_step {round} {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_cap_${round}_$buffered -net_name eco_cap_net_${round}_$buffered
-    puts "eco: $name at $load, a buffer takes its loads"
+    puts "eco: $name at $load, a buffer takes the loads of $driver"
   }
 }
 
@@ -186,7 +142,7 @@ proc eco_capacitance_step {round} {
 proc repair_corners {round} {
   set cap_margin [expr {[info exists ::env(BTF_ECO_CAP_MARGIN)] ? $::env(BTF_ECO_CAP_MARGIN) : 5}]
   repair_design -verbose -slew_margin 5 -cap_margin $cap_margin
-  eco_capacitance_step $round
+  eco_electrical_step $round [expr {$round == $::rounds}]
   repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.05 -verbose
   report_corners "round $round, after repair"
 

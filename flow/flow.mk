@@ -33,7 +33,7 @@ GRT_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route.mk route_layers.tcl sram_diodes
   clock_lift.tcl cts.mk)
 ROUTE_INPUTS = $(addprefix $(BTF_ROOT)/flow/,route_fanout.tcl reroute.tcl)
 ECO_INPUTS = $(addprefix $(BTF_ROOT)/,flow/eco.tcl flow/eco_source.py flow/port_buffers.tcl flow/eco_clock.tcl flow/clock_lift.tcl \
-  flow/reroute.tcl)
+  flow/reroute.tcl flow/eco_electrical.tcl flow/eco_verify.tcl)
 # Window of the ECO's clock balance on extracted parasitics, below the latest clk sink at slow
 # The specification's skew limit is 0.6 ns. A lift ends within 0.03 ns of its floor, and sign-off's extraction reads
 # the sinks within about 0.05 ns of the flow's, so 0.40 ns leaves the aim of 0.50 ns at sign-off with margin.
@@ -46,7 +46,7 @@ SIGNOFF_ARGS ?=
 .PHONY: synth floorplan gpl place cts grt route final eco-antenna eco views signoff own-checks check-slices check-slices-bad \
   check-floorplan check-floorplan-a1 \
   check-floorplan-bad place-image layout-image spare-table early \
-  check-route-fanout-bad
+  check-route-fanout-bad check-eco-electrical-bad
 
 # Synthesis and the count by unit
 synth:
@@ -113,7 +113,9 @@ eco: eco-antenna
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(ORFS) FLOW_VARIANT=eco BTF_ECO_SOURCE=$(ECO_SOURCE) BTF_ECO_ANTENNA=$(ECO_ANTENNA)/items.tsv BTF_ECO_ROUND=2 BTF_ECO_CLOCK_WINDOW=$(BTF_ECO_CLOCK_WINDOW) \
 	    RUN_SCRIPT=$(BTF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_2 run && \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report && $(ORFS) FLOW_VARIANT=eco do-gds"
+	  $(ORFS) FLOW_VARIANT=eco do-6_report && \
+	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(BTF_ROOT)/flow/eco_verify.tcl RUN_LOG_NAME_STEM=6_2_eco_verify run && \
+	  $(ORFS) FLOW_VARIANT=eco do-gds"
 
 # Hand-off views from the ECO database, redone when the content of the database or the scripts changes
 VIEWS_OUT = $(BTF_ROOT)/build/views
@@ -172,6 +174,8 @@ signoff:
 	name=checks; run "own checks of revision A0" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk own-checks; \
 	name=route-fanout; run "route stage's fanout guard on a net loaded to 9" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk \
 	  check-route-fanout-bad; \
+	name=eco-electrical-bad; run "ECO's electrical guard on a weakened driver" $(MAKE) -f $(BTF_ROOT)/flow/flow.mk \
+	  check-eco-electrical-bad; \
 	name=masks; run "layer XOR of revisions A0 and A1" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-masks \
 	  MASKS_TABLE=$(BTF_ROOT)/build/checks_a1/masks/masks_changed.rst; \
 	name=masks-bad; run "layer XOR on a GDS with a moved cell" $(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-masks-bad; \
@@ -236,6 +240,21 @@ own-checks:
 # Clock tree limits on the tree stage's database
 check-clock-tree-cts:
 	$(MAKE) -f $(BTF_ROOT)/scripts/checks/checks.mk check-clock-tree CLOCK_TREE_DB=$(FLOW_RESULTS)/4_cts.odb
+
+# The ECO's electrical guard (flow/eco_verify.tcl) against the ECO database with the driver of its most loaded
+# buffer-driven net taken to sg13g2_buf_1. Passes when the guard stops and names that driver's pin, as it must.
+ECO_VERIFY_BAD = $(FLOW_BUILD)/results/ihp-sg13g2/btf/eco_verify_bad
+check-eco-electrical-bad:
+	@rm -rf $(ECO_VERIFY_BAD) && mkdir -p $(ECO_VERIFY_BAD); \
+	if $(ORFS) FLOW_VARIANT=eco_verify_bad BTF_ECO_VERIFY_DB_DIR=$(ECO_RESULTS) BTF_ECO_VERIFY_WEAKEN=1 \
+	  RUN_SCRIPT=$(BTF_ROOT)/flow/eco_verify.tcl RUN_LOG_NAME_STEM=6_2_eco_verify_bad run > $(ECO_VERIFY_BAD)/verify.log 2>&1; then \
+	  echo "check-eco-electrical-bad: the guard passed a weakened driver (log $(ECO_VERIFY_BAD)/verify.log)"; exit 1; fi; \
+	driver=$$(sed -n 's/^eco_verify: bad input, \([^ ]*\) .*/\1/p' $(ECO_VERIFY_BAD)/verify.log); \
+	if [ -z "$$driver" ] || ! grep -q "^eco_verify: FAIL$$" $(ECO_VERIFY_BAD)/verify.log || \
+	  ! grep -F "eco_verify: over: " $(ECO_VERIFY_BAD)/verify.log | grep -q -F "$$driver/"; then \
+	  echo "check-eco-electrical-bad: the guard did not stop on the weakened driver (log $(ECO_VERIFY_BAD)/verify.log)"; exit 1; fi; \
+	grep "^eco_verify: \(bad input\|over\|FAIL\)" $(ECO_VERIFY_BAD)/verify.log | head -n 5; \
+	echo "check-eco-electrical-bad: the guard stopped on $$driver, as it must"
 
 # The route stage's fanout guard against the routed block with one net loaded to 9 by unplaced diodes
 # Passes when the guard stops, as it must.

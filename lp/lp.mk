@@ -114,7 +114,7 @@ lp-eco-antenna: lp-final
 
 # Metal and placement ECO on the routed database with the released script, in a variant of its own
 LP_ECO_INPUTS = $(LP_RELEASED)/eco_source.py $(LP_FLOW)/eco_arrival.tcl $(LP_ROOT)/lp/clock_arrival_a1.tsv $(addprefix $(LP_RELEASED)/,eco.tcl port_buffers.tcl eco_clock.tcl clock_lift.tcl \
-  reroute.tcl)
+  reroute.tcl eco_electrical.tcl eco_verify.tcl)
 # The ECO starts from a copy of the routed database in which the SRAM wrappers' delay cells are free (flow/eco_source.py)
 LP_ECO_SOURCE = $(LP_BUILD)/eco_source
 # As the balance after global routing (lp/flow/config.mk), wider than the released 0.40 ns for the mean arrival
@@ -131,7 +131,9 @@ lp-eco: lp-eco-antenna
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=1 RUN_LOG_NAME_STEM=6_0_eco_1 run && \
 	  $(LP_ECO_ORFS) BTF_ECO_ROUND=2 RUN_LOG_NAME_STEM=6_0_eco_2 run && \
 	  $(LP_ARRIVAL_ORFS) && \
-	  $(LP_ORFS) FLOW_VARIANT=lp_eco do-6_report && $(LP_ORFS) FLOW_VARIANT=lp_eco do-gds"
+	  $(LP_ORFS) FLOW_VARIANT=lp_eco do-6_report && \
+	  $(LP_ORFS) FLOW_VARIANT=lp_eco RUN_SCRIPT=$(LP_RELEASED)/eco_verify.tcl RUN_LOG_NAME_STEM=6_2_eco_verify run && \
+	  $(LP_ORFS) FLOW_VARIANT=lp_eco do-gds"
 
 # Slice check on the placed database
 LP_SLICE_DB ?= $(LP_RESULTS)/3_place.odb

@@ -6,7 +6,7 @@ A1_RTL = $(A1_ROOT)/build/a1/rtl
 A1_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/btf/a1
 A1_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/btf/a1
 A1_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/btf/a1
-A1_SCRIPTS = $(addprefix $(A1_ROOT)/eco/a1/,map.tcl route.py logic.tsv)
+A1_SCRIPTS = $(addprefix $(A1_ROOT)/eco/a1/,map.tcl route.py logic.tsv) $(addprefix $(A1_ROOT)/flow/,eco_electrical.tcl eco_verify.tcl)
 A1_SYNTH_INPUTS = $(addprefix $(A1_ROOT)/,eco/a1/rtl.patch eco/a1/apply_patch.sh constraints/btf_flow.sdc \
   constraints/btf_func.sdc flow/config.mk flow/synth.mk flow/synth.tcl)
 A1_ORFS = $(ORFS) FLOW_VARIANT=a1 BTF_RTL=$(A1_RTL)
@@ -28,13 +28,15 @@ a1-synth-stage:
 	  --command "$(A1_ORFS) clean_synth && $(A1_ORFS) do-yosys-canonicalize do-yosys"
 
 # Map the new logic onto the spares and route the touched nets on metal alone, from revision A0's final database
+# The ECO's electrical guard (flow/eco_verify.tcl) then holds the final database's slew, capacitance and fanout.
 a1: eco
 	$(STAGE) a1 --after eco --inputs $(A1_SCRIPTS) --outputs $(A1_RESULTS)/6_final.odb $(A1_RESULTS)/6_final.gds \
 	  --command "set -o pipefail && rm -f $(A1_RESULTS)/6_* $(A1_RESULTS)/a1_* && mkdir -p $(A1_RESULTS) $(A1_REPORTS) $(A1_LOGS) && \
 	  A1_SOURCE=$(ECO_RESULTS) RESULTS_DIR=$(A1_RESULTS) REPORTS_DIR=$(A1_REPORTS) \
 	    openroad -python -exit -threads $(NUM_CORES) $(A1_ROOT)/eco/a1/route.py 2>&1 | tee $(A1_LOGS)/6_0_a1.log && \
 	  cp $(ECO_RESULTS)/6_final.sdc $(A1_RESULTS)/6_1_fill.sdc && cp $(ECO_RESULTS)/6_final.sdc $(A1_RESULTS)/6_final.sdc && \
-	  $(A1_ORFS) do-6_report && $(A1_ORFS) do-gds"
+	  $(A1_ORFS) do-6_report && \
+	  $(A1_ORFS) RUN_SCRIPT=$(A1_ROOT)/flow/eco_verify.tcl RUN_LOG_NAME_STEM=6_2_eco_verify run && $(A1_ORFS) do-gds"
 
 # Write the mapped database without routing, for a fault that needs only the netlist
 a1-map-only:
