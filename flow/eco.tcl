@@ -90,9 +90,9 @@ proc eco_electrical_step {round last} {
   set buffered 0
   foreach item $drivers {
     lassign $item name load
-    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    set pin [report_pin $name]
     if {[llength $pin] != 1} {
-      puts "eco: $name left at $load, not a cell's pin"
+      puts "eco: $name left at $load, no pin of that name"
       continue
     }
     set iterm [driving_iterm $pin]

@@ -137,3 +137,15 @@ proc driving_iterm {pin} {
   }
   return ""
 }
+
+# The pin that a report row names, or an empty list
+# A row names a pin by its path as the timer prints it: a flattened register's bus bit keeps its escaped brackets
+# (u_seq.hdr_inc\[24\]/Q) and a macro in a generated lane has plain ones (u_lane[0].u_core.u_sram_i.u_macro/B_ADDR[1]).
+# get_pins reads either as a pattern and found the second under no escaping, so the path is looked up as it is.
+proc report_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    return {}
+  }
+  return $pin
+}

@@ -28,7 +28,7 @@ if {[info exists ::env(BTF_ECO_VERIFY_WEAKEN)]} {
   set most 0.0
   foreach row [electrical_rows capacitance slow] {
     lassign $row name limit cap slack
-    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+    set pin [report_pin $name]
     if {[llength $pin] == 1 && $cap > $most} {
       set iterm [sta::sta_to_db_pin $pin]
       if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
