@@ -74,10 +74,13 @@ $(VIEWS_NAME)_%.sdc: $(VIEWS_ROOT)/constraints/btf_%.sdc $(VIEWS_SPEFS) $(VIEWS_
 
 # Write each timing view in a session of its own
 # Make takes the rule with the shorter stem, so btf_shift_slow.lib comes from the second rule.
-$(VIEWS_NAME)_%.lib: $(VIEWS_NAME)_%.spef $(VIEWS_NAME)_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl
+# The timing groups of a pin that relates to both clocks are then put in a fixed order (scripts/views/liberty_order.py).
+$(VIEWS_NAME)_%.lib: $(VIEWS_NAME)_%.spef $(VIEWS_NAME)_func.sdc $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_SCRIPTS)/liberty_order.py
 	VIEWS_MODE=func VIEWS_CORNER=$* $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl
-$(VIEWS_NAME)_shift_%.lib: $(VIEWS_NAME)_%.spef $(VIEWS_NAME)_shift.sdc $(VIEWS_SCRIPTS)/timing_model.tcl
+	python3 $(VIEWS_SCRIPTS)/liberty_order.py $@
+$(VIEWS_NAME)_shift_%.lib: $(VIEWS_NAME)_%.spef $(VIEWS_NAME)_shift.sdc $(VIEWS_SCRIPTS)/timing_model.tcl $(VIEWS_SCRIPTS)/liberty_order.py
 	VIEWS_MODE=shift VIEWS_CORNER=$* $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/timing_model.tcl
+	python3 $(VIEWS_SCRIPTS)/liberty_order.py $@
 
 # Hash the delivered files
 $(VIEWS_NAME).sha256: $(VIEWS_HASHED) $(VIEWS_SCRIPTS)/manifest.py
