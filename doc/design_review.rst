@@ -469,7 +469,8 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        own sign-off still passes.
      - high
      - The clock tree check holds each clock's mean arrival within 0.10 ns of A1's at the slow
-       and fast corners on sign-off's parasitics (A1's means in ``lp/clock_arrival_a1.tsv``). The
+       and fast corners on sign-off's parasitics (A1's means from A1's own check in the same ``make
+       signoff``). The
        integration guide lists each Liberty figure that moves by more than 50 ps, and says that
        the scan patterns are generated again, since the chains are stitched anew.
      - the own clock tree check of ``btf-lp`` (runs ``lp-3`` and ``release-1.4``: ``clk`` +0.082 and +0.027 ns,
@@ -477,7 +478,8 @@ block, its configurations, the locked testbench and the kit's SRAM models.
        bus clock from +0.183 ns); ``bad_inputs.sh`` (a mean 0.20 ns from the reference must fail).
        Release 1.5 (run ``lp-6``): ``clk`` +0.134 and +0.053 ns, ``axi_aclk`` +0.014 and +0.010 ns,
        so ``clk`` at slow is outside the window and pending; release 1.5.1 (run ``layout-1.5.1``):
-       ``clk`` +0.112 and +0.038 ns, ``axi_aclk`` +0.053 and +0.021 ns, still pending (R151-ARR)
+       ``clk`` +0.112 and +0.038 ns, ``axi_aclk`` +0.053 and +0.021 ns, still pending (R151-ARR);
+       release 1.5.3 (run ``signoff-1.5.3``): ``clk`` +0.036 and +0.015 ns, ``axi_aclk`` -0.021 and -0.000 ns (R153-ARR)
    * - LP-WINDOW
      - The workload is 19 turns, of which 8 accumulate. A saving made in settle, drain and idle
        beats weighs about 58% in the whole-run figure but 1 to 5% in a real sweep of 64 to 256
@@ -812,3 +814,68 @@ kit's decks run on the area where lanes 1 and 2 meet, and changes no RTL (``runs
      - low
      - None needed; the ``lp-antenna-strict`` row is taken out of ``signoff/pending``.
      - the own strict antenna check of ``btf-lp`` (run ``signoff-1.5.2``)
+
+Release 1.5.3 review
+--------------------
+
+Release 1.5.3 lays out ``btf-lp`` again with a new clock tree, judges it against the A1 of the same
+run, and mends the ECO of every part, which could measure a slew violation and leave it; it changes
+no RTL (``runs/release-1.5.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R153-ARR
+     - ``btf-lp``'s ``clk`` mean arrival at slow lay 0.101 ns after A1's of release 1.5.2. The tree
+       stage's downsizing had taken 268 buffers that drive other buffers to ``buf_4`` where it was
+       meant for leaves, and a ``buf_4`` over an upper level's longer wire takes 0.20 to 0.24 ns at
+       slow where a ``buf_8`` takes 0.13 to 0.15 ns.
+     - high
+     - ``lp/flow/cts_repair.tcl`` downsizes leaves only and takes every buffer above the leaves that
+       the builder gave ``buf_4`` to ``buf_8`` (56 in this layout).
+     - the own clock tree check of ``btf-lp`` against A1's means of the same run (run
+       ``signoff-1.5.3``: ``clk`` +0.036 ns at slow and +0.015 ns at fast, ``axi_aclk`` -0.021 and -0.000 ns)
+   * - R153-REF
+     - ``btf-lp``'s own clock tree check and dwell-window check read A1's figures from files measured
+       on release 1.5.1's A1, so both judged release 1.5.2's ``btf-lp`` against an A1 that does not
+       ship, and the clock tree check passed at +0.095 ns where the A1 of the same run gave +0.101 ns.
+     - high
+     - The clock tree check reads the means that A1's own clock tree check writes in the same
+       ``make signoff``, and ``make lp-power-dwell`` measures A1's dwell window on A1's database of
+       the same build. The ECO's arrival reference (``lp/clock_arrival_a1.tsv``) stays a file, and the
+       own check ``arrival-reference`` holds it equal to the means of A1 of the same run.
+     - ``make lp-arrival-reference-bad`` and ``make lp-power-window-bad`` (in CI); the own checks of
+       ``btf-lp`` in run ``signoff-1.5.3``
+   * - R153-SLEW
+     - The ECO of ``btf-lp`` at commit 591e0a8 left ``u_lane[0].u_core.u_sram_i.u_macro/B_ADDR[1]``
+       at a slew of 0.616 ns against 0.5952 at slow. The driver, an ``sg13g2_buf_1``, came from the
+       first round's ``repair_design``; the second round measured the slew on extracted parasitics,
+       and ``repair_design``, which has no wire estimate after routing, changed nothing. Sign-off's
+       electrical check was the first to fail (run ``lp-591e0a8``), and the ECO of every part could
+       do the same.
+     - high
+     - In the ECO's last round, the driver of every pin over its slew or capacitance limit on the
+       annotated parasitics, scaled as sign-off's are, gets the next drive or a buffer
+       (``flow/eco.tcl``); then ``flow/eco_verify.tcl`` reads the final database's extraction the same
+       way and stops the ECO on any pin over its slew or capacitance limit and any net over 8 loads,
+       in A0, A1, the derivative and ``btf-lp``.
+     - sign-off's electrical check (run ``lp-591e0a8``: FAIL; run ``signoff-1.5.3``: every part passed); ``make
+       check-eco-electrical-bad`` (in ``make signoff``: the guard stops on a driver taken to
+       ``sg13g2_buf_1``)
+   * - R153-LIB
+     - The shift Liberty models' two timing groups of ``rst_n`` and of ``axi_aresetn`` (one for each
+       clock) came in an order that the writer does not fix from one build to the next: the
+       derivative's models of run ``signoff-1.5.3`` had ``axi_aclk`` first where the work tree's build
+       of the same database had ``clk`` first, with equal values, and sign-off's rebuilt check failed
+       on the order alone.
+     - medium
+     - ``scripts/views/liberty_order.py``, run after each model is written, sorts the timing groups of
+       such a pin by related pin, and stops on a pin layout that it does not know.
+     - sign-off's rebuilt check of every part on views built again at commit e1e4dc0 from the
+       databases of run ``signoff-1.5.3``; a truncated model stops the script

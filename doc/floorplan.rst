@@ -493,11 +493,15 @@ scripts and settings of ``btf``, A0's frozen outline and the scan stitch among t
    * - Hook
      - What differs, and why
    * - ``clock_trunk.tcl``, ``cts_repair.tcl``
-     - The tree's leaves are ``sg13g2_buf_4`` with no dummy loads, the trees below the clock gates are
-       downsized to ``buf_4`` and the tap trees' buffers whose sinks end 0.45 ns or more before the
-       latest one as well, each put back where its output slew at slow would pass 0.15 ns. A
-       downsized buffer below a gate whose sinks then end within 0.05 ns of the latest sink before
-       the downsizing goes back to ``buf_8`` (release 1.5.1). The trunk is the released one.
+     - The tree's leaves (buffers that drive only clock pins) are ``sg13g2_buf_4`` with no dummy
+       loads: the leaves below the clock gates are downsized to ``buf_4``, and the tap trees' leaves
+       whose sinks end 0.45 ns or more before the latest one as well, each put back where its output
+       slew at slow would pass 0.15 ns. A downsized leaf below a gate whose sinks then end within
+       0.05 ns of the latest sink before the downsizing goes back to ``buf_8``. Every buffer above the
+       leaves is ``buf_8``, where the builder gave ``buf_4`` too: a ``buf_4`` that drives buffers over
+       an upper level's longer wire takes 0.20 to 0.24 ns at slow where a ``buf_8`` takes 0.13 to
+       0.15 ns, and put ``clk``'s mean arrival outside the 0.10 ns window against revision A1's. The
+       trunk is the released one.
    * - ``config.mk``, ``lp.mk``
      - The balance after global routing and the ECO's balance lift the early sinks to 0.48 ns below
        the latest one, where the released parts take 0.38 and 0.40 ns (release 1.5.1).

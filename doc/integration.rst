@@ -78,10 +78,11 @@ Views
      - ``btf_func.sdc``, ``btf_shift.sdc``
      - ``make views``
 
-The views in ``views/``, ``views/a1/``, ``views/4l/`` and ``views/lp/`` are those of release 1.5.2,
-which lays out every part again with 4 um between the SRAMs of lanes 1 and 2, in the same outlines,
-pins and supply straps. A figure of this guide names the run that made it: the sign-off figures of
-release 1.5.2 are in the README and ``runs/release-1.5.2.rst``, and a figure of an earlier run
+The views in ``views/``, ``views/a1/``, ``views/4l/`` and ``views/lp/`` are those of release 1.5.3.
+A0, A1 and the derivative are laid out as in release 1.5.2, with 4 um between the SRAMs of lanes 1
+and 2; ``btf-lp`` is laid out again with a new clock tree, in the same outline, pins and supply
+straps. A figure of this guide names the run that made it: the sign-off figures of release 1.5.3 are
+in the README and ``runs/release-1.5.3.rst``, and a figure of an earlier run
 describes an earlier layout and is a guide to the new one only.
 
 ``make views-a1`` writes the same files for revision A1 into ``build/views_a1``. Take every view
@@ -651,10 +652,8 @@ Timing of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival of ``btf-lp`` lies within 0.10 ns of A1's for each clock at the slow and fast
-corners, on sign-off's parasitics, except ``clk`` at slow, which arrives 0.101 ns later (run
-``signoff-1.5.2``, own clock tree check on both parts, an open item of this release). A chip tree
-balanced for A1 loses that much setup at slow on the paths between the chip's ``clk`` registers and
-``btf-lp``'s ``clk`` ports.
+corners, on sign-off's parasitics (run ``signoff-1.5.3``, own clock tree check on both parts of that
+run).
 
 .. list-table::
    :header-rows: 1
@@ -665,32 +664,28 @@ balanced for A1 loses that much setup at slow on the paths between the chip's ``
      - Insertion (latest), ``btf-lp``
      - Skew, ``btf-lp``
    * - ``clk``, slow
-     - 2.028 ns
+     - 1.963 ns
      - 1.927 ns
-     - 2.277 ns
-     - 0.492 ns
+     - 2.212 ns
+     - 0.504 ns
    * - ``clk``, fast
-     - 0.874 ns
+     - 0.853 ns
      - 0.838 ns
-     - 0.974 ns
-     - 0.205 ns
+     - 0.960 ns
+     - 0.215 ns
    * - ``axi_aclk``, slow
-     - 2.027 ns
+     - 2.073 ns
      - 2.094 ns
-     - 2.081 ns
-     - 0.146 ns
+     - 2.157 ns
+     - 0.181 ns
    * - ``axi_aclk``, fast
-     - 0.775 ns
      - 0.847 ns
-     - 0.795 ns
-     - 0.055 ns
+     - 0.848 ns
+     - 0.877 ns
+     - 0.063 ns
 
 The arrival at each port register is not A1's, though, and the input paths carry other buffers, so
-many port figures of the timing models move. On release 1.5.2's layouts the largest moves at slow
-are on the bus valids and ``s_axi_rready`` (setup falls by 0.68 to 1.53 ns), ``adc_data`` (setup and
-hold each up to 0.82 ns either way), ``scan_out`` (up to 0.68 ns later), ``s_axi_wdata`` (setup up to
-0.60 ns later), ``exc_data`` (up to 0.56 ns later), the drain outputs (up to 0.48 ns either way) and
-``adc_valid`` (setup 0.47 ns later). You must time a chip with ``btf-lp`` with its own models.
+many port figures of the timing models move. You must time a chip with ``btf-lp`` with its own models.
 The table below lists every timing arc whose figure differs from A1's by more than 50 ps in any of the
 six models, with the worst change of each model. It is written by ``make lp-liberty-diff`` from the
 committed views.
@@ -700,10 +695,10 @@ committed views.
 Power of the low-power implementation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supply straps are A1's. On the sustained workload ``btf-lp`` takes 46.99 mW at the typical
-corner (A1 54.59 mW), and 81.07 mW over the dwell turns alone (A1 92.36 mW), of which the SRAMs take
-36.20 mW (runs ``signoff-1.5.2`` and ``a1-dwell-1.5.2``). Its static IR drop is 0.071%, and the largest current of a TopMetal1 strap
-with joins at most 200 um apart is 2.0% of its limit, so the join spacing of section Supply
+The supply straps are A1's. On the sustained workload ``btf-lp`` takes 47.83 mW at the typical
+corner (A1 54.59 mW), and 82.33 mW over the dwell turns alone (A1 92.36 mW), of which the SRAMs take
+36.20 mW (run ``signoff-1.5.3``). Its static IR drop is 0.071%, and the largest current of a TopMetal1 strap
+with joins at most 200 um apart is 2.1% of its limit (run ``signoff-1.5.3``), so the join spacing of section Supply
 connection and current holds. Budget the chip's supply for a sweep with the dwell figure.
 
 Scan of the low-power implementation

@@ -812,3 +812,33 @@ scripts as they stood for ``eco3-3l``. The earlier of these runs used earlier ve
      -
      -
      - release-1.5.2
+   * - lp-591e0a8
+     - 591e0a8 (ECO scripts), on eco-1.5.3's routed btf-lp
+     - btf-lp's ECO with the scripts of 591e0a8, then signoff run --only electrical: FAIL, slew 0.616 ns against 0.5952 at u_lane[0].u_core.u_sram_i.u_macro/B_ADDR[1], slow, func and shift
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.5.3
+   * - eco-1.5.3
+     - a153e7d (A0, A1), 5e4786f (btf-lp, btf-4l)
+     - work tree, every part from synthesis with the ECO's electrical step and guard: A0's, A1's and btf-4l's views equal release 1.5.2's but for the order of two timing groups in btf-4l's shift models; btf-lp's ECO took wire13462 to buf_2 and its guard passed; signoff run --only power,electrical,slack,clocks on btf-lp passed (47.829 mW)
+     - +0.115 (LP)
+     -
+     - +0.049 (LP)
+     - 0
+     -
+     -
+     - release-1.5.3
+   * - signoff-1.5.3
+     - 37562b6, and e1e4dc0 (views)
+     - make signoff SIGNOFF_ARGS=--record on a clean clone with an empty HOME: btf SIGNOFF PASS (29 passed), btf-a1 SIGNOFF PASS (31 passed), btf-lp SIGNOFF PASS (31 passed, 47.829 mW; dwell window 82.332 mW against A1's 92.358 mW of the same run; clk +0.036 ns at slow), own checks of all four passed; btf-4l failed only rebuilt, on the order of two timing groups in its shift models; views of all four built again at e1e4dc0 from the same databases, rebuilt passed for all four
+     - +0.140 (A0, A1), +0.072 (4L), +0.115 (LP)
+     - 0
+     - +0.061 (A0), +0.019 (A1), +0.051 (4L), +0.049 (LP)
+     - 0
+     - 0
+     - 776,846 (A0, A1), 973,522 (4L), 758,568 (LP)
+     - release-1.5.3

@@ -49,17 +49,17 @@ btf-a1,timed_endpoints,28307
 btf-a1,wire_length_um,2.16631e+06
 btf-lp,bench_exc_latency_cycles,8
 btf-lp,bench_msps,343.9
-btf-lp,cell_area_um2,755447
+btf-lp,cell_area_um2,758568
 btf-lp,core_area_um2,2.91354e+06
 btf-lp,die_area_um2,2.99017e+06
 btf-lp,exc_latency_spread_cycles,0
 btf-lp,excepted_endpoints,7164
 btf-lp,exceptions,10
-btf-lp,hold_slack_ns,0.031917
+btf-lp,hold_slack_ns,0.048706
 btf-lp,max_delays_ns,66.085
 btf-lp,period_ns,8.695
-btf-lp,power_mw,46.9945
-btf-lp,setup_slack_ns,0.162974
+btf-lp,power_mw,47.829
+btf-lp,setup_slack_ns,0.115279
 btf-lp,synth_cells,45908
 btf-lp,timed_endpoints,28048
-btf-lp,wire_length_um,2.14319e+06
+btf-lp,wire_length_um,2.14093e+06

@@ -17,7 +17,9 @@ sustained workload. Release 1.5 mends two faults of the RTL in all four. Release
 RTL: it adds a bench case and lays every part out again in its frozen outline with shared tie
 cells, A1 again on metal alone over A0's new base layers. Release 1.5.2 stands lanes 1 and 2 4 um
 apart, whose SRAMs' touching edges broke the kit's NWell and Metal2 space in every part, and lays
-every part out again.
+every part out again. Release 1.5.3 lays out `btf-lp` again with a clock tree that arrives within
+the window of revision A1's, and mends the ECO of every part, which could leave a slew violation that
+it had measured.
 
 ![Routed layout of Gislaved-BTF revision A1 (run signoff-1.5.2)](doc/layout_a1.png)
 
@@ -29,53 +31,51 @@ above, the bus interface's below). Revision A0's picture is `doc/layout.png` (ru
 
 ## Status
 
-Release 1.5.2 (section "Release 1.5.2 review" of the design review, `runs/release-1.5.2.rst`)
-mends a fault of the floorplan that every part of release 1.5.1 carried. Lanes 1 and 2 stood back
-to back with their top edges touching, and the kit's SRAM draws its NWell up to its top edge and its
-Metal2 to within 0.03 um of it, so every part's GDS broke the kit's NWell space (NW.b, 0.62 um) and
-Metal2 space (M2.b, 0.21 um) along that edge. Sign-off passed them, because its DRC takes the kit's
-SRAMs as black boxes and checks only spacing and shorts to their metal.
+Release 1.5.3 (section "Release 1.5.3 review" of the design review, `runs/release-1.5.3.rst`) changes
+no RTL.
 
-- `flow/macros.tcl` (and the derivative's copy) leaves two SRAM halos, 4 um, between lanes 1 and 2,
-  taken equally from the two channels, and stops if two SRAMs stand closer. The floorplan check
-  holds every two SRAMs at least 3.99 um apart.
-- A new own check, `scripts/checks/sram_edges.py` (`make check-sram-edges`), runs the kit's main
-  deck and maximal deck on a strip 8 um to each side of every SRAM edge of each part's final GDS,
-  and stands in for sign-off there (`sram-frame-drc`, a `tool:` row in `signoff/pending`). Two
-  SRAMs touching fail it with NW.b and M2.b where the fault was found; 4 um apart they pass.
-- Revision A1's map found too few free `and2` spares on A0's new layout; its logic table now
-  decodes the states with `nor2` gates and `REVISION` with a `mux2` (37 spares, 84 nets).
-- The derivative's first layout of this release failed sign-off's capacitance check at slow (one
-  buffer that the ECO's second round added drove 305.1 fF against 300 fF). `flow/eco.tcl` now takes
-  its number of rounds from `BTF_ECO_ROUNDS`, and the derivative runs three, so the nets that round
-  2 adds are judged on extracted wires. A0's and `btf-lp`'s ECO, run again with the new script at
-  two rounds, gave the same databases, netlists and DEF, and GDS equal but for their timestamps.
+- `btf-lp`'s clock tree (`lp/flow/cts_repair.tcl`) downsizes only the leaves, the buffers that drive
+  clock pins alone, to `buf_4`, and keeps `buf_8` at every level above them; a `buf_4` there had put
+  `clk`'s mean arrival at slow 0.101 ns after A1's. Its own clock tree check and dwell-window check
+  now judge it against revision A1 of the same `make signoff`, and a new own check
+  (`arrival-reference`) holds the ECO's arrival reference `lp/clock_arrival_a1.tsv` equal to that
+  A1's means.
+- The ECO's last round (`flow/eco.tcl`) upsizes or buffers the driver of every pin over its slew or
+  capacitance limit on the extracted parasitics at sign-off's scaling, and `flow/eco_verify.tcl`
+  stops the ECO of every part on any pin over its slew or capacitance limit and any net over 8 loads
+  on the final database's extraction. The ECO of commit 591e0a8 had left a slew of 0.616 ns against
+  0.5952 ns at an SRAM address pin of `btf-lp`, and sign-off's electrical check failed on it (run
+  `lp-591e0a8`); `make check-eco-electrical-bad` shows the guard stop on a weakened driver.
+- The Liberty models put the timing groups of a pin that relates to both clocks in a fixed order
+  (`scripts/views/liberty_order.py`), since the writer's order changed from one build to the next.
 
-Every part was laid out again from its floorplan in a clean clone of commit 089ec9e with an empty
-`HOME` (run `signoff-1.5.2`, `make signoff SIGNOFF_ARGS=--record`): A0, then A1 by its metal-only
-map and route on A0's new database, `btf-lp` and the derivative. The views of A0, A1 and `btf-lp`
-that the clone built equal the committed ones, and their sign-off runs and own checks ran there.
-The derivative's ECO was then run again at commit 05dfca2, its views committed, and its sign-off
-run and own checks ran at commit fbd6fa8.
+Every part was laid out again from synthesis in a clean clone of commit 37562b6 with an empty `HOME`
+(run `signoff-1.5.3`, `make signoff SIGNOFF_ARGS=--record`). A0's, A1's and the derivative's
+databases and figures equal release 1.5.2's, and `btf-lp`'s views equal the ones committed from the
+work tree's build. The derivative's sign-off failed only its rebuilt check, on the order of two timing
+groups in its shift models; the views of all four parts were then built again at commit e1e4dc0 from
+that run's ECO databases, with the groups in order, committed, and held against the committed ones by
+sign-off's rebuilt check.
 
-| Part | Sign-off run | Own checks | SRAM frame (own check) | Setup, hold WNS | Power (typical) |
-| --- | --- | --- | --- | --- | --- |
-| `btf` (A0) | SIGNOFF PASS, 29 passed | all passed | no marker beyond the kit's own | +0.140, +0.061 ns | 54.59 mW |
-| `btf-a1` | SIGNOFF PASS, 31 passed | all passed, and the layer XOR and the map's bad inputs | no marker beyond the kit's own | +0.140, +0.019 ns | 54.59 mW |
-| `btf-4l` | SIGNOFF PASS, 29 passed | all passed | no marker beyond the kit's own | +0.072, +0.051 ns | 71.04 mW |
-| `btf-lp` | SIGNOFF PASS, 31 passed | all passed, the dwell window too; `clk` arrives 0.101 ns after this release's A1 (pending) | no marker beyond the kit's own | +0.163, +0.032 ns | 46.99 mW |
+| Part | Sign-off run | Own checks | Setup, hold WNS | Power (typical) |
+| --- | --- | --- | --- | --- |
+| `btf` (A0) | SIGNOFF PASS, 29 passed | all passed, the ECO guard's bad input too | +0.140, +0.061 ns | 54.59 mW |
+| `btf-a1` | SIGNOFF PASS, 31 passed | all passed, and the layer XOR and the map's bad inputs | +0.140, +0.019 ns | 54.59 mW |
+| `btf-4l` | 28 passed, rebuilt failed on the group order; rebuilt passed at e1e4dc0 | all passed | +0.072, +0.051 ns | 71.04 mW |
+| `btf-lp` | SIGNOFF PASS, 31 passed | all passed, the clock arrival, dwell window and arrival reference against this run's A1 too | +0.115, +0.049 ns | 47.83 mW |
 
 Sign-off's lock check is not applicable in a clone (`signoff lock` passes in the work tree), and
-`--release` was not run for this release. A0, A1 and the derivative are signed off. `btf-lp` passes
-every check that sign-off and the project run, but its `clk` mean arrival misses the 0.10 ns window
-against A1's by 0.001 ns, so it is not signed off (`lp-clock-arrival`). The own SRAM frame check
-runs the kit's decks on the SRAMs' edges and their neighbours, not on the whole die.
+`--release` was not run for this release. A0, A1 and `btf-lp` are signed off by run `signoff-1.5.3`.
+The derivative's whole sign-off run at one commit did not pass in this release: every check but
+rebuilt passed at 37562b6, and rebuilt passed alone at e1e4dc0 on the same databases. The own SRAM
+frame check runs the kit's decks on the SRAMs' edges and their neighbours, not on the whole die.
 
-Earlier releases, whose records are in `runs/`: 1.5.1 (commit e6f8aaa), 1.5 (14aeda2, the mended
+Earlier releases, whose records are in `runs/`: 1.5.2 (commit 9a62042), 1.5.1 (commit e6f8aaa), 1.5 (14aeda2, the mended
 RTL), 1.4 (d980d46, `btf-lp`), 1.3 (e60f5a1, the derivative), 1.2 (620ec94, revision A1), 1.1
 (9c5e3e4, revision A0), 1.0.1 (1895835) and 1.0 (f253314). Releases before 1.5 have both faults of
-the RTL, releases before 1.5.2 the touching SRAM edges, and every earlier layout is superseded by
-release 1.5.2's.
+the RTL, releases before 1.5.2 the touching SRAM edges, and release 1.5.2's `btf-lp` a `clk` arrival
+0.101 ns after A1's. Release 1.5.3's layouts of A0, A1 and the derivative equal release 1.5.2's, and
+its `btf-lp` supersedes every earlier one.
 
 ### Four-lane derivative (release 1.3)
 
@@ -120,38 +120,39 @@ the sequencer and the bus interface behind clock gates (551 flip-flops that othe
 edge while they hold), and keeps each accumulator's two older sums only for slots 0 to 2, behind gates
 of their own (release 1.5). It builds in `build/lp` with flow variant `lp` (`make -f lp/lp.mk lp-synth` to
 `lp-eco`), from A0's settings and hooks (A0's frozen outline and the scan stitch among them), with
-its own hooks in `lp/flow`: a clock tree with `buf_4` leaves and no dummy loads, `buf_4` in the
-trees below the clock gates except where they would set the latest sink, a balance window of 0.48 ns
-below the latest sink, the derivative's antenna hook (used as it is), and a global-route hook that
-frees a delay cell which synthesis mapped into the logic.
+its own hooks in `lp/flow`: a clock tree whose leaves (the buffers that drive only clock pins) are
+`buf_4`, except where a leaf below a clock gate would set the latest sink, with `buf_8` at every level
+above the leaves and no dummy loads, a balance window of 0.48 ns below the latest sink, the
+derivative's antenna hook (used as it is), a global-route hook that frees a delay cell which
+synthesis mapped into the logic, and an ECO step that chooses the bus clock's root stage again on
+extracted parasitics, aimed at A1's mean arrival in `lp/clock_arrival_a1.tsv`.
 
-Where the power goes in release 1.5.2's layouts (run `signoff-1.5.2`, and `a1-dwell-1.5.2` for A1's
-dwell window), in mW at the typical corner:
+Power of release 1.5.3's layouts (run `signoff-1.5.3`), in mW at the typical corner:
 
-| Group | A1, whole run | A1, dwell window | `btf-lp`, whole run | `btf-lp`, dwell window |
-| --- | --- | --- | --- | --- |
-| Clock network | 12.56 | 15.51 | 8.61 | 10.06 |
-| Sequential | 19.65 | 25.38 | 16.15 | 19.93 |
-| Combinational | 12.34 | 15.28 | 12.20 | 14.88 |
-| SRAM macros (`macro_power_mw`) | 10.04 | 36.20 | 10.04 | 36.20 |
-| Total (`power_mw`) | 54.59 | 92.36 | 46.99 | 81.07 |
+| Figure | A1 | `btf-lp` |
+| --- | --- | --- |
+| Whole run (`power_mw`) | 54.59 | 47.83 |
+| SRAM macros over the whole run (`macro_power_mw`) | 10.04 | 10.04 |
+| Dwell window | 92.36 | 82.33 |
+| SRAM macros in the dwell window | 36.20 | 36.20 |
 
 Every figure is sign-off's power check at the typical corner, the dwell window's from the
-configurations `signoff/btf_a1_dwell.toml` and `signoff/btf_lp_dwell.toml` (`make lp-power-dwell`).
-The dwell window is the two dwell turns of the workload's step 1 (26,300 to 33,700 ns), where every
-beat is accumulated as in a real sweep. Both power goals are met: 46.99 mW against 48.0 mW over the
-whole run, and 81.07 mW in the window, 12.2% below A1's 92.36 mW where 10% is asked. The own window
-check (`make lp-power-dwell`) reads A1's figure from `lp/power_window_a1.txt`, which holds release
-1.5.1's A1 (92.46 mW), and passes at 12.3% below it. The mend's forwarding registers shift on
-every write; `btf-lp` keeps the two older sums for slots 0 to 2 only, which took 1.51 mW and 3.77 mW
-off in release 1.5 (`runs/power-lp.rst`). The SRAMs' clock, enable and address pins are driven as in
-A1, so their figure stays. The own clock tree check holds each clock's mean arrival within 0.10 ns
-of A1's at slow and fast on sign-off's parasitics; `clk` lies 0.101 ns after this release's A1 at
-slow (pending), and the integration guide lists every timing figure that moved by more than 50 ps.
+configurations `signoff/btf_a1_dwell.toml` and `signoff/btf_lp_dwell.toml`, which `make
+lp-power-dwell` runs on A1's and `btf-lp`'s databases of the same build. The dwell window is the two
+dwell turns of the workload's step 1 (26,300 to 33,700 ns), where every beat is accumulated as in a
+real sweep. Both power goals are met: 47.83 mW against 48.0 mW over the whole run, and 82.33 mW in
+the window, 10.9% below A1's 92.36 mW where 10% (83.12 mW) is asked; the margins are 0.17 mW and
+0.79 mW. The mend's forwarding registers shift on every write; `btf-lp` keeps the two older sums for
+slots 0 to 2 only (`runs/power-lp.rst`). The SRAMs' clock, enable and address pins are driven as in
+A1, so their figure stays. The own clock tree check holds each clock's mean arrival within 0.10 ns of
+A1's of the same run at slow and fast on sign-off's parasitics: `clk` +0.036 and +0.015 ns,
+`axi_aclk` -0.021 and -0.000 ns. The integration guide lists every timing figure that moved by more
+than 50 ps.
 
-![Routed layout of the low-power implementation btf-lp (run signoff-1.5.2)](doc/layout_lp.png)
+![Routed layout of the low-power implementation btf-lp (run eco-1.5.3)](doc/layout_lp.png)
 
-The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `signoff-1.5.2`),
+The picture shows the implementation's ECO database on Metal2 to TopMetal1 (run `eco-1.5.3`, whose views
+equal run `signoff-1.5.3`'s),
 laid out on A0's floorplan, with A0's eight spare clusters framed in magenta.
 
 ### Change request of revision A1
@@ -245,7 +246,7 @@ at slow. Every other value moves by at most 17 ps.
 
 ### Open items
 
-Each of these stands in `signoff/pending` with its figure and run:
+One item stands in `signoff/pending`, with its reason:
 
 - `sram-frame-drc` (`tool:`): sign-off's DRC takes the kit's SRAMs as black boxes and checks only
   spacing and shorts to their metal, so a rule broken between two SRAMs' drawn shapes, or between an
@@ -253,19 +254,6 @@ Each of these stands in `signoff/pending` with its figure and run:
   own check `make check-sram-edges` stands in: the kit's main and maximal decks on a strip 8 um to
   each side of every SRAM edge of the final GDS, in every part's own checks. It needs the kit's
   decks and KLayout, and a flat run of the maximal deck takes about 25 minutes for A0's frame.
-- `lp-clock-arrival`: `btf-lp`'s `clk` mean arrival at slow lies 0.101 ns after revision A1's of
-  the same run, outside the 0.10 ns window (run `signoff-1.5.2`: 2.028 ns against 1.927 ns; fast
-  +0.036 ns, `axi_aclk` -0.067 and -0.073 ns). The own clock tree check of `btf-lp` reads A1's means
-  from `lp/clock_arrival_a1.tsv`, which holds release 1.5.1's A1 (1.933 ns for `clk` at slow), and
-  passes at +0.095 ns; that file also steers `btf-lp`'s ECO, so it was left as it was, and the
-  figure against this release's A1 is the one that counts. Its `buf_4` leaves and the `buf_4` trees
-  below its clock gates, taken for power, put every sink about 0.1 ns later, and the balance lifts
-  the early sinks to a floor below the latest one. Three changes were tried
-  (`runs/release-1.5.1.rst`): `buf_8` given back where the gated trees set the latest sink with a
-  wider balance window, laid out, moved the mean by less than 0.001 ns; `buf_8` below the gates or
-  `buf_8` leaves meet the window at the tree stage but would take about 1.0 and 1.8 mW, where the
-  power goal leaves 1.0 mW; and a split of the lane taps came out later. A chip that balances its
-  tree to A1's loses that much setup on `btf-lp`'s `clk` inputs, so `btf-lp` is not signed off.
 
 Mutants that survive (sign-off's own list in run `signoff-1.5.2`, named by their RTL line): in A0
 and A1 `wr_data` and `sram_wr_en` of an accumulator without reset, `add_in` stuck at 1 in a read
@@ -295,6 +283,12 @@ the mended RTL counts 46,899 (sign-off's `synth_cells`; 46,978 for A1), inside t
 of 62,000. The block has six SRAMs at three lanes, where the requirements name eight SRAMs at four
 lanes; the four-lane derivative `btf_4l` has the eight.
 
+The ECO's electrical guard (`flow/eco_verify.tcl`) reads the flow's own extraction at sign-off's
+scaling, at slow and fast: a pin inside its limit there and over it on sign-off's extraction, or at
+the typical corner alone, would pass the guard and fail sign-off. The guard's bad input runs in
+`make signoff`, not in CI, since it needs A0's ECO database; `scripts/views/liberty_order.py` was seen
+to stop on a truncated model by hand, and no CI step runs that bad input.
+
 Two parts of revision A1's metal-only route, `eco/a1/route.py`, stay as released and were never
 exercised: its fallback that keeps a new wire off a place where the router left a violation against
 a held wire (no run needed it, and no bad input drives it), and its two separate walks over the wire
@@ -302,10 +296,11 @@ paths (of the held nets and of the patched DEF), which repeat each other and are
 
 ### Targets
 
-Every figure below is from release 1.5.2's layouts (`runs/release-1.5.2.rst`): run `signoff-1.5.2`,
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 089ec9e, whose files build every
-part's database, with the derivative's ECO, sign-off and own checks run again at the commits named
-in section Status. Earlier releases' figures are in their run records.
+Run `signoff-1.5.3` (`runs/release-1.5.3.rst`, `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit 37562b6) built every part again. For A0, A1 and the derivative it gave the same
+databases and the same figures as run `signoff-1.5.2`, whose figures stand below with that run's
+name; `btf-lp`'s figures are run `signoff-1.5.3`'s. Earlier releases' figures are in their run
+records.
 
 Revision A0:
 
@@ -393,30 +388,30 @@ The low-power implementation `btf-lp`:
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 46.99 mW (A1 54.59 mW) | signoff-1.5.2 |
-| Power in the dwell window (own check) | 10% below A1's: at most 83.12 mW against A1's 92.36 mW (run `a1-dwell-1.5.2`) | 81.07 mW, 12.2% below A1 (the own check, against release 1.5.1's A1 figure of 92.46 mW, 12.3%) | signoff-1.5.2 |
-| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.20 mW (A1 10.04 and 36.20 mW) | signoff-1.5.2 |
+| Power, sustained workload (goal `power_mw`) | at most 48.0 mW | 47.83 mW (A1 54.59 mW) | signoff-1.5.3 |
+| Power in the dwell window (own check) | 10% below A1's of the same run: at most 83.12 mW against A1's 92.36 mW | 82.33 mW, 10.9% below A1 | signoff-1.5.3 |
+| SRAM macro power, whole run and dwell window | as A1 | 10.04 and 36.20 mW (A1 10.04 and 36.20 mW) | signoff-1.5.3 |
 | Outputs equal to A1's in every cycle (own side-by-side check, RTL) | equal | 6 seeds equal, every kept sum reached; one inverted enable and a copy that keeps slots 0 and 1 only caught | CI of 0e4917f |
-| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.2 |
-| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.2 |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff-1.5.2 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.2 |
-| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5.2 |
-| Utilization at the floorplan | 54% +- 1 point | 54.24% in A0's frozen core | signoff-1.5.2 |
-| Mean clock arrival against A1 (own check) | within 0.10 ns | `clk` +0.101 ns slow (pending), +0.036 ns fast; `axi_aclk` -0.067 ns slow, -0.073 ns fast, against A1 of this run; the own check reads release 1.5.1's A1 (`lp/clock_arrival_a1.tsv`) and passes at +0.095 ns | signoff-1.5.2 |
-| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.277 ns, 0.492 ns; fast 0.974 ns, 0.205 ns | signoff-1.5.2 |
-| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.081 ns, 0.146 ns; fast 0.795 ns, 0.055 ns | signoff-1.5.2 |
-| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 86.4 ps | signoff-1.5.2 |
-| Setup WNS, routed, every mode and corner | 0 ns | +0.163 ns | signoff-1.5.2 |
-| Hold, routed, every mode and corner | 0 ns | +0.032 ns | signoff-1.5.2 |
-| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 9.659 ns, `scan_mode` 5.391 ns (slow, from the port) | signoff-1.5.2 |
-| Static IR drop per rail | 3% | VDD 0.067%, VSS 0.071% | signoff-1.5.2 |
-| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 9.0% of a limit (Metal1); straps 2.0% | signoff-1.5.2 |
-| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.2 |
-| Antenna, no credit for distant drivers (own check) | ratio 200 | 0 gates over | signoff-1.5.2 |
-| DRC, LVS | clean | clean (sign-off); SRAM frame: no marker of the kit's main and maximal decks (own check) | signoff-1.5.2 |
-| Hand-off views rebuilt equal to the committed ones | equal | LEF and six Liberty models equal, manifest equal | signoff-1.5.2 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (31 passed; lock not applicable in the clone); the dwell window and every own check passed; `clk` arrives 0.101 ns after A1's (pending), so not signed off | signoff-1.5.2 |
+| Sustained workload | at least 300 M samples/s | 343.9 M samples/s | signoff-1.5.3 |
+| Excitation latency | 8 cycles, the same on every beat | 8 on every beat of every run | signoff-1.5.3 |
+| Frozen against A0: pins, pin order, outline | 0 changes | 0 changes | signoff-1.5.3 |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff-1.5.3 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.0% branches | signoff-1.5.3 |
+| Scan enable arrival in shift (own check) | 24 ns | `scan_en` 10.782 ns, `scan_mode` 5.358 ns (slow, from the port) | signoff-1.5.3 |
+| DC current density (EM), grid and TopMetal1 straps (own check) | technology LEF | at most 8.9% of a limit (Metal1); straps 2.1% | signoff-1.5.3 |
+| Mean clock arrival against A1 of the same run (own check) | within 0.10 ns | `clk` +0.036 ns slow, +0.015 ns fast; `axi_aclk` -0.021 ns slow, -0.000 ns fast | signoff-1.5.3 |
+| ECO's arrival reference equal to A1's means of the same run (own check) | equal | equal at both corners for both clocks | signoff-1.5.3 |
+| `clk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.212 ns, 0.504 ns; fast 0.960 ns, 0.215 ns | signoff-1.5.3 |
+| `axi_aclk` insertion delay and skew, sign-off's parasitics (own check) | 2.7 ns, 0.6 ns | slow 2.157 ns, 0.181 ns; fast 0.877 ns, 0.063 ns | signoff-1.5.3 |
+| Clock pin slew (`clock_slew_ps`) | at most 150 ps | 106.7 ps | signoff-1.5.3 |
+| Slew and capacitance, every pin, every corner and mode | Liberty and SDC limits | within them (sign-off's electrical check; the ECO's guard: worst slew 92.3% and worst capacitance 93.8% of the limit at slow) | signoff-1.5.3 |
+| Setup WNS, routed, every mode and corner | 0 ns | +0.115 ns | signoff-1.5.3 |
+| Hold, routed, every mode and corner | 0 ns | +0.049 ns | signoff-1.5.3 |
+| Static IR drop per rail | 3% | 0.071% at most | signoff-1.5.3 |
+| Sliced registers from their sites, `A_DOUT` capture | 10 um, 30 um | 0 um (912 registers), 15.54 um | signoff-1.5.3 |
+| DRC, LVS | clean | clean (sign-off); SRAM frame own check passed | signoff-1.5.3 |
+| Hand-off views rebuilt equal to the committed ones | equal | equal (LEF, six Liberty models and manifest) | signoff-1.5.3 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (31 passed; lock not applicable in the clone); every own check passed | signoff-1.5.3 |
 
 ## Hand-off views
 
@@ -461,7 +456,7 @@ lp-check-floorplan`); the function checks (`--only lock,design,bench,mutants,cov
 lp-rtl`), the last followed by the side-by-side check of A1's and the implementation's RTL and its bad
 input; and a lane of short checks: the model's tests, the released-inputs check and its bad inputs,
 every own check on a bad input (the manifest, view, floorplan, slice, layer XOR, arrival, power
-breakdown and dwell-window checks too, the derivative's floorplan and view checks, and the SRAM frame
+breakdown, dwell-window and arrival-reference checks too, the derivative's floorplan and view checks, and the SRAM frame
 check on two SRAMs whose edges touch), the layer XOR on two equal layouts, and the SRAM frame check
 on two SRAMs 4 um apart, which must pass. It counts every step in a fixed order and ends with a line `ci: N passed, N
 failed`. In a clean clone of commit 0e4917f with an empty `HOME` it took 9 minutes (30 passed, 0 failed).
@@ -475,6 +470,7 @@ whole sign-off runs and own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff
 `make check-floorplan`, `make check-slices`, `make check-manifest`, `make check-views-agree`,
 `make check-released` (the released inputs against `signoff/released_inputs.sha256`),
 `make check-route-fanout-bad` (the route stage's fanout guard on a net loaded to 9; it needs the routed block),
+`make check-eco-electrical-bad` (the ECO's electrical guard on a weakened driver; it needs A0's ECO database),
 `make -f scripts/checks/checks.mk check-sram-edges` (the kit's decks on the frame around every SRAM),
 `make integration-pins`, `make own-checks` (every own check on one revision), the own checks of
 `scripts/checks/checks.mk` (`make check-masks` and `make check-masks-bad` among them), for
@@ -487,8 +483,9 @@ the low-power implementation `make lp-rtl`, `make lp-bench` (the twelve runs of 
 lp-equiv`, `make lp-equiv-bad`, `make lp-equiv-short` (a mutant only the short dwell turns reach),
 `make -f lp/lp.mk lp-synth` to `lp-eco` stage by stage,
 `make lp-power-estimate LP_ESTIMATE_STAGE=4_cts` (a stage's power against A1's),
-`make lp-power-breakdown-a1`, `make lp-power-dwell`, `make lp-views`, `make lp-own-checks` and
-`make lp-signoff`.
+`make lp-power-breakdown-a1`, `make lp-power-dwell` (A1's and the implementation's dwell window in one
+build), `make lp-arrival-reference LP_A1_RUN=...` (writes the ECO's arrival reference from A1's own
+clock tree check), `make lp-views`, `make lp-own-checks` and `make lp-signoff`.
 
 ## Contents
 
@@ -499,10 +496,10 @@ lp-equiv`, `make lp-equiv-bad`, `make lp-equiv-short` (a mutant only the short d
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | testbench (the derivative by the define `BTF_4L`), model tests, generated vectors (`tests/cases/`, the derivative's in `tests/cases/4l/`) |
 | `constraints/` | SDC of the modes `func` and `shift`, and the flow's SDC |
-| `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan |
+| `flow/`, `scripts/flow/` | ORFS settings and hooks: synthesis, floorplan, SRAM and pin placement, power grid, bit slices, scan, the ECO and its electrical guard |
 | `eco/a1/` | revision A1: the RTL patch, its design file, the logic table, the map onto spares and the metal-only route, and release 1.5's logic table (`release-1.5/`, read by no build) |
 | `4l/` | the four-lane derivative: its top (`rtl/btf_4l.sv`), design file, make files, its own hooks and shims (`flow/`) and scripts (`scripts/`) |
-| `lp/` | the low-power implementation: its RTL patch, design file, make files, own hooks (`flow/`), power scripts (`scripts/`), the side-by-side check with A1's RTL (`equiv/`), and A1's reference figures |
+| `lp/` | the low-power implementation: its RTL patch, design file, make files, own hooks (`flow/`), power scripts (`scripts/`), the side-by-side check with A1's RTL (`equiv/`), and the ECO's arrival reference, A1's mean clock arrival (`clock_arrival_a1.tsv`) |
 | `scripts/checks/` | the project's own checks: scan flush, four-state reset, clock tree, current density of the grid and straps, scan enable arrival, TopMetal2, antenna ratios with no credit for distant drivers, layer XOR of two revisions, released inputs |
 | `scripts/docs/` | generator of the revision A1 document's gate tables |
 | `scripts/views/`, `views/` | hand-off view scripts, their manifest and agreement checks, and the committed LEF, Liberty and manifest |
