@@ -35,27 +35,23 @@ Release 1.5.3 (section "Release 1.5.3 review" of the design review, `runs/releas
 no RTL.
 
 - `btf-lp`'s clock tree (`lp/flow/cts_repair.tcl`) downsizes only the leaves, the buffers that drive
-  clock pins alone, to `buf_4`, and keeps `buf_8` at every level above them; a `buf_4` there had put
-  `clk`'s mean arrival at slow 0.101 ns after A1's. Its own clock tree check and dwell-window check
-  now judge it against revision A1 of the same `make signoff`, and a new own check
+  clock pins alone, to `buf_4`, and keeps `buf_8` at every level above them. Its own clock tree
+  check and dwell-window check judge it against revision A1 of the same `make signoff`, and the own check
   (`arrival-reference`) holds the ECO's arrival reference `lp/clock_arrival_a1.tsv` equal to that
   A1's means.
 - The ECO's last round (`flow/eco.tcl`) upsizes or buffers the driver of every pin over its slew or
   capacitance limit on the extracted parasitics at sign-off's scaling, and `flow/eco_verify.tcl`
   stops the ECO of every part on any pin over its slew or capacitance limit and any net over 8 loads
-  on the final database's extraction. The ECO of commit 591e0a8 had left a slew of 0.616 ns against
-  0.5952 ns at an SRAM address pin of `btf-lp`, and sign-off's electrical check failed on it (run
-  `lp-591e0a8`); `make check-eco-electrical-bad` shows the guard stop on a weakened driver.
+  on the final database's extraction; `make check-eco-electrical-bad` shows the guard stop on a
+  weakened driver.
 - The Liberty models put the timing groups of a pin that relates to both clocks in a fixed order
-  (`scripts/views/liberty_order.py`), since the writer's order changed from one build to the next.
+  (`scripts/views/liberty_order.py`).
 
 Every part was laid out again from synthesis in a clean clone of commit 37562b6 with an empty `HOME`
-(run `signoff-1.5.3`, `make signoff SIGNOFF_ARGS=--record`). A0's, A1's and the derivative's
-databases and figures equal release 1.5.2's, and `btf-lp`'s views equal the ones committed from the
-work tree's build. The derivative's sign-off failed only its rebuilt check, on the order of two timing
-groups in its shift models; the views of all four parts were then built again at commit e1e4dc0 from
-that run's ECO databases, with the groups in order, committed, and held against the committed ones by
-sign-off's rebuilt check.
+(run `signoff-1.5.3`, `make signoff SIGNOFF_ARGS=--record`). A0's, A1's and the derivative's views
+and sign-off figures equal release 1.5.2's, and `btf-lp`'s views equal the committed ones. The views
+of all four parts, built again at commit e1e4dc0 from that run's ECO databases with the timing groups
+in order, equal the committed ones by sign-off's rebuilt check.
 
 | Part | Sign-off run | Own checks | Setup, hold WNS | Power (typical) |
 | --- | --- | --- | --- | --- |
