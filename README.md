@@ -455,7 +455,7 @@ every own check on a bad input (the manifest, view, floorplan, slice, layer XOR,
 breakdown, dwell-window and arrival-reference checks too, the derivative's floorplan and view checks, and the SRAM frame
 check on two SRAMs whose edges touch), the layer XOR on two equal layouts, and the SRAM frame check
 on two SRAMs 4 um apart, which must pass. It counts every step in a fixed order and ends with a line `ci: N passed, N
-failed`. In a clean clone of commit 0e4917f with an empty `HOME` it took 9 minutes (30 passed, 0 failed).
+failed`. In a clean clone of commit bd55897 with an empty `HOME` it took 9 minutes (32 passed, 0 failed).
 
 Other targets: `make bench` (the eleven testbench runs of A0), `make bench-a1` (the twelve of A1),
 `make bench-4l` (the twelve of the derivative), `make cases` (vectors of every part from the model),
